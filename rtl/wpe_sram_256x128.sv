@@ -1,0 +1,20 @@
+// 256-word by 128-bit single-port SRAM (fakeram_256x128)
+module wpe_sram_256x128 (
+    input  logic         clk,
+    input  logic         ce,
+    input  logic         we,
+    input  logic [7:0]   addr,
+    input  logic [127:0] wdata,
+    output logic [127:0] rdata
+);
+
+    fakeram_256x128 memory (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
