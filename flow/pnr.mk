@@ -1,0 +1,69 @@
+# Floorplan, power grid and placement of wpe on ASAP7
+
+PNR ?= $(BUILD)/pnr
+NETLIST ?= $(BUILD)/synth/wpe.v
+SDC ?= flow/constraints/wpe.sdc
+DONT_USE_FILE ?= $(BUILD)/cells/dont_use.txt
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+OPENROAD ?= openroad
+
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
+          PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
+
+.PHONY: floorplan pdn place checks checks-fail signoff-early pin-order FORCE
+
+floorplan: $(PNR)/2_floorplan.odb
+pdn: $(PNR)/3_pdn.odb
+place: $(PNR)/4_place.odb
+
+# A stage runs again only when the content of its inputs changes. Each stamp holds the
+# checksums of a stage's inputs and is rewritten only when they differ, so its date moves
+# only then. The previous stage enters through its stamp, not through its database.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@$(OPENROAD) -version >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PNR)/2_floorplan.sha256: flow/floorplan/floorplan.py flow/floorplan/macros.py \
+                           flow/pins/place_pins.py flow/pins/wpe.pins $(NETLIST) FORCE
+	$(stamp)
+
+$(PNR)/3_pdn.sha256: flow/pdn/pdn.tcl flow/pdn/stacks.py $(PNR)/2_floorplan.sha256 FORCE
+	$(stamp)
+
+$(PNR)/4_place.sha256: flow/place/place.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
+	$(stamp)
+
+$(PNR)/2_floorplan.odb: $(PNR)/2_floorplan.sha256
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -python -exit flow/floorplan/floorplan.py 2>&1 | tee $(PNR)/2_floorplan.log
+
+$(PNR)/3_pdn.odb: $(PNR)/3_pdn.sha256 | $(PNR)/2_floorplan.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/pdn/pdn.tcl 2>&1 | tee $(PNR)/3_pdn.log
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -python -exit flow/pdn/stacks.py 2>&1 | tee -a $(PNR)/3_pdn.log
+
+$(PNR)/4_place.odb: $(PNR)/4_place.sha256 | $(PNR)/3_pdn.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/place/place.tcl 2>&1 | tee $(PNR)/4_place.log
+
+# pin order file and its generator
+pin-order:
+	python3 flow/pins/make_pin_order.py > flow/pins/wpe.pins
+
+# floorplan and scan targets on the placed design
+checks: $(PNR)/4_place.odb
+	$(PNR_ENV) $(OPENROAD) -python -exit flow/checks/check_layout.py $(PNR)/4_place.odb
+
+# The same checks must fail on a copy with one macro turned R90 and one port moved to the wrong side.
+checks-fail: $(PNR)/4_place.odb
+	$(PNR_ENV) $(OPENROAD) -python -exit flow/checks/spoil.py $(PNR)/4_place.odb $(PNR)/4_place_spoiled.odb
+	if $(PNR_ENV) $(OPENROAD) -python -exit flow/checks/check_layout.py $(PNR)/4_place_spoiled.odb \
+	     > $(PNR)/checks_fail.log 2>&1; then \
+	  echo "FAIL checks-fail: the checks passed a spoiled layout"; exit 1; \
+	fi
+	grep -q "FAIL macro orientation" $(PNR)/checks_fail.log
+	grep -q "FAIL pin sides" $(PNR)/checks_fail.log
+	@echo "checks-fail: the spoiled layout was rejected as expected"
+
+signoff-early: $(PNR)/4_place.odb
+	signoff run signoff/wpe.toml --early $(PNR)/4_place.odb

@@ -1,0 +1,449 @@
+// We keep a few flags for each of the 256 messages and decide completion one
+// candidate at a time. A coverage result that leaves a message full, or the
+// accept of the predecessor it waits for, marks the message pending; a
+// candidate comes straight from the coverage result or from a search over the
+// pending flags. The candidate reads its immediate from the completion SRAM
+// and its queue pair and length from the context SRAM, and becomes a record
+// if it is full, waits for no predecessor and no chunk of it is held between
+// the admission and coverage cycle 3.
+module wpe_completion (
+    input  logic                                    clk,
+    input  logic                                    rst_n,
+    input  logic                                    scan_en,
+
+    // Context writes
+    input  logic                                    ctxw_valid,
+    input  logic [wpe_pkg::ID_WIDTH-1:0]            ctxw_id,
+    input  logic                                    ctxw_epoch,
+    input  logic [wpe_pkg::ID_WIDTH-1:0]            ctxw_pred_id,
+    input  logic                                    ctxw_pred_valid,
+
+    // Admitted chunks
+    input  logic                                    adm_valid,
+    input  logic [wpe_pkg::ID_WIDTH-1:0]            adm_id,
+    input  logic                                    adm_imm_flag,
+    input  logic [wpe_pkg::IMM_WIDTH-1:0]           adm_imm,
+
+    // Message state, to the context and coverage units and the fence tracker
+    output logic [wpe_pkg::MESSAGES-1:0]            msg_outstanding,
+    output logic [wpe_pkg::MESSAGES-1:0]            msg_epoch,
+    output logic [wpe_pkg::MESSAGES-1:0]            msg_full,
+
+    // Coverage results, one per bank
+    input  logic [3:0]                              cv_valid,
+    input  logic [3:0][wpe_pkg::ID_WIDTH-1:0]       cv_id,
+    input  logic [3:0]                              cv_epoch,
+    input  logic [3:0]                              cv_full,
+    input  logic [3:0]                              cv_error,
+
+    // Chunks held by the ack trackers and by coverage cycles 2 and 3
+    input  logic [wpe_pkg::PLANES-1:0][wpe_pkg::ACK_SLOTS-1:0]                        tracker_held_valid,
+    input  logic [wpe_pkg::PLANES-1:0][wpe_pkg::ACK_SLOTS-1:0][wpe_pkg::ID_WIDTH-1:0] tracker_held_id,
+    input  logic [wpe_pkg::PLANES-1:0][wpe_pkg::ACK_SLOTS-1:0]                        tracker_held_epoch,
+    input  logic [7:0]                              coverage_held_valid,
+    input  logic [7:0][wpe_pkg::ID_WIDTH-1:0]       coverage_held_id,
+    input  logic [7:0]                              coverage_held_epoch,
+
+    // Queue pair and length of a record, from the context SRAM
+    output logic                                    rec_rd_valid,
+    input  logic                                    rec_rd_ready,
+    output logic [wpe_pkg::ID_WIDTH-1:0]            rec_rd_id,
+    input  logic                                    rec_rd_data_valid,
+    input  logic [wpe_pkg::QP_WIDTH-1:0]            rec_rd_qp,
+    input  logic [wpe_pkg::LENGTH_WIDTH-1:0]        rec_rd_length,
+
+    // Completion record port
+    output logic                                    cmpl_valid,
+    input  logic                                    cmpl_ready,
+    output logic [wpe_pkg::CMPL_WIDTH-1:0]          cmpl_data,
+
+    // Record accepted, one cycle after the port handshake
+    output logic                                    acc_valid,
+    output logic [wpe_pkg::ID_WIDTH-1:0]            acc_id,
+    output logic                                    acc_epoch,
+
+    output logic                                    ev_record
+);
+
+    localparam int MESSAGES = wpe_pkg::MESSAGES;
+    localparam int ID_WIDTH = wpe_pkg::ID_WIDTH;
+    localparam int PLANES = wpe_pkg::PLANES;
+    localparam int SLOTS = wpe_pkg::ACK_SLOTS;
+    localparam int GROUPS = 16;
+    localparam int GROUP_SIZE = 16;
+    localparam int RECORD_WIDTH = 82;
+
+    // Select sources: context write, accept, admit, four banks, check
+    localparam int SOURCES = 8;
+    localparam int SOURCE_CONTEXT = 0;
+    localparam int SOURCE_ACCEPT = 1;
+    localparam int SOURCE_ADMIT = 2;
+    localparam int SOURCE_BANK = 3;
+    localparam int SOURCE_CHECK = 7;
+
+    // Per-message state
+    logic [MESSAGES-1:0]                        outstanding;
+    logic [MESSAGES-1:0]                        epoch;
+    logic [MESSAGES-1:0]                        full;
+    logic [MESSAGES-1:0]                        error;
+    logic [MESSAGES-1:0]                        imm_flag;
+    logic [MESSAGES-1:0]                        waiting;
+    logic [MESSAGES-1:0]                        pending;
+    logic [MESSAGES-1:0][ID_WIDTH-1:0]          predecessor;
+
+    assign msg_outstanding = outstanding;
+    assign msg_epoch = epoch;
+    assign msg_full = full;
+
+    logic                                       check_valid;
+    logic [ID_WIDTH-1:0]                        check_id;
+    logic                                       check_done;
+    logic                                       check_conclude;
+    logic                                       take;
+
+    // One-hot message selects, predecoded from two nibbles
+    logic [SOURCES-1:0]                         source_valid;
+    logic [SOURCES-1:0][ID_WIDTH-1:0]           source_id;
+    logic [SOURCES-1:0][15:0]                   source_high;
+    logic [SOURCES-1:0][15:0]                   source_low;
+    logic [SOURCES-1:0][MESSAGES-1:0]           select;
+
+    assign source_valid[SOURCE_CONTEXT] = ctxw_valid;
+    assign source_id[SOURCE_CONTEXT] = ctxw_id;
+    assign source_valid[SOURCE_ACCEPT] = acc_valid;
+    assign source_id[SOURCE_ACCEPT] = acc_id;
+    assign source_valid[SOURCE_ADMIT] = adm_valid;
+    assign source_id[SOURCE_ADMIT] = adm_id;
+    assign source_valid[SOURCE_CHECK] = check_conclude;
+    assign source_id[SOURCE_CHECK] = check_id;
+
+    for (genvar b = 0; b < 4; b++) begin : bank_source
+        assign source_valid[SOURCE_BANK + b] = cv_valid[b];
+        assign source_id[SOURCE_BANK + b] = {cv_id[b][ID_WIDTH-1:2], 2'(b)};
+    end
+
+    for (genvar s = 0; s < SOURCES; s++) begin : source
+        for (genvar i = 0; i < 16; i++) begin : nibble
+            assign source_high[s][i] = source_valid[s] && source_id[s][7:4] == 4'(i);
+            assign source_low[s][i] = source_id[s][3:0] == 4'(i);
+        end
+        for (genvar m = 0; m < MESSAGES; m++) begin : message
+            assign select[s][m] = source_high[s][m / 16] && source_low[s][m % 16];
+        end
+    end
+
+    logic [MESSAGES-1:0]                        context_select;
+    logic [MESSAGES-1:0]                        accept_select;
+    logic [MESSAGES-1:0]                        admit_select;
+    logic [MESSAGES-1:0]                        check_select;
+    logic [MESSAGES-1:0]                        full_select;
+    logic [MESSAGES-1:0]                        error_select;
+
+    assign context_select = select[SOURCE_CONTEXT];
+    assign accept_select = select[SOURCE_ACCEPT];
+    assign admit_select = select[SOURCE_ADMIT];
+    assign check_select = select[SOURCE_CHECK];
+    assign full_select = (select[SOURCE_BANK] & {MESSAGES{cv_full[0]}})
+                       | (select[SOURCE_BANK + 1] & {MESSAGES{cv_full[1]}})
+                       | (select[SOURCE_BANK + 2] & {MESSAGES{cv_full[2]}})
+                       | (select[SOURCE_BANK + 3] & {MESSAGES{cv_full[3]}});
+    assign error_select = (select[SOURCE_BANK] & {MESSAGES{cv_error[0]}})
+                        | (select[SOURCE_BANK + 1] & {MESSAGES{cv_error[1]}})
+                        | (select[SOURCE_BANK + 2] & {MESSAGES{cv_error[2]}})
+                        | (select[SOURCE_BANK + 3] & {MESSAGES{cv_error[3]}});
+
+    // Queue-pair links. A message that names an outstanding predecessor waits
+    // for that predecessor's accept. No other accept of the ID can come first,
+    // because the link is made only while the predecessor is outstanding.
+    logic                                       link_wait;
+    logic [MESSAGES-1:0]                        release_select;
+
+    assign link_wait = ctxw_pred_valid && outstanding[ctxw_pred_id] && !(acc_valid && acc_id == ctxw_pred_id);
+
+    always_comb begin
+        for (int m = 0; m < MESSAGES; m++) begin
+            release_select[m] = acc_valid && waiting[m] && predecessor[m] == acc_id;
+        end
+    end
+
+    // Flags
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < MESSAGES; m++) begin
+            if (!rst_n) begin
+                outstanding[m] <= 1'b0;
+                pending[m] <= 1'b0;
+            end else begin
+                if (context_select[m]) begin
+                    outstanding[m] <= 1'b1;
+                end else if (accept_select[m]) begin
+                    outstanding[m] <= 1'b0;
+                end
+                if (context_select[m] || (check_select[m] && take)) begin
+                    pending[m] <= 1'b0;
+                end else if (full_select[m] || release_select[m]) begin
+                    pending[m] <= 1'b1;
+                end else if (check_select[m]) begin
+                    pending[m] <= 1'b0;
+                end
+            end
+
+            if (context_select[m]) begin
+                epoch[m] <= ctxw_epoch;
+                full[m] <= 1'b0;
+                error[m] <= 1'b0;
+                imm_flag[m] <= 1'b0;
+                waiting[m] <= link_wait;
+            end else begin
+                if (full_select[m]) begin
+                    full[m] <= 1'b1;
+                end
+                if (error_select[m]) begin
+                    error[m] <= 1'b1;
+                end
+                if (admit_select[m] && adm_imm_flag) begin
+                    imm_flag[m] <= 1'b1;
+                end
+                if (release_select[m]) begin
+                    waiting[m] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // The predecessor ID is written once per message, so each message gets a
+    // clock gate in place of a load mux on its eight flops.
+    for (genvar m = 0; m < MESSAGES; m++) begin : message
+        logic link_clk;
+
+        wpe_clock_gate link_gate (
+            .clk       (clk),
+            .enable    (context_select[m]),
+            .scan_en   (scan_en),
+            .gated_clk (link_clk)
+        );
+
+        always_ff @(posedge link_clk) begin
+            predecessor[m] <= ctxw_pred_id;
+        end
+    end
+
+    // Search for a pending message
+    logic [GROUPS-1:0]                          group_any;
+    logic [GROUPS-1:0][3:0]                     group_first;
+    logic [GROUPS-1:0]                          group_any_next;
+    logic [GROUPS-1:0][3:0]                     group_first_next;
+    logic                                       search_valid;
+    logic [ID_WIDTH-1:0]                        search_id;
+    logic                                       search_valid_next;
+    logic [ID_WIDTH-1:0]                        search_id_next;
+
+    always_comb begin
+        for (int g = 0; g < GROUPS; g++) begin
+            group_any_next[g] = 1'b0;
+            group_first_next[g] = '0;
+            for (int i = GROUP_SIZE - 1; i >= 0; i--) begin
+                if (pending[g * GROUP_SIZE + i]) begin
+                    group_any_next[g] = 1'b1;
+                    group_first_next[g] = 4'(i);
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        search_valid_next = 1'b0;
+        search_id_next = '0;
+        for (int g = GROUPS - 1; g >= 0; g--) begin
+            if (group_any[g]) begin
+                search_valid_next = 1'b1;
+                search_id_next = {4'(g), group_first[g]};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        group_any <= rst_n ? group_any_next : '0;
+        group_first <= group_first_next;
+        search_valid <= rst_n && search_valid_next;
+        search_id <= search_id_next;
+    end
+
+    // Candidate, from a bank that just turned a message full or else from the search
+    logic                                       candidate_valid;
+    logic [ID_WIDTH-1:0]                        candidate_id;
+    logic                                       fast_any;
+    logic [1:0]                                 fast_bank;
+    logic [ID_WIDTH-1:0]                        fast_id;
+    logic                                       search_usable;
+    logic                                       pick_valid;
+    logic [ID_WIDTH-1:0]                        pick_id;
+    logic                                       issue;
+
+    always_comb begin
+        fast_any = 1'b0;
+        fast_bank = '0;
+        for (int b = 3; b >= 0; b--) begin
+            if (cv_valid[b] && cv_full[b]) begin
+                fast_any = 1'b1;
+                fast_bank = 2'(b);
+            end
+        end
+    end
+
+    assign search_usable = search_valid
+                        && pending[search_id]
+                        && !(candidate_valid && candidate_id == search_id)
+                        && !(check_valid && check_id == search_id);
+    assign pick_valid = fast_any || search_usable;
+    assign fast_id = cv_id[fast_bank];
+    assign pick_id = fast_any ? {fast_id[ID_WIDTH-1:2], fast_bank} : search_id;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            candidate_valid <= 1'b0;
+        end else if (!candidate_valid || issue) begin
+            candidate_valid <= pick_valid;
+        end
+        if (!candidate_valid || issue) begin
+            candidate_id <= pick_id;
+        end
+    end
+
+    // Both SRAM reads go out in the same cycle. The immediate write of an
+    // admit takes the completion SRAM first, and the context write takes the
+    // context SRAM first, so the candidate waits for a cycle free on both.
+    logic                                       immediate_write;
+    logic                                       skid_valid;
+    logic                                       memory_enable;
+    logic [ID_WIDTH-1:0]                        memory_address;
+    logic [63:0]                                memory_read_data;
+    logic [wpe_pkg::IMM_WIDTH-1:0]              memory_immediate;
+
+    assign immediate_write = adm_valid && adm_imm_flag;
+    assign rec_rd_valid = candidate_valid && !immediate_write && !skid_valid && (!check_valid || rec_rd_data_valid);
+    assign rec_rd_id = candidate_id;
+    assign issue = rec_rd_valid && rec_rd_ready;
+    assign memory_enable = immediate_write || issue;
+    assign memory_address = immediate_write ? adm_id : candidate_id;
+
+    assign memory_immediate = memory_read_data[wpe_pkg::IMM_WIDTH-1:0];
+
+    wpe_sram_256x64 record_memory (
+        .clk   (clk),
+        .ce    (memory_enable),
+        .we    (immediate_write),
+        .addr  (memory_address),
+        .wdata ({32'd0, adm_imm}),
+        .rdata (memory_read_data)
+    );
+
+    // Check, when the context fields arrive
+    logic                                       admitted_valid;
+    logic [ID_WIDTH-1:0]                        admitted_id;
+    logic                                       check_epoch;
+    logic                                       check_held;
+    logic                                       check_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            check_valid <= 1'b0;
+        end else if (issue) begin
+            check_valid <= 1'b1;
+        end else if (rec_rd_data_valid) begin
+            check_valid <= 1'b0;
+        end
+        if (issue) begin
+            check_id <= candidate_id;
+        end
+    end
+
+    // An admit judged just before the full bit rose reaches us one cycle after
+    // it, and the plane opens its slot one cycle later still. The check comes at
+    // least two cycles after the full bit, so this copy of the admit covers the
+    // gap and the admit itself never needs a look.
+    always_ff @(posedge clk) begin
+        admitted_valid <= rst_n && adm_valid;
+        admitted_id <= adm_id;
+    end
+
+    assign check_epoch = epoch[check_id];
+
+    logic [PLANES*SLOTS-1:0]                    tracker_match;
+    logic [7:0]                                 coverage_match;
+
+    for (genvar p = 0; p < PLANES; p++) begin : tracker
+        for (genvar s = 0; s < SLOTS; s++) begin : slot
+            assign tracker_match[p * SLOTS + s] = tracker_held_valid[p][s] && tracker_held_id[p][s] == check_id && tracker_held_epoch[p][s] == check_epoch;
+        end
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : coverage_stage
+        assign coverage_match[k] = coverage_held_valid[k] && coverage_held_id[k] == check_id && coverage_held_epoch[k] == check_epoch;
+    end
+
+    assign check_held = (admitted_valid && admitted_id == check_id) || |tracker_match || |coverage_match;
+
+    assign check_done = check_valid && rec_rd_data_valid;
+    assign check_ready = pending[check_id] && outstanding[check_id] && full[check_id] && !waiting[check_id] && !check_held;
+    assign take = check_done && check_ready && !skid_valid;
+
+    // A check that fails ends the candidacy, and a later coverage result or the
+    // predecessor's accept marks the message again. A record that found the
+    // output busy stays pending for the search. A taken record clears the flag
+    // even against a coverage result of the same cycle, which can only be the
+    // retirement of a duplicate that the check already left out.
+    assign check_conclude = check_done && (take || !check_ready);
+
+    logic [RECORD_WIDTH-1:0]                    record;
+
+    always_comb begin
+        record = '0;
+        record[7:0] = check_id;
+        record[8] = check_epoch;
+        record[28:9] = rec_rd_qp;
+        record[47:29] = rec_rd_length;
+        record[79:48] = imm_flag[check_id] ? memory_immediate : 32'd0;
+        record[80] = imm_flag[check_id];
+        record[81] = error[check_id];
+    end
+
+    // Output register with a skid register behind it, so that cmpl_ready only
+    // steers the output register
+    logic [RECORD_WIDTH-1:0]                    output_record;
+    logic [RECORD_WIDTH-1:0]                    skid_record;
+    logic                                       output_free;
+
+    assign output_free = !cmpl_valid || cmpl_ready;
+    assign cmpl_data = {{(wpe_pkg::CMPL_WIDTH - RECORD_WIDTH){1'b0}}, output_record};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cmpl_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (output_free) begin
+            cmpl_valid <= skid_valid || take;
+            skid_valid <= 1'b0;
+        end else if (take) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (output_free) begin
+            output_record <= skid_valid ? skid_record : record;
+        end
+        if (!output_free && take) begin
+            skid_record <= record;
+        end
+    end
+
+    // Accepted records
+    always_ff @(posedge clk) begin
+        acc_valid <= rst_n && cmpl_valid && cmpl_ready;
+        acc_id <= output_record[7:0];
+        acc_epoch <= output_record[8];
+    end
+
+    assign ev_record = acc_valid;
+
+endmodule

@@ -1,0 +1,913 @@
+// Runs of the top-level testbench, included into wpe_tb
+
+// Throughput runs
+
+function automatic void print_rate(string name, longint beats, longint cycles);
+    $display("FIGURE %s %0d", name, (beats * 1000) / cycles);
+endfunction
+
+task automatic test_workload();
+    longint stop_cycle;
+    start_up();
+    stop_cycle = cycle + 14000;
+    fork
+        random_traffic(stop_cycle, 65536, 65536, 512, 0);
+    join_none
+    wait_cycles(3000);
+    beats_window = 0;
+    window_open = 1'b1;
+    wait_cycles(10000);
+    window_open = 1'b0;
+    print_rate("beats_per_kcycle", beats_window, 10000);
+    while (cycle < stop_cycle) begin
+        wait_cycles(1);
+    end
+    final_checks();
+endtask
+
+// 0.737 beats per plane per cycle is 200 Gb/s at 943 ps
+task automatic test_offered();
+    longint stop_cycle;
+    start_up();
+    plane_rate = 0.737;
+    stop_cycle = cycle + 12500;
+    fork
+        random_traffic(stop_cycle, 512, 65536, 256, -1);
+    join_none
+    wait_cycles(500);
+    tready_seen_low = 4'h0;
+    check_tready_high = 1'b1;
+    beats_window = 0;
+    window_open = 1'b1;
+    wait_cycles(10000);
+    window_open = 1'b0;
+    check_tready_high = 1'b0;
+    print_rate("offered_beats_per_kcycle", beats_window, 10000);
+    if (tready_seen_low != 4'h0) begin
+        fail($sformatf("tready fell at 800 Gb/s offered (planes %b)", tready_seen_low));
+    end
+    while (cycle < stop_cycle) begin
+        wait_cycles(1);
+    end
+    final_checks();
+endtask
+
+// Short messages are limited by the ack slots. The floor is 90% of the rate formula at the
+// worst frame wait (W = 32, L = 64, D = 10), for four planes.
+task automatic test_short();
+    int sizes [3] = '{128, 256, 512};
+    start_up();
+    foreach (sizes[i]) begin
+        longint stop_cycle;
+        int beats;
+        real per_plane;
+        longint floor;
+        stop_cycle = cycle + 4000;
+        fork
+            random_traffic(stop_cycle, sizes[i], sizes[i], 64, 0);
+        join_none
+        wait_cycles(1000);
+        beats_window = 0;
+        window_open = 1'b1;
+        wait_cycles(2500);
+        window_open = 1'b0;
+        print_rate($sformatf("short_%0d_beats_per_kcycle", sizes[i]), beats_window, 2500);
+        beats = sizes[i] / 32;
+        per_plane = 8.0 * beats / (beats + 32 + 64 + 10);
+        if (per_plane > 1.0) begin
+            per_plane = 1.0;
+        end
+        floor = longint'(0.9 * 4000.0 * per_plane);
+        if ((beats_window * 1000) / 2500 < floor) begin
+            fail($sformatf("%0d-byte messages ran at %0d beats per 1000 cycles, below %0d", sizes[i],
+                           (beats_window * 1000) / 2500, floor));
+        end
+        while (cycle < stop_cycle) begin
+            wait_cycles(1);
+        end
+        drain();
+    end
+    final_checks();
+endtask
+
+// Coverage banks and forwarding
+
+// One short message per plane, each on its own master, with its B response held
+function automatic int held_single(int id, int plane, int length, int master);
+    int g;
+    longint base;
+    base = alloc_base(4096, 0) + 256 * master;
+    g = open_message(id, 1000 + id, length, base, 1'b0);
+    plane_q[plane].push_back(make_chunk(g, 0, CHUNK_GOOD));
+    return g;
+endfunction
+
+// The granule of the chunk's last queued response on the master, or on any master if it has none there
+function automatic longint granule_of(int g, int index, int master);
+    longint start;
+    longint stop;
+    longint found;
+    start = gen_base[g] + 4096 * index;
+    stop = start + 4096;
+    found = -1;
+    for (int k = 0; k < 4 && found < 0; k++) begin
+        int m;
+        m = (master + k) % 4;
+        for (int i = 0; i < b_q[m].size(); i++) begin
+            if (b_q[m][i].addr >= start && b_q[m][i].addr < stop) begin
+                found = b_q[m][i].addr & ~longint'(255);
+            end
+        end
+    end
+    return found;
+endfunction
+
+// Lets go every held B of a message except those of the named granules
+function automatic void release_except(int g, longint keep [$]);
+    for (int m = 0; m < 4; m++) begin
+        for (int i = 0; i < b_q[m].size(); i++) begin
+            bit kept;
+            kept = 1'b0;
+            foreach (keep[k]) begin
+                if ((b_q[m][i].addr & ~longint'(255)) == keep[k]) begin
+                    kept = 1'b1;
+                end
+            end
+            if (b_q[m][i].held && !kept && b_q[m][i].addr >= gen_base[g]
+                && b_q[m][i].addr < gen_base[g] + gen_length[g]) begin
+                b_q[m][i].held = 1'b0;
+                b_q[m][i].ready_at = cycle;
+            end
+        end
+    end
+endfunction
+
+// Chunks of one message whose last responses are let go `spacing` cycles apart. The chunk on
+// plane k is answered last on master (k + 1) mod 4, so the final B responses never share a master.
+task automatic same_message_updates(int id, int length, int planes [$], int spacing, int duplicates);
+    int g;
+    int count;
+    longint keep [$];
+    count = chunk_count(length);
+    g = open_message(id, 2000 + id, length, alloc_base(length, 0), 1'b1);
+    for (int i = 0; i < count; i++) begin
+        plane_q[planes[i]].push_back(make_chunk(g, i, CHUNK_GOOD));
+    end
+    for (int d = 0; d < duplicates; d++) begin
+        plane_q[planes[(count + d) % planes.size()]].push_back(make_chunk(g, count - 1, CHUNK_GOOD));
+    end
+    drain();
+    for (int i = 0; i < count; i++) begin
+        keep.push_back(granule_of(g, i, (i + 1) % 4));
+    end
+    release_except(g, keep);
+    drain();
+    foreach (keep[k]) begin
+        release_b(keep[k], keep[k] + 256);
+        if (spacing > 0) begin
+            wait_cycles(spacing);
+        end
+    end
+    b_hold = 1'b1;
+    drain();
+    if (gen_state[g] != GEN_CLOSED) begin
+        fail($sformatf("ID %0d with %0d chunks at spacing %0d did not complete", id, count, spacing));
+    end
+endtask
+
+task automatic test_coverage();
+    int banks [4][4] = '{'{0, 1, 2, 3}, '{4, 9, 14, 19}, '{0, 4, 8, 12}, '{21, 25, 22, 26}};
+    start_up();
+    cmpl_ready_pct = 100;
+
+    // four updates in one cycle, on four banks and on one bank
+    b_hold = 1'b1;
+    foreach (banks[set]) begin
+        int gens [4];
+        for (int p = 0; p < 4; p++) begin
+            gens[p] = held_single(banks[set][p], p, 32 * urange(1, 8), p);
+        end
+        drain();
+        if (held_b_count() != 4) begin
+            fail($sformatf("expected 4 held B responses, saw %0d", held_b_count()));
+        end
+        release_all_b();
+        drain();
+        for (int p = 0; p < 4; p++) begin
+            if (gen_state[gens[p]] != GEN_CLOSED) begin
+                fail($sformatf("ID %0d did not complete after a four-way update", banks[set][p]));
+            end
+        end
+    end
+
+    // one message, updates back to back, every other cycle and further apart, from
+    // different planes and from one plane, then reuse of the ID with fewer chunks
+    for (int spacing = 0; spacing < 4; spacing++) begin
+        same_message_updates(16, 3 * 4096 - 100, '{0, 1, 2}, spacing, 0);
+        same_message_updates(16, 2 * 4096, '{3, 2}, spacing, 0);
+        same_message_updates(32, 3 * 4096, '{1, 1, 1}, spacing, 0);
+        same_message_updates(32, 4096 + 64, '{2, 2}, spacing, 0);
+        same_message_updates(48, 2 * 4096, '{0, 1}, spacing, 2);
+        same_message_updates(48, 4096, '{3}, spacing, 3);
+    end
+    b_hold = 1'b0;
+
+    // many copies of one chunk with their responses held: each copy is admitted, or dropped as
+    // full or for the in-flight limit once the first copies have been answered
+    begin
+        int g;
+        int admitted;
+        int dropped;
+        longint start;
+        g = open_message(60, 3100, 4096, alloc_base(4096, 0), 1'b0);
+        b_hold = 1'b1;
+        cmpl_hold = 1'b1;
+        for (int k = 0; k < 40; k++) begin
+            plane_q[k % 4].push_back(make_chunk(g, 0, CHUNK_GOOD));
+        end
+        wait_cycles(1500);
+        b_hold = 1'b0;
+        release_all_b();
+        drain();
+        cmpl_hold = 1'b0;
+        drain();
+        admitted = aw_starts.exists(gen_base[g]) ? aw_starts[gen_base[g]] : 0;
+        dropped = 0;
+        for (int p = 0; p < 4; p++) begin
+            for (int c = 6; c <= 7; c++) begin
+                logic [31:0] value;
+                logic [3:0] status;
+                ring_read(reg_drops(p, c), value, status);
+                count_drops[p][c] = int'(value);
+                dropped += int'(value);
+            end
+        end
+        $display("40 copies of one chunk: %0d admitted, %0d dropped as full or in-flight", admitted, dropped);
+        if (admitted + dropped != 40 || admitted == 0) begin
+            fail($sformatf("40 copies of one chunk: %0d admitted and %0d dropped", admitted, dropped));
+        end
+    end
+
+    // a reused ID must need every chunk again
+    begin
+        int g;
+        g = open_message(48, 3000, 2 * 4096, alloc_base(2 * 4096, 5), 1'b0);
+        plane_q[0].push_back(make_chunk(g, 0, CHUNK_GOOD));
+        drain(300);
+        if (gen_state[g] != GEN_LIVE) begin
+            fail("reused ID 48 completed with one of two chunks");
+        end
+        plane_q[1].push_back(make_chunk(g, 1, CHUNK_GOOD));
+        drain();
+    end
+    final_checks();
+endtask
+
+// Fences
+
+function automatic int open_idle_message(int id, int qp, int length);
+    return open_message(id, qp, length, alloc_base(length, urange(0, 127)), 1'b0);
+endfunction
+
+function automatic void send_all(int g, int plane);
+    for (int i = 0; i < chunk_count(gen_length[g]); i++) begin
+        plane_q[(plane + i) % 4].push_back(make_chunk(g, i, CHUNK_GOOD));
+    end
+endfunction
+
+int fence_tag = 1;
+
+function automatic int offer_fence(int qp, int g_target, logic [7:0] id, bit epoch);
+    fence_item_t item;
+    int tag;
+    tag = fence_tag;
+    fence_tag++;
+    item.data = make_fence(24'(tag), qp, id, epoch);
+    item.after_g = g_target;
+    item.gap = 0;
+    fence_q.push_back(item);
+    return tag;
+endfunction
+
+task automatic expect_held(string what, int cycles);
+    wait_cycles(cycles);
+    if (!fence_req_valid || fence_q.size() != 0) begin
+        fail($sformatf("%s was not held at fence_req_ready", what));
+    end
+endtask
+
+task automatic test_fence();
+    int gens [$];
+    int held_tag;
+    int g_old;
+    int g_mid;
+    int g_new;
+    int g_a;
+    int g_b;
+    int tag_a;
+    int tag_b;
+    start_up();
+    fence_deadline_check = 1'b1;
+    fence_capacity_check = 1'b1;
+
+    // every entry in use on its own queue pair
+    for (int i = 0; i < FENCE_ENTRIES; i++) begin
+        gens.push_back(open_idle_message(i, 100 + i, 64 + 32 * i));
+    end
+    g_old = open_idle_message(200, 900, 4096 + 32);
+    drain();
+    for (int i = 0; i < FENCE_ENTRIES; i++) begin
+        void'(offer_fence(100 + i, gens[i], gen_id[gens[i]], gen_epoch[gens[i]]));
+    end
+    drain();
+    if (open_fences() != FENCE_ENTRIES) begin
+        fail($sformatf("%0d of %0d fences taken", open_fences(), FENCE_ENTRIES));
+    end
+
+    // a request held while the tracker is full sees its message complete, and the ID is reused
+    // at the other epoch and then at the same epoch before the request gets an entry
+    held_tag = offer_fence(901, g_old, 8'd200, gen_epoch[g_old]);
+    fence_hold_expected = 1'b1;
+    expect_held("a request with the tracker full", 50);
+    send_all(g_old, 0);
+    drain();
+    g_mid = open_idle_message(200, 902, 96);
+    send_all(g_mid, 1);
+    drain();
+    g_new = open_idle_message(200, 903, 4096);
+    drain();
+    if (gen_epoch[g_new] != gen_epoch[g_old] || !fence_req_valid) begin
+        fail("held request setup went wrong");
+    end
+    fence_hold_expected = 1'b0;
+    send_all(gens[0], 2);
+    drain();
+    if (fence_state.exists(held_tag) && fence_state[held_tag] != 2) begin
+        fail("the held request waited for the reused ID");
+    end
+    for (int i = 1; i < FENCE_ENTRIES; i++) begin
+        send_all(gens[i], i % 4);
+    end
+    send_all(g_new, 3);
+    drain();
+
+    // a second request on a queue pair that holds an entry
+    g_a = open_idle_message(10, 50, 256);
+    g_b = open_idle_message(11, 50, 256);
+    drain();
+    tag_a = offer_fence(50, g_a, 8'd10, gen_epoch[g_a]);
+    tag_b = offer_fence(50, g_b, 8'd11, gen_epoch[g_b]);
+    fence_hold_expected = 1'b1;
+    expect_held("a second request on one queue pair", 60);
+    fence_hold_expected = 1'b0;
+    send_all(g_a, 0);
+    drain();
+    if (fence_state[tag_a] != 2 || fence_state[tag_b] != 1) begin
+        fail("second request on one queue pair was not taken after the first release");
+    end
+    send_all(g_b, 1);
+    drain();
+
+    // a reused ID fenced with each epoch
+    begin
+        int g_first;
+        int g_second;
+        int tag_stale;
+        int tag_current;
+        g_first = open_idle_message(77, 60, 512);
+        send_all(g_first, 0);
+        drain();
+        g_second = open_idle_message(77, 60, 512);
+        drain();
+        tag_stale = offer_fence(61, g_second, 8'd77, gen_epoch[g_first]);
+        tag_current = offer_fence(62, g_second, 8'd77, gen_epoch[g_second]);
+        drain();
+        if (fence_state[tag_stale] != 2) begin
+            fail("fence on the completed epoch of a reused ID was not released at once");
+        end
+        if (fence_state[tag_current] != 1) begin
+            fail("fence on the outstanding epoch of a reused ID was released early");
+        end
+        send_all(g_second, 2);
+        drain();
+    end
+
+    // a fence on a message that was never written
+    void'(offer_fence(63, -1, 8'd222, 1'b0));
+    drain();
+
+    // a fence in the cycle after its context write
+    begin
+        int g;
+        g = open_idle_message(90, 64, 4096);
+        void'(offer_fence(65, g, 8'd90, gen_epoch[g]));
+        drain(300);
+        send_all(g, 3);
+        drain();
+    end
+    final_checks();
+endtask
+
+// Races against the record accept
+// A record is held at cmpl_ready. Then a context write naming it as predecessor, or a fence on it,
+// is handshaken `offset` cycles before the record is accepted (negative: after).
+task automatic race_one(bit fence, int offset, int round);
+    int g_pred;
+    int g_next;
+    int qp;
+    qp = 4000 + round;
+    cmpl_hold = 1'b1;
+    g_pred = open_idle_message(100 + round % 100, qp, 64);
+    send_all(g_pred, round % 4);
+    drain(30);
+    while (!cmpl_valid) begin
+        wait_cycles(1);
+    end
+    wait_cycles(2);
+    if (offset < 0) begin
+        cmpl_hold = 1'b0;
+        wait_cycles(-offset);
+    end
+    if (fence) begin
+        void'(offer_fence(qp, g_pred, gen_id[g_pred], gen_epoch[g_pred]));
+    end else begin
+        g_next = open_message(200 + round % 40, qp, 96, alloc_base(96, 3), 1'b0);
+    end
+    if (offset >= 0) begin
+        wait_cycles(offset);
+        cmpl_hold = 1'b0;
+    end
+    if (!fence) begin
+        send_all(g_next, (round + 1) % 4);
+    end
+    drain(40);
+endtask
+
+task automatic test_race();
+    start_up();
+    fence_deadline_check = 1'b1;
+    cmpl_ready_pct = 100;
+    for (int offset = -3; offset <= CTX_WRITE_LATENCY + FENCE_JUDGE_DELAY + 3; offset++) begin
+        race_one(1'b0, offset, offset + 10);
+        race_one(1'b1, offset, offset + 40);
+    end
+    cmpl_hold = 1'b0;
+
+    // the same races with random timing and queue pairs shared by many messages
+    qp_count = 3;
+    max_live = 40;
+    cmpl_ready_pct = 40;
+    fork
+        random_traffic(cycle + 6000, 32, 3000, 64, -1);
+        random_fences(cycle + 6000, 20);
+    join
+    final_checks();
+endtask
+
+// Fences on random outstanding messages, one queue pair at a time
+task automatic random_fences(longint stop_cycle, int spacing);
+    while (cycle < stop_cycle) begin
+        int g;
+        wait_cycles(urange(1, 2 * spacing));
+        g = gen_count - 1 - urange(0, 3);
+        if (g >= 0 && (gen_state[g] == GEN_LIVE || gen_state[g] == GEN_CLOSED) && fence_q.size() < 2) begin
+            void'(offer_fence(urange(0, 40), g, gen_id[g], chance(80) ? gen_epoch[g] : ~gen_epoch[g]));
+        end
+    end
+endtask
+
+// Random traffic with backpressure on every port
+task automatic test_backpressure();
+    start_up();
+    awready_pct = 60;
+    wready_pct = 55;
+    b_latency_min = 1;
+    b_latency_max = 300;
+    cmpl_ready_pct = 50;
+    rel_ready_pct = 50;
+    ctx_valid_pct = 50;
+    fence_valid_pct = 60;
+    plane_valid_pct = 70;
+    fork
+        random_traffic(cycle + 12000, 1, 40000, 256, -1);
+        random_fences(cycle + 12000, 40);
+    join
+    awready_pct = 100;
+    wready_pct = 100;
+    final_checks();
+endtask
+
+// Drops, beat-count errors and error responses, all counted
+task automatic test_random();
+    start_up();
+    awready_pct = 85;
+    wready_pct = 85;
+    b_latency_min = 20;
+    b_latency_max = 120;
+    cmpl_ready_pct = 80;
+    fault_pct = 25;
+    fault_kinds = '{CHUNK_BAD_EPOCH, CHUNK_BAD_INDEX, CHUNK_BAD_OFFSET, CHUNK_BAD_LAST, CHUNK_BAD_IMM,
+                    CHUNK_NO_CONTEXT};
+    bresp_error_pct = 4;
+    pause_pct = 10;
+    fork
+        random_traffic(cycle + 6000, 1, 20000, 256, -1);
+        random_fences(cycle + 6000, 60);
+    join
+    drain();
+    bresp_error_pct = 0;
+    fault_kinds = '{CHUNK_SHORT, CHUNK_LONG, CHUNK_BAD_OFFSET, CHUNK_NO_CONTEXT};
+    random_traffic(cycle + 6000, 1, 20000, 256, -1);
+    final_checks();
+endtask
+
+// Resets
+
+// Register reads during a core reset answer status 3, or 0 if they finished before it
+task automatic ring_read_during_core_reset();
+    logic [31:0] value;
+    logic [3:0] status;
+    bit answered;
+    ring_access(1'b0, REG_RECORDS, 32'h0, value, status, answered, 1, 200);
+    if (!answered) begin
+        fail("ring read during a core reset got no answer");
+    end else if (status != 4'h3 && status != 4'h0) begin
+        fail($sformatf("ring read during a core reset answered status %0d", status));
+    end
+endtask
+
+// Offers a context, a fence, a chunk without context and a chunk of the new message in the
+// first cycle after the core reset ends
+task automatic first_cycle_access(bit core, bit ring);
+    int g;
+    wait (rst_core_n == 1'b0 || !core);
+    @(negedge clk_core);
+    @(negedge clk_core);
+    if (core) begin
+        chunk_item_t orphan;
+        g = open_idle_message(245, 77, 300);
+        send_all(g, 1);
+        void'(offer_fence(78, -1, 8'd251, 1'b0));
+        orphan = make_chunk(g, 0, CHUNK_NO_CONTEXT);
+        orphan.g = -1;
+        plane_q[0].push_front(orphan);
+        count_drops[0][CAUSE_NO_CONTEXT]++;
+    end
+endtask
+
+task automatic reset_round(bit core, bit ring, bit traffic);
+    longint stop_cycle;
+    if (traffic) begin
+        stop_cycle = cycle + 1500;
+        fork
+            random_traffic(stop_cycle, 1, 9000, 128, -1);
+            random_fences(stop_cycle, 50);
+        join_none
+        wait_cycles(urange(300, 1200));
+    end
+    fork
+        pulse_reset(core, ring, 64.0);
+        first_cycle_access(core, ring);
+        if (core && !ring) begin
+            ring_read_during_core_reset();
+        end
+    join
+    if (ring) begin
+        bit ok;
+        // the first ENUMERATE may be lost while the node's own reset is still being released
+        ring_strict = 1'b0;
+        ring_enumerate(ok);
+        ring_strict = 1'b1;
+        if (!ok) begin
+            ring_setup();
+        end
+    end
+    if (traffic) begin
+        while (cycle < stop_cycle) begin
+            wait_cycles(1);
+        end
+    end
+    wait_ready();
+    drain();
+    check_counters();
+    expect_register(REG_CONFIG, 32'hF, "CONFIG");
+endtask
+
+task automatic test_reset();
+    // from a random start state, both resets at the minimum length
+    id_limit = 240;
+    pulse_reset(1'b1, 1'b1, 64.0);
+    wait_ready();
+    ring_setup();
+    expect_register(REG_ID_VERSION, 32'h5750_0100, "ID_VERSION");
+    expect_register(REG_FENCE_ENTRIES, FENCE_ENTRIES, "FENCE_ENTRIES");
+    check_counters();
+    awready_pct = 80;
+    wready_pct = 80;
+    b_latency_min = 10;
+    b_latency_max = 200;
+    cmpl_ready_pct = 70;
+
+    // bits of a message cut by a core reset must not survive into the next message on the ID
+    begin
+        int g;
+        g = open_idle_message(7, 70, 3 * 4096);
+        plane_q[0].push_back(make_chunk(g, 0, CHUNK_GOOD));
+        plane_q[1].push_back(make_chunk(g, 1, CHUNK_GOOD));
+        drain();
+        pulse_reset(1'b1, 1'b0, 64.0);
+        wait_ready();
+        g = open_idle_message(7, 70, 3 * 4096);
+        plane_q[2].push_back(make_chunk(g, 2, CHUNK_GOOD));
+        drain(300);
+        if (gen_state[g] != GEN_LIVE) begin
+            fail("ID 7 completed after a core reset with one of three chunks");
+        end
+        plane_q[3].push_back(make_chunk(g, 0, CHUNK_GOOD));
+        plane_q[0].push_back(make_chunk(g, 1, CHUNK_GOOD));
+        drain();
+        check_counters();
+    end
+
+    // each reset alone and both together, idle and in mid-traffic
+    reset_round(1'b1, 1'b0, 1'b0);
+    reset_round(1'b0, 1'b1, 1'b0);
+    reset_round(1'b1, 1'b1, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+        reset_round(1'b1, 1'b0, 1'b1);
+        reset_round(1'b0, 1'b1, 1'b1);
+        reset_round(1'b1, 1'b1, 1'b1);
+    end
+    final_checks();
+endtask
+
+// Resets in each ring cycle of a register write that crosses into the core
+task automatic test_ring_reset();
+    logic [31:0] value;
+    logic [3:0] status;
+    logic [31:0] config_now;
+    start_up();
+    config_now = 32'hF;
+    for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 16; offset++) begin
+            bit core;
+            bit ring;
+            bit answered;
+            logic [31:0] config_new;
+            logic [31:0] readback;
+            core = kind != 1;
+            ring = kind != 0;
+            config_new = config_now ^ 32'h6;
+            ring_strict = !ring;
+            fork
+                ring_access(1'b1, REG_CONFIG, config_new, readback, status, answered, 1, 60);
+                begin
+                    repeat (offset) @(negedge clk_ring);
+                    pulse_reset(core, ring, 64.0);
+                end
+            join
+            ring_strict = 1'b1;
+            if (!ring && !answered) begin
+                fail($sformatf("write in a core reset at ring cycle %0d got no answer", offset));
+            end
+            if (!ring && answered && status != 4'h0 && status != 4'h3) begin
+                fail($sformatf("write in a core reset at ring cycle %0d answered status %0d", offset, status));
+            end
+            wait_ready();
+            if (ring) begin
+                bit ok;
+                repeat (4) @(negedge clk_ring);
+                ring_enumerate(ok);
+                if (!ok) begin
+                    fail($sformatf("no ENUMERATE after a ring reset at ring cycle %0d", offset));
+                    ring_setup();
+                end
+            end
+            ring_read(REG_CONFIG, value, status);
+            if (core) begin
+                if (value != 32'hF) begin
+                    fail($sformatf("CONFIG is %h after a core reset at ring cycle %0d", value, offset));
+                end
+                config_now = 32'hF;
+            end else begin
+                if (value != config_now && value != config_new) begin
+                    fail($sformatf("CONFIG is %h after a ring reset at ring cycle %0d, neither %h nor %h", value,
+                                   offset, config_now, config_new));
+                end
+                config_now = value;
+            end
+        end
+    end
+    ring_write(REG_CONFIG, 32'hF, status);
+    expect_register(REG_CONFIG, 32'hF, "CONFIG");
+
+    // the core still carries traffic, and a read-only write and an unmapped read are refused
+    begin
+        int g;
+        g = open_idle_message(3, 3, 5000);
+        send_all(g, 0);
+        drain();
+    end
+    ring_write(REG_RECORDS, 32'h55, status);
+    if (status != 4'h2) begin
+        fail($sformatf("write to RECORDS answered status %0d, expected 2", status));
+    end
+    ring_read(16'h120, value, status);
+    if (status != 4'h1) begin
+        fail($sformatf("read of 0x120 answered status %0d, expected 1", status));
+    end
+    final_checks();
+endtask
+
+// Case files from the reference model
+
+logic [255:0] case_words [0:4095];
+int case_gen [int];
+logic [127:0] case_records [int];
+int case_counter_addr [$];
+longint case_counter_value [$];
+longint case_spans [$];
+int case_span_beats [$];
+
+task automatic run_case(string path);
+    int records_expected;
+    start_up();
+    case_mode = 1'b1;
+    page_owner.delete();
+    beat_written.delete();
+    beat_acked.delete();
+    case_gen.delete();
+    case_records.delete();
+    case_counter_addr.delete();
+    case_counter_value.delete();
+    case_spans.delete();
+    case_span_beats.delete();
+    fence_expected.delete();
+    error_ranges.delete();
+    for (int i = 0; i < 4096; i++) begin
+        case_words[i] = '0;
+    end
+    $readmemh(path, case_words);
+    if (case_words[0][255:248] == OP_END) begin
+        fail({"case file is empty or missing: ", path});
+        return;
+    end
+
+    // expectations first
+    records_expected = 0;
+    for (int i = 0; i < 4096 && case_words[i][255:248] != OP_END; i++) begin
+        logic [255:0] w;
+        w = case_words[i];
+        case (w[255:248])
+            OP_EXP_RECORD: begin
+                case_records[int'(w[159:128])] = w[127:0];
+                records_expected++;
+            end
+            OP_EXP_SPAN: begin
+                case_spans.push_back(longint'(w[63:0]));
+                case_span_beats.push_back(int'(w[71:64]));
+            end
+            OP_EXP_RELEASE: fence_expected[int'(w[23:0])] = 1'b1;
+            OP_EXP_COUNTER: begin
+                case_counter_addr.push_back(int'(w[15:0]));
+                case_counter_value.push_back(longint'(w[47:16]));
+            end
+            default: ;
+        endcase
+    end
+
+    // stimulus in file order
+    for (int i = 0; i < 4096 && case_words[i][255:248] != OP_END; i++) begin
+        logic [255:0] w;
+        w = case_words[i];
+        case (w[255:248])
+            OP_CTX: begin
+                ctx_item_t item;
+                int model_g;
+                item.word = w[127:0];
+                item.accept = w[160];
+                item.gap = 0;
+                item.g = -1;
+                model_g = int'(w[159:128]);
+                if (item.accept && model_g >= 0) begin
+                    int g;
+                    g = new_gen(w[7:0], w[8], int'(w[118:99]), longint'(w[72:9]), int'(w[91:73]), 1'b0, 32'h0);
+                    gen_tag[g] = w[172:161];
+                    gen_has_record[g] = case_records.exists(model_g);
+                    if (gen_has_record[g]) begin
+                        gen_record[g] = case_records[model_g];
+                    end
+                    case_gen[model_g] = g;
+                    item.g = g;
+                end
+                ctx_q.push_back(item);
+            end
+            OP_CHUNK: begin
+                chunk_item_t item;
+                int model_g;
+                item.tuser = w[66:0];
+                item.beats = int'(w[74:67]);
+                item.good = int'(w[82:75]);
+                item.poison = w[83];
+                item.tag = w[95:84];
+                item.gap = int'(w[103:96]);
+                item.pause_at = 0;
+                item.pause = 0;
+                model_g = int'(w[137:106]);
+                item.g = case_gen.exists(model_g) ? case_gen[model_g] : -1;
+                plane_q[w[105:104]].push_back(item);
+            end
+            OP_FENCE: begin
+                fence_item_t item;
+                int model_g;
+                model_g = int'(w[84:53]);
+                item.data = w[52:0];
+                item.after_g = case_gen.exists(model_g) ? case_gen[model_g] : -1;
+                item.gap = 0;
+                fence_q.push_back(item);
+            end
+            OP_WAIT: wait_cycles(int'(w[31:0]));
+            OP_DRAIN: drain();
+            OP_BHOLD: begin
+                b_hold = w[0];
+                if (!w[0]) begin
+                    release_all_b();
+                end
+            end
+            OP_CHOLD: cmpl_hold = w[0];
+            OP_ERRRANGE: if (w[129:128] == 2'b00) begin
+                error_ranges.delete();
+            end else begin
+                error_range_t range;
+                range.low = longint'(w[63:0]);
+                range.high = longint'(w[127:64]);
+                range.resp = w[129:128];
+                error_ranges.push_back(range);
+            end
+            OP_EXP_RECORD, OP_EXP_SPAN, OP_EXP_RELEASE, OP_EXP_COUNTER: ;
+            default: fail($sformatf("%s word %0d has an unknown operation %h", path, i, w[255:248]));
+        endcase
+    end
+
+    // results against the model
+    b_hold = 1'b0;
+    release_all_b();
+    cmpl_hold = 1'b0;
+    drain();
+    foreach (case_records[model_g]) begin
+        if (!case_gen.exists(model_g) || gen_state[case_gen[model_g]] != GEN_CLOSED) begin
+            fail($sformatf("%s: expected record %h was not sent", path, case_records[model_g]));
+        end
+    end
+    if (count_records != records_expected) begin
+        fail($sformatf("%s: %0d records, the model expects %0d", path, count_records, records_expected));
+    end
+    foreach (fence_expected[tag]) begin
+        if (!fence_state.exists(tag) || fence_state[tag] != 2) begin
+            fail($sformatf("%s: expected release of tag %0d was not sent", path, tag));
+        end
+    end
+    foreach (case_spans[k]) begin
+        for (int b = 0; b < case_span_beats[k]; b++) begin
+            if (!beat_written.exists((case_spans[k] >> 5) + b)) begin
+                fail($sformatf("%s: host beat 0x%h was never written", path, case_spans[k] + 32 * b));
+                break;
+            end
+        end
+    end
+    for (int p = 0; p < 4; p++) begin
+        expect_register(reg_bresp_errors(p), count_bresp_errors[p], $sformatf("BRESP_ERRORS_%0d", p));
+    end
+    foreach (case_counter_addr[k]) begin
+        expect_register(16'(case_counter_addr[k]), case_counter_value[k], $sformatf("register 0x%h",
+                        case_counter_addr[k]));
+    end
+    $display("case %s: %0d records, %0d releases as the model expects", path, count_records, count_releases);
+    fence_state.delete();
+    case_mode = 1'b0;
+endtask
+
+task automatic test_cases();
+    string paths [$] = '{"tests/cases/drops.hex", "tests/cases/duplicates.hex", "tests/cases/reuse.hex",
+                         "tests/cases/beat_count.hex", "tests/cases/errors.hex", "tests/cases/order.hex"};
+    foreach (paths[i]) begin
+        run_case(paths[i]);
+    end
+endtask
+
+task automatic run_test(string name);
+    case (name)
+        "workload": test_workload();
+        "offered": test_offered();
+        "short": test_short();
+        "coverage": test_coverage();
+        "cases": test_cases();
+        "fence": test_fence();
+        "race": test_race();
+        "backpressure": test_backpressure();
+        "random": test_random();
+        "reset": test_reset();
+        "ring_reset": test_ring_reset();
+        default: fail({"unknown run ", name});
+    endcase
+endtask
