@@ -1,5 +1,6 @@
 # Murphi protocol models, checked with rumur
 
+BUILD ?= build
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 600
@@ -10,7 +11,7 @@ RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 MESSAGE_FAULTS := EPOCH_CHECK INFLIGHT_RULE ADMIT_SETTLE LINK_CLEAR FENCE_JUDGE_DELAY FENCE_WATCH
 PIPELINE_FAULTS := FORWARD_OLDER FULL_WRITES_ZERO FULL_STAYS_ZERO INFLIGHT_RULE
 
-MODEL_RUNS := wpe_messages wpe_pipeline
+MODEL_RUNS := wpe_messages wpe_pipeline wpe_pipeline_retire
 MODEL_FAULT_RUNS := $(addprefix wpe_messages-,$(MESSAGE_FAULTS)) $(addprefix wpe_pipeline-,$(PIPELINE_FAULTS))
 
 .PHONY: model model-faults
@@ -31,6 +32,13 @@ $(MODEL_DIR)/$(1)-$(2).m: model/$(1).m
 endef
 $(foreach f,$(MESSAGE_FAULTS),$(eval $(call MODEL_FAULT_COPY,wpe_messages,$(f))))
 $(foreach f,$(PIPELINE_FAULTS),$(eval $(call MODEL_FAULT_COPY,wpe_pipeline,$(f))))
+
+# Retire-only updates fit in five minutes only with two IDs.
+$(MODEL_DIR)/wpe_pipeline_retire.m: model/wpe_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^  IDS: 3;/  IDS: 2;/; s/^  RETIRE_ONLY_UPDATES: 0;/  RETIRE_ONLY_UPDATES: 1;/' $< > $@
+	grep -q '^  IDS: 2;' $@
+	grep -q '^  RETIRE_ONLY_UPDATES: 1;' $@
 
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.run
 

@@ -1,6 +1,7 @@
 -- datca-wpe message protocol: chunks, B responses, coverage, records, fences and ID reuse
 
 const
+  -- model size, cut down to finish within five minutes
   PLANES: 2;
   BURSTS: 1;
   MAX_CHUNKS: 2;
@@ -33,7 +34,7 @@ type
     id: MessageId;
     epoch: boolean;
     chunk: ChunkIndex;
-    issued: BurstCount;
+    sent: BurstCount;
     acked: BurstCount;
     admit_pending: boolean;
   end;
@@ -121,7 +122,7 @@ var
   fence_entry: FenceEntry;
   ghost: array [MessageId] of Ghost;
 
--- helpers
+-- common procedures
 
 procedure clear_plane(p: Plane);
 begin
@@ -129,7 +130,7 @@ begin
   undefine planes[p].id;
   undefine planes[p].epoch;
   undefine planes[p].chunk;
-  undefine planes[p].issued;
+  undefine planes[p].sent;
   undefine planes[p].acked;
   undefine planes[p].admit_pending;
 end;
@@ -384,7 +385,7 @@ ruleset p: Plane do
         error "chunk of an old message placed in a new message";
       end;
       planes[p].state := P_WRITE;
-      planes[p].issued := 0;
+      planes[p].sent := 0;
       planes[p].acked := 0;
       planes[p].admit_pending := true;
     else
@@ -408,18 +409,18 @@ ruleset p: Plane do
     planes[p].admit_pending := false;
   end;
 
-  rule "burst issued"
-    planes[p].state = P_WRITE & planes[p].issued < BURSTS
+  rule "burst written"
+    planes[p].state = P_WRITE & planes[p].sent < BURSTS
   ==>
   begin
     if ghost[planes[p].id].recorded then
       error "write after the record";
     end;
-    planes[p].issued := planes[p].issued + 1;
+    planes[p].sent := planes[p].sent + 1;
   end;
 
   rule "B response"
-    planes[p].state = P_WRITE & planes[p].acked < planes[p].issued
+    planes[p].state = P_WRITE & planes[p].acked < planes[p].sent
   ==>
   begin
     planes[p].acked := planes[p].acked + 1;
@@ -428,9 +429,9 @@ ruleset p: Plane do
     end;
   end;
 
-  -- The ack tracker compares counts only once the last burst is issued.
+  -- The ack tracker compares counts only once the last burst is sent.
   rule "chunk acknowledged"
-    planes[p].state = P_WRITE & planes[p].issued = BURSTS & planes[p].acked = BURSTS
+    planes[p].state = P_WRITE & planes[p].sent = BURSTS & planes[p].acked = BURSTS
   ==>
   begin
     planes[p].state := P_COVER;

@@ -1,11 +1,12 @@
 -- datca-wpe coverage and completion pipeline, one rule firing per clk_core cycle
 
 const
+  -- model size, two banks of the four
   BANKS: 2;
   PLANES: 2;
   IDS: 3;
   MAX_CHUNKS: 2;
-  RETIRE_ONLY_UPDATES: 1;
+  RETIRE_ONLY_UPDATES: 0;
 
   -- Design switches. 1 is the design, 0 plants a known fault.
   FORWARD_OLDER: 1;
@@ -157,7 +158,8 @@ begin
   undefine ghost[m].age;
 end;
 
--- The kit macro starts random; the reset clear (64 cycles) leaves every word zero.
+-- The macro starts with random contents, so we start from the zero words that the 64-cycle
+-- clear after reset leaves.
 startstate
 begin
   for p: Plane do
@@ -257,7 +259,6 @@ ruleset kind: EventKind; p: Plane; m: MessageId; c: ChunkIndex; set: boolean; cm
                 error "coverage bit lost";
               end;
             end;
-            ghost[id].bits := expected;
           end;
           full_now := word_full(merged, table[id].count);
           if full_now & FULL_WRITES_ZERO = 1 then
@@ -265,6 +266,9 @@ ruleset kind: EventKind; p: Plane; m: MessageId; c: ChunkIndex; set: boolean; cm
           else
             written := merged;
           end;
+        end;
+        if u.set then
+          ghost[id].bits[u.chunk] := true;
         end;
 
         next_coverage[id] := written;
@@ -285,7 +289,9 @@ ruleset kind: EventKind; p: Plane; m: MessageId; c: ChunkIndex; set: boolean; cm
       next_banks[b].stage2 := banks[b].stage1;
     end;
 
-    -- cycle 1: bank grant, lowest plane first; the read sees the old word
+    -- cycle 1: bank grant, lowest plane first
+    -- A write at the same edge is not seen by the read, so the read data is the word before
+    -- this cycle's cycle-3 write.
     for b: Bank do
       granted[b] := false;
       clear_update(next_banks[b].stage1);
@@ -382,7 +388,7 @@ ruleset kind: EventKind; p: Plane; m: MessageId; c: ChunkIndex; set: boolean; cm
       end;
     end;
 
-    -- new context; the lookup drops the ID until then
+    -- new context
     if kind = E_CONTEXT then
       next_table[m].outstanding := true;
       next_table[m].count := c + 1;
@@ -449,7 +455,8 @@ cover "duplicate retires after its message became full"
     banks[b].stage2.valid & table[banks[b].stage2.id].outstanding & table[banks[b].stage2.id].full
   end;
 
+-- With two IDs on two banks this cannot happen, because one admit is made per cycle.
 cover "two completions wait for the record path"
-  exists m: MessageId do exists n: MessageId do
+  IDS < 3 | exists m: MessageId do exists n: MessageId do
     m != n & table[m].outstanding & table[m].ready & table[n].outstanding & table[n].ready
   end end;

@@ -176,12 +176,9 @@ module wpe
     logic [PLANES-1:0][IMM_WIDTH-1:0]       lk_imm;
     logic [PLANES-1:0]                      lr_valid;
     logic                                   lr_admit;
-    logic [2:0]                             lr_cause;
     logic [ADDR_WIDTH-1:0]                  lr_base;
     logic [BEATS_WIDTH-1:0]                 lr_beats;
     logic [STRB_WIDTH-1:0]                  lr_strb_last;
-    logic [QP_WIDTH-1:0]                    lr_qp;
-    logic [LENGTH_WIDTH-1:0]                lr_length;
     logic [COUNT_WIDTH-1:0]                 lr_count;
 
     // Ack tracker slots
@@ -190,11 +187,9 @@ module wpe
     logic [PLANES-1:0][ID_WIDTH-1:0]        at_open_id;
     logic [PLANES-1:0]                      at_open_epoch;
     logic [PLANES-1:0][CHUNK_WIDTH-1:0]     at_open_chunk;
-    logic [PLANES-1:0][QP_WIDTH-1:0]        at_open_qp;
-    logic [PLANES-1:0][LENGTH_WIDTH-1:0]    at_open_length;
     logic [PLANES-1:0][COUNT_WIDTH-1:0]     at_open_count;
-    logic [PLANES-1:0]                      at_issue;
-    logic [PLANES-1:0][2:0]                 at_issue_slot;
+    logic [PLANES-1:0]                      at_burst;
+    logic [PLANES-1:0][2:0]                 at_burst_slot;
     logic [PLANES-1:0]                      at_close;
     logic [PLANES-1:0][2:0]                 at_close_slot;
     logic [PLANES-1:0]                      at_close_bad;
@@ -235,29 +230,26 @@ module wpe
     logic [PLANES-1:0][CHUNK_WIDTH-1:0]     cu_chunk;
     logic [PLANES-1:0]                      cu_set;
     logic [PLANES-1:0]                      cu_error;
-    logic [PLANES-1:0][QP_WIDTH-1:0]        cu_qp;
-    logic [PLANES-1:0][LENGTH_WIDTH-1:0]    cu_length;
     logic [PLANES-1:0][COUNT_WIDTH-1:0]     cu_count;
     logic [3:0]                             cv_valid;
     logic [3:0][ID_WIDTH-1:0]               cv_id;
-    logic [3:0]                             cv_epoch;
     logic [3:0]                             cv_full;
     logic [3:0]                             cv_error;
-    logic [3:0][QP_WIDTH-1:0]               cv_qp;
-    logic [3:0][LENGTH_WIDTH-1:0]           cv_length;
+    logic [PLANES-1:0][ACK_SLOTS-1:0]       tracker_held_valid;
+    logic [PLANES-1:0][ACK_SLOTS-1:0][ID_WIDTH-1:0] tracker_held_id;
+    logic [PLANES-1:0][ACK_SLOTS-1:0]       tracker_held_epoch;
+    logic [7:0]                             coverage_held_valid;
+    logic [7:0][ID_WIDTH-1:0]               coverage_held_id;
+    logic [7:0]                             coverage_held_epoch;
     logic                                   cov_init_done;
 
     // Message state and context events
     logic [MESSAGES-1:0]                    msg_outstanding;
     logic [MESSAGES-1:0]                    msg_epoch;
     logic [MESSAGES-1:0]                    msg_full;
-    logic [MESSAGES-1:0]                    msg_inflight_high;
     logic                                   ctxw_valid;
     logic [ID_WIDTH-1:0]                    ctxw_id;
     logic                                   ctxw_epoch;
-    logic [QP_WIDTH-1:0]                    ctxw_qp;
-    logic [LENGTH_WIDTH-1:0]                ctxw_length;
-    logic [COUNT_WIDTH-1:0]                 ctxw_count;
     logic [ID_WIDTH-1:0]                    ctxw_pred_id;
     logic                                   ctxw_pred_valid;
     logic                                   adm_valid;
@@ -420,23 +412,18 @@ module wpe
             .lk_imm         (lk_imm[p]),
             .lr_valid       (lr_valid[p]),
             .lr_admit       (lr_admit),
-            .lr_cause       (lr_cause),
             .lr_base        (lr_base),
             .lr_beats       (lr_beats),
             .lr_strb_last   (lr_strb_last),
-            .lr_qp          (lr_qp),
-            .lr_length      (lr_length),
             .lr_count       (lr_count),
             .at_open        (at_open[p]),
             .at_open_slot   (at_open_slot[p]),
             .at_open_id     (at_open_id[p]),
             .at_open_epoch  (at_open_epoch[p]),
             .at_open_chunk  (at_open_chunk[p]),
-            .at_open_qp     (at_open_qp[p]),
-            .at_open_length (at_open_length[p]),
             .at_open_count  (at_open_count[p]),
-            .at_issue       (at_issue[p]),
-            .at_issue_slot  (at_issue_slot[p]),
+            .at_burst       (at_burst[p]),
+            .at_burst_slot  (at_burst_slot[p]),
             .at_close       (at_close[p]),
             .at_close_slot  (at_close_slot[p]),
             .at_close_bad   (at_close_bad[p]),
@@ -464,11 +451,9 @@ module wpe
             .at_open_id     (at_open_id[p]),
             .at_open_epoch  (at_open_epoch[p]),
             .at_open_chunk  (at_open_chunk[p]),
-            .at_open_qp     (at_open_qp[p]),
-            .at_open_length (at_open_length[p]),
             .at_open_count  (at_open_count[p]),
-            .at_issue       (at_issue[p]),
-            .at_issue_slot  (at_issue_slot[p]),
+            .at_burst       (at_burst[p]),
+            .at_burst_slot  (at_burst_slot[p]),
             .at_close       (at_close[p]),
             .at_close_slot  (at_close_slot[p]),
             .at_close_bad   (at_close_bad[p]),
@@ -483,9 +468,10 @@ module wpe
             .cu_chunk       (cu_chunk[p]),
             .cu_set         (cu_set[p]),
             .cu_error       (cu_error[p]),
-            .cu_qp          (cu_qp[p]),
-            .cu_length      (cu_length[p]),
             .cu_count       (cu_count[p]),
+            .held_valid     (tracker_held_valid[p]),
+            .held_id        (tracker_held_id[p]),
+            .held_epoch     (tracker_held_epoch[p]),
             .ev_bresp_error (ev_bresp_error[p])
         );
     end
@@ -509,19 +495,13 @@ module wpe
         .lk_imm            (lk_imm),
         .lr_valid          (lr_valid),
         .lr_admit          (lr_admit),
-        .lr_cause          (lr_cause),
         .lr_base           (lr_base),
         .lr_beats          (lr_beats),
         .lr_strb_last      (lr_strb_last),
-        .lr_qp             (lr_qp),
-        .lr_length         (lr_length),
         .lr_count          (lr_count),
         .ctxw_valid        (ctxw_valid),
         .ctxw_id           (ctxw_id),
         .ctxw_epoch        (ctxw_epoch),
-        .ctxw_qp           (ctxw_qp),
-        .ctxw_length       (ctxw_length),
-        .ctxw_count        (ctxw_count),
         .ctxw_pred_id      (ctxw_pred_id),
         .ctxw_pred_valid   (ctxw_pred_valid),
         .adm_valid         (adm_valid),
@@ -531,7 +511,6 @@ module wpe
         .msg_outstanding   (msg_outstanding),
         .msg_epoch         (msg_epoch),
         .msg_full          (msg_full),
-        .msg_inflight_high (msg_inflight_high),
         .rec_rd_valid      (rec_rd_valid),
         .rec_rd_ready      (rec_rd_ready),
         .rec_rd_id         (rec_rd_id),
@@ -615,19 +594,17 @@ module wpe
         .cu_chunk        (cu_chunk),
         .cu_set          (cu_set),
         .cu_error        (cu_error),
-        .cu_qp           (cu_qp),
-        .cu_length       (cu_length),
         .cu_count        (cu_count),
         .msg_outstanding (msg_outstanding),
         .msg_epoch       (msg_epoch),
         .msg_full        (msg_full),
         .cv_valid        (cv_valid),
         .cv_id           (cv_id),
-        .cv_epoch        (cv_epoch),
         .cv_full         (cv_full),
         .cv_error        (cv_error),
-        .cv_qp           (cv_qp),
-        .cv_length       (cv_length),
+        .held_valid      (coverage_held_valid),
+        .held_id         (coverage_held_id),
+        .held_epoch      (coverage_held_epoch),
         .cov_init_done   (cov_init_done)
     );
 
@@ -635,6 +612,7 @@ module wpe
     wpe_completion completion (
         .clk               (clk_core),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .ctxw_valid        (ctxw_valid),
         .ctxw_id           (ctxw_id),
         .ctxw_epoch        (ctxw_epoch),
@@ -647,14 +625,16 @@ module wpe
         .msg_outstanding   (msg_outstanding),
         .msg_epoch         (msg_epoch),
         .msg_full          (msg_full),
-        .msg_inflight_high (msg_inflight_high),
         .cv_valid          (cv_valid),
         .cv_id             (cv_id),
-        .cv_epoch          (cv_epoch),
         .cv_full           (cv_full),
         .cv_error          (cv_error),
-        .cv_qp             (cv_qp),
-        .cv_length         (cv_length),
+        .tracker_held_valid  (tracker_held_valid),
+        .tracker_held_id     (tracker_held_id),
+        .tracker_held_epoch  (tracker_held_epoch),
+        .coverage_held_valid (coverage_held_valid),
+        .coverage_held_id    (coverage_held_id),
+        .coverage_held_epoch (coverage_held_epoch),
         .rec_rd_valid      (rec_rd_valid),
         .rec_rd_ready      (rec_rd_ready),
         .rec_rd_id         (rec_rd_id),

@@ -1,9 +1,9 @@
-// Each slot follows one chunk from its admission to its coverage update. The
-// plane counts its bursts in (at_burst) and the four masters count them back
-// (bid plane field equal to PLANE), up to four answers in one cycle. The
-// counts are compared only once the plane has closed the chunk, because a
-// pause in the input can leave them equal half way through a chunk. The
-// completion unit reads the message of every busy slot to see what is in flight.
+// Each slot follows one chunk from its admission to its coverage update, and
+// the completion unit watches the busy slots to see which messages still have
+// a chunk in flight. The plane counts bursts in (at_burst) and the four masters
+// count them back (bid plane field equal to PLANE), up to four in one cycle.
+// The count is only trusted once the plane has closed the chunk, because a
+// pause in the input can bring it to zero half way through a chunk.
 module wpe_ack_tracker #(
     parameter int PLANE = 0
 ) (

@@ -1,10 +1,10 @@
-// We keep a few flags for each of the 256 messages and decide completion one
-// candidate at a time. A coverage result that leaves a message full, or the
-// accept of the predecessor it waits for, marks the message pending; a
-// candidate comes straight from the coverage result or from a search over the
-// pending flags. The candidate reads its immediate from the completion SRAM
-// and its queue pair and length from the context SRAM, and becomes a record
-// if it is full, waits for no predecessor and no chunk of it is held between
+// We keep a few flags for each of the 256 messages and decide completion for
+// one candidate at a time. A coverage result that leaves a message full, or the
+// accept of the predecessor it waits for, marks the message pending, and the
+// candidate comes from that coverage result or from a search over the pending
+// flags. The candidate reads its immediate from the completion SRAM and its
+// queue pair and length from the context SRAM. It becomes a record if it is
+// full, waits for no predecessor, and no chunk of it is held anywhere between
 // the admission and coverage cycle 3.
 module wpe_completion (
     input  logic                                    clk,
@@ -32,7 +32,6 @@ module wpe_completion (
     // Coverage results, one per bank
     input  logic [3:0]                              cv_valid,
     input  logic [3:0][wpe_pkg::ID_WIDTH-1:0]       cv_id,
-    input  logic [3:0]                              cv_epoch,
     input  logic [3:0]                              cv_full,
     input  logic [3:0]                              cv_error,
 
@@ -73,11 +72,11 @@ module wpe_completion (
     localparam int GROUP_SIZE = 16;
     localparam int RECORD_WIDTH = 82;
 
-    // Select sources: context write, accept, admit, four banks, check
+    // Select sources: context write, accept, immediate admit, four banks, check
     localparam int SOURCES = 8;
     localparam int SOURCE_CONTEXT = 0;
     localparam int SOURCE_ACCEPT = 1;
-    localparam int SOURCE_ADMIT = 2;
+    localparam int SOURCE_IMMEDIATE = 2;
     localparam int SOURCE_BANK = 3;
     localparam int SOURCE_CHECK = 7;
 
@@ -112,8 +111,8 @@ module wpe_completion (
     assign source_id[SOURCE_CONTEXT] = ctxw_id;
     assign source_valid[SOURCE_ACCEPT] = acc_valid;
     assign source_id[SOURCE_ACCEPT] = acc_id;
-    assign source_valid[SOURCE_ADMIT] = adm_valid;
-    assign source_id[SOURCE_ADMIT] = adm_id;
+    assign source_valid[SOURCE_IMMEDIATE] = adm_valid && adm_imm_flag;
+    assign source_id[SOURCE_IMMEDIATE] = adm_id;
     assign source_valid[SOURCE_CHECK] = check_conclude;
     assign source_id[SOURCE_CHECK] = check_id;
 
@@ -134,14 +133,14 @@ module wpe_completion (
 
     logic [MESSAGES-1:0]                        context_select;
     logic [MESSAGES-1:0]                        accept_select;
-    logic [MESSAGES-1:0]                        admit_select;
+    logic [MESSAGES-1:0]                        immediate_select;
     logic [MESSAGES-1:0]                        check_select;
     logic [MESSAGES-1:0]                        full_select;
     logic [MESSAGES-1:0]                        error_select;
 
     assign context_select = select[SOURCE_CONTEXT];
     assign accept_select = select[SOURCE_ACCEPT];
-    assign admit_select = select[SOURCE_ADMIT];
+    assign immediate_select = select[SOURCE_IMMEDIATE];
     assign check_select = select[SOURCE_CHECK];
     assign full_select = (select[SOURCE_BANK] & {MESSAGES{cv_full[0]}})
                        | (select[SOURCE_BANK + 1] & {MESSAGES{cv_full[1]}})
@@ -200,7 +199,7 @@ module wpe_completion (
                 if (error_select[m]) begin
                     error[m] <= 1'b1;
                 end
-                if (admit_select[m] && adm_imm_flag) begin
+                if (immediate_select[m]) begin
                     imm_flag[m] <= 1'b1;
                 end
                 if (release_select[m]) begin
@@ -227,7 +226,11 @@ module wpe_completion (
         end
     end
 
-    // Search for a pending message
+    // Search for a pending message that is full and waits for no predecessor
+    logic [MESSAGES-1:0]                        eligible;
+
+    assign eligible = pending & outstanding & full & ~waiting;
+
     logic [GROUPS-1:0]                          group_any;
     logic [GROUPS-1:0][3:0]                     group_first;
     logic [GROUPS-1:0]                          group_any_next;
@@ -242,7 +245,7 @@ module wpe_completion (
             group_any_next[g] = 1'b0;
             group_first_next[g] = '0;
             for (int i = GROUP_SIZE - 1; i >= 0; i--) begin
-                if (pending[g * GROUP_SIZE + i]) begin
+                if (eligible[g * GROUP_SIZE + i]) begin
                     group_any_next[g] = 1'b1;
                     group_first_next[g] = 4'(i);
                 end
@@ -277,7 +280,7 @@ module wpe_completion (
     logic                                       search_usable;
     logic                                       pick_valid;
     logic [ID_WIDTH-1:0]                        pick_id;
-    logic                                       issue;
+    logic                                       fetch;
 
     always_comb begin
         fast_any = 1'b0;
@@ -290,10 +293,21 @@ module wpe_completion (
         end
     end
 
+    // The search runs two cycles behind the flags, so it leaves out the
+    // messages concluded in those two cycles as well as the two in flight.
+    logic [1:0]                                 concluded_valid;
+    logic [1:0][ID_WIDTH-1:0]                   concluded_id;
+
+    always_ff @(posedge clk) begin
+        concluded_valid <= rst_n ? {concluded_valid[0], check_conclude} : 2'b00;
+        concluded_id <= {concluded_id[0], check_id};
+    end
+
     assign search_usable = search_valid
-                        && pending[search_id]
                         && !(candidate_valid && candidate_id == search_id)
-                        && !(check_valid && check_id == search_id);
+                        && !(check_valid && check_id == search_id)
+                        && !(concluded_valid[0] && concluded_id[0] == search_id)
+                        && !(concluded_valid[1] && concluded_id[1] == search_id);
     assign pick_valid = fast_any || search_usable;
     assign fast_id = cv_id[fast_bank];
     assign pick_id = fast_any ? {fast_id[ID_WIDTH-1:2], fast_bank} : search_id;
@@ -301,10 +315,10 @@ module wpe_completion (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             candidate_valid <= 1'b0;
-        end else if (!candidate_valid || issue) begin
+        end else if (!candidate_valid || fetch) begin
             candidate_valid <= pick_valid;
         end
-        if (!candidate_valid || issue) begin
+        if (!candidate_valid || fetch) begin
             candidate_id <= pick_id;
         end
     end
@@ -322,8 +336,8 @@ module wpe_completion (
     assign immediate_write = adm_valid && adm_imm_flag;
     assign rec_rd_valid = candidate_valid && !immediate_write && !skid_valid && (!check_valid || rec_rd_data_valid);
     assign rec_rd_id = candidate_id;
-    assign issue = rec_rd_valid && rec_rd_ready;
-    assign memory_enable = immediate_write || issue;
+    assign fetch = rec_rd_valid && rec_rd_ready;
+    assign memory_enable = immediate_write || fetch;
     assign memory_address = immediate_write ? adm_id : candidate_id;
 
     assign memory_immediate = memory_read_data[wpe_pkg::IMM_WIDTH-1:0];
@@ -347,12 +361,12 @@ module wpe_completion (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             check_valid <= 1'b0;
-        end else if (issue) begin
+        end else if (fetch) begin
             check_valid <= 1'b1;
         end else if (rec_rd_data_valid) begin
             check_valid <= 1'b0;
         end
-        if (issue) begin
+        if (fetch) begin
             check_id <= candidate_id;
         end
     end
@@ -384,7 +398,7 @@ module wpe_completion (
     assign check_held = (admitted_valid && admitted_id == check_id) || |tracker_match || |coverage_match;
 
     assign check_done = check_valid && rec_rd_data_valid;
-    assign check_ready = pending[check_id] && outstanding[check_id] && full[check_id] && !waiting[check_id] && !check_held;
+    assign check_ready = eligible[check_id] && !check_held;
     assign take = check_done && check_ready && !skid_valid;
 
     // A check that fails ends the candidacy, and a later coverage result or the

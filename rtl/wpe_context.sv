@@ -28,21 +28,15 @@ module wpe_context (
     // Lookup responses, fields shared by the planes
     output logic [3:0]            lr_valid,
     output logic                  lr_admit,
-    output logic [2:0]            lr_cause,
     output logic [63:0]           lr_base,
     output logic [7:0]            lr_beats,
     output logic [31:0]           lr_strb_last,
-    output logic [19:0]           lr_qp,
-    output logic [18:0]           lr_length,
     output logic [6:0]            lr_count,
 
     // Context write and admission to the completion unit
     output logic                  ctxw_valid,
     output logic [7:0]            ctxw_id,
     output logic                  ctxw_epoch,
-    output logic [19:0]           ctxw_qp,
-    output logic [18:0]           ctxw_length,
-    output logic [6:0]            ctxw_count,
     output logic [7:0]            ctxw_pred_id,
     output logic                  ctxw_pred_valid,
     output logic                  adm_valid,
@@ -54,7 +48,6 @@ module wpe_context (
     input  logic [255:0]          msg_outstanding,
     input  logic [255:0]          msg_epoch,
     input  logic [255:0]          msg_full,
-    input  logic [255:0]          msg_inflight_high,
 
     // Record field read for the completion unit
     input  logic                  rec_rd_valid,
@@ -65,7 +58,7 @@ module wpe_context (
     output logic [18:0]           rec_rd_length,
 
     // Events
-    output logic [3:0][7:1]       ev_drop,
+    output logic [3:0][6:1]       ev_drop,
     output logic                  ev_ctx_reject
 );
 
@@ -114,7 +107,7 @@ module wpe_context (
     logic                            is_final;
     logic [7:0]                      final_beats;
     logic [2:0]                      cause;
-    logic [3:0][7:1]                 drop_events;
+    logic [3:0][6:1]                 drop_events;
 
     // Port register
     always_ff @(posedge clk) begin
@@ -173,9 +166,6 @@ module wpe_context (
     assign ctxw_valid = stage_valid[WRITE_STAGES];
     assign ctxw_id = stage_word[WRITE_STAGES].id;
     assign ctxw_epoch = stage_word[WRITE_STAGES].epoch;
-    assign ctxw_qp = stage_word[WRITE_STAGES].qp;
-    assign ctxw_length = stage_word[WRITE_STAGES].length;
-    assign ctxw_count = stage_word[WRITE_STAGES].count;
     assign ctxw_pred_id = stage_word[WRITE_STAGES].pred_id;
     assign ctxw_pred_valid = stage_word[WRITE_STAGES].pred_valid;
 
@@ -258,8 +248,6 @@ module wpe_context (
             cause = wpe_pkg::CAUSE_FINAL_FLAGS;
         end else if (msg_full[lookup_id]) begin
             cause = wpe_pkg::CAUSE_FULL;
-        end else if (msg_inflight_high[lookup_id]) begin
-            cause = wpe_pkg::CAUSE_INFLIGHT;
         end else begin
             cause = wpe_pkg::CAUSE_ADMIT;
         end
@@ -271,7 +259,7 @@ module wpe_context (
 
     // Response and admission
     for (genvar p = 0; p < 4; p++) begin : drop_plane
-        for (genvar c = 1; c < 8; c++) begin : drop_cause
+        for (genvar c = 1; c < 7; c++) begin : drop_cause
             assign drop_events[p][c] = lookup_valid && lookup_plane == 2'(p) && cause == 3'(c);
         end
     end
@@ -290,14 +278,11 @@ module wpe_context (
 
     always_ff @(posedge clk) begin
         lr_admit <= cause == wpe_pkg::CAUSE_ADMIT;
-        lr_cause <= cause;
         lr_base <= sram_rdata.base;
         lr_beats <= is_final && |sram_rdata.length[11:0] ? final_beats : 8'd128;
         for (int i = 0; i < 32; i++) begin
             lr_strb_last[i] <= !is_final || sram_rdata.length[4:0] == 5'd0 || 5'(i) < sram_rdata.length[4:0];
         end
-        lr_qp <= sram_rdata.qp;
-        lr_length <= sram_rdata.length;
         lr_count <= sram_rdata.count;
         adm_id <= lookup_id;
         adm_imm_flag <= lookup_imm_flag;

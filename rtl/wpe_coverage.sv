@@ -27,7 +27,6 @@ module wpe_coverage (
     // Results, one per bank, to the completion unit
     output logic [3:0]                                             cv_valid,
     output logic [3:0][wpe_pkg::ID_WIDTH-1:0]                      cv_id,
-    output logic [3:0]                                             cv_epoch,
     output logic [3:0]                                             cv_full,
     output logic [3:0]                                             cv_error,
 
@@ -140,8 +139,9 @@ module wpe_coverage (
     logic [BANKS-1:0]                                second_stale;
     logic [BANKS-1:0]                                second_full;
     logic [BANKS-1:0][63:0]                          second_word;
-    logic [BANKS-1:0][63:0]                          second_bit;
-    logic [BANKS-1:0][63:0]                          second_mask;
+    logic [BANKS-1:0][wpe_pkg::CHUNK_WIDTH-1:0]      second_chunk;
+    logic [BANKS-1:0]                                second_set;
+    logic [BANKS-1:0][wpe_pkg::COUNT_WIDTH-1:0]      second_count;
     logic [BANKS-1:0]                                second_error;
     logic [BANKS-1:0]                                forward_near;
     logic [BANKS-1:0]                                forward_far;
@@ -175,18 +175,6 @@ module wpe_coverage (
         end
     end
 
-    logic [BANKS*64-1:0]                             bit_next;
-    logic [BANKS*64-1:0]                             mask_next;
-
-    always_comb begin
-        for (int b = 0; b < BANKS; b++) begin
-            for (int i = 0; i < 64; i++) begin
-                bit_next[b * 64 + i] = first_set[b] && first_chunk[b] == 6'(i);
-                mask_next[b * 64 + i] = first_count[b] > 7'(i);
-            end
-        end
-    end
-
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin
             second_valid[b] <= rst_n && first_valid[b];
@@ -196,8 +184,9 @@ module wpe_coverage (
             second_full[b] <= msg_full[first_id[b]];
             second_word[b] <= read_data[b];
             second_error[b] <= first_error[b];
-            second_bit[b] <= bit_next[b * 64 +: 64];
-            second_mask[b] <= mask_next[b * 64 +: 64];
+            second_chunk[b] <= first_chunk[b];
+            second_set[b] <= first_set[b];
+            second_count[b] <= first_count[b];
             forward_near[b] <= write_valid[b] && second_address[b] == first_address[b];
             forward_far[b] <= near_valid[b] && near_address[b] == first_address[b];
         end
@@ -207,9 +196,22 @@ module wpe_coverage (
     logic [BANKS-1:0][63:0]                          base_word;
     logic [BANKS-1:0]                                base_full;
     logic [BANKS-1:0][63:0]                          merged_word;
+    logic [BANKS*64-1:0]                             chunk_bit;
+    logic [BANKS*64-1:0]                             chunk_mask;
     logic [BANKS-1:0]                                write_enable;
     logic [BANKS-1:0][5:0]                           write_address;
     logic [BANKS-1:0][63:0]                          write_data;
+
+    // The chunk bit and the mask of the chunk count decode from flops in
+    // parallel with the forwarding select, so they cost cycle 3 no depth.
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            for (int i = 0; i < 64; i++) begin
+                chunk_bit[b * 64 + i] = second_set[b] && second_chunk[b] == 6'(i);
+                chunk_mask[b * 64 + i] = second_count[b] > 7'(i);
+            end
+        end
+    end
 
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
@@ -224,8 +226,8 @@ module wpe_coverage (
                 base_word[b] = second_word[b];
                 base_full[b] = second_full[b];
             end
-            merged_word[b] = base_word[b] | second_bit[b];
-            new_full[b] = base_full[b] || merged_word[b] == second_mask[b];
+            merged_word[b] = base_word[b] | chunk_bit[b * 64 +: 64];
+            new_full[b] = base_full[b] || merged_word[b] == chunk_mask[b * 64 +: 64];
             new_word[b] = new_full[b] ? 64'd0 : merged_word[b];
             write_enable[b] = write_valid[b] || !cov_init_done;
             write_address[b] = cov_init_done ? second_address[b] : clear_address;
@@ -249,7 +251,6 @@ module wpe_coverage (
         for (int b = 0; b < BANKS; b++) begin
             cv_valid[b] <= rst_n && write_valid[b];
             cv_id[b] <= {second_address[b], 2'(b)};
-            cv_epoch[b] <= second_epoch[b];
             cv_full[b] <= new_full[b];
             cv_error[b] <= second_error[b];
         end

@@ -76,7 +76,7 @@ package wpe_pkg;
     localparam int FENCE_EPOCH_BIT = 52;
 
     // Drop causes at lookup, as carried on lr_cause and indexing ev_drop
-    localparam int DROP_CAUSES = 8;
+    localparam int DROP_CAUSES = 7;
     localparam logic [2:0] CAUSE_ADMIT = 3'd0;
     localparam logic [2:0] CAUSE_NO_CONTEXT = 3'd1;
     localparam logic [2:0] CAUSE_EPOCH = 3'd2;
@@ -84,7 +84,6 @@ package wpe_pkg;
     localparam logic [2:0] CAUSE_OFFSET = 3'd4;
     localparam logic [2:0] CAUSE_FINAL_FLAGS = 3'd5;
     localparam logic [2:0] CAUSE_FULL = 3'd6;
-    localparam logic [2:0] CAUSE_INFLIGHT = 3'd7;
 
     // AXI constants
     localparam logic [2:0] AXI_SIZE_32_BYTES = 3'd5;

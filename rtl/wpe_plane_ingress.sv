@@ -35,12 +35,9 @@ module wpe_plane_ingress #(
     // Lookup response
     input  logic         lr_valid,
     input  logic         lr_admit,
-    input  logic [2:0]   lr_cause,
     input  logic [63:0]  lr_base,
     input  logic [7:0]   lr_beats,
     input  logic [31:0]  lr_strb_last,
-    input  logic [19:0]  lr_qp,
-    input  logic [18:0]  lr_length,
     input  logic [6:0]   lr_count,
 
     // Ack tracker
@@ -49,11 +46,9 @@ module wpe_plane_ingress #(
     output logic [7:0]   at_open_id,
     output logic         at_open_epoch,
     output logic [5:0]   at_open_chunk,
-    output logic [19:0]  at_open_qp,
-    output logic [18:0]  at_open_length,
     output logic [6:0]   at_open_count,
-    output logic         at_issue,
-    output logic [2:0]   at_issue_slot,
+    output logic         at_burst,
+    output logic [2:0]   at_burst_slot,
     output logic         at_close,
     output logic [2:0]   at_close_slot,
     output logic         at_close_bad,
@@ -403,8 +398,6 @@ module wpe_plane_ingress #(
         at_open_id <= lk_id;
         at_open_epoch <= lk_epoch;
         at_open_chunk <= lk_chunk;
-        at_open_qp <= lr_qp;
-        at_open_length <= lr_length;
         at_open_count <= lr_count;
     end
 
@@ -795,18 +788,18 @@ module wpe_plane_ingress #(
         if (!rst_n) begin
             eg_w_valid <= 1'b0;
             eg_aw_valid <= 1'b0;
-            at_issue <= 1'b0;
+            at_burst <= 1'b0;
         end else begin
             if (frame_run) begin
                 eg_w_valid <= send_valid;
                 eg_aw_valid <= send_valid && plan_first[send_plan][frame_beat];
             end
-            at_issue <= send_valid && plan_first[send_plan][frame_beat];
+            at_burst <= send_valid && plan_first[send_plan][frame_beat];
         end
     end
 
     always_ff @(posedge clk) begin
-        at_issue_slot <= chunk_slot[send_chunk];
+        at_burst_slot <= chunk_slot[send_chunk];
     end
 
     // The walkers must have fetched every beat the sender takes

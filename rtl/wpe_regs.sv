@@ -198,7 +198,6 @@ module wpe_regs
                 4'd12: plane_values[p][15:0] = drops[p][4];
                 4'd13: plane_values[p][15:0] = drops[p][5];
                 4'd14: plane_values[p][15:0] = drops[p][6];
-                4'd15: plane_values[p][15:0] = drops[p][7];
                 default: plane_offset_mapped[p] = 1'b0;
             endcase
         end
