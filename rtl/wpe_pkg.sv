@@ -2,7 +2,7 @@
 package wpe_pkg;
 
     // Sizes
-    localparam int FENCE_ENTRIES = 64;
+    localparam int FENCE_ENTRIES = 32;
     localparam int PLANES = 4;
     localparam int MASTERS = 4;
     localparam int MESSAGES = 256;
