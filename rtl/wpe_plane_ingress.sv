@@ -205,12 +205,13 @@ module wpe_plane_ingress #(
     logic [1:0]              sram_write;
     logic [4:0]              send_next;
     logic [1:0]              buffer_valid;
+    logic [1:0]              buffer_full;
     logic [1:0]              rdata_valid;
-    logic [255:0]            buffer_even;
-    logic [255:0]            buffer_odd;
+    logic [1:0]              buffer_count [2];
+    logic [1:0]              buffer_head;
+    logic [255:0]            buffer_data  [2][2];
     logic [255:0]            sram_rdata [2];
     logic [1:0]              buffer_load;
-    logic [1:0]              buffer_clk;
 
     // Sender
     logic                    send_valid;
@@ -664,7 +665,7 @@ module wpe_plane_ingress #(
 
     always_comb begin
         for (int q = 0; q < 2; q++) begin
-            walk_room[q] = !rdata_valid[q] || send_rdata[q] || !buffer_valid[q] || send_buffer[q];
+            walk_room[q] = !rdata_valid[q] || send_rdata[q] || !buffer_full[q] || send_buffer[q];
             walk_read[q] = walk_found[q] && walk_room[q] && (walk_must[q] || !sram_write[q]);
         end
     end
@@ -705,43 +706,58 @@ module wpe_plane_ingress #(
     );
 
     // Read buffer. The SRAM output holds its beat until the next read, so it
-    // counts as one entry, and the beat moves to the buffer register only when
-    // a new read would overwrite it.
+    // counts as one entry, and the beat moves to the buffer only when a new
+    // read would overwrite it. The buffer holds two beats per SRAM, because at
+    // full rate an SRAM is free for a read only every other cycle and a walker
+    // never gains on the sender. Where the runs of two chunks meet, the sender
+    // can take two beats of one SRAM in a row, and with a single entry the
+    // second read has to take a write cycle, which drops tready for a cycle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             rdata_valid <= '0;
-            buffer_valid <= '0;
+            buffer_count[0] <= 2'd0;
+            buffer_count[1] <= 2'd0;
+            buffer_head <= '0;
         end else begin
             for (int q = 0; q < 2; q++) begin
                 rdata_valid[q] <= walk_read[q] || (rdata_valid[q] && !send_rdata[q]);
-                buffer_valid[q] <= buffer_load[q] || (buffer_valid[q] && !send_buffer[q]);
+                buffer_count[q] <= buffer_count[q] + 2'(buffer_load[q]) - 2'(send_buffer[q]);
+                buffer_head[q] <= buffer_head[q] ^ send_buffer[q];
             end
         end
     end
 
-    assign buffer_load[0] = walk_read[0] && rdata_valid[0] && !send_rdata[0];
-    assign buffer_load[1] = walk_read[1] && rdata_valid[1] && !send_rdata[1];
-
-    wpe_clock_gate buffer_even_gate (
-        .clk       (clk),
-        .enable    (buffer_load[0]),
-        .scan_en   (scan_en),
-        .gated_clk (buffer_clk[0])
-    );
-
-    wpe_clock_gate buffer_odd_gate (
-        .clk       (clk),
-        .enable    (buffer_load[1]),
-        .scan_en   (scan_en),
-        .gated_clk (buffer_clk[1])
-    );
-
-    always_ff @(posedge buffer_clk[0]) begin
-        buffer_even <= sram_rdata[0];
+    always_comb begin
+        for (int q = 0; q < 2; q++) begin
+            buffer_valid[q] = buffer_count[q] != 2'd0;
+            buffer_full[q] = buffer_count[q] == 2'd2;
+            buffer_load[q] = walk_read[q] && rdata_valid[q] && !send_rdata[q];
+        end
     end
 
-    always_ff @(posedge buffer_clk[1]) begin
-        buffer_odd <= sram_rdata[1];
+    // Two entries per SRAM used as a ring, so each loads only from the SRAM.
+    // A push into a full buffer lands on the entry being sent in that cycle.
+    for (genvar q = 0; q < 2; q++) begin : read_buffer
+        for (genvar e = 0; e < 2; e++) begin : entry
+            logic         load;
+            logic         entry_clk;
+            logic [255:0] data;
+
+            assign load = buffer_load[q] && (buffer_head[q] ^ buffer_count[q][0]) == 1'(e);
+
+            wpe_clock_gate entry_gate (
+                .clk       (clk),
+                .enable    (load),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                data <= sram_rdata[q];
+            end
+
+            assign buffer_data[q][e] = data;
+        end
     end
 
     // Sender
@@ -776,7 +792,7 @@ module wpe_plane_ingress #(
     );
 
     always_ff @(posedge egress_clk) begin
-        eg_w_data <= send_from_buffer ? (send_parity ? buffer_odd : buffer_even) : sram_rdata[send_parity];
+        eg_w_data <= send_from_buffer ? buffer_data[send_parity][buffer_head[send_parity]] : sram_rdata[send_parity];
         eg_w_strb <= send_strobe;
         eg_w_last <= plan_last[send_plan][frame_beat];
         eg_aw_addr <= {increment_upper(chunk_addr[send_chunk][63:12], send_address_low[7]), send_address_low[6:0], 5'd0};
