@@ -58,9 +58,23 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=offered",
+      "+test=short",
+      "+test=coverage",
+      "+test=cases",
+      "+test=fence",
+      "+test=race",
+      "+test=backpressure +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ring_reset +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/wpe_model.py",

@@ -18,7 +18,6 @@ CAUSE_CHUNK_INDEX = 3
 CAUSE_OFFSET = 4
 CAUSE_FINAL_FLAGS = 5
 CAUSE_FULL = 6
-CAUSE_INFLIGHT = 7
 
 # Case file operations, bits 255:248 of every word
 OP_CTX = 0x01
@@ -135,11 +134,10 @@ class Engine:
     spans: list = field(default_factory=list)
     b_held: bool = False
     records_held: bool = False
-    drops: list = field(default_factory=lambda: [[0] * 8 for _ in range(PLANES)])
+    drops: list = field(default_factory=lambda: [[0] * 7 for _ in range(PLANES)])
     beats_in: list = field(default_factory=lambda: [0] * PLANES)
     beat_errors: list = field(default_factory=lambda: [0] * PLANES)
     ctx_rejects: int = 0
-    inflight_limit: int | None = None
 
     # Context port
 
@@ -191,8 +189,6 @@ class Engine:
             cause = CAUSE_FINAL_FLAGS
         elif message.full:
             cause = CAUSE_FULL
-        elif self.inflight_limit is not None and message.inflight >= self.inflight_limit:
-            cause = CAUSE_INFLIGHT
         if cause != CAUSE_ADMIT:
             self.drops[plane][cause] += 1
             return cause, None
@@ -476,7 +472,7 @@ class CaseWriter:
         for plane in range(PLANES):
             counters.append((reg_beats_in(plane), engine.beats_in[plane]))
             counters.append((reg_beat_errors(plane), engine.beat_errors[plane]))
-            for cause in range(1, 8):
+            for cause in range(1, 7):
                 counters.append((reg_drops(plane, cause), engine.drops[plane][cause]))
         for address, value in counters:
             self.words.append(word(OP_EXP_COUNTER, address | value << 16))

@@ -257,6 +257,7 @@ module wpe_tb;
     int gen_acked [MAX_GENS];
     longint gen_ctx_cycle [MAX_GENS];
     longint gen_close_cycle [MAX_GENS];
+    longint gen_last_ack_cycle [MAX_GENS];
     bit gen_has_record [MAX_GENS];
     logic [127:0] gen_record [MAX_GENS];
 
@@ -354,6 +355,8 @@ module wpe_tb;
     int ctx_margin = 0;
     bit check_tready_high = 1'b0;
     longint beats_window = 0;
+    longint window_stalled = 0;
+    longint window_idle = 0;
     bit window_open = 1'b0;
 
     function automatic bit chunk_may_start(chunk_item_t item);
@@ -386,7 +389,6 @@ module wpe_tb;
     ctx_item_t ctx_cur;
     int ctx_gap = 0;
     int ctx_valid_pct = 100;
-    longint last_ctx_cycle = 0;
 
     // Fence requester and tracking
     typedef struct {
@@ -400,7 +402,6 @@ module wpe_tb;
     int fence_gap = 0;
     bit fence_offered = 1'b0;
     int fence_first_await = -1;
-    longint fence_first_cycle = 0;
     int fence_valid_pct = 100;
 
     int fence_state [int];
@@ -567,6 +568,7 @@ module wpe_tb;
                 beat_acked[beat] = 1'b1;
                 if (g >= 0) begin
                     gen_acked[g]++;
+                    gen_last_ack_cycle[g] = cycle;
                 end
             end
         end
@@ -728,7 +730,6 @@ module wpe_tb;
         logic [127:0] word;
         g = item.g;
         word = item.word;
-        last_ctx_cycle = cycle;
         if (!item.accept) begin
             count_ctx_rejects++;
             return;
@@ -799,7 +800,7 @@ module wpe_tb;
 
     always @(posedge clk_core) begin
         bit activity;
-        logic [3:0] bresp_error_planes;
+        int bresp_error_counts [4];
         cycle <= cycle + 1;
         activity = 1'b0;
 
@@ -844,20 +845,20 @@ module wpe_tb;
             core_reset_age = 0;
 
             // B channel
-            // BRESP_ERRORS counts cycles with an error response per plane, not responses
-            bresp_error_planes = 4'h0;
+            // BRESP_ERRORS counts every error response of its plane
+            bresp_error_counts = '{default: 0};
             for (int m = 0; m < 4; m++) begin
                 if (wm_bvalid[m] && wm_bready[m]) begin
                     activity = 1'b1;
                     acknowledge_burst(b_cur[m].addr, b_cur[m].len, b_cur[m].id, b_cur[m].resp);
                     if (b_cur[m].resp != 2'b00) begin
-                        bresp_error_planes[b_cur[m].id[4:3]] = 1'b1;
+                        bresp_error_counts[b_cur[m].id[4:3]] += 1;
                     end
                     wm_bvalid[m] <= 1'b0;
                 end
             end
             for (int p = 0; p < 4; p++) begin
-                count_bresp_errors[p] += int'(bresp_error_planes[p]);
+                count_bresp_errors[p] += bresp_error_counts[p];
             end
 
             // AW and W channels
@@ -964,7 +965,6 @@ module wpe_tb;
             if (fence_req_valid && !fence_offered) begin
                 fence_offered = 1'b1;
                 fence_first_await = fence_target(fence_req_data);
-                fence_first_cycle = cycle;
             end
             if (fence_req_valid && fence_req_ready) begin
                 activity = 1'b1;
@@ -984,6 +984,12 @@ module wpe_tb;
             for (int p = 0; p < 4; p++) begin
                 if (check_tready_high && !pl_tready[p]) begin
                     tready_seen_low[p] = 1'b1;
+                end
+                if (window_open && pl_tvalid[p] && !pl_tready[p]) begin
+                    window_stalled++;
+                end
+                if (window_open && !pl_tvalid[p]) begin
+                    window_idle++;
                 end
                 if (pl_tvalid[p] && pl_tready[p]) begin
                     activity = 1'b1;
@@ -1315,7 +1321,7 @@ module wpe_tb;
             expect_register(reg_beats_in(p), count_beats_in[p], $sformatf("BEATS_IN_%0d", p));
             expect_register(reg_beat_errors(p), count_beat_errors[p], $sformatf("BEAT_ERRORS_%0d", p));
             expect_register(reg_bresp_errors(p), count_bresp_errors[p], $sformatf("BRESP_ERRORS_%0d", p));
-            for (int c = 1; c < 8; c++) begin
+            for (int c = 1; c < 7; c++) begin
                 expect_register(reg_drops(p, c), count_drops[p][c], $sformatf("DROPS_%0d_%0d", p, c));
             end
         end
@@ -1425,7 +1431,6 @@ module wpe_tb;
     localparam int CHUNK_BAD_IMM = 7;
     localparam int CHUNK_NO_CONTEXT = 8;
 
-    int free_ids [$];
 
     function automatic int pick_free_id(int limit);
         int tries;

@@ -2,8 +2,12 @@
 
 // Throughput runs
 
+// Plane cycles in the window with tvalid held against tready low, and with tvalid low
 function automatic void print_rate(string name, longint beats, longint cycles);
     $display("FIGURE %s %0d", name, (beats * 1000) / cycles);
+    $display("%s: %0d plane cycles waited for tready, %0d had no beat offered", name, window_stalled, window_idle);
+    window_stalled = 0;
+    window_idle = 0;
 endfunction
 
 task automatic test_workload();
@@ -15,6 +19,8 @@ task automatic test_workload();
     join_none
     wait_cycles(3000);
     beats_window = 0;
+    window_stalled = 0;
+    window_idle = 0;
     window_open = 1'b1;
     wait_cycles(10000);
     window_open = 1'b0;
@@ -38,6 +44,8 @@ task automatic test_offered();
     tready_seen_low = 4'h0;
     check_tready_high = 1'b1;
     beats_window = 0;
+    window_stalled = 0;
+    window_idle = 0;
     window_open = 1'b1;
     wait_cycles(10000);
     window_open = 1'b0;
@@ -52,32 +60,29 @@ task automatic test_offered();
     final_checks();
 endtask
 
-// Short messages are limited by the ack slots. The floor is 90% of the rate formula at the
-// worst frame wait (W = 32, L = 64, D = 10), for four planes.
+// Short messages are limited by the chunk queue and the ack slots. The floor is 90% of the
+// rate that the specification gives for B after 64 cycles.
 task automatic test_short();
     int sizes [3] = '{128, 256, 512};
+    int rates [3] = '{1074, 2007, 3029};
     start_up();
+    max_live = 200;
     foreach (sizes[i]) begin
         longint stop_cycle;
-        int beats;
-        real per_plane;
         longint floor;
         stop_cycle = cycle + 4000;
         fork
-            random_traffic(stop_cycle, sizes[i], sizes[i], 64, 0);
+            random_traffic(stop_cycle, sizes[i], sizes[i], 2 * sizes[i] / 32, 0);
         join_none
         wait_cycles(1000);
         beats_window = 0;
+        window_stalled = 0;
+        window_idle = 0;
         window_open = 1'b1;
         wait_cycles(2500);
         window_open = 1'b0;
         print_rate($sformatf("short_%0d_beats_per_kcycle", sizes[i]), beats_window, 2500);
-        beats = sizes[i] / 32;
-        per_plane = 8.0 * beats / (beats + 32 + 64 + 10);
-        if (per_plane > 1.0) begin
-            per_plane = 1.0;
-        end
-        floor = longint'(0.9 * 4000.0 * per_plane);
+        floor = longint'(rates[i]) * 9 / 10;
         if ((beats_window * 1000) / 2500 < floor) begin
             fail($sformatf("%0d-byte messages ran at %0d beats per 1000 cycles, below %0d", sizes[i],
                            (beats_window * 1000) / 2500, floor));
@@ -175,6 +180,10 @@ task automatic same_message_updates(int id, int length, int planes [$], int spac
     end
 endtask
 
+// The shortest time from a message's last B handshake to its record handshake, with
+// cmpl_ready high, is printed for the record.
+longint latency_low;
+
 task automatic test_coverage();
     int banks [4][4] = '{'{0, 1, 2, 3}, '{4, 9, 14, 19}, '{0, 4, 8, 12}, '{21, 25, 22, 26}};
     start_up();
@@ -182,6 +191,7 @@ task automatic test_coverage();
 
     // four updates in one cycle, on four banks and on one bank
     b_hold = 1'b1;
+    latency_low = 1000;
     foreach (banks[set]) begin
         int gens [4];
         for (int p = 0; p < 4; p++) begin
@@ -196,9 +206,12 @@ task automatic test_coverage();
         for (int p = 0; p < 4; p++) begin
             if (gen_state[gens[p]] != GEN_CLOSED) begin
                 fail($sformatf("ID %0d did not complete after a four-way update", banks[set][p]));
+            end else if (gen_close_cycle[gens[p]] - gen_last_ack_cycle[gens[p]] < latency_low) begin
+                latency_low = gen_close_cycle[gens[p]] - gen_last_ack_cycle[gens[p]];
             end
         end
     end
+    $display("FIGURE b_to_record_cycles %0d", latency_low);
 
     // one message, updates back to back, every other cycle and further apart, from
     // different planes and from one plane, then reuse of the ID with fewer chunks
@@ -234,7 +247,7 @@ task automatic test_coverage();
         admitted = aw_starts.exists(gen_base[g]) ? aw_starts[gen_base[g]] : 0;
         dropped = 0;
         for (int p = 0; p < 4; p++) begin
-            for (int c = 6; c <= 7; c++) begin
+            for (int c = 6; c <= 6; c++) begin
                 logic [31:0] value;
                 logic [3:0] status;
                 ring_read(reg_drops(p, c), value, status);
@@ -242,7 +255,7 @@ task automatic test_coverage();
                 dropped += int'(value);
             end
         end
-        $display("40 copies of one chunk: %0d admitted, %0d dropped as full or in-flight", admitted, dropped);
+        $display("40 copies of one chunk: %0d admitted, %0d dropped as full", admitted, dropped);
         if (admitted + dropped != 40 || admitted == 0) begin
             fail($sformatf("40 copies of one chunk: %0d admitted and %0d dropped", admitted, dropped));
         end
@@ -464,7 +477,7 @@ task automatic test_race();
     final_checks();
 endtask
 
-// Fences on random outstanding messages, one queue pair at a time
+// Fences on recent messages, at random queue pairs and sometimes with the other epoch
 task automatic random_fences(longint stop_cycle, int spacing);
     while (cycle < stop_cycle) begin
         int g;
@@ -673,7 +686,10 @@ task automatic test_ring_reset();
             if (!ring && answered && status != 4'h0 && status != 4'h3) begin
                 fail($sformatf("write in a core reset at ring cycle %0d answered status %0d", offset, status));
             end
-            wait_ready();
+            // a ring reset alone may leave planes disabled, so only a core reset is waited out
+            if (core) begin
+                wait_ready();
+            end
             if (ring) begin
                 bit ok;
                 repeat (4) @(negedge clk_ring);
