@@ -2,13 +2,14 @@
 datca-wpe design review
 =======================
 
-Before design work started, the plan was reviewed against the requirements by reviewers who had no
-part in it. They worked concrete cases through the plan and recomputed its budgets, and every
-finding below comes with the case that fails. The plan was then fixed. A second review covered the
-changes made while the RTL was written.
+The plan was reviewed against the requirements before design work started. Every finding below
+comes with the case that fails, its severity, and the fix that went into the plan or the reason for
+none. A second reading of the plan, after the RTL was under way, gave six more cases, which are
+listed last with their outcome on the design as built.
 
-The last column names the bench run or model check that covers the finding. Where no such run
-exists yet, it says open.
+The last column names the bench run or model check that covers the finding. A model check is named
+by the design switch whose fault copy must fail (see the specification, section Protocol models).
+Where no covering run exists yet, the column says open.
 
 Plan review
 ===========
@@ -28,21 +29,22 @@ Plan review
        writes {3, 6} and then {6}, so bit 3 is lost and the message never completes.
      - Serious
      - In cycle 3 the merge ORs in the words written by the two older updates to the same word.
-     - Bench ``coverage``, pipeline model open
+     - Bench ``coverage``, pipeline model (``FORWARD_OLDER``)
    * - 2
      - ID 5 completes with mask 0x000F and is reused for a two-chunk message. Its first chunk merges
        to 0x000F, which never equals 0x0003, so the message hangs.
      - Serious
      - A full word is written back and forwarded as zero, every update carries its epoch and is
        discarded when the epoch has moved on, and the context write clears the per-message flags.
-     - Bench ``coverage`` and ``cases`` (reuse), message model
+     - Bench ``coverage`` and ``cases`` (reuse), pipeline model (``FULL_WRITES_ZERO``)
    * - 3
      - Message 9 (two chunks) is full and its record accepted. A retransmitted chunk 1 that was
        admitted earlier is then acknowledged and sets bit 1 of the reused ID 9.
      - Serious
      - A message completes only when none of its admitted chunks is in flight, a full message drops
        further chunks at lookup, and stale-epoch updates are discarded.
-     - Bench ``cases`` (duplicates), message model
+     - Bench ``cases`` (duplicates), message model (``INFLIGHT_RULE``, ``ADMIT_SETTLE``,
+       ``EPOCH_CHECK``)
    * - 4
      - A fence on message 12 arrives in the cycle in which 12's record is accepted. The valid bit
        clears two cycles later, so the fence waits for ever. A context that names 12 as its
@@ -50,7 +52,7 @@ Plan review
      - Serious
      - The completion unit owns the outstanding, full and epoch state and the links, and checks
        fences and links against the record accept of the same cycle.
-     - Bench ``race``, message model
+     - Bench ``race``, message model (``LINK_CLEAR``)
    * - 5
      - No port carried the epoch. A fence on a reused ID with the old epoch is released before the
        new message is placed.
@@ -64,7 +66,7 @@ Plan review
      - Serious
      - A request is judged from the first cycle it is offered, and an accept seen while it waits
        counts.
-     - Bench ``fence`` (request held while the tracker is full)
+     - Bench ``fence`` (request held while the tracker is full), message model (``FENCE_WATCH``)
    * - 7
      - Entries counted fenced operations while the requirement counts fenced queue pairs. Sixty-four
        fences on one queue pair fill the tracker.
@@ -75,7 +77,7 @@ Plan review
    * - 8
      - The throughput goal was the offered load, and the crossbar blocked at its head. Two planes
        starting chunks on the same master lose eight cycles each time, about 3,556 beats per 1000
-       cycles against a goal of 2,948.
+       cycles against a goal of about 2,950.
      - Serious
      - The goal is 4000 at saturation. The crossbar became a frame rotation (second review, case 3),
        and a second run at 800 Gb/s requires ``tready`` never to fall.
@@ -90,8 +92,8 @@ Plan review
      - The 576 pass-through wires need 36.9 um at the 0.064 um M7 pitch, and the 35 um centre column
        also carried M7 straps.
      - Serious
-     - A corridor of about 60 um over the centre column and the east staging SRAMs, and no M7
-       straps (M6 joins M8 by stacked vias).
+     - A corridor of 60 um over the east staging SRAMs and the context SRAM, the bus split over
+       M5 and M7, and no M7 straps (M6 joins M8 by stacked vias).
      - open
    * - 11
      - Tap, filler and decap cells are not in the Liberty, so every netlist from the floorplan on
@@ -120,7 +122,8 @@ Plan review
      - An advance of at least 45 ps at FF, about 85 ps at SS
      - open
    * - 15
-     - 37 fF of M7 on an SDFHx1 gives about 430 ps of slew at SS, over the 320 ps limit.
+     - 37 fF of M7 on an SDFHx1 gives well over the 320 ps slew limit at SS (about 530 ps from
+       the kit's table for a lumped load).
      - Minor
      - A strong flop for pass-through stage 1, or a repeater at mid-height
      - open
@@ -145,18 +148,18 @@ Plan review
      - No test needed
    * - 19
      - The limit file should hold ``cells = 50000`` in place of 100,000.
-     - Not adopted
-     - The 50,000 of the requirement is an estimate, and synthesis settings alone move a count by
-       half. The limit is a ceiling at twice the estimate, and the size is set by ``FENCE_ENTRIES``
-       to come nearest 50,000 and reported.
+     - Minor
+     - Not adopted. The 50,000 of the requirement is an estimate, and synthesis settings alone
+       move a count by half. The limit is a ceiling at twice the estimate, and the size is set by
+       ``FENCE_ENTRIES`` to come nearest 50,000 and reported.
      - Size table of the specification
    * - 20
      - The block should find the queue-pair predecessor itself.
-     - Not adopted
-     - The requirement fixes the record order but not how it is learned. The receive queue engine
-       owns the queue-pair state, so the context word carries the predecessor, and the interface
-       states the field as its duty. Matching inside would cost 5,120 flops of queue pairs and an
-       age order over 256 messages.
+     - Minor
+     - Not adopted. The requirement fixes the record order but not how it is learned. The
+       receive queue engine owns the queue-pair state, so the context word carries the
+       predecessor, and the interface states the field as its duty. Matching inside would cost
+       5,120 flops of queue pairs and an age order over 256 messages.
      - Bench ``cases`` (queue-pair order)
 
 Second review
@@ -174,11 +177,11 @@ Second review
    * - 1
      - A late duplicate's coverage update leaves a bit set after its message is full, which falsely
        completes the next message on the ID.
-     - In cycle 3 the word of a full message stays zero, and the update only retires from the
-       in-flight count.
+     - In cycle 3 the word of a full message stays zero, and the update only ends the chunk's
+       flight.
      - Fixed in the design
-     - Bench ``coverage`` (duplicates after the bitmap fills) and ``cases`` (duplicates), message
-       model
+     - Bench ``coverage`` (duplicates after the bitmap fills) and ``cases`` (duplicates), pipeline
+       model (``FULL_STAYS_ZERO``)
    * - 2
      - The coverage register files are never cleared after reset and start with random contents.
      - All 64 words of the four banks are cleared after every core reset, and ``tready`` and
@@ -199,7 +202,8 @@ Second review
        is judged after ``FENCE_JUDGE_DELAY``, which is at least as long, and a fence may be offered
        only in a cycle after its context write was accepted.
      - Fixed in the design
-     - Bench ``fence`` (a fence in the cycle after its context write)
+     - Bench ``fence`` (a fence in the cycle after its context write), message model
+       (``FENCE_JUDGE_DELAY``)
    * - 5
      - After a core reset alone, B responses of old bursts are credited to new chunks.
      - The host-side slaves are reset with ``rst_core_n`` and discard open bursts and responses
@@ -212,4 +216,4 @@ Second review
      - The epoch is in ``tuser`` bit 66 and checked at lookup. The same epoch of an ID returns only
        after a rest that the sender keeps.
      - Fixed in the design
-     - Bench ``random`` (wrong epoch) and ``cases`` (reuse)
+     - Bench ``random`` (wrong epoch) and ``cases`` (reuse), message model (``EPOCH_CHECK``)

@@ -18,10 +18,10 @@ Handshakes
 
 All valid and ready pairs follow the AXI rules. A transfer happens on a rising clock edge at which
 valid and ready are both high. Once valid is asserted, it and its data must stay unchanged until
-the transfer, and valid must never wait for ready. The block holds to the same rules on its outputs.
-Ready may rise and fall at any time and may wait for valid. The block's ready outputs come from
-flops. While the logic behind a port is in reset, the port accepts nothing and its valid outputs
-are low (see Resets).
+the transfer (a core reset aside), and valid must never wait for ready. The block holds to the same
+rules on its outputs. Ready may rise and fall at any time and may wait for valid. The block's ready
+outputs come from flops. While the logic behind a port is in reset, the port accepts nothing and
+its valid outputs are low (see Resets).
 
 Clocks, resets and test
 =======================
@@ -131,7 +131,8 @@ arrive more than once.
 
 A plane whose bit in ``CONFIG`` is clear holds ``tready`` low, also in the middle of a packet, and
 carries on where it stopped once the bit is set again. After a core reset the next beat on every
-plane is taken as the first beat of a packet, so the plane MACs must restart at a packet boundary.
+plane is taken as the first beat of a packet, so a plane MAC must not continue a packet across a
+core reset.
 
 Context port
 ============
@@ -187,8 +188,7 @@ The receive queue engine owns the queue-pair state and the message IDs, and so i
 * It toggles the epoch every time it reuses an ID.
 * It supplies the predecessor, which is the ID of the previous message on the same queue pair that
   is still outstanding, with the valid bit clear if there is none. The block does not search for
-  it. Each outstanding message may be named as predecessor by one context only, because the block
-  keeps one successor link per message.
+  it.
 * It reuses an ID only after the ID's record has been accepted on ``cmpl_``, and it brings back
   the same epoch of an ID only after the rest given under Message IDs and epochs.
 
@@ -333,7 +333,8 @@ Completion records
    * - 80
      - Immediate flag
    * - 81
-     - Error, set when any burst of the message had an error response
+     - Error, set when any burst written for the message had an error response, also a burst of
+       a duplicate or of a chunk with a beat-count error
    * - 127:82
      - Zero
 
@@ -345,8 +346,9 @@ accepted, so records of one queue pair leave in the order of their contexts when
 engine names the predecessors as required. Records of different queue pairs leave in any order.
 The ID is free for a new context once its record has been accepted.
 
-Without contention, ``cmpl_valid`` rises six cycles after the coverage update of the message's last
-chunk is granted. A record that has to wait leaves about ten cycles after it is free to leave.
+Counting the cycle in which the coverage update of the message's last chunk is granted as cycle 1,
+``cmpl_valid`` is high in cycle 6 when nothing contends. A record that has to wait for its
+predecessor is found again by a search and leaves a few cycles after the predecessor's accept.
 
 Fence ports
 ===========
@@ -517,16 +519,16 @@ passed unchanged in ENUMERATE and READ. A WRITE uses only the writable bits of t
 The node has no ID after a ring reset. Words that reach ``ring_in`` during a ring reset, or at the
 first two ``clk_ring`` edges after ``rst_ring_n`` rises, are lost. The node consumes a READ or WRITE
 only once it has an ID, only when the header's ID equals its own, and only when it is idle (no
-access in progress and no answer waiting). Otherwise the request passes on unchanged, so a request that comes back to the controller
-was not served, because the ID was wrong, the node was busy or the ring was not enumerated. The
-controller should keep at most one request outstanding per node.
+access in progress and no answer waiting). Otherwise the request passes on unchanged, so a request
+that comes back to the controller was not served, because the ID was wrong, the node was busy or
+the ring was not enumerated. The controller should keep at most one request outstanding per node.
 
 The answer is a two-word frame, a header {0xA or 0xB, status, the node's ID, the request's address}
 and then the data word. The node inserts it only into two consecutive free slots, when both of its
 inner stages are empty, so a passing frame is never delayed or split. Under continuous traffic with
-no gap of two idle words the answer waits, so the controller must leave gaps. The data word of a READ
-answer is the register value. The data word of a WRITE answer is the register value read back after
-the write.
+no gap of two idle words the answer waits, so the controller must leave gaps. The data word of a
+READ answer is the register value. The data word of a WRITE answer is the register value read back
+after the write.
 
 .. list-table:: Answer status
    :header-rows: 1
@@ -558,7 +560,7 @@ Registers
 All registers are 32 bits wide and in the core domain, at byte addresses. Counters saturate at all
 ones, count at most one per event per ``clk_core`` cycle, are read-only and are cleared only by
 ``rst_core_n``. Unused upper bits read 0. Every address that is not listed, including
-``0x120 + 0x40 p``, is unmapped and answers with status 1.
+``0x120 + 0x40 p`` and ``0x13C + 0x40 p`` (causes 0 and 7), is unmapped and answers with status 1.
 
 .. list-table::
    :header-rows: 1
@@ -623,14 +625,14 @@ ones, count at most one per event per ``clk_core`` cycle, are read-only and are 
      - RO
      - 16
      - 0
-     - Error responses for plane p (by the plane field of ``bid``). Several in one cycle count
-       once.
+     - Error responses for plane p (by the plane field of ``bid``), counted one per cycle. Several
+       in one cycle wait their turn, up to a backlog of 15.
    * - 0x120 + 0x40 p + 4 c
      - ``DROPS_p_c``
      - RO
      - 16
      - 0
-     - Chunks of plane p dropped at lookup with cause c, for c = 1 to 7
+     - Chunks of plane p dropped at lookup with cause c, for c = 1 to 6
 
 Drops and errors
 ================
@@ -665,9 +667,6 @@ cause is counted.
    * - 6
      - Message already full (every chunk has set its bit)
      - ``DROPS_p_6``
-   * - 7
-     - 56 or more chunks of the message are in flight
-     - ``DROPS_p_7``
 
 The beat count of an admitted chunk is checked at ``tlast``. Extra beats are discarded and never
 written, and a short chunk keeps the beats that came. Either way the chunk sets no coverage bit, so
@@ -679,25 +678,61 @@ Rate for short messages
 =======================
 
 Full rate is one beat per plane per cycle. Every admitted chunk holds one of its plane's eight ack
-slots until its last B response has been counted, so short chunks are limited by the B latency. A
-slot holding a chunk of n beats is busy for about n + W + L + D cycles, where L is the B latency, W
-the wait for the frame of the chunk's last granule (0 to 32 cycles) and D a fixed overhead of about
-10 cycles. The rate of one plane is then
+slots from its lookup until its last B response has been counted, so short chunks are limited by the
+B latency. A slot holding a chunk of n beats is busy for n + L + X cycles, where L is the B latency
+and X the rest: the lookup and the opening of the slot, the wait for the frames of the chunk's
+granules, the crossbar and write master registers, and the ack tracker. The rate of one plane is
+then
 
-  R(n) = min(1, 8 n / (n + W + L + D)) beats per cycle.
+  R(n) = min(1, 8 n / (n + L + X)) beats per cycle.
 
-With L = 64 cycles, messages of 512 bytes (16 beats) and more run at full rate. A plane carrying only
-256-byte messages reaches between 0.56 and 0.78 beats per cycle, and one carrying 128-byte messages
-between 0.29 and 0.41. These are figures of the formula, not of a run.
+X grows with the frames that a chunk waits for. Its granules leave in frames of their own masters,
+8 cycles apart, and the sends are planned one frame ahead. The plane plans from a queue of four
+chunks, so a chunk can also miss the frame of its master and wait a whole rotation of 32 cycles. The
+``short`` run of the testbench (L = 64 cycles, four planes, every message a single chunk) measured
+the rates below, with about 0.08, 0.25 and 0.62 lost rotations per chunk at 128, 256 and 512 bytes.
+The last column is the X that the rates imply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Beats n
+     - Beats per 1000 cycles, four planes
+     - Per plane
+     - X
+   * - 128 B
+     - 4
+     - 1,074
+     - 0.27
+     - 51
+   * - 256 B
+     - 8
+     - 2,007
+     - 0.50
+     - 56
+   * - 512 B
+     - 16
+     - 3,029
+     - 0.76
+     - 89
+
+By the formula, a plane reaches full rate once 7 n >= L + X. With X below 160 cycles, which these runs
+suggest, that holds for messages of 1 KB and more at L = 64, but no run has measured that size.
+
+The context SRAM sets a second limit. It makes one access per cycle, and a message of k chunks
+needs k + 2 of them (its context write, one lookup per chunk and the read of its record fields).
+With one-chunk messages on all four planes the block therefore carries at most one message every
+three cycles, which is n / 12 beats per plane per cycle. This caps 256-byte messages at 0.67 and
+128-byte messages at 0.33 beats per cycle.
 
 Resets
 ======
 
 Each reset pin is synchronized by two flops in its own domain, so the logic behind it is cleared at
 the third edge of its clock after the pin falls and starts again after the second edge after the pin
-rises. Until the third edge the ports still work. Both clocks
-must run during a reset, and each reset must stay low for at least the minimum length given in the
-specification (section Resets).
+rises. Until the third edge the ports still work. Both clocks must run during a reset, and each
+reset must stay low for at least the minimum length given in the specification (section Resets).
 
 .. list-table:: Ports during and after a core reset
    :header-rows: 1
@@ -718,10 +753,14 @@ specification (section Resets).
    * - ``pt_*``
      - Keep running
 
-After a core reset every message is free, every counter reads 0 and ``CONFIG`` reads 0xF. A ring
-reset alone clears the node's ID and the words inside the node, and it abandons an access in progress
-(a write that already reached the core stays done). Core configuration, counters and traffic are
-kept.
+When ``rst_core_n`` falls, the senders on the planes, the context port and the fence port may
+withdraw what they offer, and they start again at a packet boundary once the ports are ready. After
+a core reset every message is free, every counter reads 0 and ``CONFIG`` reads 0xF, also after a
+``CONFIG`` write that the reset cut short.
+
+A ring reset alone clears the node's ID and the words inside the node, and it abandons an access in
+progress. A register write that already reached the core stays done, so a ``CONFIG`` write cut by a
+ring reset leaves the old or the new value. Core configuration, counters and traffic are kept.
 
 Where requests meet
 ===================
@@ -762,7 +801,7 @@ Where requests meet
      - Admitted and written again with the same data. Its bit is already set or is set again.
    * - A duplicate admitted before the message is full and answered after
      - Written before the record leaves, because the record waits for every admitted chunk. Its
-       update only retires from the in-flight count.
+       update changes no bit.
    * - A duplicate that arrives once the message is full
      - Dropped with cause 6
    * - A duplicate that arrives after the record was accepted
@@ -797,7 +836,7 @@ A's chunks can still be on its way to its lookup.
 That time has two parts. The first is outside the block, in the network and in a plane MAC, and
 only the sender can bound it. The second is inside the block, between the plane port and the
 lookup, where a chunk can wait for a free ack slot, for the beats of a dropped chunk ahead of it to
-be freed and behind context writes. We estimate this part at the B latency plus about 300 cycles,
+be freed and behind context writes. We estimate this part at the B latency plus about 400 cycles,
 plus any time in which the host side holds off ``awready`` or ``wready``, as long as context writes
 leave the context SRAM free in some cycles. A chunk that has been admitted is safe, because it holds
 A's record until it is written.

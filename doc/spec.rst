@@ -80,8 +80,8 @@ Units and data flow
        full detection, clear after reset
      - Four 64x64 1R1W register files
    * - Completion
-     - Outstanding, full, epoch and in-flight state of every message, queue-pair links, stored
-       final immediates, the completion record
+     - Outstanding, full, epoch, error and link flags of every message, stored final immediates,
+       the check that no chunk of a message is still in flight, the completion record
      - One 256x64 SRAM and per-message flops
    * - Fence tracker
      - ``FENCE_ENTRIES`` entries, one per fenced queue pair, each waiting for one message
@@ -132,11 +132,11 @@ Context lookup
 
 The context SRAM holds one 128-bit word per message ID, written by the receive queue engine over
 ``ctx_``. The context write has absolute priority over lookups, which keeps its latency to the
-completion unit fixed at ``CTX_WRITE_LATENCY`` (4 cycles). A record that has to wait reads its
-queue pair and length back next, and the four planes share the remaining SRAM cycles by round
-robin. A lookup checks the descriptor against the context and the completion unit's per-message
-state and either admits the chunk or drops it with one of seven causes. The causes and their
-counters are listed in the interface document.
+completion unit fixed at ``CTX_WRITE_LATENCY`` (4 cycles). Every record reads its queue pair and
+length back next, and the four planes share the remaining SRAM cycles by round robin. A lookup
+checks the descriptor against the context and the completion unit's per-message state and either
+admits the chunk or drops it with one of six causes. The causes and their counters are listed in
+the interface document.
 
 A plane has one lookup at a time and asks only while one of its ack slots is free, because an
 admitted chunk takes its slot with the answer. The answer comes two cycles after the grant, and
@@ -147,7 +147,8 @@ no lookup.
 
 The beat count of a chunk can only be checked at ``tlast``, because staging cuts through. Extra
 beats are discarded and never written. A short chunk keeps the beats that came. In both cases the
-chunk sets no coverage bit, but it still retires from the message's in-flight count.
+chunk sets no coverage bit, but its update still passes through coverage, which ends its
+flight.
 
 Placement crossbar
 ------------------
@@ -194,24 +195,25 @@ one cycle. The pipeline timing is fixed.
        read data, because that write lands too late for the read to see. The younger of the two
        wins, since it already holds the older one's bits.
    * - 4
-     - Completion SRAM read for a stored final immediate
+     - One ready message is chosen. Its immediate is read from the completion SRAM, and its queue
+       pair and length from the context SRAM.
    * - 5
-     - Record formed
+     - Record checked and registered into the output register
    * - 6
-     - ``cmpl_valid`` rises
+     - ``cmpl_valid`` high
 
 A word that becomes full is written back as zero, and zero is also what is forwarded, so the next
 message on the ID starts clean. If the message is already full (also through an update just ahead
-in the pipeline), the word stays zero and the update only retires from the in-flight count. An
-update whose epoch no longer matches its message is discarded. After every core reset the coverage
-unit writes zero to all 64 words of the four banks, because the register files start with random
-contents.
+in the pipeline), the word stays zero and the update only ends the chunk's flight. An update whose
+epoch no longer matches its message is discarded. After every core reset the coverage unit writes
+zero to all 64 words of the four banks, because the register files start with random contents.
 
 A message is complete when its bitmap equals the mask of its chunk count and none of its admitted
-chunks is still in flight. A late duplicate that was admitted is therefore written before the
-record leaves, and never after. Once a message is full, the lookup drops further chunks of it. The
-update carries the queue pair, length and chunk count from the plane's lookup, so completion reads
-no context.
+chunks is still in flight. A chunk is in flight while it is held in an ack slot, in coverage cycle 2
+or 3, or in the cycle between its admission and the opening of its slot, and the completion unit
+compares a candidate record with all 41 of these holders instead of keeping a count. A late
+duplicate that was admitted is therefore written before the record leaves, and never after. Once a
+message is full, the lookup drops further chunks of it.
 
 Records of one queue pair leave in the order the receive queue engine wrote their contexts. Every
 context names the previous outstanding message on its queue pair, and a record whose predecessor is
@@ -270,8 +272,8 @@ Memories
      - ``wpe_sram_256x64``
 
 All macros run on ``clk_core`` and have their pins on the left edge on M4. Each sits behind a
-wrapper, and the kit's behavioural models are replaced by our own with the LEF's pin names. Read data
-is registered in the macro and appears the cycle after the read. Our models start with random
+wrapper, and the kit's behavioural models are replaced by our own with the LEF's pin names. Read
+data is registered in the macro and appears the cycle after the read. Our models start with random
 contents, because the real macros have no reset. A read and a write of one register-file word in one
 cycle return the old word.
 
@@ -323,35 +325,36 @@ Ack slots and B latency
 -----------------------
 
 A slot is held from the lookup that admits a chunk until its last B response has been counted and
-the coverage update is sent. For a chunk of n beats that is about n cycles of sending, up to 32
-cycles of rotation wait, the B latency L and a fixed overhead D of lookup, crossbar, master and
-tracker registers (about ten cycles). A plane at full rate starts a 4 KB chunk every 128 cycles,
-so eight slots keep it at full rate while
+the coverage update is sent. For a chunk of n beats that is n cycles of sending, the B latency L and
+an overhead X of lookup, frame waits, crossbar, master and tracker registers. The ``short`` run puts
+X at 50 to 90 cycles (see the interface document, section Rate for short messages). A plane at full
+rate starts a 4 KB chunk every 128 cycles, so eight slots keep it at full rate while
 
-  128 + 32 + L + D <= 8 x 128 = 1024 cycles,
+  128 + L + X <= 8 x 128 = 1024 cycles,
 
-that is for B latencies up to about 850 cycles.
+that is for B latencies up to about 800 cycles.
 
 Short messages
 --------------
 
 A short chunk holds its slot for almost as long as a 4 KB chunk, because the B latency dominates,
 so the slots rather than the crossbar limit the rate of short messages. The rate is derived in the
-datca-wpe interface document (section Rate for short messages). Lookups never set the limit. A plane
-can look up one chunk every three cycles and the block one per cycle, while eight slots at a
-64-cycle B latency let a plane start at most one chunk every nine cycles.
+datca-wpe interface document (section Rate for short messages). The context SRAM is the other
+limit for one-chunk messages, because each message needs its context write, its lookup and the read
+of its record fields from that single port.
 
 Coverage and completion timing
 ------------------------------
 
 Coverage work is one update per chunk, so even four planes on one bank need only four bank cycles
-per four chunks, and chunks of four beats or more never wait at the banks in steady state. The path
-from the grant of a message's last update to ``cmpl_valid`` is six cycles without contention. It
-grows by one cycle for every older update granted first on the same bank. A record that cannot
-leave at once, because the output register is busy, its predecessor is still outstanding or an
-immediate is being written to the completion SRAM in its cycle 4, is found again by a pipelined
-search over the 256 messages and reads its queue pair and length back from the context SRAM. That
-path takes about ten cycles once the record is free to leave.
+per four chunks, and chunks of four beats or more never wait at the banks in steady state.
+
+Counting the grant of a message's last update as cycle 1, ``cmpl_valid`` is high in cycle 6 when
+nothing contends. The record waits one cycle for every older update granted first on the same bank,
+for a context write or an immediate write that takes one of the two SRAMs in the cycle it reads
+them, and while both output registers are full. A record whose predecessor is still outstanding, or
+whose check fails, is marked pending and found again later by a pipelined search over the 256
+messages, which takes a few cycles more.
 
 The forwarding distance follows from the register file timing. An update reads its word at the
 end of cycle 1 and writes it at the end of cycle 3. The updates one and two places ahead on the same
@@ -429,35 +432,44 @@ Outline from utilization
 
 The 14 macros cover 15,492 um2 (eight staging SRAMs of 33.25 x 46.8 um, the context SRAM of
 16.72 x 84.0 um, four register files of 8.36 x 28.0 um and the completion SRAM of 16.72 x 42.0 um).
-At 50% utilization the core area is twice the cell and macro area, and with height 1.3 times width
+At 50% utilization the core area is twice the cell and macro area. The die is 1.3 times as high as
+it is wide, and the core sits 2.16 um (one macro grid step) inside it, so the die width W follows
+from
 
-  W = sqrt((A_cells + 15,492 um2) / (0.5 x 1.3)).
+  (W - 4.32 um) x (1.3 W - 4.32 um) = 2 x (A_cells + 15,492 um2).
 
-The first estimate of 11,500 um2 of standard cells gives 27,000 um2, W = 204 um and H = 265 um. The
-outline is fixed at RTL freeze from the synthesized area (see Size). The columns of the floorplan
-need 16 + 33.25 + 25 + 33.25 = 107.5 um for the strip and plane band and 35 um for the centre
-column, so the east region gets the rest, about 60 um at the first estimate. A smaller cell area
-narrows the outline, and the east region loses all of it (about 4 um per 1,000 um2 of cells), so
-its width is the first figure to check when the outline is fixed.
+The first estimate of 11,500 um2 of standard cells gives a die of 208 x 270 um and a core of
+203 x 266 um. The outline is fixed at RTL freeze from the synthesized area (see Size).
+
+The floorplan sets two lower bounds. Four plane slots of at least 50.8 um (a 46.8 um SRAM and its
+halos), the 22 um middle band and two 8 um edge bands need a core height of 241 um. Across the core,
+the west strip and the plane band take 107.5 um (16 + 33.25 + 25 + 33.25), the centre column up to
+the context SRAM another 28.7 um, and the completion column with the 16 um east strip 38.7 um, which
+leaves the east region for the crossbar, the ack trackers and the fence tracker. At the first
+estimate that region is 28 um wide, and it grows by about 3.5 um for every 1,000 um2 of cells. The
+height bound is reached first, at about 6,800 um2 of cells.
 
 West strip
 ----------
 
-Each plane registers 325 input bits at its port (256 data, 67 user, last and valid) and keeps a skid
-copy, so its port holds about 650 scan flops. At 0.36 um2 for SDFHx1 plus muxes and buffers that is
-about 300 um2. A strip of 16 um beside a 46.8 um plane tile gives 749 um2, so the port logic fills
-about 40% and leaves room for taps, clock buffers and clock gates. A strip of 8 um (374 um2) would
-have been 80% full before any of those. The context port, the ring and the test ports take the
-height north and south of the plane band.
+Each plane registers 325 input bits at its port (256 data, 67 user, last and valid) in two port
+registers, so its port holds about 650 scan flops. At 0.36 um2 for SDFHx1 plus muxes and buffers
+that is about 300 um2. A strip of 16 um beside a 46.8 um plane tile gives 749 um2, so the port logic
+fills about 40% and leaves room for taps, clock buffers and clock gates. A strip of 8 um (374 um2)
+would have been 80% full before any of those. The context port, the ring and the test ports sit in
+the middle band between the second and third plane tiles.
 
 Pass-through corridor
 ---------------------
 
-The pass-through runs straight north to south on M7 in a corridor about 60 um wide over the centre
-column and the east staging SRAMs. At the 0.064 um M7 pitch the corridor has 937 tracks, of which
-the 576 wires take 61%. The rest is kept for the stacked vias from M6 to M8 (there are no M7 straps)
-and for the few vertical M7 nets of the centre column. The macros obstruct only M1 to M4, so the
-corridor may cross them.
+The pass-through runs straight north to south in a corridor 60 um wide over the east staging SRAMs,
+the gap beside them and the context SRAM. The pin order splits the bus over M5 and M7, 288 bits on
+each, and gives ``pt_in[i]`` and ``pt_out[i]`` the same x and layer. At the 0.064 um M7 pitch the
+corridor has 937 tracks, and the 288 wires take 31% of them. M7 carries no power straps, because
+M6 joins M8 by stacked vias. At the 0.048 um M5 pitch the corridor has 1,250 tracks, less the M5
+power straps, and the wires take about a quarter of them. The rest is left for the vias and the
+few vertical nets of the centre column. The macros obstruct only M1 to M4, so the corridor may cross
+them.
 
 Stage 1 sits under the north pins and stage 2 over the south pins, so the path between them
 crosses the full height in one cycle. A 267 um M7 wire is about 37 fF. From the kit's SS Liberty an
@@ -468,27 +480,36 @@ mid-height outside the macros.
 Floorplan
 =========
 
-The outline is a rectangle with height 1.3 times its width. Data flows west to east.
+The die is a rectangle 1.3 times as high as it is wide. Data flows from west to east, and the
+floorplan script places every macro by query on a grid of 0.432 x 2.16 um, so that the M4 pins on
+its left edge land on M4 tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 72
 
    * - Region
      - Contents
-   * - West strip, about 16 um
-     - Port registers of the four planes, context port, ring, clocks, resets and test ports
-   * - Plane band, to x of about 108 um
-     - Four plane tiles stacked north to south. Each tile has a staging SRAM mirrored to face east,
-       a logic channel of about 25 um and a staging SRAM facing west.
-   * - Centre column, about 35 um
-     - Plane egress registers and burst formation, context SRAM and lookup at mid-height
-   * - East region
-     - Crossbar muxes beside four write master tiles stacked on the east edge, ack trackers, the
-       four coverage register files, the completion SRAM and its logic near ``cmpl_``, the fence
-       tracker near ``fence_``
-   * - North and south bands
+   * - West strip, 16 um
+     - Port registers of the four planes, each beside its plane tile
+   * - North and south bands, 8 um
      - Pass-through stage 1 under the north pins, stage 2 over the south pins
+   * - Plane band, from x = 16 to 107.5 um
+     - Four plane tiles, plane 0 to the north. Each tile has its even-beat SRAM mirrored (MY) and its
+       odd-beat SRAM (R0), both facing the 25 um logic channel between them.
+   * - Middle band, 22 um
+     - Between the second and third tiles. Context port, ring, clocks, resets and test ports on the
+       west edge, ``cmpl_`` and ``fence_`` on the east edge.
+   * - Centre column
+     - Context SRAM at mid-height, 10 um east of the plane band with its pins facing west, plane
+       egress registers and lookup
+   * - East region
+     - Crossbar, ack trackers and fence tracker
+   * - Completion column
+     - Completion SRAM at mid-height, coverage banks 1 and 0 above it and 2 and 3 below, 6 um apart
+   * - East strip, 16 um
+     - Write master port registers (master m beside plane tile m), record and fence registers in the
+       middle band
 
 .. list-table:: Pins per edge
    :header-rows: 1
@@ -497,26 +518,27 @@ The outline is a rectangle with height 1.3 times its width. Data flows west to e
      - Ports
      - Pins
    * - West
-     - Four planes (326 each), ``ctx_`` (130), ``ring_`` (66), clocks, resets and scan (22)
+     - Four planes (326 each, on M4 and M6), ``ctx_`` (130), ``ring_`` (66), clocks, resets and
+       scan (22)
      - 1,522
    * - East
-     - Four write masters (384 each), ``cmpl_`` (130), ``fence_`` (101)
+     - Four write masters (384 each, on M4 and M6), ``cmpl_`` (130), ``fence_`` (101)
      - 1,767
    * - North
-     - ``pt_in``
+     - ``pt_in``, on M5 and M7
      - 576
    * - South
-     - ``pt_out``
+     - ``pt_out``, on M5 and M7
      - 576
 
-North and south pass-through pins sit at the same x in the neighbour's bit order. Macros are placed
-R0 or MY only, because R90 would turn their M4 pins off the track grid. The crossbar crosses the
-corridor on M4 and M6.
+Macros are placed R0 or MY only, because R90 would turn their M4 pins off the track grid. Each
+macro keeps a 2 um halo, and a 5 um soft blockage in front of its pin edge keeps room for hold
+repair. The crossbar crosses the corridor on M4 and M6.
 
-Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps
-for power alone, joined to M6 by stacked vias so that M7 stays free for signals. M5 straps cross
-every macro to reach its M4 supply pins. The M9 straps are the block's supply pins and the parent
-grid feeds them.
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9
+straps for power alone, joined to M6 by stacked vias so that M7 stays free for signals. M5 straps
+cross every macro to reach its M4 supply pins. The M9 straps are the block's supply pins and the
+parent grid feeds them.
 
 Clocks, resets and test
 =======================
@@ -529,9 +551,12 @@ asynchronous, and the only crossings are the register handshake and the reset sy
 through two-flop synchronizers (``wpe_sync``). The handshake's request, acknowledge and the fields
 they qualify, and the two reset inputs, are bounded by a maximum delay of one core period and have
 no hold check. The fields stay still while their request or acknowledge is high, and the far side
-samples them only two synchronizer cycles later. Clock gates (ICGx1 or ICGx2 in LVT or RVT, SE tied to
-``scan_en``) sit on the wide data registers: plane skid and staging data, crossbar data and write
-master W data. The pass-through has no gate.
+samples them only two synchronizer cycles later.
+
+Clock gates (``wpe_clock_gate``, an ICGx1 with SE tied to ``scan_en``) sit on registers that load
+rarely or are wide, for example the plane port, read-buffer and egress registers, the write master W
+data, each fence entry and each message's predecessor ID in the completion unit. A gate there
+replaces a load mux on every bit. The pass-through has no gate.
 
 Resets
 ------
@@ -610,8 +635,8 @@ From the Liberty cells it removes:
 * every cell whose drive is not a whole number (names with ``xp`` or ``x<n>p<m>``, such as
   ``INVxp67`` and ``NOR2x1p5``),
 * the three-level complex gates (``A2O1A1*``, ``A2O1A1O1*``, ``O2A1O1*``) and every AOI, OAI, AO
-  and OA cell with a three-input group (such as ``AOI31``, ``AO32``, ``AOI333``, ``OA331``), because the
-  wording of the yield review admits both readings of three-level and we remove both,
+  and OA cell with a three-input group (such as ``AOI31``, ``AO32``, ``AOI333``, ``OA331``),
+  because the wording of the yield review admits both readings of three-level and we remove both,
 * every SLVT flop, latch and clock gate.
 
 Physical cells (tap, filler and decap, found by LEF class, ``FILLERxp5`` among them) carry no drive
@@ -619,10 +644,10 @@ and stay, as do the tie cells. A cell with a LEF view but no Liberty view cannot
 removed. The 14 memory macros are counted apart, by master. ``DONT_USE`` in every step is the kit's
 cells less the list.
 
-Run on the installed kit, the script keeps 478 of the 887 cells, 34 of them physical, and removes
+On the installed kit, ``make cells`` keeps 478 of the 887 cells, 34 of them physical, and removes
 409. Of these, 276 go for a fractional drive, 76 for a three-input group, 39 as SLVT flops, latches
-and clock gates, and 18 for lack of a Liberty view. Every ``A2O1A1``, ``A2O1A1O1`` and ``O2A1O1`` cell
-in the kit has a fractional drive and goes by the first rule already, so the second reading of
+and clock gates, and 18 for lack of a Liberty view. Every ``A2O1A1``, ``A2O1A1O1`` and ``O2A1O1``
+cell in the kit has a fractional drive and goes by the first rule already, so the second reading of
 three-level is the one that removes cells here (the 76 with a three-input group).
 
 A project check (``flow/cells/check_cells.py``) counts the instances outside the list in every
@@ -633,19 +658,152 @@ share.
 Protocol models
 ===============
 
-The ordering and reuse rules of the message protocol are the main risk of the block, so they are
-checked with Murphi models (rumur) at the smallest size at which requests collide. The message model
-(``model/wpe_messages.m``) has two message IDs, two planes, one chunk copy on the network at a time,
-one burst per chunk, messages of one or two chunks, two queue pairs and one fence. It holds the
-context SRAM, the context write pipeline, the completion state of each ID with its bitmap and
-in-flight count, the record port and the fence request, entry and release. A message that a state
-does not expect is an error, for example a context write for an outstanding ID, a write after the
-record, a record before every chunk was answered, a record that overtakes its predecessor, or a
-fence released before its record was accepted.
+The ordering and reuse rules are the main hazard of the block, so two Murphi models check them with
+rumur at the smallest size at which requests collide. ``make model`` builds both models and one
+copy per design switch with that switch set to 0, which plants a known fault. It fails if a model
+reports an error or leaves a cover unhit, if a fault copy does not end in an error trace, or if a
+run passes its 600 s time-out. It runs outside CI.
 
-Each fix from the design review has a switch in the model (epoch check, in-flight rule, admit
-settling, link clear, fence judgement delay and fence watch). With every switch on the model must
-pass, and turning one off must give a counterexample.
+The message model (``model/wpe_messages.m``) follows two message IDs over two planes and two queue
+pairs. The receive queue engine writes a context with a fresh epoch and a predecessor link, and the
+sender delivers each chunk in any order on either plane, once plus one spare duplicate per message,
+and again after a drop for a missing context. Each admitted chunk writes, waits for its B response
+and sends its coverage update. The completion unit keeps outstanding, epoch, full, in-flight count
+and link per ID and offers one record at a time. A fence names a message and epoch, waits out the
+judgement delay, and is then released or takes the one tracker entry. The model asserts that no
+record leaves before every chunk of its message was written and answered, that nothing is written
+after the record, that no chunk of an earlier epoch is admitted, that records of one queue pair
+leave in context order, that a fence is released only after its record was accepted (or when the
+message was no longer outstanding when the fence was offered), and that the system never stops with
+work outstanding. An event that a state does not expect, such as an admit for a message that is not
+outstanding or a context write for an outstanding ID, is an error.
+
+The pipeline model (``model/wpe_pipeline.m``) advances one ``clk_core`` cycle per step. It holds two
+coverage banks (IDs 0 and 2 share bank 0), two planes whose updates wait for a grant, and the
+completion tables and record path. After every merge it checks that the word holds exactly the bits
+of the updates that have passed cycle 3, that a message completes only with every chunk covered,
+that the in-flight count equals the updates still in flight, and that an uncontended record has
+``cmpl_valid`` high in cycle 6.
+
+.. list-table:: ``make model`` after the last edit of each model (rumur 2025.02.02, four threads)
+   :header-rows: 1
+   :widths: 40 15 10 35
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 35,779,395
+     - 135 s
+     - No error, all six covers hit
+   * - Pipeline model
+     - 1,215,332
+     - 38 s
+     - No error, all four covers hit
+   * - Pipeline model with retire-only updates and two IDs
+     - 392,777
+     - 13 s
+     - No error, three covers hit (the fourth cannot occur with two IDs)
+   * - ``EPOCH_CHECK`` = 0 (lookup ignores the epoch)
+     - 220,806
+     - 0.6 s
+     - Old-epoch duplicate admitted into the reused ID
+   * - ``INFLIGHT_RULE`` = 0, message model (completion ignores the in-flight count)
+     - 21,012
+     - 0.1 s
+     - Record while a duplicate is still writing
+   * - ``ADMIT_SETTLE`` = 0 (completion decided while an admit is on its way)
+     - 23,237
+     - 0.1 s
+     - Record while a duplicate is still writing
+   * - ``LINK_CLEAR`` = 0 (link judged on the predecessor's ID, never cleared)
+     - 10,417,919
+     - 33 s
+     - Deadlock after the predecessor's ID is reused on the queue pair
+   * - ``FENCE_JUDGE_DELAY`` = 0 (fence judged in the cycle it is offered)
+     - 17
+     - 0.0 s
+     - Fence released before its record was accepted
+   * - ``FENCE_WATCH`` = 0 (held fence judged again on entry)
+     - 2,942,493
+     - 9 s
+     - Fence waits on a later message that reused its ID and epoch
+   * - ``FORWARD_OLDER`` = 0 (cycle 3 forwards from the younger update)
+     - 15,547
+     - 0.1 s
+     - Coverage bit lost
+   * - ``FULL_STAYS_ZERO`` = 0 (a full word takes a late duplicate's bit)
+     - 2,580,538
+     - 59 s
+     - Stale bit seen by the next message on the ID
+   * - ``FULL_WRITES_ZERO`` = 0 (a full word is written back as it is)
+     - 1,459,386
+     - 24 s
+     - Stale bit seen by the next message on the ID
+   * - ``INFLIGHT_RULE`` = 0, pipeline model
+     - 13,811
+     - 0.1 s
+     - Update reaches cycle 3 after its completion was decided
+
+The message model and its six fault copies took 3 min 8 s in all, and the pipeline runs 2 min 29 s.
+A fault copy stops at its first error, and with four threads its state count varies from run to run.
+The design runs give the same counts every time. Each counterexample is also a bench scenario.
+
+Rules the models settled
+------------------------
+
+These rules were open in the plan, and the RTL must keep them.
+
+* The completion decision counts every admit whose lookup read ``msg_full`` as clear. The lookup
+  reads the registered full flag and its admit reaches the completion unit a cycle later, so a
+  duplicate can be admitted in the cycles around the update that fills the bitmap. The RTL checks a
+  candidate at least two cycles after its full flag rose and keeps a registered copy of the last
+  admit for the cycle before the plane opens the slot, so such a duplicate is always seen in
+  flight.
+* An admit never reaches the completion unit before its message's context write. A chunk looked up
+  between the context handshake and the arrival of the write at the completion unit is dropped as
+  having no context, which is why the interface asks for the context one cycle ahead of the first
+  beat.
+* The predecessor link is a flag per message, set at the context write only if the predecessor is
+  outstanding at that moment and cleared by the accept of the predecessor's record. Checking the
+  predecessor's ID against the outstanding bits instead deadlocks once that ID is reused on the same
+  queue pair.
+* A fence request is judged once, when its delay has passed. The result is kept while it waits at
+  ``fence_req_ready``, and an accept of its message and epoch at any time after the offer resolves
+  it. Judging again on entry would let an ID that has come back to the same epoch hold the fence.
+* In cycle 3 the full flag is read from the register that the two updates ahead set at the same edge
+  as their writes, so a message that became full just ahead needs no further forwarding.
+* The decision sets a registered ready flag at the end of cycle 3. In cycle 4 one ready message is
+  chosen and the completion SRAM read starts, in cycle 5 the record is registered into the output
+  register, and ``cmpl_valid`` is high in cycle 6. The selection must not add a register stage. A
+  copy of the pipeline model with the bound tightened to five cycles failed on the first
+  uncontended message, so six cycles are met exactly, with no slack.
+
+What the models leave out
+-------------------------
+
+Each model was cut down until it finished within five minutes on four threads. The message model has
+messages of exactly two chunks, one burst per chunk, one ack slot per plane, one fence entry and a
+context pipe that holds one write. It leaves out error responses and the error flag, beat-count
+errors, immediates and the network as a queue of its own (a copy
+goes straight into a plane). With one burst per chunk it does not exercise the ack tracker's rule of
+comparing counts only after the last burst. It assumes the sender's duty that an ID never returns to
+an epoch while a copy of that epoch can still arrive, and that a fence's judgement delay is shorter
+than two lifetimes of its message. Deadlock is checked as a state with no enabled rule, which is
+meaningful because the sender's copies are bounded. Larger sizes (a network slot, error responses,
+two bursts per chunk and a context pipe of two writes) had explored 121 million states in 600 s
+without finishing.
+
+The pipeline model has two banks instead of four, three IDs, two planes and messages of one or two
+chunks, and its arbiter grants the lowest plane first, which the checks do not depend on. One admit
+is made per cycle, so two updates reach the grant in one cycle only after a bank conflict held one
+of them. Retire-only updates ran past five minutes with three IDs, so a second run
+(``wpe_pipeline_retire``, made from the same model by ``make model``) checks them with two IDs on
+separate banks. The model leaves out the epoch discard in cycle 3 (the message model shows that no
+update of an old epoch reaches coverage), the predecessor wait and the clear after reset, since it
+starts from cleared banks. The ack tracker is reduced to a slot that offers its update until
+granted.
 
 Verification
 ============
@@ -653,7 +811,10 @@ Verification
 The top-level testbench (``tb/wpe_tb.sv``) is self-checking and was written from this specification
 and the interface document by someone other than the RTL's authors. It drives every port with
 random backpressure, keeps a scoreboard of host memory, records, releases and counters, and selects
-one run with ``+test=NAME``.
+one run with ``+test=NAME``. ``make bench`` builds it with Verilator and runs the eleven runs that
+``design.json`` lists, each with a fixed seed, and a run passes only if its log ends in
+``BENCH PASS``. The reference model (``model/wpe_model.py``) writes
+the case files, and the bench fails first if a case file is stale.
 
 .. list-table::
    :header-rows: 1
@@ -662,15 +823,21 @@ one run with ``+test=NAME``.
    * - Run
      - What it checks
    * - ``workload``
-     - Four planes saturated with 4 KB chunks at random 32-byte aligned bases, B after 64 cycles.
-       Prints ``FIGURE beats_per_kcycle N`` in steady state, against the goal of 4000.
+     - Four planes saturated with 64 KB messages (4 KB chunks) at random 32-byte aligned bases, B
+       after 64 cycles. After 3,000 cycles it counts the beats accepted in 10,000 cycles and prints
+       ``FIGURE beats_per_kcycle N``, against the goal of 4000.
    * - ``offered``
-     - 0.737 beats per plane per cycle with mixed chunk sizes. ``tready`` must never fall.
+     - 0.737 beats per plane per cycle with messages of 512 bytes to 64 KB. ``tready`` must stay
+       high on every plane in every cycle of a 10,000-cycle window. Prints
+       ``FIGURE offered_beats_per_kcycle N``.
    * - ``short``
-     - Short messages on four planes, against 90% of the rate formula at the worst frame wait
+     - Messages of 128, 256 and 512 bytes on four planes with B after 64 cycles, each checked
+       against 90% of the rate that the interface document gives. Prints
+       ``FIGURE short_<bytes>_beats_per_kcycle N``.
    * - ``coverage``
      - Four updates in one cycle on four banks and on one bank, updates of one message back to back,
-       every other cycle and further apart, and reuse of an ID with fewer chunks
+       every other cycle and further apart, and reuse of an ID with fewer chunks. Prints
+       ``FIGURE b_to_record_cycles N`` for an uncontended record.
    * - ``fence``
      - Every entry in use, a request held while the tracker is full across two reuses of its ID, a
        second request on a tracked queue pair, a reused ID fenced with each epoch, a fence on a
@@ -692,6 +859,9 @@ one run with ``+test=NAME``.
      - Case files in ``tests/cases`` written by the reference model (drops, duplicates, ID reuse,
        beat counts, error responses and queue-pair order), checked against the model's results
 
+The scan shift simulation through every chain and the short four-state simulation that checks
+that no control output is unknown after reset are not in the repository yet.
+
 Size
 ====
 
@@ -701,8 +871,8 @@ first estimate was about 23,000 flops and 50,000 cells in all.
 
 The table is filled from the first synthesis of the full design (``make synth``, which writes the
 counts per unit to ``build/synth/cells_per_unit.txt``) and names that run. Trial runs with 32 and
-128 entries (``make synth-fence-32`` and ``synth-fence-128``) give the cost of one fence entry. Until
-the first synthesis has run, the table holds no figures.
+128 entries (``make synth-fence-32`` and ``synth-fence-128``) give the cost of one fence entry.
+Until the first synthesis has run, the table holds no figures.
 
 .. list-table:: Cells per unit (first synthesis, not yet run)
    :header-rows: 1
