@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place checks checks-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
@@ -36,6 +36,10 @@ $(PNR)/3_pdn.sha256: flow/pdn/pdn.tcl flow/pdn/stacks.py $(PNR)/2_floorplan.sha2
 $(PNR)/4_place.sha256: flow/place/place.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
 	$(stamp)
 
+# written together with the approved cell list
+$(DONT_USE_FILE): $(BUILD)/cells/approved.txt
+	@test -f $@
+
 $(PNR)/2_floorplan.odb: $(PNR)/2_floorplan.sha256
 	set -o pipefail; $(PNR_ENV) $(OPENROAD) -python -exit flow/floorplan/floorplan.py 2>&1 | tee $(PNR)/2_floorplan.log
 
@@ -45,6 +49,15 @@ $(PNR)/3_pdn.odb: $(PNR)/3_pdn.sha256 | $(PNR)/2_floorplan.odb
 
 $(PNR)/4_place.odb: $(PNR)/4_place.sha256 | $(PNR)/3_pdn.odb
 	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/place/place.tcl 2>&1 | tee $(PNR)/4_place.log
+
+# Global route of the placed design for its overflow; outside CI, it takes minutes.
+congestion: $(PNR)/4_place.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/place/congestion.tcl 2>&1 | tee $(PNR)/4_place_congestion.log
+
+# Static drop of the placed design at the typical corner, with default activity and 5 mW for
+# each SRAM; outside CI, it takes minutes. Sign-off judges the drop with the workload's activity.
+ir-estimate: $(PNR)/4_place.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/place/ir_estimate.tcl 2>&1 | tee $(PNR)/4_place_ir.log
 
 # pin order file and its generator
 pin-order:

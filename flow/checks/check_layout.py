@@ -47,6 +47,11 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 halo = prop(block, "wpe_halo")
 
+# outline, height 1.3 times the width
+ratio = die.dy() / die.dx()
+report("outline", abs(ratio - 1.3) <= 0.005,
+       f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, height {ratio:.4f} times the width (1.3)")
+
 # utilization at the floorplan, from the synthesized area that sized the core
 try:
     with open(os.path.join(os.path.dirname(database), "2_floorplan.json")) as handle:
@@ -117,8 +122,12 @@ edges = {"west": lambda box: box.xMin() == die.xMin(), "east": lambda box: box.x
          "north": lambda box: box.yMax() == die.yMax(), "south": lambda box: box.yMin() == die.yMin()}
 faults = []
 location = {}
+supply_pins = []
 for bterm in block.getBTerms():
     name = bterm.getName().replace("\\", "")
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        supply_pins += [box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()]
+        continue
     if name not in order:
         faults.append(f"{name} not in the pin order")
         continue
@@ -136,6 +145,8 @@ for bterm in block.getBTerms():
 missing = sorted(set(order) - {bterm.getName().replace("\\", "") for bterm in block.getBTerms()})
 faults += [f"{name} missing from the design" for name in missing]
 report("pin sides", not faults, f"{len(location)} ports checked, {len(faults)} faults {faults[:3]}")
+report("supply pins", supply_pins and set(supply_pins) == {"M9"},
+       f"{len(supply_pins)} supply pin shapes on {sorted(set(supply_pins))} (M9 only)")
 
 straight = [i for i in range(576) if location.get(f"pt_in[{i}]", (0,))[0] != location.get(f"pt_out[{i}]", (1,))[0]]
 report("pass-through pins", not straight, f"{576 - len(straight)} of 576 bits with pt_in and pt_out at one x")
@@ -146,7 +157,7 @@ match = re.search(r"set_routing_layers -signal (M\d)-(M\d) -clock (M\d)-(M\d)", 
 if match is None:
     report("routing layers", False, "flow/place/place.tcl sets no signal and clock layers")
 else:
-    used = [name for name in match.groups()]
+    used = list(match.groups())
     report("routing layers", all(name in SIGNAL_LAYERS for name in used),
            f"signals {used[0]} to {used[1]}, clock {used[2]} to {used[3]} (signals M2 to M7)")
 
@@ -164,28 +175,35 @@ for net in block.getNets():
             signal_wires += 1
 report("M8 and M9 for supplies", signal_wires == 0, f"{signal_wires} signal wire shapes on M8 or M9")
 
-# M7 carries no supply strap, and nothing of the supply in the pass-through corridor
+# M7 carries no supply strap, and the via stacks leave the corridor enough free M7 tracks
+# for the 576 pass-through bits with a quarter to spare
 x0 = prop(block, "wpe_corridor_x0")
 x1 = prop(block, "wpe_corridor_x1")
+m7 = db.getTech().findLayer("M7")
+pitch = m7.getPitch()
+offset = 16
 straps = 0
-in_corridor = 0
+blocked = set()
 for net in block.getNets():
     for swire in net.getSWires():
         for box in swire.getWires():
-            if box.isVia():
-                via = box.getBlockVia() or box.getTechVia()
-                touches = "M7" in (via.getBottomLayer().getName(), via.getTopLayer().getName())
-            else:
-                touches = box.getTechLayer().getName() == "M7"
-                if touches:
-                    straps += 1
-            if touches and x0 is not None and box.xMax() > x0 * dbu and box.xMin() < x1 * dbu:
-                in_corridor += 1
+            if not box.isVia():
+                straps += box.getTechLayer().getName() == "M7"
+                continue
+            via = box.getBlockVia() or box.getTechVia()
+            if "M7" not in (via.getBottomLayer().getName(), via.getTopLayer().getName()):
+                continue
+            first = -(-(box.xMin() - offset) // pitch)
+            last = (box.xMax() - offset) // pitch
+            blocked.update(range(first, last + 1))
 if x0 is None:
     report("M7 corridor", False, "the floorplan recorded no corridor")
 else:
-    report("M7 corridor", straps == 0 and in_corridor == 0,
-           f"{straps} M7 supply wires, {in_corridor} supply shapes on M7 in the corridor x {x0:.1f} to {x1:.1f} um")
+    tracks = range(-(-(int(x0 * dbu) - offset) // pitch), (int(x1 * dbu) - offset) // pitch + 1)
+    free = sum(1 for track in tracks if track not in blocked)
+    report("M7 corridor", straps == 0 and free >= 1.25 * 576,
+           f"{straps} M7 supply wires, {free} of {len(tracks)} M7 tracks free of via stacks in the "
+           f"corridor x {x0:.1f} to {x1:.1f} um (at least {int(1.25 * 576)})")
 
 supply_layers = {}
 for net in block.getNets():

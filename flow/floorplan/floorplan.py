@@ -51,12 +51,14 @@ for inst in block.getInsts():
 utilization = 0.50
 aspect = 1.3
 margin = macros.Y_GRID
+site_width = 0.054
+row_height = 0.27
 core_target = (cell_area + macro_area) / utilization
 b = 2 * margin * (1 + aspect)
 die_width = (b + math.sqrt(b * b - 4 * aspect * (4 * margin * margin - core_target))) / (2 * aspect)
-core_width = macros.snap(die_width - 2 * margin, macros.X_GRID)
-core_height = macros.snap(aspect * die_width - 2 * margin, macros.Y_GRID)
+core_width = macros.snap(die_width - 2 * margin, site_width)
 die_width = core_width + 2 * margin
+core_height = macros.snap(aspect * die_width - 2 * margin, row_height)
 die_height = core_height + 2 * margin
 
 design.evalTclString(

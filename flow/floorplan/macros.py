@@ -134,7 +134,7 @@ def place(block):
     sram_width, sram_height = size_um(staging[0])
     context_width, context_height = size_um(context[0])
     completion_width, completion_height = size_um(completion[0])
-    coverage_width, coverage_height = size_um(coverage[0])
+    _, coverage_height = size_um(coverage[0])
 
     # width budget
     west_band = WEST_STRIP + 2 * sram_width + CHANNEL

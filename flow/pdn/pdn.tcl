@@ -6,20 +6,30 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# core grid, pins on the M9 straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
+
+# M8 runs over every other M6 strap of its own net, where stacks.py joins the two. pdngen
+# makes no stack between parallel straps and none at all through a layer of its own grid.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# The default V8 arrays break the kit's rules, so the cuts get their own pitch.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Each SRAM draws 5 mW through its thin M4 supply pins, so the M5 straps over the macros run
+# five times denser than over the cells.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {2 2 2 2} -default
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 write_db $::env(PNR_DIR)/3_grid.odb

@@ -46,12 +46,12 @@ def array_via(name, bottom, cut, top, rule, rows, bottom_enclosure, top_enclosur
 
 
 # One column of four cuts fits the 0.288 um M6 strap at the kit's 0.078 um cut pitch, and
-# leaves an M7 landing of one track width, so vertical M7 signals lose one track per stack.
+# leaves an M7 landing of one track width. The stacks sit over the M5 straps, so they take
+# the same two M7 tracks in every 5.4 um in each M8 row, and the other tracks stay free for
+# the whole height of the block, the pass-through corridor included.
 v6 = array_via("wpe_stack_v6", "M6", "V6", "M7", "M7_M6", 4, (0.011, 0.0), (0.0, 0.011))
 v7 = array_via("wpe_stack_v7", "M7", "V7", "M8", "M8_M7", 4, (0.0, 0.0), (0.011, 0.0))
 
-corridor = (odb.dbDoubleProperty.find(block, "wpe_corridor_x0").getValue(),
-            odb.dbDoubleProperty.find(block, "wpe_corridor_x1").getValue())
 track_pitch = 0.064
 track_offset = 0.016
 
@@ -78,12 +78,12 @@ for name in ("VDD", "VSS"):
                 continue
             centre = (m5.xMin() + m5.xMax()) / 2 / dbu
             x = track_offset + round((centre - track_offset) / track_pitch) * track_pitch
-            if not (low + 0.1 <= x <= high - 0.1) or corridor[0] - 1.0 <= x <= corridor[1] + 1.0:
+            if not (low + 0.1 <= x <= high - 0.1):
                 continue
             odb.dbSBox.create(swire, v6, um(x), y, "STRIPE")
             odb.dbSBox.create(swire, v7, um(x), y, "STRIPE")
             stacks += 1
-print(f"M6 to M8 stacks: {stacks}, none in the corridor x {corridor[0]:.2f} to {corridor[1]:.2f} um")
+print(f"M6 to M8 stacks: {stacks}")
 
 # every supply pin on its net
 loose = []

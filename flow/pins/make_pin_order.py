@@ -11,6 +11,11 @@ HEADER = """\
 # tiles 1 and 2 at mid-height, and corridor is the pass-through corridor. Pins of one span
 # are spread evenly over it and alternate between its two layers.
 #
+# West and east pins alternate between M4 and M6, the horizontal signal layers, and north
+# and south pins between M5 and M7, the vertical ones. With two layers the densest spans
+# keep at least three tracks between pins of one layer: the 231 pins of cmpl_ and fence_ in
+# the 22 um mid row, and the 576 pass-through bits in the 60 um corridor.
+#
 # pt_in[i] on the north edge and pt_out[i] on the south edge share one x and one layer, so
 # each bit runs straight down the corridor. The bus keeps the neighbour's own bit order,
 # ascending from west to east with bit 0 westmost, on both edges.

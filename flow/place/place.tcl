@@ -27,16 +27,28 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_log line]} {
   puts "ERROR place: the SDC did not read clean: $line"
   exit 1
 }
-# Scan inputs stay unconnected until the chains are stitched. Those pins are counted apart,
-# every other unconstrained endpoint stops the flow.
+
+# Scan inputs stay unconnected until the chains are stitched, and an input that the SDC bounds
+# with set_max_delay alone (the asynchronous resets) has no arrival here, though sign-off
+# times it. Both are counted apart, every other unconstrained endpoint stops the flow.
+set bounded_ports {}
+set handle [open $::env(SDC)]
+foreach {-> ports} [regexp -all -inline {set_max_delay[^\n]*-from \[get_ports \{([^\}]*)\}\]} [read $handle]] {
+  lappend bounded_ports {*}$ports
+}
+close $handle
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
 set unconstrained {}
 set floating 0
+set bounded 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {^  (\S+)$} $line -> name]} {
     set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && [get_nets -quiet -of_objects $pin] eq "NULL"} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
       incr floating
+    } elseif {[get_full_name $net] in $bounded_ports} {
+      incr bounded
     } else {
       lappend unconstrained $name
     }
@@ -45,7 +57,7 @@ foreach line [split $setup_log "\n"] {
     exit 1
   }
 }
-puts "unconstrained endpoints: [llength $unconstrained], unconnected pins left out: $floating"
+puts "unconstrained endpoints: [llength $unconstrained], unconnected input pins: $floating, bounded by set_max_delay alone: $bounded"
 if {[llength $unconstrained] > 0} {
   puts "ERROR place: [llength $unconstrained] unconstrained endpoints, first [lrange $unconstrained 0 9]"
   exit 1
@@ -63,13 +75,16 @@ foreach name [split [read $handle] "\n"] {
 close $handle
 puts "dont_use: $dont_use_count cells"
 
-# wire models; the kit's clock wire estimate is far above the M5 that the tree will use
+# Wire models. Clock wires are estimated on M5, where the tree will run, since the kit's
+# figure (51 ohm/um) is far above M5's 19.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# global placement
-tee -variable gpl_log {global_placement -timing_driven -density 0.60}
+# Global placement is not timing-driven: on this netlist its first reweighting spends over
+# eight minutes in the resizer's rebuffering and does not finish. Setup is repaired once the
+# clock tree is built.
+tee -variable gpl_log {global_placement -density 0.60}
 set gpl_overflow NA
 foreach line [split $gpl_log "\n"] {
   if {[regexp {^\s*(\d+)\s*\|\s*([0-9.]+)\s*\|} $line -> iteration overflow]} {
@@ -77,7 +92,54 @@ foreach line [split $gpl_log "\n"] {
   }
 }
 
-# electrical repair; new buffers need their supplies
+# High-fanout nets (scan_en reaches every scan flop) stall repair_design for many minutes, so
+# each gets a fanout tree first: one BUFx4 for each square of the core that holds about 100
+# of its loads, placed at their centre. Grouping by name instead left leaf nets across the die.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [get_full_name $source]
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] < 1000 || $name in $clock_nets} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set side [expr {int(sqrt(double([$core dx]) * [$core dy] * 100 / [llength $loads]))}]
+  set groups [dict create]
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups "[expr {($x - [$core xMin]) / $side}] [expr {($y - [$core yMin]) / $side}]" $iterm
+  }
+  dict for {square members} $groups {
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $members {
+      lappend pins [sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $members]
+    set location [list [expr {$x_sum / $count / double($dbu)}] [expr {$y_sum / $count / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -load_pins $pins -location $location \
+      -buffer_name ${name}_fanout -net_name ${name}_fanout
+  }
+  puts "fanout tree: $name, [llength $loads] loads in [dict size $groups] groups"
+}
+
+# electrical repair, then supplies for the new buffers
 estimate_parasitics -placement
 repair_design
 global_connect
@@ -104,26 +166,19 @@ if {$loose > 0} {
 
 # timing at the slow corner
 estimate_parasitics -placement
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-
-# routing demand
-tee -variable grt_log {global_route -allow_congestion -congestion_report_file $pnr/4_place_congestion.rpt}
-set grt_overflow NA
-foreach line [split $grt_log "\n"] {
-  if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
-    set grt_overflow $overflow
-  }
-}
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 
 tee -variable area_log report_design_area
 regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} $area_log -> cell_area utilization
 
-write_db $pnr/4_place.odb
-save_image -width 900 $pnr/4_place.png
+# placement density over the macros, without the grid
+save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Placement Density} true} $pnr/4_place.png
 
 set memory_kb 0
 set status [open /proc/[pid]/status]
@@ -134,11 +189,12 @@ puts $figures "{"
 puts $figures "  \"wns_ps\": [format %.1f $wns],"
 puts $figures "  \"tns_ps\": [format %.1f $tns],"
 puts $figures "  \"gpl_overflow\": \"$gpl_overflow\","
-puts $figures "  \"grt_overflow\": \"$grt_overflow\","
 puts $figures "  \"design_area_um2\": $cell_area,"
 puts $figures "  \"utilization_pct\": $utilization,"
-puts $figures "  \"instances\": [llength [[ord::get_db_block] getInsts]],"
+puts $figures "  \"instances\": [llength [$block getInsts]],"
 puts $figures "  \"seconds\": [expr {[clock seconds] - $start}],"
 puts $figures "  \"peak_memory_mb\": [expr {$memory_kb / 1024}]"
 puts $figures "}"
 close $figures
+
+write_db $pnr/4_place.odb
