@@ -51,7 +51,14 @@ define run_synth
 	@cat $(1)/runtime.txt
 endef
 
-$(SYNTH_DIR)/$(DESIGN_TOP).v: $(RTL_FILES) flow/synth/synth.tcl flow/synth/cells_per_unit.py $(CELLS_DIR)/approved.txt design.json
+# Synthesis reruns only when the content of its inputs changes (see the stamp in flow/pnr.mk).
+$(SYNTH_DIR)/synth.sha256: $(RTL_FILES) flow/synth/synth.tcl flow/synth/cells_per_unit.py $(CELLS_DIR)/approved.txt FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@$(YOSYS) -V >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/synth.sha256
 	$(call run_synth,$(SYNTH_DIR),$(RTL_FILES))
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
