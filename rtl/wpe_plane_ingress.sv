@@ -54,7 +54,9 @@ module wpe_plane_ingress #(
     output logic         at_close_bad,
     input  logic [7:0]   at_free,
 
-    // Frame timing from the crossbar
+    // Frame timing from the crossbar. Only frame_run is used: we register it
+    // and keep our own copy of the frame count, in step with the crossbar's,
+    // so the count never has to cross the die.
     input  logic [1:0]   frame_index,
     input  logic [2:0]   frame_beat,
     input  logic         frame_run,
@@ -145,7 +147,13 @@ module wpe_plane_ingress #(
     logic [7:0]              response_beats;
     logic [63:5]             response_base;
     logic [6:0]              response_low;
-    logic [51:0]             response_high;
+    logic                    answer_valid;
+    logic [CHUNK_BITS-1:0]   answer_chunk;
+    logic                    answer_carry;
+    logic [51:0]             answer_base;
+    logic [6:0]              answer_ones;
+    logic [51:0]             answer_high;
+    logic                    answer_stage_clk;
     logic [4:0]              response_last_byte;
     logic [2:0]              response_slot;
     logic [7:0]              response_written;
@@ -169,11 +177,21 @@ module wpe_plane_ingress #(
     logic [2:0]              plan_length [2][8];
     logic                    plan_first  [2][8];
     logic                    plan_last   [2][8];
-    logic [3:0]              plan_fill   [2];
+    logic [3:0]              fill_level;
+    logic [3:0]              fill_sum;
+    logic [3:0]              send_level;
+    logic [3:0]              send_level_next;
     logic                    send_plan;
     logic                    fill_plan;
     logic                    frame_end;
     logic [1:0]              plan_master;
+
+    // Local frame count
+    logic                    run;
+    logic [1:0]              frame;
+    logic [2:0]              beat;
+    logic [1:0]              frame_next;
+    logic [2:0]              beat_next;
 
     // Planner
     logic                    select_valid;
@@ -182,22 +200,32 @@ module wpe_plane_ingress #(
     logic [3:0]              select_available;
     logic                    select_parity;
     logic [7:0]              candidate_room;
-    logic [3:0][7:0]         candidate_lanes;
+    logic [7:0]              entry_start [CHUNKS];
+    logic [7:0]              entry_room [CHUNKS];
+    logic [CHUNKS-1:0]       entry_ready;
+    logic [2:0]              entry_position [CHUNKS];
+    logic [6:0]              entry_index [CHUNKS];
+    logic [CHUNKS-1:0]       candidate_pick;
+    logic [2:0]              candidate_position;
+    logic [6:0]              candidate_index;
+    logic                    candidate_parity;
+    logic [3:0]              candidate_granule;
+    logic [3:0]              fill_room;
     logic [7:0]              candidate_start;
     logic [3:0]              run_available;
-    logic [2:0]              select_position;
+    logic [3:0]              select_granule;
+    logic [3:0]              select_limit;
     logic [6:0]              select_index;
     logic                    candidate_found;
     logic [CHUNK_BITS-1:0]   candidate_chunk;
-    logic [3:0]              run_granule;
-    logic [3:0]              run_room;
     logic [3:0]              run_length;
     logic [7:0]              run_next;
 
     // Read walkers and the read buffer, one per SRAM
-    logic [4:0]              walk_pointer [2];
+    logic [15:0]             walk_pending [2];
+    logic [15:0]             walk_pending_next [2];
+    logic [15:0]             walk_first [2];
     logic [1:0]              walk_found;
-    logic [4:0]              walk_position [2];
     logic [6:0]              walk_index [2];
     logic [1:0]              walk_must;
     logic [1:0]              walk_room;
@@ -215,9 +243,18 @@ module wpe_plane_ingress #(
 
     // Sender
     logic                    send_valid;
+    logic                    send_ready;
     logic                    send_parity;
     logic [CHUNK_BITS-1:0]   send_chunk;
-    logic [6:0]              send_offset;
+    logic [2:0]              send_length;
+    logic                    send_first;
+    logic                    send_last;
+    logic [CHUNK_BITS-1:0]   next_chunk;
+    logic [6:0]              next_offset;
+    logic                    send_final;
+    logic [4:0]              send_last_byte;
+    logic [51:0]             send_upper;
+    logic [6:0]              send_upper_ones;
     logic                    send_from_buffer;
     logic [1:0]              send_rdata;
     logic [1:0]              send_buffer;
@@ -233,19 +270,31 @@ module wpe_plane_ingress #(
     logic [CHUNK_BITS-1:0]   close_entry;
     logic                    retire;
 
-    // Increment with a log-depth carry, for the upper address bits
-    function automatic logic [51:0] increment_upper(logic [51:0] value, logic carry_in);
-        logic [51:0] all_ones;
-        logic [51:0] result;
-        all_ones = value;
-        for (int span = 1; span < 52; span = span * 2) begin
-            for (int i = 51; i >= span; i--) begin
-                all_ones[i] = all_ones[i] & all_ones[i - span];
-            end
+    // Increments of the upper address bits. The all-ones flags of the 8-bit
+    // groups are registered a cycle ahead, so the carry chain stays short.
+    function automatic logic [6:0] group_all_ones(logic [51:0] value);
+        logic [6:0] ones;
+        for (int g = 0; g < 6; g++) begin
+            ones[g] = &value[8 * g +: 8];
         end
-        result[0] = value[0] ^ carry_in;
-        for (int i = 1; i < 52; i++) begin
-            result[i] = value[i] ^ (carry_in & all_ones[i - 1]);
+        ones[6] = &value[51:48];
+        return ones;
+    endfunction
+
+    function automatic logic [51:0] increment_grouped(logic [51:0] value, logic [6:0] group_ones, logic carry);
+        logic [51:0] result;
+        logic        group_carry;
+        logic        inner;
+        for (int i = 0; i < 52; i++) begin
+            group_carry = carry;
+            for (int g = 0; g < i / 8; g++) begin
+                group_carry = group_carry & group_ones[g];
+            end
+            inner = 1'b1;
+            for (int j = (i / 8) * 8; j < i; j++) begin
+                inner = inner & value[j];
+            end
+            result[i] = value[i] ^ (group_carry & inner);
         end
         return result;
     endfunction
@@ -403,8 +452,32 @@ module wpe_plane_ingress #(
     end
 
     // Chunk address, base + index x 4096 for an admitted chunk. The low sum is
-    // taken as the answer arrives and the carry is added in the next cycle.
-    assign response_high = increment_upper({6'd0, response_base[63:18]}, response_low[6]);
+    // taken as the answer arrives. The carry into bit 18 is added a cycle later
+    // from registered group flags, so the upper bits reach the chunk entry a
+    // cycle after the rest. Only the sender reads them, at least two cycles on.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            answer_valid <= 1'b0;
+        end else begin
+            answer_valid <= response_valid;
+        end
+    end
+
+    wpe_clock_gate answer_stage_gate (
+        .clk       (clk),
+        .enable    (response_valid),
+        .scan_en   (scan_en),
+        .gated_clk (answer_stage_clk)
+    );
+
+    always_ff @(posedge answer_stage_clk) begin
+        answer_chunk <= chunk_lookup;
+        answer_carry <= response_low[6];
+        answer_base <= {6'd0, response_base[63:18]};
+        answer_ones <= group_all_ones({6'd0, response_base[63:18]});
+    end
+
+    assign answer_high = increment_grouped(answer_base, answer_ones, answer_carry);
 
     assign response_written = chunk_written[chunk_lookup];
     assign response_sendable = response_written < response_beats ? response_written : response_beats;
@@ -519,22 +592,53 @@ module wpe_plane_ingress #(
     // beats is visible to its walker for two cycles before the sender needs
     // it. One of those two cycles is then free of a write to that SRAM, so a
     // forced read never stalls the input.
-    assign send_plan = frame_index[0];
-    assign fill_plan = !frame_index[0];
-    assign frame_end = frame_run && frame_beat == 3'd7;
-    assign plan_master = 2'(PLANE) + frame_index + 2'd1;
+    assign send_plan = frame[0];
+    assign fill_plan = !frame[0];
+    assign frame_end = run && beat == 3'd7;
+    assign plan_master = 2'(PLANE) + frame + 2'd1;
+
+    // Every entry is sized up in parallel, and the first ready one from the
+    // head of the queue is picked
+    always_comb begin
+        for (int c = 0; c < CHUNKS; c++) begin
+            logic [3:0][7:0] lanes;
+            lanes = chunk_next[c];
+            entry_start[c] = lanes[plan_master];
+            entry_room[c] = chunk_sendable[c] - entry_start[c];
+            entry_ready[c] = chunk_used[c] && chunk_state[c] == STATE_ADMITTED && entry_start[c] < chunk_sendable[c];
+            entry_position[c] = chunk_addr[c][7:5] + entry_start[c][2:0];
+            entry_index[c] = chunk_start[c] + entry_start[c][6:0];
+        end
+    end
 
     always_comb begin
         candidate_found = 1'b0;
-        candidate_chunk = chunk_head;
-        for (int i = CHUNKS - 1; i >= 0; i--) begin
+        candidate_pick = '0;
+        for (int i = 0; i < CHUNKS; i++) begin
             logic [CHUNK_BITS-1:0] c;
-            logic [3:0][7:0] lanes;
             c = chunk_head + CHUNK_BITS'(i);
-            lanes = chunk_next[c];
-            if (chunk_used[c] && chunk_state[c] == STATE_ADMITTED && lanes[plan_master] < chunk_sendable[c]) begin
-                candidate_found = 1'b1;
-                candidate_chunk = c;
+            if (entry_ready[c] && !candidate_found) begin
+                candidate_pick[c] = 1'b1;
+            end
+            candidate_found = candidate_found || entry_ready[c];
+        end
+    end
+
+    always_comb begin
+        candidate_chunk = '0;
+        candidate_start = 8'd0;
+        candidate_room = 8'd0;
+        candidate_position = 3'd0;
+        candidate_index = 7'd0;
+        candidate_parity = 1'b0;
+        for (int c = 0; c < CHUNKS; c++) begin
+            if (candidate_pick[c]) begin
+                candidate_chunk = candidate_chunk | CHUNK_BITS'(c);
+                candidate_start = candidate_start | entry_start[c];
+                candidate_room = candidate_room | entry_room[c];
+                candidate_position = candidate_position | entry_position[c];
+                candidate_index = candidate_index | entry_index[c];
+                candidate_parity = candidate_parity | chunk_sendable[c][0];
             end
         end
     end
@@ -543,56 +647,49 @@ module wpe_plane_ingress #(
         if (!rst_n) begin
             select_valid <= 1'b0;
         end else begin
-            select_valid <= !select_valid && candidate_found && plan_fill[fill_plan] != 4'd8
-                         && (frame_beat < 3'd5
-                             || (frame_beat == 3'd5 && plan_fill[fill_plan] >= 4'd1)
-                             || (frame_beat == 3'd6 && plan_fill[fill_plan] >= 4'd2));
+            select_valid <= !select_valid && candidate_found && fill_level != 4'd8
+                         && (beat < 3'd5
+                             || (beat == 3'd5 && fill_level >= 4'd1)
+                             || (beat == 3'd6 && fill_level >= 4'd2));
         end
     end
 
-    assign candidate_lanes = chunk_next[candidate_chunk];
-    assign candidate_start = candidate_lanes[plan_master];
-    assign candidate_room = chunk_sendable[candidate_chunk] - candidate_start;
+    assign candidate_granule = 4'd8 - {1'b0, candidate_position};
+    assign fill_room = 4'd8 - fill_level;
 
     // The chosen chunk's run is prepared here and placed in the next cycle.
     // A beat of the chunk may be written in between, and we still count it by
     // comparing the low bit of the sendable count, because one beat per cycle
-    // is the most that can arrive.
+    // is the most that can arrive. The fill count cannot move in between,
+    // since no run is placed in the choosing cycle and no frame ends in it.
     always_ff @(posedge clk) begin
         select_chunk <= candidate_chunk;
         select_start <= candidate_start;
         select_available <= candidate_room > 8'd8 ? 4'd8 : candidate_room[3:0];
-        select_parity <= chunk_sendable[candidate_chunk][0];
-        select_position <= chunk_addr[candidate_chunk][7:5] + candidate_start[2:0];
-        select_index <= chunk_start[candidate_chunk] + candidate_start[6:0];
+        select_parity <= candidate_parity;
+        select_granule <= candidate_granule;
+        select_limit <= candidate_granule < fill_room ? candidate_granule : fill_room;
+        select_index <= candidate_index;
     end
 
     assign run_available = select_available
                          + 4'(chunk_sendable[select_chunk][0] != select_parity);
-    assign run_granule = 4'd8 - {1'b0, select_position};
-    assign run_room = 4'd8 - plan_fill[fill_plan];
+    assign run_length = run_available < select_limit ? run_available : select_limit;
 
-    always_comb begin
-        run_length = run_granule < run_room ? run_granule : run_room;
-        if (run_available < run_length) begin
-            run_length = run_available;
-        end
-    end
+    assign run_next = select_start + 8'(run_length) + (run_length == select_granule ? 8'd24 : 8'd0);
 
-    assign run_next = select_start + 8'(run_length) + (run_length == run_granule ? 8'd24 : 8'd0);
+    // Frame plans. We keep the fill count of each plan by role, so the planner
+    // reads its own straight from a flop. The two swap at the end of a frame.
+    assign fill_sum = fill_level + (select_valid ? run_length : 4'd0);
+    assign send_level_next = frame_end ? fill_sum : send_level;
 
-    // Frame plans
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            plan_fill[0] <= 4'd0;
-            plan_fill[1] <= 4'd0;
+            fill_level <= 4'd0;
+            send_level <= 4'd0;
         end else begin
-            if (select_valid) begin
-                plan_fill[fill_plan] <= plan_fill[fill_plan] + run_length;
-            end
-            if (frame_end) begin
-                plan_fill[send_plan] <= 4'd0;
-            end
+            fill_level <= frame_end ? 4'd0 : fill_sum;
+            send_level <= send_level_next;
         end
     end
 
@@ -609,8 +706,8 @@ module wpe_plane_ingress #(
             logic       first;
             logic       last;
 
-            assign step = 4'(k) - plan_fill[b];
-            assign load = select_valid && fill_plan == 1'(b) && 4'(k) >= plan_fill[b] && step < run_length;
+            assign step = 4'(k) - fill_level;
+            assign load = select_valid && fill_plan == 1'(b) && 4'(k) >= fill_level && step < run_length;
 
             wpe_clock_gate slot_gate (
                 .clk       (clk),
@@ -640,26 +737,24 @@ module wpe_plane_ingress #(
     // Read walkers. Each walks the planned beats of its own SRAM in send order,
     // over the plan being sent and the one being filled. A read is forced when
     // the sender needs the beat in the next cycle, and then wins over the
-    // staging write, which waits in the input register.
-    assign send_next = 5'(frame_beat) + 5'(frame_run);
+    // staging write, which waits in the input register. We keep the beats still
+    // to be read as a mask in send order (bit j < 8 is slot j of the send plan,
+    // bit 8 + k slot k of the fill plan), so the next read is its lowest bit.
+    assign send_next = 5'(beat) + 5'(run);
 
     always_comb begin
         for (int q = 0; q < 2; q++) begin
-            walk_found[q] = 1'b0;
-            walk_position[q] = 5'd0;
+            walk_first[q] = walk_pending[q] & ~(walk_pending[q] - 16'd1);
+            walk_found[q] = walk_pending[q] != 16'd0;
             walk_index[q] = 7'd0;
-            for (int j = 15; j >= 0; j--) begin
-                logic which;
-                logic [2:0] slot;
-                which = j < 8 ? send_plan : fill_plan;
-                slot = 3'(j);
-                if (5'(j) >= walk_pointer[q] && 4'(slot) < plan_fill[which] && plan_index[which][slot][0] == q[0]) begin
-                    walk_found[q] = 1'b1;
-                    walk_position[q] = 5'(j);
-                    walk_index[q] = plan_index[which][slot];
+            for (int j = 0; j < 16; j++) begin
+                if (walk_first[q][j]) begin
+                    walk_index[q] = walk_index[q] | plan_index[j < 8 ? send_plan : fill_plan][j % 8];
                 end
             end
-            walk_must[q] = walk_found[q] && walk_position[q] == send_next;
+
+            // Every beat before send_next has been read, so a pending beat there is the next one
+            walk_must[q] = walk_pending[q][4'(send_next)];
         end
     end
 
@@ -670,19 +765,35 @@ module wpe_plane_ingress #(
         end
     end
 
+    // Pending mask: reads clear, placed runs set, and a frame end moves the
+    // fill plan into the send half
+    always_comb begin
+        for (int q = 0; q < 2; q++) begin
+            walk_pending_next[q] = walk_pending[q];
+            if (walk_read[q]) begin
+                walk_pending_next[q] = walk_pending[q] & ~walk_first[q];
+            end
+            for (int k = 0; k < 8; k++) begin
+                logic [3:0] step;
+                step = 4'(k) - fill_level;
+                if (select_valid && 4'(k) >= fill_level && step < run_length
+                    && (select_index[0] ^ step[0]) == q[0]) begin
+                    walk_pending_next[q][8 + k] = 1'b1;
+                end
+            end
+            if (frame_end) begin
+                walk_pending_next[q] = {8'd0, walk_pending_next[q][15:8]};
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            walk_pointer[0] <= 5'd0;
-            walk_pointer[1] <= 5'd0;
+            walk_pending[0] <= 16'd0;
+            walk_pending[1] <= 16'd0;
         end else begin
-            for (int q = 0; q < 2; q++) begin
-                logic [4:0] pointer;
-                pointer = walk_read[q] ? walk_position[q] + 5'd1 : walk_pointer[q];
-                if (frame_end) begin
-                    pointer = pointer > 5'd8 ? pointer - 5'd8 : 5'd0;
-                end
-                walk_pointer[q] <= pointer;
-            end
+            walk_pending[0] <= walk_pending_next[0];
+            walk_pending[1] <= walk_pending_next[1];
         end
     end
 
@@ -760,11 +871,54 @@ module wpe_plane_ingress #(
         end
     end
 
-    // Sender
-    assign send_valid = frame_run && 4'(frame_beat) < plan_fill[send_plan];
-    assign send_parity = plan_index[send_plan][frame_beat][0];
-    assign send_chunk = plan_chunk[send_plan][frame_beat];
-    assign send_offset = plan_offset[send_plan][frame_beat];
+    // Local frame count, in step with the crossbar's
+    assign beat_next = beat + 3'(run);
+    assign frame_next = frame + 2'(frame_end);
+
+    // The count leaves reset at beat 1, because run rises a cycle after the
+    // crossbar's register does. Frames then line up with the traffic exactly
+    // as they did when the planes used the crossbar's count.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            run <= 1'b0;
+            frame <= 2'd0;
+            beat <= 3'd1;
+        end else begin
+            run <= frame_run;
+            frame <= frame_next;
+            beat <= beat_next;
+        end
+    end
+
+    // Sender. The plan entry of the next frame position is taken a cycle early,
+    // so the egress muxes see their selects straight from flops. The slot read
+    // is never being written in that cycle: runs land only in the fill plan,
+    // and one placed in the last beat of a frame starts at slot 2 or later.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            send_ready <= 1'b0;
+        end else begin
+            send_ready <= 4'(beat_next) < send_level_next;
+        end
+    end
+
+    assign next_chunk = plan_chunk[frame_next[0]][beat_next];
+    assign next_offset = plan_offset[frame_next[0]][beat_next];
+
+    always_ff @(posedge clk) begin
+        send_parity <= plan_index[frame_next[0]][beat_next][0];
+        send_chunk <= next_chunk;
+        send_length <= plan_length[frame_next[0]][beat_next];
+        send_first <= plan_first[frame_next[0]][beat_next];
+        send_last <= plan_last[frame_next[0]][beat_next];
+        send_final <= 8'(next_offset) == chunk_expected[next_chunk] - 8'd1;
+        send_last_byte <= chunk_last_byte[next_chunk];
+        send_address_low <= {1'b0, chunk_addr[next_chunk][11:5]} + {1'b0, next_offset};
+        send_upper <= chunk_addr[next_chunk][63:12];
+        send_upper_ones <= group_all_ones(chunk_addr[next_chunk][63:12]);
+    end
+
+    assign send_valid = run && send_ready;
     assign send_from_buffer = buffer_valid[send_parity];
 
     always_comb begin
@@ -776,12 +930,9 @@ module wpe_plane_ingress #(
 
     always_comb begin
         for (int i = 0; i < 32; i++) begin
-            send_strobe[i] = 5'(i) <= chunk_last_byte[send_chunk]
-                          || 8'(send_offset) != chunk_expected[send_chunk] - 8'd1;
+            send_strobe[i] = 5'(i) <= send_last_byte || !send_final;
         end
     end
-
-    assign send_address_low = {1'b0, chunk_addr[send_chunk][11:5]} + {1'b0, send_offset};
     assign egress_load = send_valid;
 
     wpe_clock_gate egress_gate (
@@ -794,9 +945,9 @@ module wpe_plane_ingress #(
     always_ff @(posedge egress_clk) begin
         eg_w_data <= send_from_buffer ? buffer_data[send_parity][buffer_head[send_parity]] : sram_rdata[send_parity];
         eg_w_strb <= send_strobe;
-        eg_w_last <= plan_last[send_plan][frame_beat];
-        eg_aw_addr <= {increment_upper(chunk_addr[send_chunk][63:12], send_address_low[7]), send_address_low[6:0], 5'd0};
-        eg_aw_len <= 8'(plan_length[send_plan][frame_beat]);
+        eg_w_last <= send_last;
+        eg_aw_addr <= {increment_grouped(send_upper, send_upper_ones, send_address_low[7]), send_address_low[6:0], 5'd0};
+        eg_aw_len <= 8'(send_length);
         eg_aw_id <= {2'(PLANE), chunk_slot[send_chunk]};
     end
 
@@ -806,11 +957,11 @@ module wpe_plane_ingress #(
             eg_aw_valid <= 1'b0;
             at_burst <= 1'b0;
         end else begin
-            if (frame_run) begin
+            if (run) begin
                 eg_w_valid <= send_valid;
-                eg_aw_valid <= send_valid && plan_first[send_plan][frame_beat];
+                eg_aw_valid <= send_valid && send_first;
             end
-            at_burst <= send_valid && plan_first[send_plan][frame_beat];
+            at_burst <= send_valid && send_first;
         end
     end
 
@@ -861,8 +1012,10 @@ module wpe_plane_ingress #(
     // Fields set by the lookup answer, one gated register per chunk entry
     for (genvar c = 0; c < CHUNKS; c++) begin : chunk_entry
         logic       answer_clk;
+        logic       high_clk;
         logic [7:0] expected;
-        logic [63:5] addr;
+        logic [63:18] addr_high;
+        logic [17:5] addr_low;
         logic [4:0] last_byte;
         logic [2:0] slot;
 
@@ -875,13 +1028,24 @@ module wpe_plane_ingress #(
 
         always_ff @(posedge answer_clk) begin
             expected <= response_beats;
-            addr <= {response_high[45:0], response_low[5:0], response_base[11:5]};
+            addr_low <= {response_low[5:0], response_base[11:5]};
             last_byte <= response_last_byte;
             slot <= response_slot;
         end
 
+        wpe_clock_gate high_gate (
+            .clk       (clk),
+            .enable    (answer_valid && answer_chunk == CHUNK_BITS'(c)),
+            .scan_en   (scan_en),
+            .gated_clk (high_clk)
+        );
+
+        always_ff @(posedge high_clk) begin
+            addr_high <= answer_high[45:0];
+        end
+
         assign chunk_expected[c] = expected;
-        assign chunk_addr[c] = addr;
+        assign chunk_addr[c] = {addr_high, addr_low};
         assign chunk_last_byte[c] = last_byte;
         assign chunk_slot[c] = slot;
     end

@@ -10,16 +10,16 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
-# Sign-off holds scan and test mode off in this mode. The flow leaves both free
-# (no SIGNOFF_MODE) so that placement and hold repair also see the shift paths.
+# Sign-off holds scan shift off in this mode. The flow leaves scan_en free (no
+# SIGNOFF_MODE) so that placement and hold repair also see the shift paths.
+# functional mode: reset synchronizers in use
+set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # functional mode: scan shift off
     set_case_analysis 0 [get_ports scan_en]
-    # functional mode: reset synchronizers in use
-    set_case_analysis 0 [get_ports test_mode]
 } else {
-    set_input_delay -clock clk_core -max 0 [get_ports {scan_en test_mode}]
-    set_input_delay -clock clk_core -min 0 [get_ports {scan_en test_mode}]
+    set_input_delay -clock clk_core -max 0 [get_ports scan_en]
+    set_input_delay -clock clk_core -min 0 [get_ports scan_en]
 }
 
 # drive and load at every port

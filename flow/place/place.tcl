@@ -146,6 +146,13 @@ global_connect
 
 # legal placement
 detailed_placement
+
+# setup repair on placement wires, so that the placed slack is judged after sizing and buffering
+# of the long nets; the clock tree stage repairs again with real clock arrivals
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin 0 -max_passes 200
+global_connect
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
