@@ -70,15 +70,18 @@ module wpe_completion (
     localparam int SLOTS = wpe_pkg::ACK_SLOTS;
     localparam int GROUPS = 16;
     localparam int GROUP_SIZE = 16;
+    localparam int SLICES = 4;
+    localparam int SLICE_SIZE = MESSAGES / SLICES;
+    localparam int LINK_COPIES = 8;
+    localparam int LINK_SIZE = MESSAGES / LINK_COPIES;
     localparam int RECORD_WIDTH = 82;
 
-    // Select sources: context write, accept, immediate admit, four banks, check
-    localparam int SOURCES = 8;
+    // Select sources: context write, accept, immediate admit, four banks
+    localparam int SOURCES = 7;
     localparam int SOURCE_CONTEXT = 0;
     localparam int SOURCE_ACCEPT = 1;
     localparam int SOURCE_IMMEDIATE = 2;
     localparam int SOURCE_BANK = 3;
-    localparam int SOURCE_CHECK = 7;
 
     // Per-message state
     logic [MESSAGES-1:0]                        outstanding;
@@ -94,11 +97,16 @@ module wpe_completion (
     assign msg_epoch = epoch;
     assign msg_full = full;
 
+    logic                                       accept_valid;
+    logic [ID_WIDTH-1:0]                        accept_id;
     logic                                       check_valid;
     logic [ID_WIDTH-1:0]                        check_id;
+    logic [MESSAGES-1:0]                        check_onehot;
     logic                                       check_done;
     logic                                       check_conclude;
     logic                                       take;
+    logic [SLICES-1:0]                          slice_take;
+    logic [SLICES-1:0]                          slice_conclude;
 
     // One-hot message selects, predecoded from two nibbles
     logic [SOURCES-1:0]                         source_valid;
@@ -109,12 +117,10 @@ module wpe_completion (
 
     assign source_valid[SOURCE_CONTEXT] = ctxw_valid;
     assign source_id[SOURCE_CONTEXT] = ctxw_id;
-    assign source_valid[SOURCE_ACCEPT] = acc_valid;
-    assign source_id[SOURCE_ACCEPT] = acc_id;
+    assign source_valid[SOURCE_ACCEPT] = accept_valid;
+    assign source_id[SOURCE_ACCEPT] = accept_id;
     assign source_valid[SOURCE_IMMEDIATE] = adm_valid && adm_imm_flag;
     assign source_id[SOURCE_IMMEDIATE] = adm_id;
-    assign source_valid[SOURCE_CHECK] = check_conclude;
-    assign source_id[SOURCE_CHECK] = check_id;
 
     for (genvar b = 0; b < 4; b++) begin : bank_source
         assign source_valid[SOURCE_BANK + b] = cv_valid[b];
@@ -141,7 +147,11 @@ module wpe_completion (
     assign context_select = select[SOURCE_CONTEXT];
     assign accept_select = select[SOURCE_ACCEPT];
     assign immediate_select = select[SOURCE_IMMEDIATE];
-    assign check_select = select[SOURCE_CHECK];
+
+    for (genvar m = 0; m < MESSAGES; m++) begin : check_message
+        assign check_select[m] = check_onehot[m] && slice_conclude[m / SLICE_SIZE];
+    end
+
     assign full_select = (select[SOURCE_BANK] & {MESSAGES{cv_full[0]}})
                        | (select[SOURCE_BANK + 1] & {MESSAGES{cv_full[1]}})
                        | (select[SOURCE_BANK + 2] & {MESSAGES{cv_full[2]}})
@@ -157,15 +167,31 @@ module wpe_completion (
     logic                                       link_wait;
     logic [MESSAGES-1:0]                        release_select;
 
-    assign link_wait = ctxw_pred_valid && outstanding[ctxw_pred_id] && !(acc_valid && acc_id == ctxw_pred_id);
+    assign link_wait = ctxw_pred_valid && outstanding[ctxw_pred_id] && !(accept_valid && accept_id == ctxw_pred_id);
+
+    // Each group of 32 messages compares its predecessor IDs with its own copy
+    // of the accept (see the accepted records), so that no flop drives all 256
+    // compares.
+    logic [LINK_COPIES-1:0]                     release_valid;
+    logic [LINK_COPIES-1:0][ID_WIDTH-1:0]       release_id;
 
     always_comb begin
         for (int m = 0; m < MESSAGES; m++) begin
-            release_select[m] = acc_valid && waiting[m] && predecessor[m] == acc_id;
+            release_select[m] = release_valid[m / LINK_SIZE] && waiting[m] && predecessor[m] == release_id[m / LINK_SIZE];
         end
     end
 
     // Flags
+    logic [MESSAGES-1:0]                        epoch_next;
+    logic [MESSAGES-1:0]                        error_next;
+    logic [MESSAGES-1:0]                        imm_flag_next;
+
+    for (genvar m = 0; m < MESSAGES; m++) begin : flag_next
+        assign epoch_next[m] = context_select[m] ? ctxw_epoch : epoch[m];
+        assign error_next[m] = !context_select[m] && (error[m] || error_select[m]);
+        assign imm_flag_next[m] = !context_select[m] && (imm_flag[m] || immediate_select[m]);
+    end
+
     always_ff @(posedge clk) begin
         for (int m = 0; m < MESSAGES; m++) begin
             if (!rst_n) begin
@@ -177,7 +203,7 @@ module wpe_completion (
                 end else if (accept_select[m]) begin
                     outstanding[m] <= 1'b0;
                 end
-                if (context_select[m] || (check_select[m] && take)) begin
+                if (context_select[m] || (check_select[m] && slice_take[m / SLICE_SIZE])) begin
                     pending[m] <= 1'b0;
                 end else if (full_select[m] || release_select[m]) begin
                     pending[m] <= 1'b1;
@@ -186,21 +212,16 @@ module wpe_completion (
                 end
             end
 
+            epoch[m] <= epoch_next[m];
+            error[m] <= error_next[m];
+            imm_flag[m] <= imm_flag_next[m];
+
             if (context_select[m]) begin
-                epoch[m] <= ctxw_epoch;
                 full[m] <= 1'b0;
-                error[m] <= 1'b0;
-                imm_flag[m] <= 1'b0;
                 waiting[m] <= link_wait;
             end else begin
                 if (full_select[m]) begin
                     full[m] <= 1'b1;
-                end
-                if (error_select[m]) begin
-                    error[m] <= 1'b1;
-                end
-                if (immediate_select[m]) begin
-                    imm_flag[m] <= 1'b1;
                 end
                 if (release_select[m]) begin
                     waiting[m] <= 1'b0;
@@ -366,8 +387,49 @@ module wpe_completion (
         end else if (rec_rd_data_valid) begin
             check_valid <= 1'b0;
         end
-        if (fetch) begin
-            check_id <= candidate_id;
+    end
+
+    // We decode the next check ID a cycle ahead and read the message's flags
+    // as they will stand in the check cycle, from their next-state values, so
+    // the check itself starts from flops.
+    logic [ID_WIDTH-1:0]                        next_check_id;
+    logic [15:0]                                next_high;
+    logic [15:0]                                next_low;
+    logic [MESSAGES-1:0]                        next_onehot;
+    logic                                       check_error;
+    logic                                       check_imm_flag;
+
+    assign next_check_id = fetch ? candidate_id : check_id;
+
+    for (genvar i = 0; i < 16; i++) begin : next_nibble
+        assign next_high[i] = next_check_id[7:4] == 4'(i);
+        assign next_low[i] = next_check_id[3:0] == 4'(i);
+    end
+
+    for (genvar m = 0; m < MESSAGES; m++) begin : next_message
+        assign next_onehot[m] = next_high[m / 16] && next_low[m % 16];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        check_id <= next_check_id;
+        check_onehot <= next_onehot;
+        check_epoch <= |(next_onehot & epoch_next);
+        check_error <= |(next_onehot & error_next);
+        check_imm_flag <= |(next_onehot & imm_flag_next);
+    end
+
+    // Copies of the check ID and epoch for the tracker compares, one per two
+    // planes. Synthesis would merge equal flops, so the originals and all
+    // copies carry the keep attribute.
+    logic [1:0][ID_WIDTH-1:0]                   holder_check_id;
+    logic [1:0]                                 holder_check_epoch;
+
+    for (genvar h = 0; h < 2; h++) begin : holder_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+            holder_check_id[h] <= next_check_id;
+            holder_check_epoch[h] <= |(next_onehot & epoch_next);
         end
     end
 
@@ -380,14 +442,12 @@ module wpe_completion (
         admitted_id <= adm_id;
     end
 
-    assign check_epoch = epoch[check_id];
-
     logic [PLANES*SLOTS-1:0]                    tracker_match;
     logic [7:0]                                 coverage_match;
 
     for (genvar p = 0; p < PLANES; p++) begin : tracker
         for (genvar s = 0; s < SLOTS; s++) begin : slot
-            assign tracker_match[p * SLOTS + s] = tracker_held_valid[p][s] && tracker_held_id[p][s] == check_id && tracker_held_epoch[p][s] == check_epoch;
+            assign tracker_match[p * SLOTS + s] = tracker_held_valid[p][s] && tracker_held_id[p][s] == holder_check_id[p / 2] && tracker_held_epoch[p][s] == holder_check_epoch[p / 2];
         end
     end
 
@@ -397,8 +457,21 @@ module wpe_completion (
 
     assign check_held = (admitted_valid && admitted_id == check_id) || |tracker_match || |coverage_match;
 
+    // Take and conclude per quarter. Only the quarter holding the checked
+    // message uses its copy, so each copy works from that quarter's share of
+    // the eligible mux and drives 64 pending flags rather than 256.
+    logic [SLICES-1:0]                          slice_eligible;
+    logic [SLICES-1:0]                          slice_ready;
+
+    for (genvar k = 0; k < SLICES; k++) begin : slice
+        assign slice_eligible[k] = |(check_onehot[k * SLICE_SIZE +: SLICE_SIZE] & eligible[k * SLICE_SIZE +: SLICE_SIZE]);
+        assign slice_ready[k] = slice_eligible[k] && !check_held;
+        assign slice_take[k] = check_done && slice_ready[k] && !skid_valid;
+        assign slice_conclude[k] = check_done && (slice_take[k] || !slice_ready[k]);
+    end
+
     assign check_done = check_valid && rec_rd_data_valid;
-    assign check_ready = eligible[check_id] && !check_held;
+    assign check_ready = |slice_eligible && !check_held;
     assign take = check_done && check_ready && !skid_valid;
 
     // A check that fails ends the candidacy, and a later coverage result or the
@@ -416,9 +489,9 @@ module wpe_completion (
         record[8] = check_epoch;
         record[28:9] = rec_rd_qp;
         record[47:29] = rec_rd_length;
-        record[79:48] = imm_flag[check_id] ? memory_immediate : 32'd0;
-        record[80] = imm_flag[check_id];
-        record[81] = error[check_id];
+        record[79:48] = check_imm_flag ? memory_immediate : 32'd0;
+        record[80] = check_imm_flag;
+        record[81] = check_error;
     end
 
     // Output register with a skid register behind it, so that cmpl_ready only
@@ -430,6 +503,7 @@ module wpe_completion (
     assign output_free = !cmpl_valid || cmpl_ready;
     assign cmpl_data = {{(wpe_pkg::CMPL_WIDTH - RECORD_WIDTH){1'b0}}, output_record};
 
+    (* keep *)
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             cmpl_valid <= 1'b0;
@@ -442,20 +516,71 @@ module wpe_completion (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (output_free) begin
-            output_record <= skid_valid ? skid_record : record;
-        end
-        if (!output_free && take) begin
-            skid_record <= record;
+    // Three copies of skid_valid steer the output multiplexer, each for a
+    // third of the record. The keep attribute stops synthesis from merging them.
+    localparam int OUTPUT_COPIES = 3;
+    localparam int OUTPUT_SHARE = (RECORD_WIDTH + OUTPUT_COPIES - 1) / OUTPUT_COPIES;
+
+    logic [OUTPUT_COPIES-1:0]                   output_from_skid;
+
+    for (genvar c = 0; c < OUTPUT_COPIES; c++) begin : skid_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                output_from_skid[c] <= 1'b0;
+            end else if (output_free) begin
+                output_from_skid[c] <= 1'b0;
+            end else if (take) begin
+                output_from_skid[c] <= 1'b1;
+            end
         end
     end
 
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < RECORD_WIDTH; i++) begin
+            if (output_free) begin
+                output_record[i] <= output_from_skid[i / OUTPUT_SHARE] ? skid_record[i] : record[i];
+            end
+        end
+    end
+
+    // The skid register follows the record while it is empty and holds from
+    // the take that finds the output busy. A clock gate carries the enable.
+    logic                                       skid_clk;
+
+    wpe_clock_gate skid_gate (
+        .clk       (clk),
+        .enable    (!skid_valid),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_record <= record;
+    end
+
     // Accepted records
+    (* keep *)
     always_ff @(posedge clk) begin
         acc_valid <= rst_n && cmpl_valid && cmpl_ready;
         acc_id <= output_record[7:0];
         acc_epoch <= output_record[8];
+    end
+
+    // Copies of the accept for our own use, so that the ports drive only the
+    // fence tracker. The keep attribute stops synthesis from merging them.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        accept_valid <= rst_n && cmpl_valid && cmpl_ready;
+        accept_id <= output_record[7:0];
+    end
+
+    for (genvar k = 0; k < LINK_COPIES; k++) begin : accept_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+            release_valid[k] <= rst_n && cmpl_valid && cmpl_ready;
+            release_id[k] <= output_record[7:0];
+        end
     end
 
     assign ev_record = acc_valid;

@@ -45,6 +45,7 @@ module wpe_coverage (
     // Bank clear after reset
     logic [5:0] clear_address;
 
+    (* keep *)
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             clear_address <= '0;
@@ -57,7 +58,6 @@ module wpe_coverage (
 
     // Cycle 1, arbitration
     logic [BANKS*PLANES-1:0]      request;
-    logic [BANKS*PLANES-1:0]      grant;
     logic [BANKS-1:0][1:0]        grant_plane;
     logic [BANKS-1:0]             grant_any;
     logic [BANKS-1:0][1:0]        next_plane;
@@ -72,7 +72,6 @@ module wpe_coverage (
     end
 
     always_comb begin
-        grant = '0;
         for (int b = 0; b < BANKS; b++) begin
             grant_plane[b] = '0;
             grant_any[b] = 1'b0;
@@ -82,10 +81,47 @@ module wpe_coverage (
                     grant_plane[b] = next_plane[b] + 2'(k);
                 end
             end
-            if (grant_any[b]) begin
-                grant[b * PLANES + int'(grant_plane[b])] = 1'b1;
-            end
             read_address[b] = 6'(cu_id[grant_plane[b]] >> 2);
+        end
+    end
+
+    // cu_ready goes straight back to the trackers, so we form it apart from the
+    // grant, from its own copies of the rotation and the init flag: a plane is
+    // ready when no plane ahead of it in its bank's rotation asks for the same
+    // bank. Shared with the grant, the request would pick up the fanout of the
+    // stage registers and the read address. Synthesis merges equal flops, so
+    // the copies and their originals carry the keep attribute.
+    logic                                     ready_init_done;
+    logic [BANKS-1:0][1:0]                    ready_next_plane;
+    logic [BANKS*PLANES-1:0]                  ready_request;
+    logic [BANKS*PLANES*PLANES-1:0]           ahead;
+    logic [BANKS*PLANES-1:0]                  bank_ready;
+    logic [1:0]                               place_p;
+    logic [1:0]                               place_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        ready_init_done <= rst_n && (cov_init_done || clear_address == 6'd63);
+    end
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            for (int p = 0; p < PLANES; p++) begin
+                ready_request[b * PLANES + p] = ready_init_done && cu_valid[p] && 2'(cu_id[p]) == 2'(b);
+            end
+        end
+    end
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            for (int p = 0; p < PLANES; p++) begin
+                place_p = 2'(p) - ready_next_plane[b];
+                for (int q = 0; q < PLANES; q++) begin
+                    place_q = 2'(q) - ready_next_plane[b];
+                    ahead[(b * PLANES + p) * PLANES + q] = place_q < place_p;
+                end
+                bank_ready[b * PLANES + p] = ready_request[b * PLANES + p] && !(|(ready_request[b * PLANES +: PLANES] & ahead[(b * PLANES + p) * PLANES +: PLANES]));
+            end
         end
     end
 
@@ -93,17 +129,29 @@ module wpe_coverage (
         for (int p = 0; p < PLANES; p++) begin
             cu_ready[p] = 1'b0;
             for (int b = 0; b < BANKS; b++) begin
-                cu_ready[p] = cu_ready[p] | grant[b * PLANES + p];
+                cu_ready[p] = cu_ready[p] | bank_ready[b * PLANES + p];
             end
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin
             if (!rst_n) begin
                 next_plane[b] <= '0;
             end else if (grant_any[b]) begin
                 next_plane[b] <= grant_plane[b] + 2'd1;
+            end
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < BANKS; b++) begin
+            if (!rst_n) begin
+                ready_next_plane[b] <= '0;
+            end else if (grant_any[b]) begin
+                ready_next_plane[b] <= grant_plane[b] + 2'd1;
             end
         end
     end
@@ -145,6 +193,8 @@ module wpe_coverage (
     logic [BANKS-1:0]                                second_error;
     logic [BANKS-1:0]                                forward_near;
     logic [BANKS-1:0]                                forward_far;
+    logic [BANKS-1:0]                                near_hit;
+    logic [BANKS-1:0]                                far_hit;
 
     // Words written in the last two cycles, for forwarding
     logic [BANKS-1:0]                                near_valid;
@@ -175,6 +225,14 @@ module wpe_coverage (
         end
     end
 
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            near_hit[b] = write_valid[b] && second_address[b] == first_address[b];
+            far_hit[b] = near_valid[b] && near_address[b] == first_address[b];
+        end
+    end
+
+    (* keep *)
     always_ff @(posedge clk) begin
         for (int b = 0; b < BANKS; b++) begin
             second_valid[b] <= rst_n && first_valid[b];
@@ -187,8 +245,26 @@ module wpe_coverage (
             second_chunk[b] <= first_chunk[b];
             second_set[b] <= first_set[b];
             second_count[b] <= first_count[b];
-            forward_near[b] <= write_valid[b] && second_address[b] == first_address[b];
-            forward_far[b] <= near_valid[b] && near_address[b] == first_address[b];
+            forward_near[b] <= near_hit[b];
+            forward_far[b] <= far_hit[b];
+        end
+    end
+
+    // Copies of the forwarding selects, one per quarter of the word, so that
+    // no select flop drives all 64 bits. The keep attribute (here and on the
+    // originals) stops synthesis from merging them.
+    localparam int QUARTERS = 4;
+
+    logic [BANKS*QUARTERS-1:0]                       near_select;
+    logic [BANKS*QUARTERS-1:0]                       far_select;
+
+    for (genvar b = 0; b < BANKS; b++) begin : select_bank
+        for (genvar q = 0; q < QUARTERS; q++) begin : select_copy
+            (* keep *)
+            always_ff @(posedge clk) begin
+                near_select[b * QUARTERS + q] <= near_hit[b];
+                far_select[b * QUARTERS + q] <= far_hit[b];
+            end
         end
     end
 
@@ -201,6 +277,8 @@ module wpe_coverage (
     logic [BANKS-1:0]                                write_enable;
     logic [BANKS-1:0][5:0]                           write_address;
     logic [BANKS-1:0][63:0]                          write_data;
+    logic [BANKS*64-1:0]                             near_mask;
+    logic [BANKS*64-1:0]                             far_mask;
 
     // The chunk bit and the mask of the chunk count decode from flops in
     // parallel with the forwarding select, so they cost cycle 3 no depth.
@@ -217,15 +295,18 @@ module wpe_coverage (
         for (int b = 0; b < BANKS; b++) begin
             write_valid[b] = second_valid[b] && !second_stale[b];
             if (forward_near[b]) begin
-                base_word[b] = near_word[b];
                 base_full[b] = near_full[b];
             end else if (forward_far[b]) begin
-                base_word[b] = far_word[b];
                 base_full[b] = far_full[b];
             end else begin
-                base_word[b] = second_word[b];
                 base_full[b] = second_full[b];
             end
+            for (int i = 0; i < 64; i++) begin
+                near_mask[b * 64 + i] = near_select[b * QUARTERS + i / 16];
+                far_mask[b * 64 + i] = far_select[b * QUARTERS + i / 16];
+            end
+            base_word[b] = (near_word[b] & near_mask[b * 64 +: 64]) | (far_word[b] & far_mask[b * 64 +: 64] & ~near_mask[b * 64 +: 64])
+                         | (second_word[b] & ~near_mask[b * 64 +: 64] & ~far_mask[b * 64 +: 64]);
             merged_word[b] = base_word[b] | chunk_bit[b * 64 +: 64];
             new_full[b] = base_full[b] || merged_word[b] == chunk_mask[b * 64 +: 64];
             new_word[b] = new_full[b] ? 64'd0 : merged_word[b];
