@@ -20,6 +20,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
     set_input_delay -clock clk_core -max 0 [get_ports scan_en]
     set_input_delay -clock clk_core -min 0 [get_ports scan_en]
+    set_input_delay -clock clk_ring -max 0 -add_delay [get_ports scan_en]
+    set_input_delay -clock clk_ring -min 0 -add_delay [get_ports scan_en]
+    # scan_en reaches the flops of both clocks; each clock's flops are timed against their own
+    # clock's launch, because the asynchronous pairing of 943 and 4000 ps edges never occurs in shift
+    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+    set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # drive and load at every port
