@@ -48,3 +48,24 @@ bench: bench-build
 	echo "bench: $$runs runs took $$(( $$(date +%s) - start )) s"; \
 	if [ $$runs -eq 0 ]; then echo "bench: FAIL, $(BENCH_DESIGN) lists no runs"; failed=1; fi; \
 	exit $$failed
+
+# Four-state check in Icarus: no control output unknown after reset, and the check seen to fail
+# when the core reset is left out
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_SOURCES = $(call design_field,' '.join(d['files'] + [m['model'] for m in d['macros'] if m.get('model')]))
+
+.PHONY: xcheck xcheck-selftest
+
+$(XCHECK_DIR)/wpe_xcheck: tb/wpe_xcheck_tb.sv tb/wpe_icg_model.v $(XCHECK_SOURCES)
+	mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -o $@ -s wpe_xcheck_tb tb/wpe_icg_model.v $(XCHECK_SOURCES) tb/wpe_xcheck_tb.sv
+
+xcheck: $(XCHECK_DIR)/wpe_xcheck
+	vvp -n $< | tee $(XCHECK_DIR)/xcheck.log
+	grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
+
+xcheck-selftest: $(XCHECK_DIR)/wpe_xcheck
+	if vvp -n $< +no_core_reset > $(XCHECK_DIR)/selftest.log 2>&1; then \
+		cat $(XCHECK_DIR)/selftest.log; echo "xcheck-selftest: FAIL, the check passed without a core reset"; exit 1; fi
+	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/selftest.log
+	@echo "xcheck-selftest: PASS, the check failed without a core reset"
