@@ -86,3 +86,9 @@ scheme = "qualified"
 from = ["*.access_write*", "*.access_addr*", "*.access_wdata*", "*.hold_status*", "*.hold_rdata*"]
 modes = ["func"]
 reason = "The request fields stay still while the request is high, and the answer stays still while the acknowledge is high. Each side samples them only behind its own synchronizer."
+
+# coverage
+[[coverage.exclude]]
+module = "wpe_cdc_handshake"
+text = ["default:"]
+reason = "The ring-side state has three states in two bits, and no transition leads to the fourth code, so the default arm is never reached."

@@ -316,12 +316,14 @@ module wpe_tb;
     int count_records = 0;
     int count_releases = 0;
     int count_ctx_rejects = 0;
+    int bresp_backlog [4];
 
     function automatic void clear_counts();
         for (int p = 0; p < 4; p++) begin
             count_beats_in[p] = 0;
             count_beat_errors[p] = 0;
             count_bresp_errors[p] = 0;
+            bresp_backlog[p] = 0;
             for (int c = 0; c < 8; c++) begin
                 count_drops[p][c] = 0;
             end
@@ -845,7 +847,6 @@ module wpe_tb;
             core_reset_age = 0;
 
             // B channel
-            // BRESP_ERRORS counts every error response of its plane
             bresp_error_counts = '{default: 0};
             for (int m = 0; m < 4; m++) begin
                 if (wm_bvalid[m] && wm_bready[m]) begin
@@ -857,8 +858,15 @@ module wpe_tb;
                     wm_bvalid[m] <= 1'b0;
                 end
             end
+
+            // BRESP_ERRORS takes one error response per cycle, and at most 15 wait their turn
             for (int p = 0; p < 4; p++) begin
-                count_bresp_errors[p] += bresp_error_counts[p];
+                int waiting;
+                waiting = bresp_backlog[p] + bresp_error_counts[p];
+                if (waiting > 0) begin
+                    count_bresp_errors[p]++;
+                    bresp_backlog[p] = waiting > 16 ? 15 : waiting - 1;
+                end
             end
 
             // AW and W channels

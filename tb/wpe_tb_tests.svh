@@ -273,7 +273,85 @@ task automatic test_coverage();
         plane_q[1].push_back(make_chunk(g, 1, CHUNK_GOOD));
         drain();
     end
+
+    address_carries();
+    flags_every_id();
+    error_backlog();
     final_checks();
+endtask
+
+// Error responses of one plane on all four masters in the same cycles, more than the status
+// counter's backlog holds
+task automatic error_backlog();
+    error_range_t range;
+    drain();
+    range.low = next_region;
+    range.high = 64'h7FFF_FFFF_FFFF_FFFF;
+    range.resp = 2'b11;
+    error_ranges.push_back(range);
+    b_hold = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+        int g;
+        g = open_message(pick_free_id(240), 7300 + k, 4096, alloc_base(4096, urange(0, 127)), 1'b0);
+        plane_q[1].push_back(make_chunk(g, 0, CHUNK_GOOD));
+    end
+    drain();
+    b_hold = 1'b0;
+    release_all_b();
+    drain();
+    error_ranges.delete();
+    check_counters();
+endtask
+
+// Host addresses across carries
+// Each message starts two pages below 3 x 2^n. Its second chunk has ones in every address bit from
+// 12 to n - 1 and runs across the carry into bit n, and its third chunk starts above the carry. The
+// factor 3 keeps the buffers clear of the bench's own address region at 2^36, and the last one
+// carries into bit 62 from below 2^62, because the bench keeps addresses in a signed longint.
+task automatic address_carries();
+    for (int n = 16; n <= 62; n++) begin
+        int g;
+        int id;
+        longint base;
+        id = pick_free_id(240);
+        base = (n < 62 ? 3 * (longint'(1) << n) : longint'(1) << n) - 8192 + 32 * longint'(urange(1, 127));
+        g = open_message(id, 5000 + n % 8, 8192 + urange(1, 4096), base, 1'b0);
+        send_all(g, n % 4);
+        if (n % 8 == 7) begin
+            drain();
+        end
+    end
+    drain();
+endtask
+
+// Every ID once with error responses and an immediate, and then again with neither
+task automatic flags_every_id();
+    error_range_t range;
+    int gens [256];
+    drain();
+    range.low = next_region;
+    range.high = 64'h7FFF_FFFF_FFFF_FFFF;
+    range.resp = 2'b10;
+    error_ranges.push_back(range);
+    for (int id = 0; id < 256; id++) begin
+        gens[id] = open_message(id, 7000 + id % 16, 32 * urange(1, 8), alloc_base(256, 0), 1'b1);
+        send_all(gens[id], id % 4);
+    end
+    drain();
+    error_ranges.delete();
+    for (int id = 0; id < 256; id++) begin
+        if (gen_state[gens[id]] != GEN_CLOSED || !gen_error[gens[id]]) begin
+            fail($sformatf("ID %0d with error responses did not complete with its error flag", id));
+        end
+        gens[id] = open_message(id, 7100 + id % 16, 32 * urange(1, 8), alloc_base(256, 0), 1'b0);
+        send_all(gens[id], (id + 1) % 4);
+    end
+    drain();
+    for (int id = 0; id < 256; id++) begin
+        if (gen_state[gens[id]] != GEN_CLOSED) begin
+            fail($sformatf("ID %0d did not complete after its reuse", id));
+        end
+    end
 endtask
 
 // Fences
@@ -465,6 +543,7 @@ task automatic test_race();
         race_one(1'b1, offset, offset + 40);
     end
     cmpl_hold = 1'b0;
+    context_repeats();
 
     // the same races with random timing and queue pairs shared by many messages
     qp_count = 3;
@@ -475,6 +554,38 @@ task automatic test_race();
         random_fences(cycle + 6000, 20);
     join
     final_checks();
+endtask
+
+// A second context word for an ID 1 to 5 cycles behind the first, with other messages' words in
+// between. It is ignored and counted, so the message completes with the first word's fields.
+task automatic context_repeats();
+    for (int between = 0; between <= 4; between++) begin
+        int g;
+        int id;
+        int others [$];
+        ctx_item_t again;
+        id = pick_free_id(240);
+        g = open_message(id, 4500 + between, 4096 + 64 * between, alloc_base(4096 + 64 * between, 1), 1'b1);
+        for (int k = 0; k < between; k++) begin
+            others.push_back(open_message(pick_free_id(240), 4510 + k, 96, alloc_base(96, 2), 1'b0));
+        end
+        again.word = make_ctx(8'(id), ~gen_epoch[g], alloc_base(4096, 0), 100 + between, 1, 4600 + between, 8'h0,
+                              1'b0);
+        again.g = -1;
+        again.accept = 1'b0;
+        again.gap = 0;
+        ctx_q.push_back(again);
+        send_all(g, between % 4);
+        foreach (others[k]) begin
+            send_all(others[k], k % 4);
+        end
+        drain();
+        if (gen_state[g] != GEN_CLOSED) begin
+            fail($sformatf("ID %0d did not complete after a second context word %0d cycles behind", id,
+                           between + 1));
+        end
+    end
+    check_counters();
 endtask
 
 // Fences on recent messages, at random queue pairs and sometimes with the other epoch
@@ -504,6 +615,25 @@ task automatic test_backpressure();
     fork
         random_traffic(cycle + 12000, 1, 40000, 256, -1);
         random_fences(cycle + 12000, 40);
+    join
+    drain();
+
+    // Tiny messages while awready and wready come and go in long stretches, so that bursts of one
+    // to three beats pile up in both skid entries of the masters
+    cmpl_ready_pct = 100;
+    plane_valid_pct = 100;
+    ctx_valid_pct = 100;
+    fork
+        random_traffic(cycle + 4000, 1, 96, 16, -1);
+        begin
+            longint stop_cycle;
+            stop_cycle = cycle + 4000;
+            while (cycle < stop_cycle) begin
+                awready_pct = chance(50) ? 0 : 100;
+                wready_pct = chance(70) ? 100 : 0;
+                wait_cycles(urange(2, 24));
+            end
+        end
     join
     awready_pct = 100;
     wready_pct = 100;
@@ -606,6 +736,39 @@ task automatic reset_round(bit core, bit ring, bit traffic);
     expect_register(REG_CONFIG, 32'hF, "CONFIG");
 endtask
 
+// The core ports keep working until the third edge after the reset pin falls. Test mode hands the
+// pin straight to the logic, so they drop at the first edge instead.
+task automatic test_mode_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (2) @(negedge clk_core);
+    if (pl_tready != 4'hF || !ctx_ready) begin
+        fail("a core port stopped before the third edge of a core reset");
+    end
+    @(negedge clk_core);
+    if (pl_tready != 4'h0 || ctx_ready) begin
+        fail("a core port still ready after the third edge of a core reset");
+    end
+    #64;
+    rst_core_n = 1'b1;
+    wait_ready();
+
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    @(negedge clk_core);
+    if (pl_tready != 4'h0 || ctx_ready) begin
+        fail("a core port still ready one edge into a core reset in test mode");
+    end
+    #64;
+    rst_core_n = 1'b1;
+    wait_ready();
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    check_counters();
+endtask
+
 task automatic test_reset();
     // from a random start state, both resets at the minimum length
     id_limit = 240;
@@ -641,6 +804,8 @@ task automatic test_reset();
         drain();
         check_counters();
     end
+
+    test_mode_reset();
 
     // each reset alone and both together, idle and in mid-traffic
     reset_round(1'b1, 1'b0, 1'b0);
@@ -724,6 +889,7 @@ task automatic test_ring_reset();
         send_all(g, 0);
         drain();
     end
+    ring_answer_waits();
     ring_write(REG_RECORDS, 32'h55, status);
     if (status != 4'h2) begin
         fail($sformatf("write to RECORDS answered status %0d, expected 2", status));
@@ -733,6 +899,55 @@ task automatic test_ring_reset();
         fail($sformatf("read of 0x120 answered status %0d, expected 1", status));
     end
     final_checks();
+endtask
+
+// An answer waits for two free slots, so a READ followed by back-to-back frames for another node
+// is answered after the last of them, and those frames pass unchanged and in order
+task automatic ring_answer_waits();
+    int passed;
+    bit answered;
+    ring_rx.delete();
+    @(negedge clk_ring);
+    ring_in_valid = 1'b1;
+    ring_in_data = {4'h2, 4'h0, ring_node_id, REG_ID_VERSION};
+    @(negedge clk_ring);
+    ring_in_data = 32'h0;
+    for (int k = 0; k < 12; k++) begin
+        @(negedge clk_ring);
+        ring_in_data = {4'h5, 4'h0, 8'hEE, 16'(k)};
+        @(negedge clk_ring);
+        ring_in_data = 32'hC0DE_0000 + 32'(k);
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    passed = 0;
+    answered = 1'b0;
+    for (int t = 0; t < 100 && !answered; t++) begin
+        @(posedge clk_ring);
+        while (ring_rx.size() > 0 && !answered) begin
+            frame_t frame;
+            frame = ring_rx.pop_front();
+            if (frame.complete && frame.header == {4'h5, 4'h0, 8'hEE, 16'(passed)}
+                && frame.data == 32'hC0DE_0000 + 32'(passed)) begin
+                passed++;
+            end else if (frame.complete && frame.header == {4'hA, 4'h0, ring_node_id, REG_ID_VERSION}) begin
+                answered = 1'b1;
+                if (frame.data != 32'h5750_0100) begin
+                    fail($sformatf("ID_VERSION answered %h behind passing frames", frame.data));
+                end
+                if (passed != 12) begin
+                    fail($sformatf("answer inserted after %0d of 12 back-to-back frames", passed));
+                end
+            end else begin
+                fail($sformatf("ring frame %h %h out of order behind a READ", frame.header, frame.data));
+            end
+        end
+    end
+    if (!answered) begin
+        fail("no answer to a READ followed by back-to-back frames");
+    end
+    repeat (8) @(posedge clk_ring);
 endtask
 
 // Case files from the reference model
