@@ -867,8 +867,10 @@ the case files, and the bench fails first if a case file is stale.
      - Case files in ``tests/cases`` written by the reference model (drops, duplicates, ID reuse,
        beat counts, error responses and queue-pair order), checked against the model's results
 
-The scan shift simulation through every chain and the short four-state simulation that checks
-that no control output is unknown after reset are not in the repository yet.
+A short four-state simulation in Icarus (``make xcheck``) holds both resets for their minimum
+length and then checks for 200 cycles that no valid, ready or scan output is unknown; ``make
+xcheck-selftest`` shows it failing when the core reset is left out. The scan shift simulation
+through every chain is not in the repository yet, because the chains are not stitched.
 
 Size
 ====
