@@ -76,13 +76,12 @@ module wpe_completion (
     localparam int LINK_SIZE = MESSAGES / LINK_COPIES;
     localparam int RECORD_WIDTH = 82;
 
-    // Select sources: context write, accept, immediate admit, link write, four banks
-    localparam int SOURCES = 8;
+    // Select sources: context write, accept, immediate admit, four banks
+    localparam int SOURCES = 7;
     localparam int SOURCE_CONTEXT = 0;
     localparam int SOURCE_ACCEPT = 1;
     localparam int SOURCE_IMMEDIATE = 2;
-    localparam int SOURCE_LINK = 3;
-    localparam int SOURCE_BANK = 4;
+    localparam int SOURCE_BANK = 3;
 
     // Per-message state
     logic [MESSAGES-1:0]                        outstanding;
@@ -109,10 +108,6 @@ module wpe_completion (
     logic [SLICES-1:0]                          slice_take;
     logic [SLICES-1:0]                          slice_conclude;
 
-    logic                                       link_valid;
-    logic [ID_WIDTH-1:0]                        link_id;
-    logic                                       link_wait_held;
-
     // One-hot message selects, predecoded from two nibbles
     logic [SOURCES-1:0]                         source_valid;
     logic [SOURCES-1:0][ID_WIDTH-1:0]           source_id;
@@ -126,8 +121,6 @@ module wpe_completion (
     assign source_id[SOURCE_ACCEPT] = accept_id;
     assign source_valid[SOURCE_IMMEDIATE] = adm_valid && adm_imm_flag;
     assign source_id[SOURCE_IMMEDIATE] = adm_id;
-    assign source_valid[SOURCE_LINK] = link_valid;
-    assign source_id[SOURCE_LINK] = link_id;
 
     for (genvar b = 0; b < 4; b++) begin : bank_source
         assign source_valid[SOURCE_BANK + b] = cv_valid[b];
@@ -147,7 +140,6 @@ module wpe_completion (
     logic [MESSAGES-1:0]                        context_select;
     logic [MESSAGES-1:0]                        accept_select;
     logic [MESSAGES-1:0]                        immediate_select;
-    logic [MESSAGES-1:0]                        link_select;
     logic [MESSAGES-1:0]                        check_select;
     logic [MESSAGES-1:0]                        full_select;
     logic [MESSAGES-1:0]                        error_select;
@@ -155,7 +147,6 @@ module wpe_completion (
     assign context_select = select[SOURCE_CONTEXT];
     assign accept_select = select[SOURCE_ACCEPT];
     assign immediate_select = select[SOURCE_IMMEDIATE];
-    assign link_select = select[SOURCE_LINK];
 
     for (genvar m = 0; m < MESSAGES; m++) begin : check_message
         assign check_select[m] = check_onehot[m] && slice_conclude[m / SLICE_SIZE];
@@ -177,19 +168,6 @@ module wpe_completion (
     logic [MESSAGES-1:0]                        release_select;
 
     assign link_wait = ctxw_pred_valid && outstanding[ctxw_pred_id] && !(accept_valid && accept_id == ctxw_pred_id);
-
-    // The waiting flag is written the cycle after the context write, to keep
-    // the 256-way outstanding mux off the flag inputs. An accept of the
-    // predecessor in that cycle still releases the link. The message cannot be
-    // full in that cycle, and its old waiting flag is clear.
-    logic [ID_WIDTH-1:0]                        link_predecessor;
-
-    always_ff @(posedge clk) begin
-        link_valid <= rst_n && ctxw_valid;
-        link_id <= ctxw_id;
-        link_predecessor <= ctxw_pred_id;
-        link_wait_held <= link_wait;
-    end
 
     // Each group of 32 messages compares its predecessor IDs with its own copy
     // of the accept (see the accepted records), so that no flop drives all 256
@@ -240,13 +218,14 @@ module wpe_completion (
 
             if (context_select[m]) begin
                 full[m] <= 1'b0;
-            end else if (full_select[m]) begin
-                full[m] <= 1'b1;
-            end
-            if (link_select[m]) begin
-                waiting[m] <= link_wait_held && !(accept_valid && accept_id == link_predecessor);
-            end else if (release_select[m]) begin
-                waiting[m] <= 1'b0;
+                waiting[m] <= link_wait;
+            end else begin
+                if (full_select[m]) begin
+                    full[m] <= 1'b1;
+                end
+                if (release_select[m]) begin
+                    waiting[m] <= 1'b0;
+                end
             end
         end
     end
@@ -410,39 +389,34 @@ module wpe_completion (
         end
     end
 
-    // We read the flags of both the candidate and the checked message as they
-    // will stand in the check cycle, from their next-state values, and let the
-    // fetch pick one at the end, so the check itself starts from flops.
+    // We decode the next check ID a cycle ahead and read the message's flags
+    // as they will stand in the check cycle, from their next-state values, so
+    // the check itself starts from flops.
     logic [ID_WIDTH-1:0]                        next_check_id;
-    logic [15:0]                                candidate_high;
-    logic [15:0]                                candidate_low;
-    logic [MESSAGES-1:0]                        candidate_onehot;
+    logic [15:0]                                next_high;
+    logic [15:0]                                next_low;
     logic [MESSAGES-1:0]                        next_onehot;
-    logic                                       next_epoch;
     logic                                       check_error;
     logic                                       check_imm_flag;
 
     assign next_check_id = fetch ? candidate_id : check_id;
 
-    for (genvar i = 0; i < 16; i++) begin : candidate_nibble
-        assign candidate_high[i] = candidate_id[7:4] == 4'(i);
-        assign candidate_low[i] = candidate_id[3:0] == 4'(i);
+    for (genvar i = 0; i < 16; i++) begin : next_nibble
+        assign next_high[i] = next_check_id[7:4] == 4'(i);
+        assign next_low[i] = next_check_id[3:0] == 4'(i);
     end
 
-    for (genvar m = 0; m < MESSAGES; m++) begin : candidate_message
-        assign candidate_onehot[m] = candidate_high[m / 16] && candidate_low[m % 16];
+    for (genvar m = 0; m < MESSAGES; m++) begin : next_message
+        assign next_onehot[m] = next_high[m / 16] && next_low[m % 16];
     end
-
-    assign next_onehot = fetch ? candidate_onehot : check_onehot;
-    assign next_epoch = fetch ? |(candidate_onehot & epoch_next) : |(check_onehot & epoch_next);
 
     (* keep *)
     always_ff @(posedge clk) begin
         check_id <= next_check_id;
         check_onehot <= next_onehot;
-        check_epoch <= next_epoch;
-        check_error <= fetch ? |(candidate_onehot & error_next) : |(check_onehot & error_next);
-        check_imm_flag <= fetch ? |(candidate_onehot & imm_flag_next) : |(check_onehot & imm_flag_next);
+        check_epoch <= |(next_onehot & epoch_next);
+        check_error <= |(next_onehot & error_next);
+        check_imm_flag <= |(next_onehot & imm_flag_next);
     end
 
     // Copies of the check ID and epoch for the tracker compares, one per two
@@ -455,7 +429,7 @@ module wpe_completion (
         (* keep *)
         always_ff @(posedge clk) begin
             holder_check_id[h] <= next_check_id;
-            holder_check_epoch[h] <= next_epoch;
+            holder_check_epoch[h] <= |(next_onehot & epoch_next);
         end
     end
 
@@ -601,13 +575,10 @@ module wpe_completion (
         accept_id <= output_record[7:0];
     end
 
-    // These copies take no reset term, which keeps them off the reset tree.
-    // cmpl_valid is low from the first reset cycle, so they are low from the
-    // second, before any waiting flag can be written.
     for (genvar k = 0; k < LINK_COPIES; k++) begin : accept_copy
         (* keep *)
         always_ff @(posedge clk) begin
-            release_valid[k] <= cmpl_valid && cmpl_ready;
+            release_valid[k] <= rst_n && cmpl_valid && cmpl_ready;
             release_id[k] <= output_record[7:0];
         end
     end

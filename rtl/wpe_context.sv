@@ -89,20 +89,9 @@ module wpe_context (
     logic [7:0]                      sram_addr;
     context_word_t                   sram_rdata;
 
-    logic [3:0][3:0]                 ahead;
-    logic [3:0][3:0]                 ahead_next;
-    logic [3:0]                      pick;
-    logic [3:0]                      grant;
-    logic [1:0]                      rotation_next;
+    logic [1:0]                      round_robin;
     logic [1:0]                      grant_plane;
     logic                            grant_valid;
-    logic [7:0]                      pick_id;
-    logic                            pick_epoch;
-    logic [5:0]                      pick_chunk;
-    logic [17:0]                     pick_offset;
-    logic                            pick_last;
-    logic                            pick_imm_flag;
-    logic [31:0]                     pick_imm;
     logic                            record_grant;
 
     logic                            lookup_valid;
@@ -184,60 +173,26 @@ module wpe_context (
     assign rec_rd_ready = !stage_valid[2];
     assign record_grant = rec_rd_valid && !stage_valid[2];
 
-    // Lookup arbiter. We keep, per plane, a flop mask of the planes ahead of it
-    // in the rotation, so a plane's pick is two gates from the request flops.
     always_comb begin
-        for (int p = 0; p < 4; p++) begin
-            pick[p] = lk_valid[p] && !(|(lk_valid & ahead[p]));
+        grant_valid = 1'b0;
+        grant_plane = round_robin;
+        for (int i = 3; i >= 0; i--) begin
+            if (lk_valid[2'(round_robin + 2'(i))]) begin
+                grant_valid = 1'b1;
+                grant_plane = 2'(round_robin + 2'(i));
+            end
         end
-        grant = (stage_valid[2] || rec_rd_valid) ? 4'd0 : pick;
-        grant_valid = |grant;
-        grant_plane = {grant[3] || grant[2], grant[3] || grant[1]};
-        rotation_next = 2'd1 + {pick[3] || pick[2], pick[3] || pick[1]};
+        grant_valid = grant_valid && !stage_valid[2] && !rec_rd_valid;
     end
 
-    assign lk_ready = grant;
-
-    for (genvar p = 0; p < 4; p++) begin : rotation_plane
-        for (genvar q = 0; q < 4; q++) begin : rotation_other
-            assign ahead_next[p][q] = 2'(2'(q) - rotation_next) < 2'(2'(p) - rotation_next);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            ahead[0] <= 4'b0000;
-            ahead[1] <= 4'b0001;
-            ahead[2] <= 4'b0011;
-            ahead[3] <= 4'b0111;
-        end else if (grant_valid) begin
-            ahead <= ahead_next;
-        end
-    end
-
-    // Request fields of the picked plane
     always_comb begin
-        pick_id = '0;
-        pick_epoch = 1'b0;
-        pick_chunk = '0;
-        pick_offset = '0;
-        pick_last = 1'b0;
-        pick_imm_flag = 1'b0;
-        pick_imm = '0;
-        for (int p = 0; p < 4; p++) begin
-            pick_id = pick_id | (pick[p] ? lk_id[p] : 8'd0);
-            pick_epoch = pick_epoch | (pick[p] && lk_epoch[p]);
-            pick_chunk = pick_chunk | (pick[p] ? lk_chunk[p] : 6'd0);
-            pick_offset = pick_offset | (pick[p] ? lk_offset[p] : 18'd0);
-            pick_last = pick_last | (pick[p] && lk_last[p]);
-            pick_imm_flag = pick_imm_flag | (pick[p] && lk_imm_flag[p]);
-            pick_imm = pick_imm | (pick[p] ? lk_imm[p] : 32'd0);
-        end
+        lk_ready = '0;
+        lk_ready[grant_plane] = grant_valid;
     end
 
     assign sram_ce = stage_valid[2] || record_grant || grant_valid;
     assign sram_we = stage_valid[2];
-    assign sram_addr = stage_valid[2] ? stage_word[2].id : (rec_rd_valid ? rec_rd_id : pick_id);
+    assign sram_addr = stage_valid[2] ? stage_word[2].id : (rec_rd_valid ? rec_rd_id : lk_id[grant_plane]);
 
     wpe_sram_256x128 context_memory (
         .clk   (clk),
@@ -251,23 +206,27 @@ module wpe_context (
     // Lookup request register
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            round_robin <= 2'd0;
             lookup_valid <= 1'b0;
             rec_rd_data_valid <= 1'b0;
         end else begin
             lookup_valid <= grant_valid;
             rec_rd_data_valid <= record_grant;
+            if (grant_valid) begin
+                round_robin <= grant_plane + 2'd1;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         lookup_plane <= grant_plane;
-        lookup_id <= pick_id;
-        lookup_epoch <= pick_epoch;
-        lookup_chunk <= pick_chunk;
-        lookup_offset <= pick_offset;
-        lookup_last <= pick_last;
-        lookup_imm_flag <= pick_imm_flag;
-        lookup_imm <= pick_imm;
+        lookup_id <= lk_id[grant_plane];
+        lookup_epoch <= lk_epoch[grant_plane];
+        lookup_chunk <= lk_chunk[grant_plane];
+        lookup_offset <= lk_offset[grant_plane];
+        lookup_last <= lk_last[grant_plane];
+        lookup_imm_flag <= lk_imm_flag[grant_plane];
+        lookup_imm <= lk_imm[grant_plane];
     end
 
     assign rec_rd_qp = sram_rdata.qp;

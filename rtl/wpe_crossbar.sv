@@ -35,6 +35,7 @@ module wpe_crossbar (
     output logic [3:0]           xm_w_last
 );
 
+    logic [1:0] egress_frame;
     logic       run;
 
     // Frame count and global stall. Each plane registers frame_run and keeps
@@ -47,11 +48,13 @@ module wpe_crossbar (
             run <= 1'b0;
             frame_index <= 2'd0;
             frame_beat <= 3'd1;
+            egress_frame <= 2'd0;
         end else begin
             frame_run <= &wm_room;
             run <= frame_run;
             if (run) begin
                 frame_beat <= frame_beat + 3'd1;
+                egress_frame <= frame_index;
                 if (frame_beat == 3'd7) begin
                     frame_index <= frame_index + 2'd1;
                 end
@@ -59,41 +62,20 @@ module wpe_crossbar (
         end
     end
 
-    // Steering, one cycle behind the frame that filled the egress registers.
-    // Each master keeps two copies of its plane select, one for the valids and
-    // one for the wide data muxes, so the valids that feed the room logic never
-    // wait for the data select's buffer tree. The keep attribute stops
-    // synthesis from merging the copies.
-    for (genvar m = 0; m < 4; m++) begin : steer
-        logic [1:0] valid_plane;
-        logic [1:0] data_plane;
-
-        (* keep *)
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                valid_plane <= 2'(m);
-            end else if (run) begin
-                valid_plane <= 2'(m) - frame_index;
-            end
+    // Steering, one cycle behind the frame that filled the egress registers
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            logic [1:0] plane;
+            plane = 2'(m) - egress_frame;
+            xm_aw_valid[m] = run && eg_aw_valid[plane];
+            xm_aw_addr[m] = eg_aw_addr[plane];
+            xm_aw_len[m] = eg_aw_len[plane];
+            xm_aw_id[m] = eg_aw_id[plane];
+            xm_w_valid[m] = run && eg_w_valid[plane];
+            xm_w_data[m] = eg_w_data[plane];
+            xm_w_strb[m] = eg_w_strb[plane];
+            xm_w_last[m] = eg_w_last[plane];
         end
-
-        (* keep *)
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                data_plane <= 2'(m);
-            end else if (run) begin
-                data_plane <= 2'(m) - frame_index;
-            end
-        end
-
-        assign xm_aw_valid[m] = run && eg_aw_valid[valid_plane];
-        assign xm_w_valid[m] = run && eg_w_valid[valid_plane];
-        assign xm_aw_addr[m] = eg_aw_addr[data_plane];
-        assign xm_aw_len[m] = eg_aw_len[data_plane];
-        assign xm_aw_id[m] = eg_aw_id[data_plane];
-        assign xm_w_data[m] = eg_w_data[data_plane];
-        assign xm_w_strb[m] = eg_w_strb[data_plane];
-        assign xm_w_last[m] = eg_w_last[data_plane];
     end
 
 endmodule

@@ -69,29 +69,8 @@ module wpe_fence #(
 
     assign accept_match = acc_valid && acc_id == request_id && acc_epoch == request_epoch;
 
-    // Four copies of the requested ID and epoch, one per quarter of the
-    // message state, so that no select flop drives the whole 256-way mux.
-    // The keep attribute stops synthesis from merging them.
-    localparam int QUARTER = wpe_pkg::MESSAGES / 4;
-
-    logic [3:0][ID_WIDTH-1:0]   lookup_id;
-    logic [3:0]                 lookup_epoch;
-    logic [3:0]                 quarter_outstanding;
-
-    for (genvar q = 0; q < 4; q++) begin : lookup_copy
-        (* keep *)
-        always_ff @(posedge clk) begin
-            lookup_id[q] <= fence_req_data[wpe_pkg::FENCE_ID_LSB +: ID_WIDTH];
-            lookup_epoch[q] <= fence_req_data[wpe_pkg::FENCE_EPOCH_BIT];
-        end
-
-        assign quarter_outstanding[q] = lookup_id[q][7:6] == 2'(q)
-                                     && msg_outstanding[q * QUARTER + 32'(lookup_id[q][5:0])]
-                                     && msg_epoch[q * QUARTER + 32'(lookup_id[q][5:0])] == lookup_epoch[q];
-    end
-
     always_ff @(posedge clk) begin
-        request_outstanding <= |quarter_outstanding;
+        request_outstanding <= msg_outstanding[request_id] && msg_epoch[request_id] == request_epoch;
         if (!rst_n || !request_valid || request_accepted) begin
             request_age <= '0;
             request_judged <= 1'b0;

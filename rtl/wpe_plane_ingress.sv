@@ -111,7 +111,6 @@ module wpe_plane_ingress #(
     logic [CHUNKS-1:0]       chunk_in_done;
     logic [CHUNKS-1:0]       chunk_overflow;
     logic [7:0]              chunk_expected  [CHUNKS];
-    logic [7:0]              chunk_final     [CHUNKS];
     logic [63:5]             chunk_addr      [CHUNKS];
     logic [4:0]              chunk_last_byte [CHUNKS];
     logic [2:0]              chunk_slot      [CHUNKS];
@@ -178,7 +177,6 @@ module wpe_plane_ingress #(
     logic [2:0]              plan_length [2][8];
     logic                    plan_first  [2][8];
     logic                    plan_last   [2][8];
-    logic                    plan_final  [2][8];
     logic [3:0]              fill_level;
     logic [3:0]              fill_sum;
     logic [3:0]              send_level;
@@ -301,25 +299,6 @@ module wpe_plane_ingress #(
         return result;
     endfunction
 
-    // Local resets. The block's synchronized reset is a single flop that cannot
-    // reach every plane register within a cycle, so we retime it through two
-    // flops of our own. Only the ready flop stays on the block reset, so tready
-    // still falls on time. The rest leaves reset a cycle after the other units,
-    // which is harmless, since tready stays low until the coverage clear is
-    // done. Synthesis merges equal flops, hence the keep attribute.
-    logic local_reset_n;
-    logic staging_reset_n;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-        local_reset_n <= rst_n;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-        staging_reset_n <= rst_n;
-    end
-
     // Port registers. A beat of even staging index waits in port register 0
     // and an odd one in register 1, so each SRAM is written from its own
     // register without a data mux. Beats alternate between the two, and every
@@ -337,19 +316,13 @@ module wpe_plane_ingress #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             in_ready <= 1'b0;
-        end else begin
-            in_ready <= cov_init_done && !port_valid_next[in_select ^ in_accept];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
             in_packet <= 1'b0;
             in_select <= 1'b0;
             out_select <= 1'b0;
             port_valid <= '0;
             ev_beats_in <= 1'b0;
         end else begin
+            in_ready <= cov_init_done && !port_valid_next[in_select ^ in_accept];
             port_valid <= port_valid_next;
             ev_beats_in <= in_accept;
             if (in_accept) begin
@@ -450,7 +423,7 @@ module wpe_plane_ingress #(
     end
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             response_valid <= 1'b0;
         end else begin
             response_valid <= lr_valid;
@@ -483,7 +456,7 @@ module wpe_plane_ingress #(
     // from registered group flags, so the upper bits reach the chunk entry a
     // cycle after the rest. Only the sender reads them, at least two cycles on.
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             answer_valid <= 1'b0;
         end else begin
             answer_valid <= response_valid;
@@ -510,7 +483,7 @@ module wpe_plane_ingress #(
     assign response_sendable = response_written < response_beats ? response_written : response_beats;
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             desc_count <= 2'd0;
             lk_valid <= 1'b0;
             lookup_wait <= 1'b0;
@@ -533,17 +506,16 @@ module wpe_plane_ingress #(
         end
     end
 
-    // A first beat's descriptor is loaded into a free entry whether or not the
-    // beat is taken, so the 67 enables do not wait for the staging checks. An
-    // entry loaded for a beat left waiting is still free and simply reloads.
     always_ff @(posedge clk) begin
         if (desc_pop) begin
-            desc_user[0] <= desc_count == 2'd2 ? desc_user[1] : head_user;
-        end else if (desc_count == 2'd0 && head_valid && head_first) begin
-            desc_user[0] <= head_user;
+            desc_user[0] <= desc_user[1];
         end
-        if (desc_count != 2'd2 && head_valid && head_first) begin
-            desc_user[1] <= head_user;
+        if (desc_push) begin
+            if (desc_count == 2'd0 || (desc_count == 2'd1 && desc_pop)) begin
+                desc_user[0] <= head_user;
+            end else begin
+                desc_user[1] <= head_user;
+            end
         end
     end
 
@@ -570,7 +542,7 @@ module wpe_plane_ingress #(
     end
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             release_active <= 1'b0;
         end else if (release_load) begin
             release_active <= 1'b1;
@@ -592,7 +564,7 @@ module wpe_plane_ingress #(
 
     // Staging occupancy, one bit per beat
     always_ff @(posedge clk) begin
-        if (!staging_reset_n) begin
+        if (!rst_n) begin
             staging_valid <= '0;
             write_index <= 7'd0;
         end else begin
@@ -672,7 +644,7 @@ module wpe_plane_ingress #(
     end
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             select_valid <= 1'b0;
         end else begin
             select_valid <= !select_valid && candidate_found && fill_level != 4'd8
@@ -712,7 +684,7 @@ module wpe_plane_ingress #(
     assign send_level_next = frame_end ? fill_sum : send_level;
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             fill_level <= 4'd0;
             send_level <= 4'd0;
         end else begin
@@ -733,7 +705,6 @@ module wpe_plane_ingress #(
             logic [2:0] length;
             logic       first;
             logic       last;
-            logic       final_beat;
 
             assign step = 4'(k) - fill_level;
             assign load = select_valid && fill_plan == 1'(b) && 4'(k) >= fill_level && step < run_length;
@@ -752,7 +723,6 @@ module wpe_plane_ingress #(
                 length <= 3'(run_length - 4'd1);
                 first <= step == 4'd0;
                 last <= step == run_length - 4'd1;
-                final_beat <= select_start[6:0] + 7'(step) == chunk_final[select_chunk][6:0];
             end
 
             assign plan_index[b][k] = index;
@@ -761,7 +731,6 @@ module wpe_plane_ingress #(
             assign plan_length[b][k] = length;
             assign plan_first[b][k] = first;
             assign plan_last[b][k] = last;
-            assign plan_final[b][k] = final_beat;
         end
     end
 
@@ -819,7 +788,7 @@ module wpe_plane_ingress #(
     end
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             walk_pending[0] <= 16'd0;
             walk_pending[1] <= 16'd0;
         end else begin
@@ -855,7 +824,7 @@ module wpe_plane_ingress #(
     // can take two beats of one SRAM in a row, and with a single entry the
     // second read has to take a write cycle, which drops tready for a cycle.
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             rdata_valid <= '0;
             buffer_count[0] <= 2'd0;
             buffer_count[1] <= 2'd0;
@@ -910,7 +879,7 @@ module wpe_plane_ingress #(
     // crossbar's register does. Frames then line up with the traffic exactly
     // as they did when the planes used the crossbar's count.
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             run <= 1'b0;
             frame <= 2'd0;
             beat <= 3'd1;
@@ -926,7 +895,7 @@ module wpe_plane_ingress #(
     // is never being written in that cycle: runs land only in the fill plan,
     // and one placed in the last beat of a frame starts at slot 2 or later.
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             send_ready <= 1'b0;
         end else begin
             send_ready <= 4'(beat_next) < send_level_next;
@@ -942,7 +911,7 @@ module wpe_plane_ingress #(
         send_length <= plan_length[frame_next[0]][beat_next];
         send_first <= plan_first[frame_next[0]][beat_next];
         send_last <= plan_last[frame_next[0]][beat_next];
-        send_final <= plan_final[frame_next[0]][beat_next];
+        send_final <= 8'(next_offset) == chunk_expected[next_chunk] - 8'd1;
         send_last_byte <= chunk_last_byte[next_chunk];
         send_address_low <= {1'b0, chunk_addr[next_chunk][11:5]} + {1'b0, next_offset};
         send_upper <= chunk_addr[next_chunk][63:12];
@@ -983,7 +952,7 @@ module wpe_plane_ingress #(
     end
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             eg_w_valid <= 1'b0;
             eg_aw_valid <= 1'b0;
             at_burst <= 1'b0;
@@ -1002,7 +971,7 @@ module wpe_plane_ingress #(
 
     // The walkers must have fetched every beat the sender takes
     always_ff @(posedge clk) begin
-        if (local_reset_n && send_valid) begin
+        if (rst_n && send_valid) begin
             sent_beat_present: assert (buffer_valid[send_parity] || rdata_valid[send_parity]);
         end
     end
@@ -1022,7 +991,7 @@ module wpe_plane_ingress #(
     end
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             close_valid <= 1'b0;
             at_close <= 1'b0;
             ev_beat_error <= 1'b0;
@@ -1045,7 +1014,6 @@ module wpe_plane_ingress #(
         logic       answer_clk;
         logic       high_clk;
         logic [7:0] expected;
-        logic [7:0] final_offset;
         logic [63:18] addr_high;
         logic [17:5] addr_low;
         logic [4:0] last_byte;
@@ -1060,7 +1028,6 @@ module wpe_plane_ingress #(
 
         always_ff @(posedge answer_clk) begin
             expected <= response_beats;
-            final_offset <= response_beats - 8'd1;
             addr_low <= {response_low[5:0], response_base[11:5]};
             last_byte <= response_last_byte;
             slot <= response_slot;
@@ -1078,7 +1045,6 @@ module wpe_plane_ingress #(
         end
 
         assign chunk_expected[c] = expected;
-        assign chunk_final[c] = final_offset;
         assign chunk_addr[c] = {addr_high, addr_low};
         assign chunk_last_byte[c] = last_byte;
         assign chunk_slot[c] = slot;
@@ -1092,7 +1058,7 @@ module wpe_plane_ingress #(
                          && !(release_active && release_chunk == chunk_head)));
 
     always_ff @(posedge clk) begin
-        if (!local_reset_n) begin
+        if (!rst_n) begin
             chunk_used <= '0;
             chunk_head <= '0;
             chunk_tail <= '0;
