@@ -879,12 +879,16 @@ Size
 synthesis counts cells per unit, and the parameter is then set to come nearest 50,000 cells. The
 first estimate was about 23,000 flops and 50,000 cells in all.
 
-The table is filled from the first synthesis of the full design (``make synth``, which writes the
-counts per unit to ``build/synth/cells_per_unit.txt``) and names that run. Trial runs with 32 and
-128 entries (``make synth-fence-32`` and ``synth-fence-128``) give the cost of one fence entry.
-Until the first synthesis has run, the table holds no figures.
+The first synthesis of the full design gave 166,145 cells at 64 entries, and the back units were
+then reworked (see the run record on synthesis size in runs/). Trial runs with 32, 64 and 128
+entries (``make synth-fence-32`` and the like) gave 121,967, 127,489 and 138,379 cells, so a fence
+entry costs about 57 flops and 172 cells, and every allowed size leaves the block far above 50,000
+cells. ``FENCE_ENTRIES`` is therefore 32, the nearest, and the block tracks 32 fenced queue pairs
+at once. The counts below are taken with the hierarchy kept, before scan replacement and port
+buffers (``build/synth/cells_per_unit.txt``). The block is above the ceiling of 100,000 cells in the
+limits, within the size check's margin of 1.5 times.
 
-.. list-table:: Cells per unit (first synthesis, not yet run)
+.. list-table:: Cells per unit (synth-3, commit de958d8, ``FENCE_ENTRIES`` = 32; area includes the macros)
    :header-rows: 1
 
    * - Unit
@@ -892,42 +896,50 @@ Until the first synthesis has run, the table holds no figures.
      - Flops
      - Area um2
    * - Plane ingress (four)
-     - pending
-     - pending
-     - pending
+     - 59,118
+     - 14,352
+     - 20,366
    * - Context
-     - pending
-     - pending
-     - pending
-   * - Crossbar and write masters
-     - pending
-     - pending
-     - pending
-   * - Ack trackers
-     - pending
-     - pending
-     - pending
+     - 3,594
+     - 553
+     - 1,803
+   * - Crossbar
+     - 5,934
+     - 9
+     - 554
+   * - Write masters (four)
+     - 14,252
+     - 4,396
+     - 2,089
+   * - Ack trackers (four)
+     - 7,464
+     - 1,352
+     - 982
    * - Coverage
-     - pending
-     - pending
-     - pending
+     - 6,865
+     - 1,064
+     - 1,760
    * - Completion
-     - pending
-     - pending
-     - pending
-   * - Fence tracker
-     - pending
-     - pending
-     - pending
-   * - Ring and registers
-     - pending
-     - pending
-     - pending
+     - 20,013
+     - 4,511
+     - 3,502
+   * - Fence tracker (32 entries)
+     - 7,098
+     - 1,983
+     - 1,114
+   * - Ring, crossing and registers
+     - 5,874
+     - 1,074
+     - 737
    * - Pass-through
-     - pending
-     - pending
-     - pending
+     - 2,304
+     - 1,152
+     - 386
+   * - Reset synchronizers
+     - 28
+     - 8
+     - 4
    * - Total
-     - pending
-     - pending
-     - pending
+     - 132,544
+     - 30,454
+     - 33,299

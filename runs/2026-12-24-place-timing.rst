@@ -33,6 +33,22 @@ wires estimated from placement, ideal clocks, 5% derates and 28 ps setup uncerta
      - -104.1
      - 1,443
      - 311 s
+   * - place-3
+     - e8fccee (RTL of de958d8)
+     - 132,544
+     - 148,137
+     - -2.0
+     - -0.004
+     - 2
+     - 393 s
+   * - place-4
+     - 159498c (backed out)
+     - not counted
+     - 151,237
+     - -644.1
+     - -217.3
+     - 1,295
+     - 450 s
 
 place-1
 -------
@@ -65,6 +81,41 @@ flops it was timed at the asynchronous pairing of 943 and 4000 ps edges. The flo
 is the admit from the context unit into the completion unit's state (-199.8 ps), then the context
 SRAM address (-196), the ack-tracker handshake with coverage (-177) and the plane descriptor
 registers (-166, 134 endpoints).
+
+place-3
+-------
+
+The same RTL as place-2 with the ``scan_en`` exception in the flow SDC, placed by ``.ci/run`` from a
+clean checkout (``THREADS`` = 8). With the false cross-clock paths gone, repair_timing worked on the
+real misses and ended at +0.18 ps; detailed placement afterwards left two endpoints just short::
+
+    Startpoint: core_reset_sync.reset_sync.data_out$_DFF_P_
+    Endpoint: plane[3].ingress.in_select$_SDFFE_PN0P_
+                              -2.0   slack (VIOLATED)
+
+    repair_timing  final |  12 removed | 1070 resized | 31 inserted | 0 cloned | WNS 0.182 | TNS 0.0
+
+This is within 0.2% of the 943 ps period, with ideal clocks. The setup after the clock tree, with
+real clock arrivals and the SRAM clock advance, is not known yet.
+
+place-4
+-------
+
+A third RTL round aimed at the rows that place-2 still showed (local reset flops in each plane, the
+context arbiter's order held in flops, per-master crossbar selects, and the completion flags read
+separately for the candidate and the checked message). Placed, it was worse::
+
+    repair_timing  0* | WNS -595.771 | 1403 violating endpoints | completion.pending[162]
+    repair_timing  final | WNS -644.850 | 1295 violating endpoints | completion.pending[44]
+
+    Startpoint: completion.check_id[1]$_DFF_P_
+    Endpoint: completion.pending[20]$_SDFFE_PP0P_
+        _128231_/Y (AOI22x1_ASAP7_75t_SL)   slew 3843.5   ...
+                            -644.1   slack (VIOLATED)
+
+The new 256-way decode of the candidate ID put a gate with a 3.8 ns slew into the pending-flag
+path, which repair_timing did not mend. The round was backed out (commit 056ef8f), so the committed
+RTL is the one that place-3 placed. Its plane and context changes were not tried on their own.
 
 Global placement
 ----------------

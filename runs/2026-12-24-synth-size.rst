@@ -36,6 +36,14 @@ Runs
      - 31,520
      - 10.2%
      - 0
+   * - synth-3
+     - after the first timing round (commit de958d8)
+     - 32
+     - 132,544
+     - 30,454
+     - 33,299
+     - 11.2%
+     - 0
 
 Cause and fix
 -------------
@@ -105,6 +113,10 @@ Cells per unit (synth-2)
      - 4
      - 28
      - 8
+
+The first timing round (see the placement record) added 10,600 cells: the plane read-ahead of two
+beats per SRAM, a frame count in every plane, the masters' second skid entries and the completion
+unit's one-hot and replicated flops. The specification's size table gives synth-3 per unit.
 
 Open
 ----

@@ -8,6 +8,10 @@ RUNS = [
     ("synth-3", "de958d8", "synthesis", "132,544", "33,299", "", "", "", "", "", "2026-12-24-place-timing"),
     ("place-2", "de958d8", "placement with repair_timing", "132,544", "37,439", "-234.0", "-104.1",
      "not run", "not run", "not run", "2026-12-24-place-timing"),
+    ("place-3", "e8fccee", "placement with repair_timing, clean checkout (.ci/run)", "132,544", "37,442", "-2.0",
+     "-0.004", "not run", "not run", "not run", "2026-12-24-place-timing"),
+    ("place-4", "159498c", "placement with repair_timing (backed out)", "not counted", "37,569", "-644.1", "-217.3",
+     "not run", "not run", "not run", "2026-12-24-place-timing"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
