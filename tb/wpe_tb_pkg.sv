@@ -1,4 +1,4 @@
-// Data pattern, field helpers and case-file codes shared by the testbench
+// Data pattern, field functions and case-file codes shared by the testbench
 package wpe_tb_pkg;
 
     // Case file operations, in bits 255:248 of every word
