@@ -40,7 +40,7 @@ module wpe_cdc_handshake
 
     typedef enum logic [1:0] {
         CORE_READY,
-        CORE_ISSUE,
+        CORE_ACCESS,
         CORE_WAIT_DONE,
         CORE_ACK
     } core_state_t;
@@ -135,10 +135,10 @@ module wpe_cdc_handshake
                 CORE_READY: begin
                     if (req_synced) begin
                         core_access_valid <= 1'b1;
-                        core_state <= CORE_ISSUE;
+                        core_state <= CORE_ACCESS;
                     end
                 end
-                CORE_ISSUE: begin
+                CORE_ACCESS: begin
                     core_state <= CORE_WAIT_DONE;
                 end
                 CORE_WAIT_DONE: begin
