@@ -10,11 +10,13 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
 place: $(PNR)/4_place.odb
+cts: $(PNR)/5_cts.odb
+route: $(PNR)/6_route.odb
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
 # checksums of a stage's inputs and is rewritten only when they differ, so its date moves
@@ -33,7 +35,16 @@ $(PNR)/2_floorplan.sha256: flow/floorplan/floorplan.py flow/floorplan/macros.py 
 $(PNR)/3_pdn.sha256: flow/pdn/pdn.tcl flow/pdn/stacks.py $(PNR)/2_floorplan.sha256 FORCE
 	$(stamp)
 
-$(PNR)/4_place.sha256: flow/place/place.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
+$(PNR)/4_place.sha256: flow/place/place.tcl flow/scan/stitch.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
+	$(stamp)
+
+$(PNR)/5_1_tree.sha256: flow/cts/tree.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/4_place.sha256 FORCE
+	$(stamp)
+
+$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/sram_clock.tcl $(PNR)/5_1_tree.sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_route.sha256: flow/route/route.tcl flow/common/corners.tcl $(SDC) $(PNR)/5_cts.sha256 FORCE
 	$(stamp)
 
 # written together with the approved cell list
@@ -49,6 +60,15 @@ $(PNR)/3_pdn.odb: $(PNR)/3_pdn.sha256 | $(PNR)/2_floorplan.odb
 
 $(PNR)/4_place.odb: $(PNR)/4_place.sha256 | $(PNR)/3_pdn.odb
 	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/place/place.tcl 2>&1 | tee $(PNR)/4_place.log
+
+$(PNR)/5_1_tree.odb: $(PNR)/5_1_tree.sha256 | $(PNR)/4_place.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/cts/tree.tcl 2>&1 | tee $(PNR)/5_1_tree.log
+
+$(PNR)/5_cts.odb: $(PNR)/5_cts.sha256 | $(PNR)/5_1_tree.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/cts/cts.tcl 2>&1 | tee $(PNR)/5_cts.log
+
+$(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/route/route.tcl 2>&1 | tee $(PNR)/6_route.log
 
 # Global route of the placed design for its overflow; outside CI, it takes minutes.
 congestion: $(PNR)/4_place.odb

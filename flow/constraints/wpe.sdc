@@ -9,6 +9,11 @@ create_clock -name clk_ring -period 4000 [get_ports clk_ring]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock slew
+# The tree is built to the register clock-pin slew that sign-off allows at the typical
+# corner, and this limit holds it there at every corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # test controls
 # Sign-off holds scan shift off in this mode. The flow leaves scan_en free (no
 # SIGNOFF_MODE) so that placement and hold repair also see the shift paths.

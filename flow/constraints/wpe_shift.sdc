@@ -7,6 +7,11 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock slew
+# The tree is built to the register clock-pin slew that sign-off allows at the typical
+# corner, and this limit holds it there at every corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # shift mode: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 # shift mode: resets come straight from their pins

@@ -92,6 +92,10 @@ foreach line [split $gpl_log "\n"] {
   }
 }
 
+# scan chains, stitched by location now that the flops have their global positions
+source flow/scan/stitch.tcl
+scan_stitch
+
 # High-fanout nets (scan_en reaches every scan flop) stall repair_design for many minutes, so
 # each gets a fanout tree first: one BUFx4 for each square of the core that holds about 100
 # of its loads, placed at their centre. Grouping by name instead left leaf nets across the die.

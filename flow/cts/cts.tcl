@@ -1,0 +1,99 @@
+set start [clock seconds]
+set pnr $::env(PNR_DIR)
+source flow/common/corners.tcl
+read_db $pnr/5_1_tree.odb
+set_thread_count $::env(THREADS)
+
+load_corners {SS FF}
+load_dont_use
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# port budgets from the mean clock arrival, now that the tree is built
+set ::clock_tree_built 1
+read_constraints_clean cts
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAMs ahead of the registers
+# The tree stage left the macros' clock pins unconnected.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] eq "NULL"} {
+      lappend sram_pins $iterm
+    }
+  }
+}
+source flow/cts/sram_clock.tcl
+hang_srams $sram_pins
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup
+repair_timing -setup -skip_pin_swap -setup_margin 0 -max_passes 200
+global_connect
+detailed_placement
+
+# hold at the fast corner, with BUFx2 only since the kit's delay cells are off the list
+set hold_barred {}
+foreach cell [get_lib_cells -quiet {*/BUF* */INV* */HB*}] {
+  if {![string match BUFx2_ASAP7_75t_R [get_name $cell]] && ![get_property $cell dont_use]} {
+    lappend hold_barred $cell
+  }
+}
+set_dont_use $hold_barred
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+unset_dont_use $hold_barred
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# figures
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+report_checks -path_delay min -group_path_count 20 -format end -digits 1
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+tee -variable area_log report_design_area
+regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} $area_log -> cell_area utilization
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  } elseif {[string match clkbuf* [$inst getName]] || [string match sram_clock_buffer* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+set figures [open $pnr/5_cts.json w]
+puts $figures "{"
+puts $figures "  \"setup_wns_ps\": [format %.1f $setup_wns],"
+puts $figures "  \"setup_tns_ps\": [format %.1f $setup_tns],"
+puts $figures "  \"hold_wns_ps\": [format %.1f $hold_wns],"
+puts $figures "  \"hold_tns_ps\": [format %.1f $hold_tns],"
+puts $figures "  \"clock_buffers\": $clock_buffers,"
+puts $figures "  \"hold_buffers\": $hold_buffers,"
+puts $figures "  \"design_area_um2\": $cell_area,"
+puts $figures "  \"utilization_pct\": $utilization,"
+puts $figures "  \"instances\": [llength [$block getInsts]],"
+puts $figures "  \"seconds\": [expr {[clock seconds] - $start}],"
+puts $figures "  \"peak_memory_mb\": [peak_memory_mb]"
+puts $figures "}"
+close $figures
+
+write_db $pnr/5_cts.odb
