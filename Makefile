@@ -13,6 +13,9 @@ include tb/bench.mk
 include model/model.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/final/final.mk
+include flow/reports/reports.mk
+include tb/scan/scan.mk
 
 help:
-	@echo "targets: bench model synth floorplan place signoff-early ci"
+	@echo "targets: bench model synth floorplan place cts route final signoff-early scan-sim reports cells-all signoff"

@@ -41,7 +41,8 @@ $(PNR)/4_place.sha256: flow/place/place.tcl flow/scan/stitch.tcl $(SDC) $(DONT_U
 $(PNR)/5_1_tree.sha256: flow/cts/tree.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/4_place.sha256 FORCE
 	$(stamp)
 
-$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/sram_clock.tcl $(PNR)/5_1_tree.sha256 FORCE
+$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/sram_clock.tcl flow/scan/stitch.tcl \
+                     $(PNR)/5_1_tree.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_route.sha256: flow/route/route.tcl flow/common/corners.tcl $(SDC) $(PNR)/5_cts.sha256 FORCE
@@ -67,8 +68,11 @@ $(PNR)/5_1_tree.odb: $(PNR)/5_1_tree.sha256 | $(PNR)/4_place.odb
 $(PNR)/5_cts.odb: $(PNR)/5_cts.sha256 | $(PNR)/5_1_tree.odb
 	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/cts/cts.tcl 2>&1 | tee $(PNR)/5_cts.log
 
+# Routing is pinned to its own thread count, since the detailed router's result depends on it.
+ROUTE_THREADS ?= 12
+
 $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
-	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/route/route.tcl 2>&1 | tee $(PNR)/6_route.log
+	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route/route.tcl 2>&1 | tee $(PNR)/6_route.log
 
 # Global route of the placed design for its overflow; outside CI, it takes minutes.
 congestion: $(PNR)/4_place.odb

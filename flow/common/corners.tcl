@@ -3,12 +3,17 @@
 proc load_corners {corners} {
   suppress_message STA 1212
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  # The kit ships the FF view of SIMPLE_RVT twice (files 211120 and 250407, both holding library
+  # 250407), so the second file is skipped. Its XOR and half-adder arcs differ from the SS view's
+  # (STA-1111), so those cells' fast-corner delays are estimates in the flow.
   define_corners {*}[lmap corner $corners {string tolower $corner}]
   foreach corner $corners {
     foreach flavour {R L SL} {
       foreach group {AO INVBUF OA SEQ SIMPLE} {
         foreach file [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*] {
-          read_liberty -corner [string tolower $corner] $file
+          if {![string match *_250407.* $file]} {
+            read_liberty -corner [string tolower $corner] $file
+          }
         }
       }
     }
@@ -20,8 +25,12 @@ proc load_corners {corners} {
 
 # Every warning while the SDC is read stops the flow, so that a constraint that matches
 # nothing is caught here and not at sign-off.
+proc read_sdc_file {} {
+  read_sdc $::env(SDC)
+}
+
 proc read_constraints_clean {stage} {
-  tee -variable log {read_sdc $::env(SDC)}
+  tee -variable log read_sdc_file
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $log line]} {
     puts "ERROR $stage: the SDC did not read clean: $line"
     exit 1

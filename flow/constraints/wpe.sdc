@@ -22,15 +22,6 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # functional mode: scan shift off
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    set_input_delay -clock clk_core -max 0 [get_ports scan_en]
-    set_input_delay -clock clk_core -min 0 [get_ports scan_en]
-    set_input_delay -clock clk_ring -max 0 -add_delay [get_ports scan_en]
-    set_input_delay -clock clk_ring -min 0 -add_delay [get_ports scan_en]
-    # scan_en reaches the flops of both clocks; each clock's flops are timed against their own
-    # clock's launch, because the asynchronous pairing of 943 and 4000 ps edges never occurs in shift
-    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
-    set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # drive and load at every port
@@ -102,6 +93,23 @@ set_input_delay {*}$ring_clock -max 2000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
+
+# scan enable in the flow
+# Left free outside sign-off, and counted from the mean clock arrival like the other ports, so
+# that its hold is judged against the built tree.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+    set_input_delay {*}$ring_clock -max 0 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+    # scan_en reaches the flops of both clocks; each clock's flops are timed against their own
+    # clock's launch, because the asynchronous pairing of 943 and 4000 ps edges never occurs in shift
+    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+    set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
+    # scan_en is held by case analysis in both sign-off modes and changes only between shift
+    # cycles of 10 ns, so its setup at the core period is not repaired; its hold is
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # resets
 # rst_core_n and rst_ring_n are asynchronous: each goes only to two-flop synchronizers

@@ -16,6 +16,10 @@ read_constraints_clean cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# gated groups level with the ungated registers
+source flow/cts/balance_gates.tcl
+balance_gates
+
 # SRAMs ahead of the registers
 # The tree stage left the macros' clock pins unconnected.
 set block [ord::get_db_block]
@@ -36,13 +40,11 @@ hang_srams $sram_pins
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+write_db $pnr/5_2_balanced.odb
 
-# setup
-repair_timing -setup -skip_pin_swap -setup_margin 0 -max_passes 200
-global_connect
-detailed_placement
-
-# hold at the fast corner, with BUFx2 only since the kit's delay cells are off the list
+# hold at both corners, with BUFx2 only since the kit's delay cells are off the list
+# Hold comes first: the scan hops between neighbouring flops miss it by up to 130 ps at SS,
+# where 5% derates on a 590 ps tree leave about 60 ps between branches.
 set hold_barred {}
 foreach cell [get_lib_cells -quiet {*/BUF* */INV* */HB*}] {
   if {![string match BUFx2_ASAP7_75t_R [get_name $cell]] && ![get_property $cell dont_use]} {
@@ -50,9 +52,14 @@ foreach cell [get_lib_cells -quiet {*/BUF* */INV* */HB*}] {
   }
 }
 set_dont_use $hold_barred
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 unset_dont_use $hold_barred
+global_connect
+detailed_placement
+
+# setup, bounded: on this netlist with two corners and the built tree one pass takes minutes
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0 -max_iterations 200 -verbose
 global_connect
 detailed_placement
 optimize_mirroring

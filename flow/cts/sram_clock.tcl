@@ -1,26 +1,45 @@
 # SRAM clock advance
 #
-# Each SRAM's clock pins get a BUFx4 of their own, fed from the register tree of clk_core at the
-# deepest net that still clocks them at least sram_advance_ps ahead of the registers around
+# Each SRAM's clock pins get a BUFx4 of their own, fed from the ungated register tree of clk_core
+# at the deepest net that still clocks them at least sram_advance_ps ahead of the registers around
 # them at the fast corner (the macros' 55 ps hold against a 31 ps flop clock-to-output). The
 # arrivals are the early ones of the fast corner, read from the timer after each change.
 
 set sram_advance_ps 45
 set sram_target_ps 55
+set sram_window_ps 25
 set sram_radius_um 60
 set sram_buffer BUFx4_ASAP7_75t_L
 
 proc clock_arrival_min {pin_name} {
   set pin [get_pins $pin_name]
-  return [sta::time_sta_ui [get_property $pin arrival_min_rise]]
+  return [get_property $pin arrival_min_rise]
+}
+
+proc ungated {inst} {
+  # a tree buffer that the clk_core port reaches through buffers alone, never through a gate
+  set net [[$inst findITerm A] getNet]
+  foreach bterm [$net getBTerms] {
+    return [expr {[$bterm getName] eq "clk_core"}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
+      }
+      return [ungated $driver]
+    }
+  }
+  return 0
 }
 
 proc tree_nets {block} {
-  # clk_core tree nets with their driving buffer, arrival and location
+  # ungated clk_core tree nets with their driving buffer, arrival and location
   set nets {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] || ![string match clkbuf* [$inst getName]]} {
+    if {![string match BUF* $master] || ![string match clkbuf* [$inst getName]] || ![ungated $inst]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -68,18 +87,14 @@ proc hang_srams {sram_pins} {
     dict lappend by_inst [[$iterm getInst] getName] $iterm
   }
 
+  # a buffer beside each macro's clock pins, and the target from the registers around it
+  set macros {}
   set index 0
   dict for {name iterms} $by_inst {
-    set inst [$block findInst $name]
     set box [[lindex $iterms 0] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    # registers around the macro, at the fast corner
     lassign [local_register_arrival $block $px $py $radius] local count
-    set target [expr {$local - $::sram_target_ps}]
-
-    # a buffer beside the clock pins
     set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
     set clock_net [odb::dbNet_create $block "sram_clock_$index"]
     $clock_net setSigType CLOCK
@@ -89,34 +104,74 @@ proc hang_srams {sram_pins} {
     }
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
-
-    # deepest tree net near the macro whose arrival plus the buffer stays ahead of the target
-    set candidates {}
-    foreach item [tree_nets $block] {
-      lassign $item net arrival x y
-      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
-      if {$distance <= 2 * $::sram_radius_um && $arrival < $target - 8} {
-        lappend candidates [list $net $arrival $distance]
-      }
-    }
-    set candidates [lsort -real -decreasing -index 1 $candidates]
-    set chosen ""
-    foreach candidate [lrange $candidates 0 5] {
-      lassign $candidate net arrival distance
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set reached [clock_arrival_min [$inst getName]/[[[lindex $iterms 0] getMTerm] getName]]
-      if {$reached <= $target} {
-        set chosen $candidate
-        break
-      }
-      [$buffer findITerm A] disconnect
-    }
-    if {$chosen eq ""} {
-      error "SRAM clock: no tree net clocks $name by $target ps"
-    }
-    puts [format "SRAM clock %-48s registers %6.1f ps (%d), macro %6.1f ps, advance %5.1f ps, from %s (%.0f um)" \
-      $name $local $count $reached [expr {$local - $reached}] [[lindex $chosen 0] getName] [lindex $chosen 2]]
+    lappend macros [dict create name $name pin "$name/[[[lindex $iterms 0] getMTerm] getName]" \
+      buffer $buffer x $px y $py local $local count $count target [expr {$local - $::sram_target_ps}] \
+      correction 0.0 done 0]
     incr index
+  }
+
+  # Rounds: each macro takes the latest ungated tree net whose estimated arrival at the macro
+  # meets its target, no more than sram_window_ps early, since every picosecond of advance is
+  # taken from the write paths into the macro, then one parasitic estimate times them all. The buffer and its input
+  # wire are guessed at 20 ps and 0.35 ps a micron, and a macro that misses its target is
+  # corrected by the miss for the next round.
+  set nets [tree_nets $block]
+  for {set round 1} {$round <= 8} {incr round} {
+    set open 0
+    foreach macro $macros {
+      if {[dict get $macro done]} {
+        continue
+      }
+      set best ""
+      set best_estimate -1e9
+      foreach item $nets {
+        lassign $item net arrival x y
+        set distance [expr {(abs($x - [dict get $macro x]) + abs($y - [dict get $macro y])) / double($dbu)}]
+        set estimate [expr {$arrival + 20.0 + 0.35 * $distance + [dict get $macro correction]}]
+        if {$estimate <= [dict get $macro target] && $estimate > $best_estimate} {
+          set best $net
+          set best_estimate $estimate
+        }
+      }
+      if {$best eq ""} {
+        error "SRAM clock: no tree net can clock [dict get $macro name] by [dict get $macro target] ps"
+      }
+      set input [[dict get $macro buffer] findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $best
+      incr open
+    }
+    if {$open == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set updated {}
+    foreach macro $macros {
+      set reached [clock_arrival_min [dict get $macro pin]]
+      dict set macro reached $reached
+      set target [dict get $macro target]
+      if {$reached <= $target && $reached >= $target - $::sram_window_ps} {
+        dict set macro done 1
+      } else {
+        dict set macro correction [expr {[dict get $macro correction] + $reached - $target + $::sram_window_ps / 2.0}]
+        dict set macro done 0
+      }
+      lappend updated $macro
+    }
+    set macros $updated
+    puts "SRAM clock round $round: [llength [lsearch -all -index 0 [lmap m $macros {dict get $m done}] 0]] macros late"
+  }
+
+  # A macro still outside its window after the last round keeps its net if it is ahead enough.
+  foreach macro $macros {
+    set net [[[dict get $macro buffer] findITerm A] getNet]
+    set advance [expr {[dict get $macro local] - [dict get $macro reached]}]
+    puts [format "SRAM clock %-48s registers %6.1f ps (%d), macro %6.1f ps, advance %5.1f ps, from %s" \
+      [dict get $macro name] [dict get $macro local] [dict get $macro count] [dict get $macro reached] $advance [$net getName]]
+    if {$advance < $::sram_advance_ps} {
+      error "SRAM clock: [dict get $macro name] is only $advance ps ahead of its registers"
+    }
   }
 }

@@ -32,7 +32,7 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # register trees on clk_core and clk_ring
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
+  -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

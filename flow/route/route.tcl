@@ -24,13 +24,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# repair on global-route wires, hold with BUFx2 only; the router then reroutes what moved
+set hold_barred {}
+foreach cell [get_lib_cells -quiet {*/BUF* */INV*}] {
+  if {![string match BUFx2_ASAP7_75t_R [get_name $cell]] && ![get_property $cell dont_use]} {
+    lappend hold_barred $cell
+  }
+}
+global_route -start_incremental
+set_dont_use $hold_barred
+repair_timing -hold -hold_margin 0 -max_buffer_percent 30 -verbose
+unset_dont_use $hold_barred
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0 -max_iterations 100 -verbose
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $pnr/6_1_grt_incremental_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 write_db $pnr/6_1_grt.odb
 puts "global route: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"
 
 # detailed route
 set drt_start [clock seconds]
-detailed_route -output_drc $pnr/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $pnr/6_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 puts "detailed route: [expr {[clock seconds] - $drt_start}] s, [peak_memory_mb] MB"
 
 # antennas: the kit's technology LEF has no antenna rules, so this finds nothing by design
@@ -43,9 +62,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "unrouted signal nets: $unrouted"
-write_db $pnr/6_route.odb
 if {$unrouted > 0} {
+  write_db $pnr/6_route_failed.odb
   puts "ERROR route: $unrouted nets without wires"
   exit 1
 }
+write_db $pnr/6_route.odb
 puts "route stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"

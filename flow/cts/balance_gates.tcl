@@ -1,0 +1,103 @@
+# Clock gate balancing
+#
+# The tree builder puts every clock gate on the upper tree of clk_core and gives each gated net
+# a tree of its own, as deep as its fanout needs. A gate with eight registers behind it then
+# clocks them up to 150 ps before the ungated registers, which breaks hold on the scan and
+# data paths between them. Each early group gets a chain of buffers ahead of its gate's clock
+# pin, which moves the gate's own clock later too and so eases its enable check. Arrivals are
+# the late ones of the slow corner, against the median of all clk_core registers.
+
+source flow/scan/stitch.tcl
+
+set gate_tolerance_ps 12
+set gate_step_ps 24
+set gate_buffer BUFx4_ASAP7_75t_L
+
+proc gate_sinks {gate} {
+  # register clock pins behind a gate, through the buffers of its tree
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend pins "[$inst getName]/CLK"
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+proc late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc balance_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [list $inst [gate_sinks $inst]]
+    }
+  }
+
+  set core_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]
+        && [scan_clock_root [[$inst findITerm CLK] getNet]] eq "clk_core"} {
+      lappend core_pins "[$inst getName]/CLK"
+    }
+  }
+
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lmap pin $core_pins {late_arrival $pin}]
+    set arrivals [lsort -real $arrivals]
+    set reference [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+    set moved 0
+    set spread {}
+    foreach item $gates {
+      lassign $item gate sinks
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set sum 0.0
+      foreach pin $sinks {
+        set sum [expr {$sum + [late_arrival $pin]}]
+      }
+      set mean [expr {$sum / [llength $sinks]}]
+      lappend spread [expr {$mean - $reference}]
+      set early [expr {$reference - $mean}]
+      if {$early <= $::gate_tolerance_ps} {
+        continue
+      }
+      set count [expr {min(6, max(1, int($early / $::gate_step_ps)))}]
+      lassign [$gate getLocation] x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set clock_pin [get_pins "[$gate getName]/CLK"]
+      for {set k 0} {$k < $count} {incr k} {
+        set net [get_full_name [get_nets -of_objects $clock_pin]]
+        set name "gate_delay_${round}_[incr ::gate_delay_count]"
+        insert_buffer -buffer_cell $::gate_buffer -net $net -load_pins $clock_pin -location $location \
+          -buffer_name $name -net_name ${name}_net
+      }
+      incr moved
+    }
+    set spread [lsort -real $spread]
+    puts [format "gate balance round %d: registers' median %.1f ps, gate groups from %.1f to %+.1f ps, %d moved" \
+      $round $reference [lindex $spread 0] [lindex $spread end] $moved]
+    if {$moved == 0} {
+      break
+    }
+  }
+}
