@@ -216,66 +216,133 @@ for net in block.getNets():
 report("supply straps on M8 and M9", all(supply_layers.get(name, 0) > 0 for name in SUPPLY_ONLY_LAYERS),
        f"supply wires per layer {dict(sorted(supply_layers.items()))}")
 
-# scan chains, once stitched
+# scan chains
+# Each chain is traced backward from scan_out, because hold buffers on an SI branch make the
+# forward trace from scan_in ambiguous.
 def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
 
 
-def clock_root(iterm, depth=0):
-    net = iterm.getNet()
-    if net is None or depth > 30:
-        return None
-    ports = [bterm.getName() for bterm in net.getBTerms()]
-    if ports:
-        return ports[0]
-    for driver in net.getITerms():
-        if driver.isOutputSignal():
-            inst = driver.getInst()
-            inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None
-                      and term.getMTerm().getName() in ("A", "CLK")]
-            return clock_root(inputs[0], depth + 1) if inputs else None
-    return None
+def pin_net(inst, name):
+    iterm = inst.findITerm(name)
+    return iterm.getNet() if iterm else None
+
+
+def driver(net):
+    # driving instance pin, or the input port, of a net
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName().replace("\\", ""), None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst(), iterm.getMTerm().getName()
+    return None, None
+
+
+def is_buffer(master):
+    return master.startswith(("BUF", "HB"))
+
+
+def is_inverter(master):
+    return master.startswith(("INV", "CKINV"))
+
+
+def is_scan_flop(master):
+    return master.startswith("SDF")
+
+
+clock_memo = {}
+
+
+def clock_source(net):
+    # clock port behind a net through buffers, inverters and clock gates, and its inversions
+    key = net.getName() if net else None
+    if key in clock_memo:
+        return clock_memo[key]
+    found, inversions = None, 0
+    for _ in range(200):
+        if net is None:
+            break
+        inst, pin = driver(net)
+        if isinstance(inst, str) or inst is None:
+            found = inst
+            break
+        master = inst.getMaster().getName()
+        if is_buffer(master):
+            net = pin_net(inst, "A")
+        elif is_inverter(master):
+            net = pin_net(inst, "A")
+            inversions += 1
+        elif master.startswith("ICG"):
+            net = pin_net(inst, "CLK")
+        else:
+            found = f"{master} {inst.getName()}"
+            break
+    clock_memo[key] = (found, inversions)
+    return found, inversions
 
 
 ports = {bterm.getName().replace("\\", ""): bterm for bterm in block.getBTerms()}
+scan_flops = {inst.getName() for inst in block.getInsts() if is_scan_flop(inst.getMaster().getName())}
 scan_in = [ports.get(f"scan_in[{k}]") for k in range(SCAN_CHAINS)]
-stitched = any(term is not None and loads(term.getNet()) for term in scan_in)
+stitched = any(term is not None and term.getNet() is not None and loads(term.getNet()) for term in scan_in)
 if not stitched:
-    report("scan chains", None, "scan_in drives nothing, so the chains are not stitched in this netlist")
+    report("scan chains", False, "scan_in drives nothing, so the chains are not stitched")
 else:
     faults = []
     lengths = []
-    for k, term in enumerate(scan_in):
+    owner = {}
+    for k in range(SCAN_CHAINS):
         expected = "clk_ring" if k == RING_CHAIN else "clk_core"
+        term = ports.get(f"scan_out[{k}]")
         net = term.getNet() if term else None
-        seen = 0
-        while net is not None:
-            ends = [bterm for bterm in net.getBTerms() if bterm.getName().replace("\\", "") == f"scan_out[{k}]"]
-            if ends:
+        chain = []
+        visited = set()
+        while True:
+            if net is None:
+                faults.append(f"chain {k} has an open net after {len(chain)} flops")
                 break
-            nexts = loads(net)
-            scan_pins = [iterm for iterm in nexts if iterm.getMTerm().getName() == "SI"]
-            through = [iterm for iterm in nexts if iterm.getMTerm().getName() == "A"]
-            if scan_pins:
-                flop = scan_pins[0].getInst()
-                clock = clock_root(flop.findITerm("CLK"))
-                if clock != expected:
-                    faults.append(f"chain {k} flop {flop.getName()} on {clock}")
+            if net.getName() in visited:
+                faults.append(f"chain {k} loops at net {net.getName()}")
+                break
+            visited.add(net.getName())
+            inst, pin = driver(net)
+            if isinstance(inst, str):
+                if inst != f"scan_in[{k}]":
+                    faults.append(f"chain {k} starts at {inst}")
+                break
+            if inst is None:
+                faults.append(f"chain {k} net {net.getName()} has no driver")
+                break
+            master = inst.getMaster().getName()
+            if is_buffer(master) or is_inverter(master):
+                net = pin_net(inst, "A")
+            elif is_scan_flop(master) and pin in ("Q", "QN"):
+                if inst.getName() in owner:
+                    faults.append(f"chain {k} runs into chain {owner[inst.getName()]} at {inst.getName()}")
                     break
-                seen += 1
-                outputs = [iterm for iterm in flop.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
-                net = outputs[0].getNet() if outputs else None
-            elif len(through) == 1:
-                outputs = [iterm for iterm in through[0].getInst().getITerms() if iterm.isOutputSignal()]
-                net = outputs[0].getNet() if outputs else None
+                owner[inst.getName()] = k
+                chain.append(inst)
+                net = pin_net(inst, "SI")
             else:
-                faults.append(f"chain {k} breaks after {seen} flops")
-                net = None
-            if seen > 200000:
-                faults.append(f"chain {k} loops")
+                faults.append(f"chain {k} net {net.getName()} is driven by {master} {inst.getName()}")
                 break
-        lengths.append(seen)
-    report("scan chains", not faults, f"{SCAN_CHAINS} chains of {lengths} flops, {len(faults)} faults {faults[:3]}")
+        lengths.append(len(chain))
+        wrong = []
+        for inst in chain:
+            clock, inversions = clock_source(pin_net(inst, "CLK"))
+            if clock != expected or inversions % 2:
+                wrong.append(f"{inst.getName()} on {clock}{' inverted' if inversions % 2 else ''}")
+        if wrong:
+            faults.append(f"chain {k} has {len(wrong)} flops off {expected}, first {wrong[:2]}")
+        if chain and "sync_stage1" in chain[0].getName():
+            faults.append(f"chain {k} ends on {chain[0].getName()}")
+    loose = sorted(scan_flops - set(owner))
+    if loose:
+        faults.append(f"{len(loose)} scan flops on no chain, first {loose[:2]}")
+    report("scan chains", not faults,
+           f"{SCAN_CHAINS} chains of {lengths} flops, {len(owner)} of {len(scan_flops)} scan flops on chains, "
+           f"{len(faults)} faults {faults[:3]}")
 
 passed = sum(1 for _, ok in results if ok is True)
 failed = sum(1 for _, ok in results if ok is False)

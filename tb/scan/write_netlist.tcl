@@ -1,0 +1,3 @@
+# Gate netlist of a database, for the scan shift simulation
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_VERILOG)
