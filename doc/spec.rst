@@ -563,6 +563,24 @@ rarely or are wide, for example the plane port, read-buffer and egress registers
 data, each fence entry and each message's predecessor ID in the completion unit. A gate there
 replaces a load mux on every bit. The pass-through has no gate.
 
+Clock tree
+----------
+
+The tree builder works on the registers and clock gates alone. The SRAM clock pins are taken off
+``clk_core`` first, because the builder would give the 14 macros a tree of their own, clocked far
+from the registers. It puts every clock gate on the upper tree of ``clk_core`` and gives each gated
+net a tree as deep as its fanout needs, so a gate with eight registers behind it clocks them well
+before a gate with 325. After the tree, each gated group whose mean arrival at SS is more than
+12 ps before the median of all ``clk_core`` registers gets a chain of BUFx4 ahead of its gate's
+clock pin, which also moves the gate's enable check later. Each SRAM then gets a BUFx4 of its own,
+fed from the ungated register tree at the latest net that still clocks it at least 55 ps, and at
+most 80 ps, ahead of the registers within 60 um of it at FF (see SRAM clock advance and hold).
+
+Buffers are BUFx16f at the root and BUFx12 elsewhere, in LVT, and clock wires are estimated on M5.
+Both SDCs limit clock-path slew to 60 ps, the register clock-pin limit that sign-off applies at
+the typical corner, and the tree is held to it at every corner. Hold is repaired before setup, at
+both corners, with BUFx2 alone.
+
 Resets
 ------
 
@@ -626,9 +644,38 @@ Scan
 ----
 
 Full scan uses eight chains. Chains 0 to 6 are on ``clk_core`` and chain 7 on ``clk_ring``, so no
-chain crosses domains. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, and synthesis
-stitches the chains. ``test_mode`` replaces each synchronized reset by its raw pin, which makes
-the resets controllable during test. The ``shift`` mode runs both clocks at 10 ns.
+chain crosses domains. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. Synthesis maps
+every flop to SDFHx1 with SE on ``scan_en``, and placement stitches the chains by location once the
+flops have their global positions. The ``clk_core`` flops are cut into seven bands of equal count,
+assigned to the chains in the order of their ``scan_in`` pins, and each chain runs east through the
+lower half of its band and back west through the upper half, so both ends lie at the west edge
+beside the scan ports. A BUFx2 follows each ``scan_in`` pin, and the existing port buffer of each
+``scan_out`` reads the last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting
+   * - 0
+     - ``clk_core``
+     - 4,318
+     - no
+   * - 1 to 6
+     - ``clk_core``
+     - 4,319
+     - yes
+   * - 7
+     - ``clk_ring``
+     - 216
+     - no
+
+SDFHx1 has only a QN output, so every flop inverts the shifted bit and a chain inverts when it holds
+an odd number of flops. No chain ends on the first stage of a synchronizer. ``test_mode`` replaces
+each synchronized reset by its raw pin, which makes the resets controllable during test. The
+``shift`` mode runs both clocks at 10 ns.
 
 Approved cell list
 ==================
@@ -870,7 +917,13 @@ the case files, and the bench fails first if a case file is stale.
 A short four-state simulation in Icarus (``make xcheck``) holds both resets for their minimum
 length and then checks for 200 cycles that no valid, ready or scan output is unknown; ``make
 xcheck-selftest`` shows it failing when the core reset is left out. The scan shift simulation
-through every chain is not in the repository yet, because the chains are not stitched.
+(``make scan-sim``) reads a gate netlist, traces every chain backward from its ``scan_out`` pin
+(through hold buffers and inverters), and checks that each scan flop is on exactly one chain, that
+chains 0 to 6 are clocked from ``clk_core`` and chain 7 from ``clk_ring``, and that no chain ends on
+a synchronizer's first stage. With ``scan_en`` and ``test_mode`` high it then shifts a pseudo-random
+pattern through all eight chains in Verilator, with the kit's cells modelled from their Liberty, and
+compares every bit that leaves a chain with the bit that entered, inverted where the chain inverts.
+``make scan-sim-fail`` swaps two SI pins and must see wrong bits.
 
 Size
 ====

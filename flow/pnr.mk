@@ -91,7 +91,8 @@ pin-order:
 checks: $(PNR)/4_place.odb
 	$(PNR_ENV) $(OPENROAD) -python -exit flow/checks/check_layout.py $(PNR)/4_place.odb
 
-# The same checks must fail on a copy with one macro turned R90 and one port moved to the wrong side.
+# The same checks must fail on a copy with one macro turned R90, one port moved to the wrong side
+# and two scan inputs swapped between chains.
 checks-fail: $(PNR)/4_place.odb
 	$(PNR_ENV) $(OPENROAD) -python -exit flow/checks/spoil.py $(PNR)/4_place.odb $(PNR)/4_place_spoiled.odb
 	if $(PNR_ENV) $(OPENROAD) -python -exit flow/checks/check_layout.py $(PNR)/4_place_spoiled.odb \
@@ -100,6 +101,7 @@ checks-fail: $(PNR)/4_place.odb
 	fi
 	grep -q "FAIL macro orientation" $(PNR)/checks_fail.log
 	grep -q "FAIL pin sides" $(PNR)/checks_fail.log
+	grep -q "FAIL scan chains" $(PNR)/checks_fail.log
 	@echo "checks-fail: the spoiled layout was rejected as expected"
 
 signoff-early: $(PNR)/4_place.odb

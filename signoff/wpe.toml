@@ -2,6 +2,9 @@
 include = "signoff/wpe.limits.toml"
 design = "design.json"
 
+# A flat block of about 170,000 instances: every tool gets four times its usual time.
+patience = 4
+
 [files]
 synth = "build/synth/wpe.v"
 odb = "build/pnr/6_final.odb"

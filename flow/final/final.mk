@@ -118,17 +118,25 @@ define signoff_row
 	fi
 endef
 
+# The sign-off command and our own checks run side by side, on about 8 and 4 cores.
+.PHONY: signoff-tool signoff-own
+
+signoff-tool:
+	$(call signoff_row,signoff-run,signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_TOP))
+
+signoff-own:
+	$(call signoff_row,cells-all,$(SUBMAKE) cells-all,layout)
+	$(call signoff_row,xcheck,$(SUBMAKE) xcheck)
+	$(call signoff_row,scan-sim,$(SUBMAKE) scan-sim,layout)
+	$(call signoff_row,reports,$(SUBMAKE) reports,layout)
+
 # An open verdict still has failing checks, though all of them are pending, so only
 # SIGNOFF PASS makes the row pass.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_ROWS) $(SIGNOFF_DIR)/summary.txt
 	$(call signoff_row,build,$(SUBMAKE) final)
-	$(call signoff_row,signoff-run,signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_TOP))
-	$(call signoff_row,cells-all,$(SUBMAKE) cells-all,layout)
-	$(call signoff_row,xcheck,$(SUBMAKE) xcheck)
-	$(call signoff_row,scan-sim,$(SUBMAKE) scan-sim,layout)
-	$(call signoff_row,reports,$(SUBMAKE) reports,layout)
+	-@$(SUBMAKE) -j 2 signoff-tool signoff-own
 	@verdict=$$(grep -sho "SIGNOFF [A-Z]*" $(SIGNOFF_LOGS)/signoff-run.log | tail -1); \
 	if [ "$$verdict" != "SIGNOFF PASS" ]; then \
 	  sed -i "s/^signoff-run PASS /signoff-run FAIL /" $(SIGNOFF_ROWS); \

@@ -25,25 +25,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# repair on global-route wires, hold with BUFx2 only; the router then reroutes what moved
-set hold_barred {}
-foreach cell [get_lib_cells -quiet {*/BUF* */INV*}] {
-  if {![string match BUFx2_ASAP7_75t_R [get_name $cell]] && ![get_property $cell dont_use]} {
-    lappend hold_barred $cell
-  }
-}
-global_route -start_incremental
-set_dont_use $hold_barred
-repair_timing -hold -hold_margin 0 -max_buffer_percent 30 -verbose
-unset_dont_use $hold_barred
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0 -max_iterations 100 -verbose
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file $pnr/6_1_grt_incremental_congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+# Repair is not run on global-route wires: inside an incremental global route, hold repair on
+# this design made about 40 moves a minute against 5,552 endpoints, so the misses go to an ECO
+# on the routed database instead.
+
 write_db $pnr/6_1_grt.odb
 puts "global route: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"
 
