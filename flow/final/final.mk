@@ -105,7 +105,9 @@ cells-all:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
 SIGNOFF_ROWS := $(SIGNOFF_DIR)/summary.rows
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 10
+# --record renews runs/signoff.csv, after a change that moves the main figures
+SIGNOFF_ARGS ?=
 
 define signoff_row
 	@start=$$(date +%s); \
@@ -118,11 +120,11 @@ define signoff_row
 	fi
 endef
 
-# The sign-off command and our own checks run side by side, on about 8 and 4 cores.
+# The sign-off command and our own checks run side by side, on about 10 and 4 cores.
 .PHONY: signoff-tool signoff-own
 
 signoff-tool:
-	$(call signoff_row,signoff-run,signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_TOP))
+	$(call signoff_row,signoff-run,signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(DESIGN_TOP) $(SIGNOFF_ARGS))
 
 signoff-own:
 	$(call signoff_row,cells-all,$(SUBMAKE) cells-all,layout)
