@@ -109,6 +109,18 @@ foreach net [$block getNets] {
 }
 puts "vias: $wire_vias on signal wires, $grid_vias on the grid"
 
+# unique names
+# Placement names each scan_en fanout buffer and its output net alike, which a Verilog reader
+# refuses (a cell and a signal of one name), so such nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # views, the database last so that make sees it only once everything else is written
 write_def $pnr/6_final.def
 write_verilog $pnr/6_final.v
