@@ -4,7 +4,7 @@ KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 SHIFT_SDC ?= flow/constraints/wpe_shift.sdc
 
-.PHONY: final final-sdc cells-all cells-synth signoff
+.PHONY: final final-sdc cells-all cells-synth signoff picture
 
 final: $(PNR)/6_final.odb $(PNR)/6_final.gds $(PNR)/6_final.sdc $(PNR)/6_final_shift.sdc
 final-sdc: $(PNR)/6_final.sdc $(PNR)/6_final_shift.sdc
@@ -147,3 +147,7 @@ signoff:
 	  while read -r target result minutes note; do printf "%-12s %-6s %-8s %s\n" $$target $$result $$minutes "$$note"; done < $(SIGNOFF_ROWS); \
 	  echo "signoff verdict: $${verdict:-none}"; } | tee $(SIGNOFF_DIR)/summary.txt
 	@! grep -q " FAIL " $(SIGNOFF_ROWS)
+
+# Layout picture for runs/ (committed as runs/wpe_layout.png)
+picture: $(PNR)/6_final.odb
+	$(PNR_ENV) PICTURE=runs/wpe_layout.png $(OPENROAD) -no_init -exit flow/final/picture.tcl

@@ -83,9 +83,11 @@ foreach inst [$block getInsts] {
 # Fillers only pad the rows, so they stay out of the cell area.
 set core [area [$block getCoreArea]]
 set macro_area [dict get $areas macro]
+# Decap cells fill gaps after routing as the fillers do, so both stay out of the figure, as they
+# do in the sign-off command's.
 set cell_area 0.0
 foreach class $classes {
-  if {$class ni {macro filler}} {
+  if {$class ni {macro filler decap}} {
     set cell_area [expr {$cell_area + [dict get $areas $class]}]
   }
 }
@@ -99,7 +101,7 @@ lappend report "database $::env(REPORT_DB)"
 lappend report ""
 lappend report [format "core area              %10.1f um2 (die %.1f um2)" $core [area [$block getDieArea]]]
 lappend report [format "macro area             %10.1f um2" $macro_area]
-lappend report [format "standard-cell area     %10.1f um2 (fillers excluded)" $cell_area]
+lappend report [format "standard-cell area     %10.1f um2 (fillers and decaps excluded)" $cell_area]
 lappend report [format "cells and macros       %9.1f %% of the core" $utilization]
 lappend report [format "standard cells alone   %9.1f %% of the core, %.1f %% of the core outside the macros" $cell_only $free]
 lappend report ""

@@ -7,27 +7,40 @@ write masters chosen by host address, tracks which 4 KB chunks have been written
 and emits completion records in queue-pair order and fence releases. It is hardened flat on ASAP7
 at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
-![placed wpe: four plane tiles of two staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east (placement density)](runs/wpe_place.png)
+![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The flow ends at placement, where setup at the slow corner is within
-2 ps of the 943 ps period with ideal clocks. Scan stitching, clock tree, routing and GDS are not
-built yet.
+**State: not signed off.** The first full pass (commit f1186b1) reached a routed, streamed layout
+and a `make signoff` verdict of SIGNOFF_VERDICT in both modes. Its misses, listed in `signoff/pending`, are the
+closure work: setup and hold after the clock tree, clock slew, the tie net, port buses in the
+netlists and register names for the RTL proof.
+
+**RTL freeze.** The RTL of commit de958d8 (unchanged since, apart from one renamed state) is
+frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
+and port buffers, and 15,492 um2 of macros). At 50% utilization and a height of 1.3 times the width,
+the core is 234.468 x 306.18 um and the die 238.788 x 310.5 um, a die area of 74,143.7 um2. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Figures from the sign-off run of the first full pass (signoff-1, commit f1186b1, extracted
+parasitics) unless another run is named.
+
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -2.0 ps, TNS -3.7 ps after placement (ideal clocks, placement wires) | place-3, e8fccee |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload`, e8fccee |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -251.9 ps, TNS -144.5 ns on 2,732 endpoints | signoff-1, f1186b1 |
+| Hold at FF, 8 ps uncertainty | >= 0 | WNS -133.5 ps, TNS -123.9 ns on 5,233 endpoints (SS: -171.4 ps) | signoff-1, f1186b1 |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-1 |
 | 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered`, e8fccee |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 runs pass; 99.8% lines and branches; 29 of 30 (2 equivalent) and 16 of 20 | `.ci/run`, e8fccee |
-| Banned instances | 0 | 0 in the synthesized netlist | synth-3, de958d8 |
-| SLVT share of standard cells | at most 32% | 11.2% | synth-3, de958d8 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass | signoff-1, f1186b1 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | signoff-1 (`cells-all`) |
+| SLVT share of standard cells | at most 32% | 11.2% synthesized, 10.7% final | signoff-1 (`cells-all`) |
 | Size | about 50,000 cells (estimate), ceiling 100,000 | 132,544 cells, 30,454 flops, `FENCE_ENTRIES` = 32 | synth-3, de958d8 |
-| Outline | height 1.3 x width, 50% starting utilization | core 234.5 x 306.2 um, die 238.8 x 310.5 um (1.3003), 50.0% | place-3, e8fccee |
-| Global-route overflow | 0 | 0 on every layer (clock net left out) | place-1, ed320fd |
-| Static IR drop per rail | at most 3% | estimate 1.86% VDD, 1.76% VSS (typical corner, default activity, 5 mW per SRAM) | place-1, ed320fd |
-| Hold at FF, DRC, LVS, routed timing | met, clean | not run (no clock tree or routing yet) | |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um; 55.5% after the tree, repair and routing | signoff-1, f1186b1 |
+| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 violations | route-1, f1186b1 |
+| DRC, LVS | clean | both pass (the kit's deck on 154 of 768 windows; LVS traces metal to pins) | signoff-1, f1186b1 |
+| Static IR drop per rail | at most 3% | not run on the routed grid (see open items); estimate 1.86% VDD after placement | place-1, ed320fd |
+| Clock-pin slew | 60 ps (SDC, every corner) | 170.2 ps at register clock pins at TT, 297.4 ps on the tree at SS | signoff-1 (`reports`) |
+| SRAM clock advance at FF | at least 45 ps | at least 56.3 ps (mean of registers against macro) | signoff-1 (`reports`) |
 
 Figures name their run in [runs/](runs/README.rst).
 
@@ -50,6 +63,11 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
+| `make cts`, `make route`, `make final` | clock tree with gate balancing, SRAM clock advance and repair; global and detailed routing; fill, GDS and hand-off SDCs |
+| `make scan-sim`, `make scan-sim-fail` | the scan-shift simulation through all eight chains of the final netlist, and its failing copy |
+| `make reports`, `make reports-fail` | our clock (insertion delay, skew, SRAM advance), clock-slew and utilization reports on the final layout, and their failing copies |
+| `make cells-all` | the approved-list and SLVT check on every netlist from synthesis to the final one |
+| `make signoff` | rebuilds everything to GDS and runs `signoff run signoff/wpe.toml` (both modes) beside the checks above; ends with a table in `build/signoff/summary.txt` (hours) |
 | `bash .ci/run` | what CI runs |
 
 `build/` may be a link to a cache folder. Each stage saves its database and runs again only when its
@@ -63,22 +81,33 @@ inputs' content changes.
 | `macros/` | our models of the four kit SRAMs, with the LEF's pins |
 | `tb/`, `tests/cases/` | the top-level testbench and the reference model's case files |
 | `model/` | the Python reference model and the Murphi models |
-| `flow/` | cell list, synthesis, constraints, floorplan, pins, power grid, placement and layout checks |
+| `flow/` | cell list, synthesis, constraints, floorplan, pins, power grid, placement, scan stitching, clock tree, routing, final stage, layout checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface and design review |
 | `runs/` | the run table and the record of each run that decided something |
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones:
+Every miss stands in `signoff/pending` with its figure. The main ones, from the first full pass:
 
-- Setup at SS after placement is -2.0 ps on two endpoints (place-3), with ideal clocks. A third RTL
-  timing round made it worse (-644 ps, place-4) and was backed out.
+- Setup at SS is -251.9 ps after routing. The worst paths end on clock-gate enables, whose gate
+  is clocked about 215 ps before the registers that launch the enable, and on the staging SRAM
+  addresses and coverage write data, which lose the SRAM clock advance.
+- Hold misses by up to 133.5 ps at FF and 171.4 ps at SS on 5,233 endpoints, mostly scan hops and
+  port inputs. The tree is about 600 ps deep at SS, so 5% derates leave about 60 ps between its
+  branches. Hold repair was not run on global-route wires (too slow in an incremental route), and
+  16,158 hold buffers from the tree stage were not enough.
+- Clock slew reaches 170 ps at register clock pins at TT against the 60 ps limit: the port net to
+  the root buffer, the SRAM buffers' long input wires and large leaf clusters.
+- One tie cell drives every constant input (Yosys `hilomap -singleton`), which gives 5.5 ns of slew
+  on 1,695 pins.
+- Synthesis splits the port buses (`splitnets -ports`), so the bench cannot drive the synthesized
+  or final netlist (gatesim), and power and IR drop, which simulate the final netlist, did not
+  run. With the buses kept, the bench passed on a trial synthesized netlist.
+- The RTL proof matched 29,492 of 29,992 registers by name; 488 netlist flops lost their names in
+  synthesis, and 7,239 registers' next states are not proved.
 - The block is 132,544 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
   the size check's margin of 1.5 times holds. The four plane ingress units are 59,000 of it.
-- Scan chains are not stitched; the scan-shift simulation, the clock-tree, skew and slew scripts,
-  routing, GDS and the hand-off views are not written yet. The four-state check of the outputs
-  after reset (`make xcheck`) runs in CI.
 - The pipeline model follows the plan's record path, which is one stage shorter than the RTL's
   (`cmpl_valid` six cycles after the last coverage update, cycle 7 in the specification's count),
   and models the in-flight count that the RTL replaced with a search of the ack-tracker slots.
