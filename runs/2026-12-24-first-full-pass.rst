@@ -84,7 +84,16 @@ fanout nets that shared their buffer's name, and streamed a GDS of 1,819,662 sig
 Sign-off (signoff-1)
 --------------------
 
-``make signoff SIGNOFF_ARGS=--record`` on commit f1186b1 gave SIGNOFF_VERDICT. Its own rows:
+``make signoff SIGNOFF_ARGS=--record`` on commit f1186b1, in the working tree with the stage
+databases of the runs above, took 93 minutes for the sign-off command and gave::
+
+    SIGNOFF FAIL wpe (not signed off): 9 passed; failed: size, equiv, structure, crossings,
+    placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, record; open:
+    gatesim, rtl, power, ir, slack, clocks, electrical; not applicable: frozen
+
+Each of the fourteen failed checks failed on one item alone: a row of the pending list, written
+before routing, under which nothing failed any more. The list was then rewritten to the open
+checks. Its own rows:
 
 .. list-table::
    :header-rows: 1

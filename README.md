@@ -10,11 +10,13 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
 **State: not signed off.** The first full pass (commit f1186b1) reached a routed, streamed layout
-and a `make signoff` verdict of SIGNOFF_VERDICT in both modes. Its misses, listed in `signoff/pending`, are the
-closure work: setup and hold after the clock tree, clock slew, the tie net, port buses in the
+and a `make signoff` verdict in both modes: SIGNOFF FAIL. Fourteen checks failed only because
+the pending list still held rows from before routing under which nothing failed any more; every
+item of those checks passed. Seven checks are open, and their misses, listed in `signoff/pending`,
+are the closure work: setup and hold after the clock tree, clock slew, the tie net, port buses in the
 netlists and register names for the RTL proof.
 
-**RTL freeze.** The RTL of commit de958d8 (unchanged since, apart from one renamed state) is
+**RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
 and port buffers, and 15,492 um2 of macros). At 50% utilization and a height of 1.3 times the width,
 the core is 234.468 x 306.18 um and the die 238.788 x 310.5 um, a die area of 74,143.7 um2. Later
@@ -40,6 +42,7 @@ parasitics) unless another run is named.
 | DRC, LVS | clean | both pass (the kit's deck on 154 of 768 windows; LVS traces metal to pins) | signoff-1, f1186b1 |
 | Static IR drop per rail | at most 3% | not run on the routed grid (see open items); estimate 1.86% VDD after placement | place-1, ed320fd |
 | Clock-pin slew | 60 ps (SDC, every corner) | 170.2 ps at register clock pins at TT, 297.4 ps on the tree at SS | signoff-1 (`reports`) |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 103.1 ps at SS (3,387 of 6,238 port registers over) | signoff-1, f1186b1 |
 | SRAM clock advance at FF | at least 45 ps | at least 56.3 ps (mean of registers against macro) | signoff-1 (`reports`) |
 
 Figures name their run in [runs/](runs/README.rst).
