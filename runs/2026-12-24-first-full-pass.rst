@@ -139,3 +139,7 @@ synthesis; a tie cell per load group (``repair_tie_fanout``); a port buffer for 
 SRAM clock buffers at their tap and smaller leaf clusters for the clock slew; clock gates
 placed deeper in the tree, or their enables registered a cycle earlier, for the gate checks;
 and hold repair on routed parasitics as an ECO.
+
+With the rewritten list, ``signoff run --only`` of the fourteen checks that had failed on stale
+rows (``build/signoff/confirm``, same databases, commit b653e8e) passed thirteen of them, every
+item, and gave antenna N/A (the kit has no antenna rules).
