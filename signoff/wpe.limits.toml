@@ -93,3 +93,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 4000
+
+# outline fixed at RTL freeze: 35,888 um2 synthesized (cells and macros) at 50% utilization,
+# height 1.3 x width, die 238.788 x 310.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 74143.7
