@@ -52,7 +52,7 @@ ratio = die.dy() / die.dx()
 report("outline", abs(ratio - 1.3) <= 0.005,
        f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, height {ratio:.4f} times the width (1.3)")
 
-# utilization at the floorplan, from the synthesized area that sized the core
+# utilization at the floorplan, synthesized area against the frozen core
 try:
     with open(os.path.join(os.path.dirname(database), "2_floorplan.json")) as handle:
         floorplan = json.load(handle)

@@ -1,7 +1,6 @@
-# Floorplan stage: outline from the synthesized area, macros, rows, taps and pins
+# Floorplan stage: frozen outline, macros, rows, taps and pins
 
 import json
-import math
 import os
 import sys
 import time
@@ -46,19 +45,14 @@ for inst in block.getInsts():
     else:
         cell_area += area
 
-# Outline: core = (cells + macros) / utilization, die height 1.3 times its width. The die
-# margin is one macro grid step, so rows and macro origins share the die's grid.
-utilization = 0.50
-aspect = 1.3
+# The outline was fixed at RTL freeze from 35,888 um2 synthesized at 50% utilization, with the
+# die 1.3 times as high as wide. It stays put when synthesis changes the area, so only the
+# utilization moves. The die margin is one macro grid step, so rows and macro origins share
+# the die's grid.
 margin = macros.Y_GRID
-site_width = 0.054
-row_height = 0.27
-core_target = (cell_area + macro_area) / utilization
-b = 2 * margin * (1 + aspect)
-die_width = (b + math.sqrt(b * b - 4 * aspect * (4 * margin * margin - core_target))) / (2 * aspect)
-core_width = macros.snap(die_width - 2 * margin, site_width)
+core_width = 234.468
+core_height = 306.18
 die_width = core_width + 2 * margin
-core_height = macros.snap(aspect * die_width - 2 * margin, row_height)
 die_height = core_height + 2 * margin
 
 design.evalTclString(

@@ -50,6 +50,13 @@ read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(SYNTH_FILES
 hierarchy -check -top $top
 setattr -unset init
 
+# Register arrays are mapped to flops here, without port widening. The memory pass inside
+# synth joined two words into one wide word, so desc_user[1][33] came out as desc_user[0][100]
+# and the RTL proof could not pair it.
+yosys proc
+opt_clean
+memory -nowiden
+
 # coarse, per module
 synth -top $top -noabc -run :fine
 synth -top $top -noabc -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -110,9 +117,8 @@ foreach flop [split [string trim $scan_flops] "\n"] {
 yosys cd
 
 # ties and port buffers
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
-splitnets -ports
 opt_clean -purge
 
 # reports and netlist

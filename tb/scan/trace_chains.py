@@ -206,11 +206,23 @@ def testbench_include(netlist, chains):
     held = {"clk_core": "clock", "clk_ring": "clock", "scan_en": "1'b1", "test_mode": "1'b1",
             "rst_core_n": "1'b1", "rst_ring_n": "1'b1"}
     connections = []
+    buses = set()
     for port in netlist.port_order:
         direction = netlist.ports[port]
-        bus = re.match(r"^(scan_in|scan_out)\[(\d+)\]$", port)
-        if bus:
-            connections.append(f".\\{port} ({bus.group(1)}[{bus.group(2)}])")
+        bus = re.match(r"^(.+)\[(\d+)\]$", port)
+        if bus and bus.group(1) in netlist.vectors:
+            if bus.group(1) in buses:
+                continue
+            buses.add(bus.group(1))
+            name = bus.group(1)
+            if name in ("scan_in", "scan_out"):
+                connections.append(f".{name} ({name})")
+            elif direction == "input":
+                connections.append(f".{name} ('0)")
+            continue
+        scan = re.match(r"^(scan_in|scan_out)\[(\d+)\]$", port)
+        if scan:
+            connections.append(f".\\{port} ({scan.group(1)}[{scan.group(2)}])")
         elif port in held:
             connections.append(f".\\{port} ({held[port]})")
         elif direction == "input":
