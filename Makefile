@@ -16,6 +16,7 @@ include flow/pnr.mk
 include flow/final/final.mk
 include flow/reports/reports.mk
 include tb/scan/scan.mk
+include flow/handoff/handoff.mk
 
 help:
-	@echo "targets: bench model synth floorplan place cts route final signoff-early scan-sim reports cells-all signoff"
+	@echo "targets: bench model synth floorplan place cts route final signoff-early scan-sim reports cells-all handoff signoff"

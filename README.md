@@ -70,6 +70,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make scan-sim`, `make scan-sim-fail` | the scan-shift simulation through all eight chains of the final netlist, and its failing copy |
 | `make reports`, `make reports-fail` | our clock (insertion delay, skew, SRAM advance), clock-slew and utilization reports on the final layout, and their failing copies |
 | `make cells-all` | the approved-list and SLVT check on every netlist from synthesis to the final one |
+| `make handoff` | GDS, routed database, LEF, Liberty at SS, TT and FF, netlist with port buses, SPEF and the SDC of each mode, from the final database into `build/handoff` with a manifest (about 7 minutes) |
 | `make signoff` | rebuilds everything to GDS and runs `signoff run signoff/wpe.toml` (both modes) beside the checks above; ends with a table in `build/signoff/summary.txt` (hours) |
 | `bash .ci/run` | what CI runs |
 
@@ -86,7 +87,7 @@ inputs' content changes.
 | `model/` | the Python reference model and the Murphi models |
 | `flow/` | cell list, synthesis, constraints, floorplan, pins, power grid, placement, scan stitching, clock tree, routing, final stage, layout checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and the record of each run that decided something |
 
 ## Open items
