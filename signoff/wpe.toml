@@ -95,3 +95,33 @@ reason = "The request fields stay still while the request is high, and the answe
 module = "wpe_cdc_handshake"
 text = ["default:"]
 reason = "The ring-side state has three states in two bits, and no transition leads to the fourth code, so the default arm is never reached."
+
+# power and static drop on the sustained workload
+# The run counts its beats from 3,000 to 13,000 cycles after start-up, so this window lies inside
+# that span whenever start-up ends within 1.17 us.
+[power]
+workload = "test=workload"
+from_ns = 4000
+to_ns = 12000
+mode = "func"
+corner = "TT"
+
+# The top feeds the M9 straps from Pad straps every 50 um per rail, VDD and VSS alternating
+# 25 um apart. Each point is one crossing of a Pad strap with an M9 strap of its net.
+[power.sources]
+VDD = [
+    ["M9", 16.96, 17.75], ["M9", 38.56, 17.75], ["M9", 60.16, 17.75], ["M9", 81.76, 17.75], ["M9", 103.36, 17.75], ["M9", 124.96, 17.75], ["M9", 146.56, 17.75], ["M9", 168.16, 17.75], ["M9", 189.76, 17.75], ["M9", 211.36, 17.75], ["M9", 232.96, 17.75],
+    ["M9", 16.96, 67.75], ["M9", 38.56, 67.75], ["M9", 60.16, 67.75], ["M9", 81.76, 67.75], ["M9", 103.36, 67.75], ["M9", 124.96, 67.75], ["M9", 146.56, 67.75], ["M9", 168.16, 67.75], ["M9", 189.76, 67.75], ["M9", 211.36, 67.75], ["M9", 232.96, 67.75],
+    ["M9", 16.96, 117.75], ["M9", 38.56, 117.75], ["M9", 60.16, 117.75], ["M9", 81.76, 117.75], ["M9", 103.36, 117.75], ["M9", 124.96, 117.75], ["M9", 146.56, 117.75], ["M9", 168.16, 117.75], ["M9", 189.76, 117.75], ["M9", 211.36, 117.75], ["M9", 232.96, 117.75],
+    ["M9", 16.96, 167.75], ["M9", 38.56, 167.75], ["M9", 60.16, 167.75], ["M9", 81.76, 167.75], ["M9", 103.36, 167.75], ["M9", 124.96, 167.75], ["M9", 146.56, 167.75], ["M9", 168.16, 167.75], ["M9", 189.76, 167.75], ["M9", 211.36, 167.75], ["M9", 232.96, 167.75],
+    ["M9", 16.96, 217.75], ["M9", 38.56, 217.75], ["M9", 60.16, 217.75], ["M9", 81.76, 217.75], ["M9", 103.36, 217.75], ["M9", 124.96, 217.75], ["M9", 146.56, 217.75], ["M9", 168.16, 217.75], ["M9", 189.76, 217.75], ["M9", 211.36, 217.75], ["M9", 232.96, 217.75],
+    ["M9", 16.96, 267.75], ["M9", 38.56, 267.75], ["M9", 60.16, 267.75], ["M9", 81.76, 267.75], ["M9", 103.36, 267.75], ["M9", 124.96, 267.75], ["M9", 146.56, 267.75], ["M9", 168.16, 267.75], ["M9", 189.76, 267.75], ["M9", 211.36, 267.75], ["M9", 232.96, 267.75],
+]
+VSS = [
+    ["M9", 6.16, 42.75], ["M9", 27.76, 42.75], ["M9", 49.36, 42.75], ["M9", 70.96, 42.75], ["M9", 92.56, 42.75], ["M9", 114.16, 42.75], ["M9", 135.76, 42.75], ["M9", 157.36, 42.75], ["M9", 178.96, 42.75], ["M9", 200.56, 42.75], ["M9", 222.16, 42.75],
+    ["M9", 6.16, 92.75], ["M9", 27.76, 92.75], ["M9", 49.36, 92.75], ["M9", 70.96, 92.75], ["M9", 92.56, 92.75], ["M9", 114.16, 92.75], ["M9", 135.76, 92.75], ["M9", 157.36, 92.75], ["M9", 178.96, 92.75], ["M9", 200.56, 92.75], ["M9", 222.16, 92.75],
+    ["M9", 6.16, 142.75], ["M9", 27.76, 142.75], ["M9", 49.36, 142.75], ["M9", 70.96, 142.75], ["M9", 92.56, 142.75], ["M9", 114.16, 142.75], ["M9", 135.76, 142.75], ["M9", 157.36, 142.75], ["M9", 178.96, 142.75], ["M9", 200.56, 142.75], ["M9", 222.16, 142.75],
+    ["M9", 6.16, 192.75], ["M9", 27.76, 192.75], ["M9", 49.36, 192.75], ["M9", 70.96, 192.75], ["M9", 92.56, 192.75], ["M9", 114.16, 192.75], ["M9", 135.76, 192.75], ["M9", 157.36, 192.75], ["M9", 178.96, 192.75], ["M9", 200.56, 192.75], ["M9", 222.16, 192.75],
+    ["M9", 6.16, 242.75], ["M9", 27.76, 242.75], ["M9", 49.36, 242.75], ["M9", 70.96, 242.75], ["M9", 92.56, 242.75], ["M9", 114.16, 242.75], ["M9", 135.76, 242.75], ["M9", 157.36, 242.75], ["M9", 178.96, 242.75], ["M9", 200.56, 242.75], ["M9", 222.16, 242.75],
+    ["M9", 6.16, 292.75], ["M9", 27.76, 292.75], ["M9", 49.36, 292.75], ["M9", 70.96, 292.75], ["M9", 92.56, 292.75], ["M9", 114.16, 292.75], ["M9", 135.76, 292.75], ["M9", 157.36, 292.75], ["M9", 178.96, 292.75], ["M9", 200.56, 292.75], ["M9", 222.16, 292.75],
+]
