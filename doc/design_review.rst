@@ -28,7 +28,8 @@ Plan review
        because the first write lands at the end of cycle 3. Forwarding from the younger update
        writes {3, 6} and then {6}, so bit 3 is lost and the message never completes.
      - Serious
-     - In cycle 3 the merge ORs in the words written by the two older updates to the same word.
+     - In cycle 3 the merge takes the word written by the nearer of the two older updates to the
+       same word in place of the read data.
      - Bench ``coverage``, pipeline model (``FORWARD_OLDER``)
    * - 2
      - ID 5 completes with mask 0x000F and is reused for a two-chunk message. Its first chunk merges
@@ -43,8 +44,9 @@ Plan review
      - Serious
      - A message completes only when none of its admitted chunks is in flight, a full message drops
        further chunks at lookup, and stale-epoch updates are discarded.
-     - Bench ``cases`` (duplicates), message model (``INFLIGHT_RULE``, ``ADMIT_SETTLE``,
-       ``EPOCH_CHECK``)
+     - Bench ``cases`` (duplicates), message model (``HOLDER_SEARCH``, ``ADMIT_SETTLE``,
+       ``EPOCH_CHECK``), pipeline model (``HOLDER_SEARCH``, ``ADMIT_HOLDER``,
+       ``TAKE_CLEARS_PENDING``)
    * - 4
      - A fence on message 12 arrives in the cycle in which 12's record is accepted. The valid bit
        clears two cycles later, so the fence waits for ever. A context that names 12 as its
@@ -94,7 +96,7 @@ Plan review
      - Serious
      - A corridor of 60 um over the east staging SRAMs and the context SRAM, the bus split over
        M5 and M7, and no M7 straps (M6 joins M8 by stacked vias).
-     - open
+     - Global route in route-1, no overflow on any layer
    * - 11
      - Tap, filler and decap cells are not in the Liberty, so every netlist from the floorplan on
        would hold thousands of banned instances. ``FILLERxp5`` matched the fractional rule, and
@@ -114,19 +116,21 @@ Plan review
        chunk and the ack tracker closes it early.
      - Minor
      - Counts are compared only after the chunk's last burst has been sent.
-     - open
+     - Bench ``random`` (pauses of 100 to 300 cycles inside a chunk against B latencies of 20 to
+       120 cycles)
    * - 14
      - A 60 ps macro clock advance at SS is about 33 ps at FF, which leaves -8 to -1 ps of hold
        against 55 ps hold and 8 ps uncertainty on 2,892 macro inputs.
      - Minor
      - An advance of at least 45 ps at FF, about 85 ps at SS
-     - open
+     - Clock report of signoff-1 (at least 56.3 ps at FF). Hold at FF is still open on other
+       endpoints.
    * - 15
      - 37 fF of M7 on an SDFHx1 gives well over the 320 ps slew limit at SS (about 530 ps from
        the kit's table for a lumped load).
      - Minor
      - A strong flop for pass-through stage 1, or a repeater at mid-height
-     - open
+     - Electrical check of signoff-1 (every pin over the slew limit is on the tie net)
    * - 16
      - A ring read of a core register waits for an acknowledge that a core in reset never gives, so
        a core reset alone stalls the ring.

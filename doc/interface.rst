@@ -347,7 +347,8 @@ engine names the predecessors as required. Records of different queue pairs leav
 The ID is free for a new context once its record has been accepted.
 
 Counting the cycle in which the coverage update of the message's last chunk is granted as cycle 1,
-``cmpl_valid`` is high in cycle 6 when nothing contends. A record that has to wait for its
+``cmpl_valid`` is high in cycle 7, six cycles later, when nothing contends and the output register
+is free or its record is accepted in the cycle before. A record that has to wait for its
 predecessor is found again by a search and leaves a few cycles after the predecessor's accept.
 
 Fence ports

@@ -357,7 +357,7 @@ nothing contends, six cycles after the update, which is the bound that the requi
 plan's table had the record one cycle earlier (cycle 6); the RTL registers the completion decision
 once more before the choice of the record, to keep the 256-message state off the record path. The record waits one cycle for every older update granted first on the same bank,
 for a context write or an immediate write that takes one of the two SRAMs in the cycle it reads
-them, and while both output registers are full. A record whose predecessor is still outstanding, or
+them, and while the output register holds a record that has not been accepted. A record whose predecessor is still outstanding, or
 whose check fails, is marked pending and found again later by a pipelined search over the 256
 messages, which takes a few cycles more.
 
@@ -720,8 +720,9 @@ The message model (``model/wpe_messages.m``) follows two message IDs over two pl
 pairs. The receive queue engine writes a context with a fresh epoch and a predecessor link, and the
 sender delivers each chunk in any order on either plane, once plus one spare duplicate per message,
 and again after a drop for a missing context. Each admitted chunk writes, waits for its B response
-and sends its coverage update. The completion unit keeps outstanding, epoch, full, in-flight count
-and link per ID and offers one record at a time. A fence names a message and epoch, waits out the
+and sends its coverage update. The completion unit keeps outstanding, epoch, full and link per ID,
+finds the chunks still in flight by searching the planes' slots for the ID and epoch, and offers
+one record at a time. A fence names a message and epoch, waits out the
 judgement delay, and is then released or takes the one tracker entry. The model asserts that no
 record leaves before every chunk of its message was written and answered, that nothing is written
 after the record, that no chunk of an earlier epoch is admitted, that records of one queue pair
@@ -730,17 +731,22 @@ message was no longer outstanding when the fence was offered), and that the syst
 work outstanding. An event that a state does not expect, such as an admit for a message that is not
 outstanding or a context write for an outstanding ID, is an error.
 
-The pipeline model (``model/wpe_pipeline.m``) advances one ``clk_core`` cycle per step. It holds two
-coverage banks (IDs 0 and 2 share bank 0), two planes whose updates wait for a grant, and the
-completion tables and record path. After every merge it checks that the word holds exactly the bits
-of the updates that have passed cycle 3, that a message completes only with every chunk covered,
-that the in-flight count equals the updates still in flight, and that an uncontended record has
-``cmpl_valid`` high in cycle 6. The model follows the plan's table, so its record path is one stage
-shorter than the RTL's (cycle 7, see Coverage and completion timing), and its in-flight count stands
-for the RTL's search of the ack-tracker slots and pipeline stages. Both differences are listed as
-open in the README.
+The pipeline model (``model/wpe_pipeline.m``) follows the RTL register by register, one
+``clk_core`` cycle per step. Each plane has the lookup answer, the admit copy and one ack tracker
+slot, whose update waits for its bank grant. Each coverage bank has its cycle 2 and cycle 3
+registers, the word written in the last cycle and the result register to the completion unit. The
+completion unit has its outstanding, full and pending flags, the two-stage search, the candidate,
+the check, the two concluded registers, the output and skid registers and the accept register. The
+check compares the candidate with the same holders as the RTL: the admit copy, the busy slots and
+coverage cycles 2 and 3. After every merge the model checks that the word holds exactly the bits of
+the updates that have passed cycle 3. It also checks that the word of a full or finished message is
+zero, that a record is taken once, only with every chunk covered and no chunk in flight, that no
+update reaches cycle 3 and no chunk is admitted after its record was taken, and that a message that
+is complete with nothing in flight is pending or being checked. An uncontended record must have
+``cmpl_valid`` high in exactly cycle 7, counting the grant of the update that fills the word as
+cycle 1.
 
-.. list-table:: ``make model`` after the last edit of each model (rumur 2025.02.02, four threads)
+.. list-table:: ``make model`` after the last edit of each model (rumur 2025.02.02, two threads)
    :header-rows: 1
    :widths: 40 15 10 35
 
@@ -750,60 +756,70 @@ open in the README.
      - Result
    * - Message model
      - 35,779,395
-     - 135 s
+     - 272 s
      - No error, all six covers hit
    * - Pipeline model
-     - 1,215,332
-     - 38 s
-     - No error, all four covers hit
+     - 3,275,982
+     - 317 s
+     - No error, all seven covers hit
    * - Pipeline model with retire-only updates and two IDs
-     - 392,777
-     - 13 s
-     - No error, three covers hit (the fourth cannot occur with two IDs)
+     - 524,006
+     - 44 s
+     - No error, all seven covers hit
    * - ``EPOCH_CHECK`` = 0 (lookup ignores the epoch)
-     - 220,806
-     - 0.6 s
+     - 105,343
+     - 0.7 s
      - Old-epoch duplicate admitted into the reused ID
-   * - ``INFLIGHT_RULE`` = 0, message model (completion ignores the in-flight count)
-     - 21,012
-     - 0.1 s
+   * - ``HOLDER_SEARCH`` = 0, message model (completion ignores the slots)
+     - 61,509
+     - 0.3 s
      - Record while a duplicate is still writing
    * - ``ADMIT_SETTLE`` = 0 (completion decided while an admit is on its way)
-     - 23,237
-     - 0.1 s
+     - 131,004
+     - 0.8 s
      - Record while a duplicate is still writing
    * - ``LINK_CLEAR`` = 0 (link judged on the predecessor's ID, never cleared)
-     - 10,417,919
-     - 33 s
+     - 15,922,064
+     - 116 s
      - Deadlock after the predecessor's ID is reused on the queue pair
    * - ``FENCE_JUDGE_DELAY`` = 0 (fence judged in the cycle it is offered)
      - 17
      - 0.0 s
      - Fence released before its record was accepted
    * - ``FENCE_WATCH`` = 0 (held fence judged again on entry)
-     - 2,942,493
-     - 9 s
+     - 3,380,568
+     - 24 s
      - Fence waits on a later message that reused its ID and epoch
    * - ``FORWARD_OLDER`` = 0 (cycle 3 forwards from the younger update)
-     - 15,547
-     - 0.1 s
+     - 7,014
+     - 0.3 s
      - Coverage bit lost
    * - ``FULL_STAYS_ZERO`` = 0 (a full word takes a late duplicate's bit)
-     - 2,580,538
-     - 59 s
-     - Stale bit seen by the next message on the ID
+     - 72,186
+     - 3 s
+     - Word of a full message not zero
    * - ``FULL_WRITES_ZERO`` = 0 (a full word is written back as it is)
-     - 1,459,386
-     - 24 s
-     - Stale bit seen by the next message on the ID
-   * - ``INFLIGHT_RULE`` = 0, pipeline model
-     - 13,811
-     - 0.1 s
-     - Update reaches cycle 3 after its completion was decided
+     - 15,360
+     - 0.7 s
+     - Word of a full message not zero
+   * - ``HOLDER_SEARCH`` = 0, pipeline model (the check ignores the holders)
+     - 58,135
+     - 2 s
+     - Record taken while a chunk of its message is in flight
+   * - ``ADMIT_HOLDER`` = 0 (the admit copy is not a holder)
+     - 58,059
+     - 2 s
+     - Record taken while a duplicate admitted in the cycle before the full flag rose is on its way
+   * - ``TAKE_CLEARS_PENDING`` = 0 (a coverage result wins over the take)
+     - 396,139
+     - 27 s
+     - Second record for one message
 
-The message model and its six fault copies took 3 min 8 s in all, and the pipeline runs 2 min 29 s.
-A fault copy stops at its first error, and with four threads its state count varies from run to run.
-The design runs give the same counts every time. Each counterexample is also a bench scenario.
+The runs were made on two threads while other jobs loaded the machine (load average about 10),
+and the pipeline model took a little over five minutes there. ``make model`` uses four threads.
+A fault copy stops at its first error, and its state count varies from run to run. The design
+runs give the same counts every time. The counterexamples of ``ADMIT_HOLDER`` and
+``TAKE_CLEARS_PENDING`` have no bench run of their own yet. The others are bench scenarios.
 
 Rules the models settled
 ------------------------
@@ -829,11 +845,26 @@ These rules were open in the plan, and the RTL must keep them.
   it. Judging again on entry would let an ID that has come back to the same epoch hold the fence.
 * In cycle 3 the full flag is read from the register that the two updates ahead set at the same edge
   as their writes, so a message that became full just ahead needs no further forwarding.
-* In the model the decision sets a registered ready flag at the end of cycle 3, one ready message is
-  chosen in cycle 4, the record is registered in cycle 5, and ``cmpl_valid`` is high in cycle 6. A
-  copy of the model with the bound tightened by one cycle failed on the first uncontended message.
-  The RTL has one more register stage after the decision (``cmpl_valid`` in cycle 7, six cycles
-  after the update), which the model does not hold.
+* The completion check compares the candidate with the admit copy, the busy ack tracker slots and
+  coverage cycles 2 and 3, by ID and epoch. A chunk is never outside all of them between its
+  admission and its coverage write, because a slot stays busy until its update is granted. The
+  admit itself is not compared. The check comes at least one cycle after the full flag rose, so
+  an admit that read the flag as clear is in the admit copy or a slot by then. With the admit copy
+  left out (``ADMIT_HOLDER`` = 0) a record is taken while a duplicate looked up in the cycle before
+  the flag rose is still on its way.
+* A take clears the message's pending flag even when a coverage result of the same message marks
+  it in that cycle. That result can only come from a duplicate that left cycle 3 just before the
+  check. With the result winning (``TAKE_CLEARS_PENDING`` = 0) the search finds the message again
+  while its record waits at ``cmpl_ready``, and a second record is taken.
+* Cycle 3 takes the word written one cycle earlier over the word written two cycles earlier, and
+  either over the read data, with the full flag from the same source. The nearer word already
+  holds the bits of the farther one.
+* The record reaches ``cmpl_valid`` in cycle 7 only if the output register is free or accepted in
+  the check cycle. The first run of the model, with the bound excused only for a full skid
+  register, failed on a record that found the output register holding an unaccepted record and
+  went to the skid register. The model now excuses the bound for that case too, as it does for a
+  busy candidate register, a context or immediate write in the candidate cycle, a full result of a
+  lower bank in cycle 4 and a chunk still held at the check.
 
 What the models leave out
 -------------------------
@@ -850,15 +881,19 @@ meaningful because the sender's copies are bounded. Larger sizes (a network slot
 two bursts per chunk and a context pipe of two writes) had explored 121 million states in 600 s
 without finishing.
 
-The pipeline model has two banks instead of four, three IDs, two planes and messages of one or two
-chunks, and its arbiter grants the lowest plane first, which the checks do not depend on. One admit
-is made per cycle, so two updates reach the grant in one cycle only after a bank conflict held one
-of them. Retire-only updates ran past five minutes with three IDs, so a second run
-(``wpe_pipeline_retire``, made from the same model by ``make model``) checks them with two IDs on
-separate banks. The model leaves out the epoch discard in cycle 3 (the message model shows that no
-update of an old epoch reaches coverage), the predecessor wait and the clear after reset, since it
-starts from cleared banks. The ack tracker is reduced to a slot that offers its update until
-granted.
+The pipeline model has two banks instead of four, three IDs (IDs 0 and 2 share bank 0), two planes
+with one ack slot each, and messages of exactly two chunks. Messages of one chunk made the model
+run past five minutes on two threads. Its arbiter grants the lowest plane first, where the RTL
+rotates, and the checks do not depend on the order. A context write reaches the completion unit in
+the cycle of its SRAM write, two cycles early, which only gives the sender more freedom, and an
+immediate write may take the completion SRAM in any cycle in which a final chunk is admitted.
+Retire-only updates are checked in a second run (``wpe_pipeline_retire``, made from the same
+model by ``make model``) with two IDs on separate banks, to keep it short. They have not been run
+with three IDs on the model as it now stands. The model leaves out epochs (the message model shows that no update of an old
+epoch reaches coverage, and this model checks that no update of an ID is in flight when the ID is
+written again), the predecessor wait and its release, the error and immediate flags of the
+record, and the clear after reset, since it starts from cleared banks. The burst and B response
+counts of a slot are reduced to one free choice per cycle of when the slot's update is ready.
 
 Verification
 ============

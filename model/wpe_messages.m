@@ -10,7 +10,7 @@ const
 
   -- Design switches. 1 is the design, 0 plants a known fault.
   EPOCH_CHECK: 1;
-  INFLIGHT_RULE: 1;
+  HOLDER_SEARCH: 1;
   ADMIT_SETTLE: 1;
   LINK_CLEAR: 1;
   FENCE_JUDGE_DELAY: 1;
@@ -22,13 +22,12 @@ type
   ChunkIndex: 0..MAX_CHUNKS - 1;
   ChunkCount: MIN_CHUNKS..MAX_CHUNKS;
   BurstCount: 0..BURSTS;
-  InflightCount: 0..PLANES;
   CtxPosition: 0..CTX_PIPE_DEPTH - 1;
   QueuePair: scalarset(2);
 
   PlaneState: enum { P_IDLE, P_LOOKUP, P_WRITE, P_COVER };
 
-  -- plane ingress with its ack tracker slot
+  -- plane ingress with its ack tracker slot, which the completion unit searches
   PlaneSlot: record
     state: PlaneState;
     id: MessageId;
@@ -72,7 +71,6 @@ type
     count: ChunkCount;
     bits: array [ChunkIndex] of boolean;
     full: boolean;
-    inflight: InflightCount;
     pred_valid: boolean;
     pred: MessageId;
     emitted: boolean;
@@ -142,7 +140,6 @@ begin
   undefine completion[m].count;
   undefine completion[m].bits;
   undefine completion[m].full;
-  undefine completion[m].inflight;
   completion[m].pred_valid := false;
   undefine completion[m].pred;
   undefine completion[m].emitted;
@@ -197,6 +194,16 @@ end;
 function ctx_write_queued(m: MessageId): boolean;
 begin
   return exists k: CtxPosition do ctx_pipe[k].valid & ctx_pipe[k].id = m end;
+end;
+
+-- The completion unit searches the ack tracker slots for a chunk of the message and epoch. A slot
+-- opens only after the admit has reached the completion unit.
+function chunk_held(m: MessageId): boolean;
+begin
+  return exists p: Plane do
+    (planes[p].state = P_WRITE | planes[p].state = P_COVER) & !planes[p].admit_pending
+    & planes[p].id = m & planes[p].epoch = completion[m].epoch
+  end;
 end;
 
 function copy_can_arrive(m: MessageId; e: boolean): boolean;
@@ -319,7 +326,6 @@ begin
     completion[m].bits[c] := false;
   end;
   completion[m].full := false;
-  completion[m].inflight := 0;
   completion[m].emitted := false;
 
   -- A predecessor accepted while this write was in the pipe is not waited for.
@@ -405,7 +411,6 @@ ruleset p: Plane do
     if !completion[m].outstanding | completion[m].epoch != planes[p].epoch then
       error "admit for a message that is not outstanding";
     end;
-    completion[m].inflight := completion[m].inflight + 1;
     planes[p].admit_pending := false;
   end;
 
@@ -450,7 +455,6 @@ ruleset p: Plane do
       completion[m].bits[planes[p].chunk] := true;
       completion[m].full := bitmap_full(m);
     end;
-    completion[m].inflight := completion[m].inflight - 1;
     clear_plane(p);
   end;
 end;
@@ -460,7 +464,7 @@ end;
 ruleset m: MessageId do
   rule "record offered"
     !cmpl.valid & completion[m].outstanding & completion[m].full & !completion[m].emitted
-    & (completion[m].inflight = 0 | INFLIGHT_RULE = 0)
+    & (!chunk_held(m) | HOLDER_SEARCH = 0)
     & (!admit_in_transit(m) | ADMIT_SETTLE = 0)
     & !(completion[m].pred_valid & (LINK_CLEAR = 1 | completion[completion[m].pred].outstanding))
   ==>

@@ -60,7 +60,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | --- | --- |
 | `make bench` | builds the top-level testbench with Verilator and runs its eleven runs |
 | `signoff run signoff/wpe.toml --only lock,design,bench` | the sign-off of the sources and the bench (the test command of CI) |
-| `make model` | the two Murphi models and their fault copies (outside CI, about 5 minutes) |
+| `make model` | the two Murphi models and their fault copies (outside CI, about 10 minutes on two threads) |
 | `make synth` | the approved cell list, synthesis with scan flops and clock gates, cells per unit and the list check |
 | `make cells-selftest` | shows the list check failing on a netlist with a banned cell |
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
@@ -112,7 +112,6 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from the 
   synthesis, and 7,239 registers' next states are not proved.
 - The block is 132,544 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
   the size check's margin of 1.5 times holds. The four plane ingress units are 59,000 of it.
-- The pipeline model follows the plan's record path, which is one stage shorter than the RTL's
-  (`cmpl_valid` six cycles after the last coverage update, cycle 7 in the specification's count),
-  and models the in-flight count that the RTL replaced with a search of the ack-tracker slots.
+- The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
+  bench test yet, and the pipeline model runs just over five minutes on two threads.
 - The block is flat, so the flat-timing check across a hierarchy does not apply.
