@@ -566,20 +566,38 @@ replaces a load mux on every bit. The pass-through has no gate.
 Clock tree
 ----------
 
-The tree builder works on the registers and clock gates alone. The SRAM clock pins are taken off
-``clk_core`` first, because the builder would give the 14 macros a tree of their own, clocked far
-from the registers. It puts every clock gate on the upper tree of ``clk_core`` and gives each gated
-net a tree as deep as its fanout needs, so a gate with eight registers behind it clocks them well
-before a gate with 325. After the tree, each gated group whose mean arrival at SS is more than
-12 ps before the median of all ``clk_core`` registers gets a chain of BUFx4 ahead of its gate's
-clock pin, which also moves the gate's enable check later. Each SRAM then gets a BUFx4 of its own,
-fed from the ungated register tree at the latest net that still clocks it at least 55 ps, and at
-most 80 ps, ahead of the registers within 60 um of it at FF (see SRAM clock advance and hold).
+Placement clones every clock gate until each copy clocks at most 24 registers. The registers of a
+gate are split in two by position, again and again, and each group gets its own copy of the gate
+at its centre, so that a gate sits beside the registers it clocks and drives them without a tree
+of its own. The 767 copies bring the block to 1,200 gates.
+
+The tree builder then works on the registers and gate copies alone. The SRAM clock pins are taken
+off ``clk_core`` first, because the builder would give the 14 macros a tree of their own, clocked
+far from the registers. Each clock port drives a BUFx16f placed beside its pin, so the long wire
+from the west edge to the tree's root is driven by a strong buffer and not by the port. After the
+tree, each gated group whose mean arrival at SS is more than 12 ps before the median of all
+``clk_core`` registers gets a chain of BUFx4 ahead of its gate's clock pin, which also moves the
+gate's enable check later.
+
+Each SRAM then gets a BUFx4 of its own, fed from the ungated register tree at the latest net that
+still clocks it at least 55 ps, and at most 80 ps, ahead of its own registers at FF. Its own
+registers are those that launch its inputs or capture its outputs (see SRAM clock advance and
+hold). Tree nets come in steps of one buffer, so a macro that finds no net inside that window
+after four rounds takes the latest net that clocks it at least 45 ps ahead.
+
+The scan chains were stitched by position before the tree existed. Once the tree is built, each
+chain is reordered so that a hop stays within one leaf net where it can, because a hop between two
+branches needs hold buffers for the skew between them.
 
 Buffers are BUFx16f at the root and BUFx12 elsewhere, in LVT, and clock wires are estimated on M5.
-Both SDCs limit clock-path slew to 60 ps, the register clock-pin limit that sign-off applies at
-the typical corner, and the tree is held to it at every corner. Hold is repaired before setup, at
-both corners, with BUFx2 alone.
+Hold is repaired before setup, at both corners, with BUFx2 alone.
+
+Both SDCs limit clock-path slew to 60 ps, the clock-pin limit that sign-off applies at the typical
+corner, and the tree is built to it. At the slow corner the same tree is slower, so the limit
+there is taken from the library rather than from a measurement. For a BUFx12 in LVT, the output
+transition at SS is 1.45 times that at TT over the loads and input slews of a leaf (46 to 92 fF,
+10 to 40 ps), so 60 ps at TT corresponds to 87 ps at SS. The SDCs apply 87 ps when sign-off
+loads them at SS and 60 ps otherwise. The flow loads SS and FF together and keeps 60 ps.
 
 Resets
 ------

@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place cts route congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route tree-picture congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
@@ -41,7 +41,7 @@ $(PNR)/4_place.sha256: flow/place/place.tcl flow/scan/stitch.tcl $(SDC) $(DONT_U
 $(PNR)/5_1_tree.sha256: flow/cts/tree.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/4_place.sha256 FORCE
 	$(stamp)
 
-$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/sram_clock.tcl flow/scan/stitch.tcl \
+$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/sram_clock.tcl flow/scan/stitch.tcl flow/scan/reorder.tcl \
                      $(PNR)/5_1_tree.sha256 FORCE
 	$(stamp)
 
@@ -73,6 +73,12 @@ ROUTE_THREADS ?= 12
 
 $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route/route.tcl 2>&1 | tee $(PNR)/6_route.log
+
+# Clock-tree picture for runs/ (committed as runs/wpe_clock_tree.png), drawn with KLayout's Python module
+PYTHON_EXE ?= python3
+tree-picture: $(PNR)/5_cts.odb
+	$(PNR_ENV) TREE_TABLE=$(PNR)/5_cts_tree.txt $(OPENROAD) -no_init -exit flow/cts/tree_dump.tcl
+	$(PYTHON_EXE) flow/cts/tree_picture.py $(PNR)/5_cts_tree.txt runs/wpe_clock_tree.png
 
 # Global route of the placed design for its overflow; outside CI, it takes minutes.
 congestion: $(PNR)/4_place.odb

@@ -10,6 +10,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# scan hops within a clock branch
+# Chains were stitched by location before the tree existed, so a hop often joined two leaf
+# nets and needed hold buffers for the skew between them.
+source flow/scan/reorder.tcl
+scan_reorder
+
 # port budgets from the mean clock arrival, now that the tree is built
 set ::clock_tree_built 1
 read_constraints_clean cts

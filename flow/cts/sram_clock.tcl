@@ -1,9 +1,11 @@
 # SRAM clock advance
 #
 # Each SRAM's clock pins get a BUFx4 of their own, fed from the ungated register tree of clk_core
-# at the deepest net that still clocks them at least sram_advance_ps ahead of the registers around
-# them at the fast corner (the macros' 55 ps hold against a 31 ps flop clock-to-output). The
-# arrivals are the early ones of the fast corner, read from the timer after each change.
+# at the deepest net that still clocks them at least sram_advance_ps ahead, at the fast corner, of
+# the registers that launch their inputs and capture their outputs (the macros' 55 ps hold
+# against a 31 ps flop clock-to-output). The arrivals are the early ones of the fast corner, read
+# from the timer after each change. Registers merely near a macro were clocked up to 200 ps
+# later at SS than those on its own paths, and the advance then cost the write side that much.
 
 set sram_advance_ps 45
 set sram_target_ps 55
@@ -75,6 +77,56 @@ proc local_register_arrival {block x y radius} {
   return [list [expr {$count ? $sum / $count : 0.0}] $count]
 }
 
+proc own_register_arrival {macro} {
+  # mean early arrival at the clock pins of the registers that launch the macro's inputs and
+  # capture its outputs
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -quiet $macro/*] {
+    if {[lindex [split [get_full_name $pin] /] end] in {clk wclk rclk}} {
+      continue
+    }
+    switch [get_property $pin direction] {
+      input {lappend inputs $pin}
+      output {lappend outputs $pin}
+    }
+  }
+  set registers {}
+  if {[llength $inputs]} {
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      set name [get_full_name $pin]
+      set cut [string last / $name]
+      if {$cut > 0} {
+        lappend registers [string range $name 0 [expr {$cut - 1}]]
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      set name [get_full_name $pin]
+      set cut [string last / $name]
+      if {$cut > 0} {
+        lappend registers [string range $name 0 [expr {$cut - 1}]]
+      }
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach name [lsort -unique $registers] {
+    set inst [get_cells -quiet $name]
+    if {$inst eq "" || ![string match SDFH* [get_property [get_property $inst liberty_cell] name]]} {
+      continue
+    }
+    set arrival [clock_arrival_min $name/CLK]
+    if {$arrival > 1e6 || $arrival < -1e6} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
 proc hang_srams {sram_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -94,7 +146,10 @@ proc hang_srams {sram_pins} {
     set box [[lindex $iterms 0] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [local_register_arrival $block $px $py $radius] local count
+    lassign [own_register_arrival $name] local count
+    if {$count == 0} {
+      lassign [local_register_arrival $block $px $py $radius] local count
+    }
     set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
     set clock_net [odb::dbNet_create $block "sram_clock_$index"]
     $clock_net setSigType CLOCK
@@ -152,7 +207,14 @@ proc hang_srams {sram_pins} {
       set reached [clock_arrival_min [dict get $macro pin]]
       dict set macro reached $reached
       set target [dict get $macro target]
-      if {$reached <= $target && $reached >= $target - $::sram_window_ps} {
+      set advance [expr {[dict get $macro local] - $reached}]
+      if {$advance >= $::sram_advance_ps && (![dict exists $macro fallback] || $advance < [dict get $macro fallback_advance])} {
+        dict set macro fallback [[[dict get $macro buffer] findITerm A] getNet]
+        dict set macro fallback_advance $advance
+      }
+      # From the fifth round on, any net ahead of the target is taken, so that a macro swinging
+      # between a net just too late and one past the window settles on the early one.
+      if {$reached <= $target && ($reached >= $target - $::sram_window_ps || $round > 4)} {
         dict set macro done 1
       } else {
         dict set macro correction [expr {[dict get $macro correction] + $reached - $target + $::sram_window_ps / 2.0}]
@@ -164,7 +226,32 @@ proc hang_srams {sram_pins} {
     puts "SRAM clock round $round: [llength [lsearch -all -index 0 [lmap m $macros {dict get $m done}] 0]] macros late"
   }
 
-  # A macro still outside its window after the last round keeps its net if it is ahead enough.
+  # A macro still outside its window after the last round keeps its net if it is ahead enough,
+  # and otherwise goes back to the latest net of the rounds that clocked it far enough ahead.
+  # Tree nets come in steps of one buffer, and some macros swing between a net just too late
+  # and one past the window.
+  set moved 0
+  set updated {}
+  foreach macro $macros {
+    set advance [expr {[dict get $macro local] - [dict get $macro reached]}]
+    if {$advance < $::sram_advance_ps && [dict exists $macro fallback]} {
+      set input [[dict get $macro buffer] findITerm A]
+      $input disconnect
+      $input connect [dict get $macro fallback]
+      incr moved
+    }
+    lappend updated $macro
+  }
+  set macros $updated
+  if {$moved} {
+    estimate_parasitics -placement
+    set updated {}
+    foreach macro $macros {
+      dict set macro reached [clock_arrival_min [dict get $macro pin]]
+      lappend updated $macro
+    }
+    set macros $updated
+  }
   foreach macro $macros {
     set net [[[dict get $macro buffer] findITerm A] getNet]
     set advance [expr {[dict get $macro local] - [dict get $macro reached]}]

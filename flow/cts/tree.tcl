@@ -33,6 +33,20 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # register trees on clk_core and clk_ring
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# root buffers at the clock pins
+# The ports are driven like any input (BUFx2), and their nets ran from the west edge to the
+# tree's root in the die's middle, with 297 ps of slew at SS. A BUFx16f beside each pin drives
+# that wire instead.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach port {clk_core clk_ring} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {max([$core xMin] + 2 * $dbu, min([$core xMax] - 2 * $dbu, ([$box xMin] + [$box xMax]) / 2)) / double($dbu)}]
+  set y [expr {max([$core yMin] + 2 * $dbu, min([$core yMax] - 2 * $dbu, ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $port -location [list $x $y] \
+    -buffer_name ${port}_root_buffer -net_name ${port}_root
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

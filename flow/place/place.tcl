@@ -99,6 +99,7 @@ scan_stitch
 # High-fanout nets (scan_en reaches every scan flop) stall repair_design for many minutes, so
 # each gets a fanout tree first: one BUFx4 for each square of the core that holds about 100
 # of its loads, placed at their centre. Grouping by name instead left leaf nets across the die.
+# insert_buffer numbers the buffer and the net alike, so the two take different stems.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -138,10 +139,81 @@ foreach net [$block getNets] {
     set count [llength $members]
     set location [list [expr {$x_sum / $count / double($dbu)}] [expr {$y_sum / $count / double($dbu)}]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -load_pins $pins -location $location \
-      -buffer_name ${name}_fanout -net_name ${name}_fanout
+      -buffer_name ${name}_fanout_buffer -net_name ${name}_fanout
   }
   puts "fanout tree: $name, [llength $loads] loads in [dict size $groups] groups"
 }
+
+# clock gates cloned per register cluster
+# The tree builder clocks every gate from the upper tree and gives each gated net a tree of its
+# own, so a gate with 300 registers is clocked about four levels ahead of the registers that
+# launch its enable. Each gate is copied until no copy has more than gate_fanout registers, and
+# every copy sits at the centre of its own cluster, so that the gate clock lands one level above
+# its registers.
+set gate_fanout 24
+proc split_cluster {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_cluster [lrange $sorted $half end] $limit]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set clusters [split_cluster $loads $gate_fanout]
+  set index 0
+  foreach cluster $clusters {
+    set x_sum 0
+    set y_sum 0
+    foreach load $cluster {
+      incr x_sum [lindex $load 1]
+      incr y_sum [lindex $load 2]
+    }
+    set count [llength $cluster]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+      $net setSigType [$output getSigType]
+      [$copy findITerm GCLK] connect $net
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $copy setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: $clones copies added, at most $gate_fanout registers each"
 
 # electrical repair, then supplies for the new buffers
 estimate_parasitics -placement
