@@ -1,0 +1,204 @@
+set start [clock seconds]
+set pnr $::env(PNR_DIR)
+source flow/common/corners.tcl
+read_db $pnr/6_route.odb
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# Placement names each scan_en fanout buffer and its output net alike, and the SPEF reader then
+# takes the net's nodes for pins of the buffer (STA-1652), so those nets get a suffix here.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+load_corners {SS FF}
+set ::clock_tree_built 1
+read_constraints_clean eco
+set_propagated_clock [all_clocks]
+load_dont_use
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The kit's extraction rules hold one process corner, so both corners read the same SPEF.
+proc extract_routing {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_figures {} {
+  set figures {}
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      dict set figures ${check}_wns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
+      dict set figures ${check}_tns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+    }
+  }
+  return $figures
+}
+
+proc electrical_misses {} {
+  tee -variable log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all -line {\(VIOLATED\)} $log]
+}
+
+extract_routing $pnr/6_eco_before.spef
+set before [slack_figures]
+set electrical_before [electrical_misses]
+puts "before: $before, electrical misses $electrical_before"
+
+# snapshot of cells and connections
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
+}
+
+# Changed nets lose their SPEF values and are timed without wires until the new extraction,
+# which makes hold repair slightly pessimistic and the setup check slightly optimistic.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+repair_design -verbose
+
+# hold at both corners, with BUFx2 alone as at the tree stage
+set hold_barred {}
+foreach cell [get_lib_cells -quiet {*/BUF* */INV* */HB*}] {
+  if {![string match BUFx2_ASAP7_75t_R [get_name $cell]] && ![get_property $cell dont_use]} {
+    lappend hold_barred $cell
+  }
+}
+set_dont_use $hold_barred
+set hold_start [clock seconds]
+# The buffer cap ends repair with RSZ-0060, an error, and the stage goes on with what was
+# inserted by then. On signoff-1's tree it inserted about 2,800 buffers a minute.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
+set hold_seconds [expr {[clock seconds] - $hold_start}]
+unset_dont_use $hold_barred
+
+# legalize new and resized cells only
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_connect
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set new_cells 0
+foreach inst $changed {
+  if {![dict exists $masters [$inst getName]]} {
+    incr new_cells
+  }
+}
+puts "cells added: $new_cells, resized: [expr {[llength $changed] - $new_cells}]"
+
+# wires of touched nets
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pin_counts $name]
+      || [dict get $pin_counts $name] != [$net getITermCount] + [$net getBTermCount])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets to reroute: [dict size $touched]"
+global_route -end_incremental -verbose
+
+# detailed route
+set drt_start [clock seconds]
+# The router can stop with DRT-1231 (a pin without an access point) on nets that this stage
+# did not touch. It then routes again from the global route's guides with every signal wire
+# taken off, which costs about twice the time.
+if {[catch {detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "detailed route stopped: $message"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set drt_seconds [expr {[clock seconds] - $drt_start}]
+set handle [open $pnr/6_eco_drc.rpt]
+set router_violations [regexp -all {violation type:} [read $handle]]
+close $handle
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "unrouted signal nets: $unrouted, router violations: $router_violations"
+
+# timing on the new wires
+extract_routing $pnr/6_eco.spef
+set after [slack_figures]
+set electrical_after [electrical_misses]
+puts "after: $after, electrical misses $electrical_after"
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+
+set figures [open $pnr/6_eco.json w]
+puts $figures "{"
+dict for {key value} $before {
+  puts $figures "  \"before_$key\": $value,"
+}
+dict for {key value} $after {
+  puts $figures "  \"after_$key\": $value,"
+}
+puts $figures "  \"electrical_misses_before\": $electrical_before,"
+puts $figures "  \"electrical_misses_after\": $electrical_after,"
+puts $figures "  \"cells_added\": $new_cells,"
+puts $figures "  \"cells_resized\": [expr {[llength $changed] - $new_cells}],"
+puts $figures "  \"nets_rerouted\": [dict size $touched],"
+puts $figures "  \"router_violations\": $router_violations,"
+puts $figures "  \"unrouted_nets\": $unrouted,"
+puts $figures "  \"hold_repair_seconds\": $hold_seconds,"
+puts $figures "  \"detailed_route_seconds\": $drt_seconds,"
+puts $figures "  \"seconds\": [expr {[clock seconds] - $start}],"
+puts $figures "  \"peak_memory_mb\": [peak_memory_mb]"
+puts $figures "}"
+close $figures
+
+if {$unrouted > 0 || $router_violations > 0} {
+  write_db $pnr/6_eco_failed.odb
+  puts "ERROR eco: $unrouted nets without wires, $router_violations router violations"
+  exit 1
+}
+write_db $pnr/6_eco.odb
+puts "eco stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"
