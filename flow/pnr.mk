@@ -33,7 +33,7 @@ $(PNR)/2_floorplan.sha256: flow/floorplan/floorplan.py flow/floorplan/macros.py 
                            flow/pins/place_pins.py flow/pins/wpe.pins $(NETLIST) FORCE
 	$(stamp)
 
-$(PNR)/3_pdn.sha256: flow/pdn/pdn.tcl flow/pdn/stacks.py $(PNR)/2_floorplan.sha256 FORCE
+$(PNR)/3_pdn.sha256: flow/pdn/pdn.tcl flow/pdn/stacks.py flow/pdn/check.tcl $(PNR)/2_floorplan.sha256 FORCE
 	$(stamp)
 
 $(PNR)/4_place.sha256: flow/place/place.tcl flow/scan/stitch.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
@@ -59,6 +59,13 @@ $(PNR)/2_floorplan.odb: $(PNR)/2_floorplan.sha256
 $(PNR)/3_pdn.odb: $(PNR)/3_pdn.sha256 | $(PNR)/2_floorplan.odb
 	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/pdn/pdn.tcl 2>&1 | tee $(PNR)/3_pdn.log
 	set -o pipefail; $(PNR_ENV) $(OPENROAD) -python -exit flow/pdn/stacks.py 2>&1 | tee -a $(PNR)/3_pdn.log
+	@# Each net's grid check takes a minute or more on one thread, so the two run side by side.
+	@$(PNR_ENV) SUPPLY_NET=VDD $(OPENROAD) -no_init -exit flow/pdn/check.tcl > $(PNR)/3_pdn_VDD.log 2>&1 & vdd=$$!; \
+	$(PNR_ENV) SUPPLY_NET=VSS $(OPENROAD) -no_init -exit flow/pdn/check.tcl > $(PNR)/3_pdn_VSS.log 2>&1 & vss=$$!; \
+	status=0; wait $$vdd || status=1; wait $$vss || status=1; \
+	cat $(PNR)/3_pdn_VDD.log $(PNR)/3_pdn_VSS.log >> $(PNR)/3_pdn.log; \
+	if [ $$status -ne 0 ]; then echo "ERROR pdn: grid check failed, see $(PNR)/3_pdn.log"; exit 1; fi
+	mv $(PNR)/3_stacked.odb $@
 
 $(PNR)/4_place.odb: $(PNR)/4_place.sha256 | $(PNR)/3_pdn.odb
 	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/place/place.tcl 2>&1 | tee $(PNR)/4_place.log

@@ -1,4 +1,4 @@
-# M6 to M8 via stacks, supply connection checks and the grid check
+# M6 to M8 via stacks and the supply connection check
 
 import os
 import sys
@@ -95,7 +95,4 @@ if loose:
     print(f"ERROR pdn: {len(loose)} supply pins unconnected, first {loose[:5]}")
     sys.exit(1)
 
-for name in ("VDD", "VSS"):
-    design.evalTclString(f"check_power_grid -net {name}")
-
-design.writeDb(os.path.join(pnr_dir, "3_pdn.odb"))
+design.writeDb(os.path.join(pnr_dir, "3_stacked.odb"))

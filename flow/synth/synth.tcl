@@ -83,13 +83,32 @@ foreach lib $combinational_libs {
     lappend lib_args -liberty $lib
 }
 
+# Yosys merges the twelve files into one cached library for ABC only while the dont_use
+# names take less than about 10000 characters, and otherwise ABC reads all twelve again for
+# every module. ABC therefore gets only the names that match a cell of these files.
+set combinational_cells {}
+foreach lib $combinational_libs {
+    set handle [open $lib rb]
+    zlib push gunzip $handle
+    foreach {match cell} [regexp -all -inline -line {^\s*cell\s*\(\s*"?(\w+)} [read $handle]] {
+        lappend combinational_cells $cell
+    }
+    close $handle
+}
+set abc_dont_use {}
+foreach {option cell} $dont_use {
+    if {[lsearch -glob $combinational_cells $cell] >= 0} {
+        lappend abc_dont_use -dont_use $cell
+    }
+}
+
 # The modules named in SYNTH_SPEED_MODULES hold the deepest paths, so ABC maps them with
 # its delay script. It recovers no area and favours SLVT, so every other module gets the
 # default script with area recovery under the delay target.
 foreach module $::env(SYNTH_SPEED_MODULES) {
-    abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use -constr $constraints -D $::env(SYNTH_ABC_DELAY_PS) ${module}*
+    abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$abc_dont_use -constr $constraints -D $::env(SYNTH_ABC_DELAY_PS) ${module}*
 }
-abc {*}$lib_args {*}$dont_use -constr $constraints -D $::env(SYNTH_ABC_DELAY_PS)
+abc {*}$lib_args {*}$abc_dont_use -constr $constraints -D $::env(SYNTH_ABC_DELAY_PS)
 opt_clean -purge
 
 # count per unit before flattening
