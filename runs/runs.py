@@ -23,7 +23,7 @@ RUNS = [
      "-144.5", "-133.5 ps at FF, -171.4 ps at SS", "0", "pass (kit deck, 154 of 768 windows)",
      "2026-12-24-first-full-pass"),
     ("synth-4", "26808d7", "synthesis with port buses, tie cells per load and register names kept", "132,184",
-     "35,513", "", "", "", "", "", "2026-12-24-setup-classes"),
+     "35,513", "", "", "", "", "", "2026-12-24-netlist"),
     ("place-6", "6aee2bc", "placement with clock gates cloned per 24 registers", "132,184", "37,681", "-0.3",
      "-0.0003", "not run", "not run", "not run", "2026-12-24-clock-tree"),
     ("cts-2", "6aee2bc", "clock tree with root buffers, scan reorder, SRAM advance from own registers", "132,184",
@@ -34,6 +34,9 @@ RUNS = [
     ("eco-1", "6aee2bc", "electrical and hold ECO on route-2, crashed in detailed routing", "132,184", "not written",
      "-230.5 (extracted, before the ECO)", "-138.6", "-96.3 ps at FF, -77.3 ps at SS (before the ECO)", "-",
      "router stopped (segmentation fault)", "2026-12-24-eco"),
+    ("signoff-2", "6aee2bc", "fill, GDS, make signoff in func and shift (route-2, without the ECO)", "132,170",
+     "40,002", "-230.5", "-138.3", "-96.3 ps at FF, -77.3 ps at SS", "0", "pass (kit deck, 154 of 768 windows)",
+     "2026-12-24-netlist"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
