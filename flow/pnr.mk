@@ -102,8 +102,12 @@ congestion: $(PNR)/4_place.odb
 
 # Static drop of the placed design at the typical corner, with default activity and 5 mW for
 # each SRAM; outside CI, it takes minutes. Sign-off judges the drop with the workload's activity.
+# Static drop of the placed design at TT, fed only where the top's Pad straps cross the M9
+# straps, with data inputs at 0.5 toggles a cycle and 5 mW for each SRAM; about six minutes.
 ir-estimate: $(PNR)/4_place.odb
-	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/place/ir_estimate.tcl 2>&1 | tee $(PNR)/4_place_ir.log
+	$(PNR_ENV) $(OPENROAD) -python -exit flow/pdn/sources.py $(PNR)/3_pdn.odb --vsrc $(PNR)
+	set -o pipefail; $(PNR_ENV) IR_DIR=$(PNR) IR_DB=$(PNR)/4_place.odb $(OPENROAD) -no_init -exit flow/pdn/ir_drop.tcl 2>&1 \
+	  | tee $(PNR)/4_place_ir.log
 
 # pin order file and its generator
 pin-order:
