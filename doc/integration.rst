@@ -144,7 +144,7 @@ and time no path between them. In the ``shift`` mode both clocks run at 10 ns.
 The block's tree starts at its clock pins. The top must balance its own registers that talk to the
 block to the insertion delay of the block's registers (Figures, rows "insertion"). The timing
 models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
-Note that the tree is about 600 ps deep at SS, so a top balanced to a different figure, for example
+Note that the tree is about 540 ps deep at SS, so a top balanced to a different figure, for example
 to an abstract written before routing, will miss hold at the ports.
 
 Every port budget in the SDCs is counted from the mean clock arrival at the block's registers, not
@@ -277,20 +277,21 @@ reach their M4 supply pins.
      - Left edge of the first
      - Pitch
    * - VSS
-     - 11
+     - 43
      - x = 5.36 um
-     - 21.6 um
+     - 5.4 um
    * - VDD
-     - 11
-     - x = 16.16 um
-     - 21.6 um
+     - 43
+     - x = 8.06 um
+     - 5.4 um
 
 The top must feed every strap, from a grid on M9 in line with them or from the pad layer above.
 
-**Source assumption, to be updated.** Sign-off today feeds each net over its M9 pins along their
-whole length, because ``signoff/wpe.toml`` names no source points, and the estimate after placement
-used the same straps. A top that feeds the straps only at its bumps will see a larger drop inside
-the block than the figures below.
+**Source assumption.** The block's drop is judged with the straps fed only where the top's Pad
+straps cross them: one VDD and one VSS Pad strap every 50 um, the first VDD strap 17.75 um and the
+first VSS strap 42.75 um above the block's south edge, with a V9 array on every M9 strap of the same
+net that a Pad strap crosses (258 points per net, ``power.sources`` in ``signoff/wpe.toml``). A top
+that feeds the straps more sparsely will see a larger drop inside the block than the figures below.
 
 The specification allows 3% static drop per rail, and the drops of the top and the block add, so
 the 3% is shared between them. The block's own drop (Figures, row "IR drop") is what the top must
@@ -309,8 +310,9 @@ Each copy must be balanced to its own insertion delay, and a mirrored copy has t
 Figures
 =======
 
-Every figure names its run and database. signoff-1 is the sign-off run of commit f1186b1, and
-handoff-1 is ``make handoff`` on that run's final database. Figures that rest on the typical-only
+Every figure names its run and database. signoff-2 is the sign-off run of commit 6aee2bc's flow,
+signoff-1 that of commit f1186b1, and handoff-1 is ``make handoff`` on signoff-1's final database.
+The views have not been written from signoff-2 yet. Figures that rest on the typical-only
 SRAM views or on estimated wires are marked as estimates.
 
 .. list-table::
@@ -321,11 +323,11 @@ SRAM views or on estimated wires are marked as estimates.
      - Value
      - Run
    * - insertion, ``clk_core`` registers, mean (min to max)
-     - SS 606.5 ps (503.4 to 701.7), TT 445.6 (369.9 to 527.6), FF 358.8 (298.1 to 433.2)
-     - signoff-1, own clock report
+     - SS 539.9 ps (479.6 to 638.9), TT 414.5 (369.8 to 499.9), FF 343.3 (306.5 to 426.8)
+     - signoff-2, own clock report
    * - insertion, ``clk_ring`` registers, mean (min to max)
-     - SS 98.1 ps (95.5 to 100.1), TT 71.2 (69.0 to 72.8), FF 56.4 (54.5 to 57.9)
-     - signoff-1, own clock report
+     - SS 110.1 ps (107.2 to 113.1), TT 82.0 (79.4 to 84.8), FF 66.2 (63.8 to 68.9)
+     - signoff-2, own clock report
    * - model clock tree path, ``clk_core``, min and max
      - SS 264.3 and 656.4 ps, TT 211.4 and 516.8, FF 179.8 and 438.1
      - handoff-1, Liberty
@@ -336,18 +338,23 @@ SRAM views or on estimated wires are marked as estimates.
      - SS 541.5 ps, TT 425.2, FF 359.5 (``fence_req_data[48]``)
      - handoff-1, Liberty
    * - port skew, port registers against the mean arrival
-     - up to 103.1 ps at SS against 47.2 ps (3,387 of 6,238 port registers over)
-     - signoff-1
+     - up to 98.9 ps at SS against 47.2 ps (160 of 6,236 port registers over)
+     - signoff-2
    * - setup and hold inside the block
-     - setup at SS -251.9 ps, hold at FF -133.5 ps (estimate: typical-only SRAM views)
-     - signoff-1
+     - setup at SS -230.5 ps, hold at FF -96.3 ps (estimate: typical-only SRAM views)
+     - signoff-2
    * - IR drop, block alone
-     - 1.86% VDD, 1.76% VSS (estimate: placement, default activity, fed on all M9 straps)
-     - place-1, ed320fd
+     - 4.03% VDD, 4.27% VSS on the previous grid (M8 10.8 um, M9 21.6 um, 66 points per net);
+       1.42% on both rails for the grid described here (estimate: placement, inputs at 0.5 toggles
+       a cycle, own analysis)
+     - signoff-2; ``make ir-estimate`` at c5afe62
+   * - power at TT, sustained workload
+     - 197.4 mW (estimate: SRAMs at 5 mW each, typical-only views)
+     - signoff-2
    * - SRAM power assumed
      - 5 mW each, 14 macros
      - specification
 
-Note that the block is not signed off. Setup, hold, clock slew and port skew miss their limits at
-signoff-1, and the IR drop was not run on the routed grid, so every figure here will move with the
-closing run.
+Note that the block is not signed off. Setup, hold, clock slew, port skew and IR drop miss their
+limits at signoff-2, and the grid described above has not yet been through a sign-off run, so every
+figure here will move with the closing run.
