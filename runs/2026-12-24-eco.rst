@@ -37,12 +37,21 @@ Diagnosis and next run
 ----------------------
 
 The untouched nets' guides do not reach their pins, so the router cannot use the routing it
-reads. We have not found why. The router reads the guides that the route stage left in the
-database, and legalization did not move the untouched cells, which were all ``PLACED`` and were
-locked around the legalization. The next run will first route the unchanged ``6_route.odb`` on its
-own, to see whether the router can take over an earlier session's routing at all. After that it
-will try a full global route with every signal wire removed, which is slower (about an hour of
-detailed routing) but does not depend on the old guides.
+reads. Legalization did not move the untouched cells, which were all ``PLACED`` and were locked
+around it. To separate the router from the stage's edits, the same router ran on the unchanged
+``6_route.odb`` in a session of its own (12 threads, stopped by hand at 40% of the first
+iteration). It also assigned tracks for the whole design, so the router reroutes every net from
+its guides either way, but it reported no unvisited pin and no violation, where the ECO's
+database had 2,624,754 violations at 30%::
+
+    unchanged 6_route.odb:   Completing 40% with 0 violations.
+    ECO database (eco-1):    Completing 30% with 2624754 violations.
+
+So the stage's own edits break the database, not the router's reading of an earlier routing.
+The edits between the two are the net renames, ``repair_design``, hold repair, ``global_connect``,
+the locked legalization, the wire removal and the incremental global route. The next run will
+apply them one at a time on a copy and route after each, starting with the renames and the
+incremental global route, which touch nets that no repair changed.
 
 Until the stage routes clean, hold stays open at the figures above, and ``make signoff`` does not
 run it.
