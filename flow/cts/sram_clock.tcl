@@ -179,6 +179,8 @@ proc hang_srams {sram_pins} {
       }
       set best ""
       set best_estimate -1e9
+      set earliest ""
+      set earliest_estimate 1e9
       foreach item $nets {
         lassign $item net arrival x y
         set distance [expr {(abs($x - [dict get $macro x]) + abs($y - [dict get $macro y])) / double($dbu)}]
@@ -187,9 +189,16 @@ proc hang_srams {sram_pins} {
           set best $net
           set best_estimate $estimate
         }
+        if {$estimate < $earliest_estimate} {
+          set earliest $net
+          set earliest_estimate $estimate
+        }
       }
+      # The correction can grow past every net when the wire to a far net is slower than its
+      # guess. The earliest net is taken then, and the advance check below decides.
       if {$best eq ""} {
-        error "SRAM clock: no tree net can clock [dict get $macro name] by [dict get $macro target] ps"
+        puts "SRAM clock: no tree net meets [dict get $macro name]'s corrected target, the earliest is taken"
+        set best $earliest
       }
       set input [[dict get $macro buffer] findITerm A]
       if {[$input getNet] ne "NULL"} {

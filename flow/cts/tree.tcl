@@ -47,6 +47,9 @@ foreach port {clk_core clk_ring} {
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $port -location [list $x $y] \
     -buffer_name ${port}_root_buffer -net_name ${port}_root
 }
+source flow/cts/clock_wires.tcl
+repeat_clock_wires
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -64,6 +64,25 @@ foreach net [$block getNets] {
   dict set pin_counts [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
 }
 
+# guides of the routed database
+# global_route -end_incremental writes every net's guides again from its own grid, and the
+# guides it wrote for untouched nets no longer reached their pins: eco-1's router printed 28,727
+# lines of "pin not visited", most for nets that no repair had changed. The route stage's guides
+# are kept here and put back on every untouched net.
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  dict set saved_guides [$net getName] $guides
+}
+
 # Changed nets lose their SPEF values and are timed without wires until the new extraction,
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -81,7 +100,7 @@ set_dont_use $hold_barred
 set hold_start [clock seconds]
 # The buffer cap ends repair with RSZ-0060, an error, and the stage goes on with what was
 # inserted by then. On signoff-1's tree it inserted about 2,800 buffers a minute.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 set hold_seconds [expr {[clock seconds] - $hold_start}]
@@ -138,20 +157,41 @@ dict for {name net} $touched {
 puts "nets to reroute: [dict size $touched]"
 global_route -end_incremental -verbose
 
-# detailed route
-set drt_start [clock seconds]
-# The router can stop with DRT-1231 (a pin without an access point) on nets that this stage
-# did not touch. It then routes again from the global route's guides with every signal wire
-# taken off, which costs about twice the time.
-if {[catch {detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "detailed route stopped: $message"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+set restored 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $saved_guides $name]} {
+    continue
   }
-  detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  $net clearGuides
+  foreach item [dict get $saved_guides $name] {
+    lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+  incr restored
 }
+unset saved_guides
+puts "guides restored on $restored untouched nets"
+
+# detailed route
+# On the routed database the router did not work incrementally: with the touched nets' wires
+# alone taken off, eco-1 and a second run with the route stage's guides put back both reached
+# about 2.6 million violations at 30% of the first iteration, and on the unchanged database it
+# stopped with DRT-1231 on an untouched scan-enable pin. Every signal wire is therefore taken
+# off and the router starts from the guides, which costs about as long as the route stage's own
+# detailed route.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "wires taken off $cleared nets"
+set drt_start [clock seconds]
+detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set drt_seconds [expr {[clock seconds] - $drt_start}]
 set handle [open $pnr/6_eco_drc.rpt]
 set router_violations [regexp -all {violation type:} [read $handle]]

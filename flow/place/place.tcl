@@ -150,18 +150,23 @@ foreach net [$block getNets] {
 # launch its enable. Each gate is copied until no copy has more than gate_fanout registers, and
 # every copy sits at the centre of its own cluster, so that the gate clock lands one level above
 # its registers.
+# A cluster is also split while it spans more than gate_span_um: on signoff-2 one copy served 24
+# registers spread over 70 x 60 um, and its leaf net reached 223 ps of slew.
 set gate_fanout 24
-proc split_cluster {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
+set gate_span_um 20
+proc split_cluster {loads limit span} {
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $limit && max($width, $height) <= $span)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $loads]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_cluster [lrange $sorted $half end] $limit]]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_cluster [lrange $sorted $half end] $limit $span]]
 }
 
 set clones 0
@@ -178,7 +183,7 @@ foreach gate [$block getInsts] {
       lappend loads [list $iterm $x $y]
     }
   }
-  set clusters [split_cluster $loads $gate_fanout]
+  set clusters [split_cluster $loads $gate_fanout [expr {$gate_span_um * $dbu}]]
   set index 0
   foreach cluster $clusters {
     set x_sum 0
@@ -213,7 +218,7 @@ foreach gate [$block getInsts] {
     incr index
   }
 }
-puts "clock gates: $clones copies added, at most $gate_fanout registers each"
+puts "clock gates: $clones copies added, at most $gate_fanout registers and $gate_span_um um each"
 
 # electrical repair, then supplies for the new buffers
 estimate_parasitics -placement

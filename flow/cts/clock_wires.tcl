@@ -1,0 +1,163 @@
+# Long clock wires
+#
+# The tree builder can leave a tree buffer driving loads far from itself: on signoff-2 one
+# BUFx16f at x = 113 um drove 13 leaf buffers at the west edge, with 215 ps of slew at their
+# inputs on the routed wire. Most such buffers were moved off the macros, where the tree had
+# put them. A tree buffer whose loads all lie beyond clock_wire_um goes to their centre, so
+# that its input wire carries one pin. Loads left beyond clock_wire_um of their driver are
+# grouped by place and each group gets a buffer at its centre. Any wire that is still longer
+# than clock_repeater_um to a single pin gets repeaters.
+
+set clock_wire_um 60
+set clock_repeater_um 80
+set clock_wire_span_um 20
+set clock_wire_buffer BUFx12_ASAP7_75t_L
+proc clock_wire_groups {loads span} {
+  # split loads {iterm x y} in halves along their longer side until each group fits in span
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] == 1 || max($width, $height) <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_wire_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [clock_wire_groups [lrange $sorted $half end] $span]]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  return $loads
+}
+
+proc clock_drivers {block} {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend drivers [list $inst GCLK]
+    } elseif {[string match BUF* $master]} {
+      # tree buffers, and the wire buffers that the tree builder's net repair adds between them
+      set input [[$inst findITerm A] getNet]
+      if {[string match clkbuf* $name] || [string match *_root_buffer* $name] || [string match delaybuf* $name]
+          || ($input ne "NULL" && [$input getSigType] eq "CLOCK")} {
+        lappend drivers [list $inst Y]
+      }
+    }
+  }
+  return $drivers
+}
+
+proc repeat_clock_wires {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::clock_wire_um * $dbu}]
+  set step_length [expr {$::clock_repeater_um * $dbu}]
+
+  # tree buffers to their loads
+  set moved 0
+  foreach item [clock_drivers $block] {
+    lassign $item driver pin
+    set net [[$driver findITerm $pin] getNet]
+    if {$net eq "NULL" || $pin ne "Y" || [string match *_root_buffer* [$driver getName]]} {
+      continue
+    }
+    set loads [clock_loads $net]
+    lassign [$driver getLocation] dx dy
+    set x_sum 0
+    set y_sum 0
+    set near 0
+    foreach load $loads {
+      lassign $load iterm x y
+      incr x_sum $x
+      incr y_sum $y
+      if {abs($x - $dx) + abs($y - $dy) <= $limit} {
+        incr near
+      }
+    }
+    if {[llength $loads] == 0 || $near > 0} {
+      continue
+    }
+    $driver setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
+    incr moved
+  }
+
+  # far groups and long single wires
+  set count 0
+  set nets 0
+  foreach item [clock_drivers $block] {
+    lassign $item driver pin
+    set net [[$driver findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set far {}
+    foreach load [clock_loads $net] {
+      lassign $load iterm x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $limit && ([llength [$net getITerms]] > 2 || $distance > $step_length)} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    incr nets
+    foreach group [clock_wire_groups $far [expr {$::clock_wire_span_um * $dbu}]] {
+      set x_sum 0
+      set y_sum 0
+      set pins {}
+      foreach load $group {
+        incr x_sum [lindex $load 1]
+        incr y_sum [lindex $load 2]
+        lappend pins [sta_pin [lindex $load 0]]
+      }
+      set gx [expr {$x_sum / [llength $group]}]
+      set gy [expr {$y_sum / [llength $group]}]
+      set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+      set steps [expr {int(ceil($distance / double($step_length)))}]
+      set probe [lindex $group 0 0]
+      # a single pin needs repeaters only, a group a buffer of its own as well
+      set first [expr {[llength $group] == 1 ? $steps - 1 : $steps}]
+      puts [format "clock wire: %s drives %d loads %.0f um away, %d buffers" [$driver getName] [llength $group] \
+        [expr {$distance / double($dbu)}] $first]
+
+      # from the group back to the driver, each buffer taking the last one's input as its load
+      for {set step $first} {$step >= 1} {incr step -1} {
+        set x [expr {($dx + ($gx - $dx) * $step / double($steps)) / $dbu}]
+        set y [expr {($dy + ($gy - $dy) * $step / double($steps)) / $dbu}]
+        set name clock_wire_[incr count]
+        if {[llength $pins] > 1} {
+          insert_buffer -buffer_cell $::clock_wire_buffer -net [$net getName] -load_pins $pins \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        } else {
+          insert_buffer -buffer_cell $::clock_wire_buffer -load_pins $pins \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        }
+        set new_net [$probe getNet]
+        $new_net setSigType CLOCK
+        foreach iterm [$new_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set probe [[$iterm getInst] findITerm A]
+          }
+        }
+        set pins [list [sta_pin $probe]]
+      }
+    }
+  }
+  puts "clock wires: $moved tree buffers moved to their loads, $count buffers on $nets nets"
+}
