@@ -49,44 +49,81 @@ proc electrical_misses {} {
   return [regexp -all -line {\(VIOLATED\)} $log]
 }
 
-extract_routing $pnr/6_eco_before.spef
-set before [slack_figures]
-set electrical_before [electrical_misses]
-puts "before: $before, electrical misses $electrical_before"
-
 # snapshot of cells and connections
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set pin_counts [dict create]
 foreach net [$block getNets] {
   dict set pin_counts [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
 }
 
-# guides of the routed database
-# global_route -end_incremental writes every net's guides again from its own grid, and the
-# guides it wrote for untouched nets no longer reached their pins: eco-1's router printed 28,727
-# lines of "pin not visited", most for nets that no repair had changed. The route stage's guides
-# are kept here and put back on every untouched net.
-set saved_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+# SRAM clock buffers
+# At the tree stage (cts-4) the SRAM clock pins were the worst of the tree: 241 ps at SS on the
+# input of a BUFx4 at the end of a long tap wire, 164 ps at its output, and each macro clocked
+# at least 145 ps before its registers at SS. The buffers become BUFx16f, and the long tap wires
+# get repeaters like any other clock wire, which also takes some of the advance back.
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_buffer_* [$inst getName]]} {
+    $inst swapMaster $sram_buffer_master
+  }
+}
+source flow/cts/clock_wires.tcl
+repeat_clock_wires
+
+# SRAM advance
+# cts-4 left five macros 80 to 118 ps ahead of their own registers at FF, about twice that at
+# SS, where the worst setup endpoints were their address and write-data pins. Each macro whose
+# advance exceeds the tree stage's 55 ps target gets BUFx4 delay stages behind its clock buffer,
+# one for every 20 ps of excess, so that it keeps at least the target.
+source flow/cts/sram_clock.tcl
+set sram_stage_ps 20
+set sram_pins {}
+estimate_parasitics -placement
+foreach buffer [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$buffer getName]]} {
     continue
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  set pins {}
+  set macro ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set macro [[$iterm getInst] getName]
+      lappend pins [sta_pin $iterm]
+    }
   }
-  dict set saved_guides [$net getName] $guides
+  set pin_name "$macro/[lindex [split [get_full_name [lindex $pins 0]] /] end]"
+  lassign [own_register_arrival $macro] local count
+  set advance [expr {$local - [clock_arrival_min $pin_name]}]
+  set stages [expr {max(0, int(($advance - $sram_target_ps) / $sram_stage_ps))}]
+  lassign [$buffer getLocation] x y
+  set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name sram_clock_delay_[incr sram_delay_count]
+    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    insert_buffer -buffer_cell $sram_buffer -net $net -load_pins $pins -location $location \
+      -buffer_name $name -net_name ${name}_net
+  }
+  lappend sram_pins $pin_name
+  puts [format "SRAM advance %-48s %6.1f ps at FF, %d delay stages" $macro $advance $stages]
 }
+estimate_parasitics -placement
+foreach pin_name $sram_pins {
+  set macro [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  lassign [own_register_arrival $macro] local count
+  puts [format "SRAM advance %-48s %6.1f ps at FF after the delay stages" $macro \
+    [expr {$local - [clock_arrival_min $pin_name]}]]
+}
+
+extract_routing $pnr/6_eco_before.spef
+set before [slack_figures]
+set electrical_before [electrical_misses]
+puts "before: $before, electrical misses $electrical_before"
 
 # Changed nets lose their SPEF values and are timed without wires until the new extraction,
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 repair_design -verbose
 
 # hold at both corners, with BUFx2 alone as at the tree stage
@@ -106,12 +143,12 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose}
 set hold_seconds [expr {[clock seconds] - $hold_start}]
 unset_dont_use $hold_barred
 
-# legalize new and resized cells only
+# legalize new, resized and moved cells only
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -130,58 +167,14 @@ foreach inst $changed {
     incr new_cells
   }
 }
-puts "cells added: $new_cells, resized: [expr {[llength $changed] - $new_cells}]"
+puts "cells added: $new_cells, resized or moved: [expr {[llength $changed] - $new_cells}]"
 
-# wires of touched nets
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pin_counts $name]
-      || [dict get $pin_counts $name] != [$net getITermCount] + [$net getBTermCount])} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets to reroute: [dict size $touched]"
-global_route -end_incremental -verbose
-
-set restored 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $saved_guides $name]} {
-    continue
-  }
-  $net clearGuides
-  foreach item [dict get $saved_guides $name] {
-    lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
-  incr restored
-}
-unset saved_guides
-puts "guides restored on $restored untouched nets"
-
-# detailed route
-# On the routed database the router did not work incrementally: with the touched nets' wires
-# alone taken off, eco-1 and a second run with the route stage's guides put back both reached
-# about 2.6 million violations at 30% of the first iteration, and on the unchanged database it
-# stopped with DRT-1231 on an untouched scan-enable pin. Every signal wire is therefore taken
-# off and the router starts from the guides, which costs about as long as the route stage's own
-# detailed route.
+# global and detailed route of every net
+# The router did not work incrementally on the routed database. With only the touched nets'
+# wires taken off, eco-1 and a second run with the route stage's guides put back on 153,812
+# untouched nets both reached about 2.6 million violations at 30% of the first iteration, and
+# on the unchanged database it stopped with DRT-1231 on an untouched scan-enable pin. Every
+# signal wire is therefore taken off, and the design is routed again as in the route stage.
 set cleared 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -190,6 +183,8 @@ foreach net [$block getNets] {
   }
 }
 puts "wires taken off $cleared nets"
+global_route -congestion_iterations 100 -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
+
 set drt_start [clock seconds]
 detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set drt_seconds [expr {[clock seconds] - $drt_start}]
@@ -225,7 +220,7 @@ puts $figures "  \"electrical_misses_before\": $electrical_before,"
 puts $figures "  \"electrical_misses_after\": $electrical_after,"
 puts $figures "  \"cells_added\": $new_cells,"
 puts $figures "  \"cells_resized\": [expr {[llength $changed] - $new_cells}],"
-puts $figures "  \"nets_rerouted\": [dict size $touched],"
+puts $figures "  \"nets_rerouted\": $cleared,"
 puts $figures "  \"router_violations\": $router_violations,"
 puts $figures "  \"unrouted_nets\": $unrouted,"
 puts $figures "  \"hold_repair_seconds\": $hold_seconds,"

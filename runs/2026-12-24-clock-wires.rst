@@ -1,0 +1,94 @@
+Clock wires, gate copies by span, and the ECO routed again
+=========================================================
+
+signoff-2 failed its clock-slew figures on two nets that the tree stage had already shown.
+One gate copy (``plane[2].ingress.egress_gate.gate_copy7``) served 24 registers spread over
+70 x 60 um, and its leaf net reached 223 ps of slew at the registers. One tree buffer
+(``clkbuf_7_79__f_clk_core_regs``, at x = 113 um) drove 13 leaf buffers at the west edge, and
+their inputs saw 215 ps. The same long wire made the worst hold path of signoff-2 at FF (-96.3
+ps), since the capture flop was clocked 74 ps late on that wire.
+
+What changed
+------------
+
+Gate copies are now split until a copy serves at most 24 registers *and* its registers fit in a
+20 um square. The log of place-7 gives::
+
+    clock gates: 1437 copies added, at most 24 registers and 20 um each
+
+After the tree is built, ``flow/cts/clock_wires.tcl`` walks every tree net. A tree buffer whose
+loads all lie more than 60 um away is moved to their centre. Loads still more than 60 um from
+their driver are grouped by place (20 um groups), and each group gets a BUFx12 at its centre.
+A single wire longer than 80 um gets repeaters. A first version put a chain of buffers every
+45 um and raised the latest register's arrival at SS from 583.6 to 745.6 ps on the cts-2 tree,
+so it was replaced before any run was kept. On the cts-2 tree, the kept version moved 8 buffers and added
+17, raised the latest arrival from 583.6 to 594.0 ps and the median from 499.0 to 511.2 ps,
+and left no clock pin over the SS limit in the placement estimate. The tree builder's own
+``wire`` buffers (one, ``wire5477``) are tree buffers for this pass too. cts-3 missed that one,
+and its leaf net gave the worst hold path of that run (-50.1 ps, 63 ps on the wire).
+
+The SRAM hang stopped cts-3 once with no tree net early enough for ``coverage.bank[0]``,
+because the correction for a far net's wire had grown past every candidate. The earliest net is
+now taken in that case, and the advance check at the end still decides.
+
+An attempt to let late gate groups take their clock from one tree level up diverged (groups
+from -38 to +52 ps in the first round, -97 to +359 ps in the fifth) and was stopped and backed
+out. The tap one level up is often far from the gate.
+
+Results at the tree stage
+-------------------------
+
+Figures from ``make cts`` at 8 threads and ``make reports ESTIMATE=1`` on ``5_cts.odb``
+(wires estimated from placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-2 (6aee2bc)
+     - cts-4 (2c98a6f)
+   * - Setup WNS, TNS at SS after repair
+     - -104.3 ps, -23.2 ns
+     - -114.5 ps, -12.3 ns
+   * - Hold WNS, TNS after repair
+     - -6.6 ps, -0.1 ns
+     - -34.9 ps, -2.6 ns (scan hops between write masters)
+   * - Hold buffers
+     - 9,217
+     - 16,052
+   * - Clock gates (copies included)
+     - 1,200
+     - 1,870
+   * - ``clk_core`` register insertion at SS, min, mean, max
+     - 479.6, 539.9, 638.9 ps (signoff-2, extracted)
+     - 457.4, 506.0, 564.9 ps (spread 107.5 ps)
+   * - Worst register clock-pin slew at TT
+     - 229.3 ps (signoff-2, extracted)
+     - under 60 ps; 82.6 ps at SRAM clock pins
+   * - SRAM advance at SS, least and mean
+     - 113.0 ps least (signoff-2)
+     - 145.2 ps, 192.5 ps
+
+The register tree is tighter, and the register clock pins meet the TT limit in the estimate. The
+SRAM clock buffers are now the worst of the tree: BUFx4 cells at the end of tap wires up to 231
+um long, with 233 ps at their inputs at TT. The SRAM advance grew, and the five worst setup
+endpoints of cts-4 are staging and coverage SRAM address and write-data pins.
+
+The hold buffer count rose by 6,800. We have not traced which paths took them. The worst
+remaining misses are scan hops between ``master[2]`` and ``master[1]`` with 95 ps of skew at FF.
+
+ECO
+---
+
+The ECO stage now routes every net again after its edits. With the touched nets' wires alone
+taken off, a second run on route-2 (6 threads) with the route stage's guides put back on 153,812
+untouched nets showed no "pin not visited" line, but it reached 2,624,585 violations at 30% of
+the first iteration, as eco-1 had (2,624,754). It was stopped there. The stage also takes over
+two SRAM fixes that belong to the tree stage, since the tree stage was not run again: the SRAM
+clock buffers become BUFx16f, the long tap wires get repeaters from the same clock-wire pass,
+and a macro more than 55 ps ahead of its own registers at FF gets a BUFx4 delay stage for every
+20 ps of excess. On the cts-4 database (placement estimates, 2 threads) the BUFx16f and the
+repeaters changed the advances at FF to 8.1 to 134.8 ps. With 15 ps assumed per stage the delay
+stages brought the ten large ones to 43.5 to 60.6 ps, since a stage takes 18 to 20 ps at FF,
+hence 20 ps in the stage. ``plane[3].ingress.staging_even`` is left 8.1 ps ahead once its
+tap wire has repeaters, and its input hold is left to the ECO's hold repair.
