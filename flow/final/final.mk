@@ -10,11 +10,15 @@ final: $(PNR)/6_final.odb $(PNR)/6_final.gds $(PNR)/6_final.sdc $(PNR)/6_final_s
 final-sdc: $(PNR)/6_final.sdc $(PNR)/6_final_shift.sdc
 
 # fill and views
-$(PNR)/6_final.sha256: flow/final/final.tcl $(PNR)/6_eco.sha256 FORCE
+# The final stage reads the ECO's database. FINAL_FROM=6_route signs the routed database without
+# the ECO, as a run of its own.
+FINAL_FROM ?= 6_eco
+
+$(PNR)/6_final.sha256: flow/final/final.tcl $(PNR)/$(FINAL_FROM).sha256 FORCE
 	$(stamp)
 
-$(PNR)/6_final.odb: $(PNR)/6_final.sha256 | $(PNR)/6_eco.odb
-	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/final/final.tcl 2>&1 | tee $(PNR)/6_final.log
+$(PNR)/6_final.odb: $(PNR)/6_final.sha256 | $(PNR)/$(FINAL_FROM).odb
+	set -o pipefail; $(PNR_ENV) FINAL_FROM=$(FINAL_FROM) $(OPENROAD) -no_init -exit flow/final/final.tcl 2>&1 | tee $(PNR)/6_final.log
 
 # written together with the database
 $(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final_logic.v $(PNR)/6_final.json: $(PNR)/6_final.odb
@@ -62,7 +66,7 @@ $(PNR)/6_final.gds: $(PNR)/6_final_gds.sha256 $(PNR)/6_final.def $(PNR)/6_final.
 # Approved-list check of every netlist, from synthesis to the final database. Each stage's
 # netlist is written from its database, so that cells added by the flow are counted.
 CELLCHECK_DIR := $(BUILD)/cellcheck
-CELL_STAGES := 4_place 5_cts 6_route 6_eco 6_final
+CELL_STAGES := 4_place 5_cts 6_route $(filter-out 6_route,$(FINAL_FROM)) 6_final
 
 $(CELLCHECK_DIR)/%.v: $(PNR)/%.odb flow/final/write_netlist.tcl
 	@mkdir -p $(@D)

@@ -1,6 +1,6 @@
 set start [clock seconds]
 set pnr $::env(PNR_DIR)
-read_db $pnr/6_eco.odb
+read_db $pnr/$::env(FINAL_FROM).odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
