@@ -310,9 +310,9 @@ Each copy must be balanced to its own insertion delay, and a mirrored copy has t
 Figures
 =======
 
-Every figure names its run and database. signoff-2 is the sign-off run of commit 6aee2bc's flow,
-signoff-1 that of commit f1186b1, and handoff-1 is ``make handoff`` on signoff-1's final database.
-The views have not been written from signoff-2 yet. Figures that rest on the typical-only
+Every figure names its run and database. signoff-3 is the sign-off run of commit 2c98a6f's flow
+on the routed database without the ECO stage, signoff-1 that of commit f1186b1, and handoff-1 is
+``make handoff`` on signoff-1's final database. The views have not been written since signoff-1. Figures that rest on the typical-only
 SRAM views or on estimated wires are marked as estimates.
 
 .. list-table::
@@ -323,11 +323,11 @@ SRAM views or on estimated wires are marked as estimates.
      - Value
      - Run
    * - insertion, ``clk_core`` registers, mean (min to max)
-     - SS 539.9 ps (479.6 to 638.9), TT 414.5 (369.8 to 499.9), FF 343.3 (306.5 to 426.8)
-     - signoff-2, own clock report
+     - SS 545.0 ps (498.6 to 653.6), TT 416.7 (381.4 to 510.2), FF 344.3 (312.5 to 428.8)
+     - signoff-3, own clock report
    * - insertion, ``clk_ring`` registers, mean (min to max)
-     - SS 110.1 ps (107.2 to 113.1), TT 82.0 (79.4 to 84.8), FF 66.2 (63.8 to 68.9)
-     - signoff-2, own clock report
+     - SS 112.1 ps (109.4 to 114.4), TT 83.6 (81.2 to 85.7), FF 67.6 (65.3 to 69.7)
+     - signoff-3, own clock report
    * - model clock tree path, ``clk_core``, min and max
      - SS 264.3 and 656.4 ps, TT 211.4 and 516.8, FF 179.8 and 438.1
      - handoff-1, Liberty
@@ -341,13 +341,12 @@ SRAM views or on estimated wires are marked as estimates.
      - up to 98.9 ps at SS against 47.2 ps (160 of 6,236 port registers over)
      - signoff-2
    * - setup and hold inside the block
-     - setup at SS -230.5 ps, hold at FF -96.3 ps (estimate: typical-only SRAM views)
-     - signoff-2
+     - setup at SS -314.2 ps, hold at FF -77.9 ps (estimate: typical-only SRAM views)
+     - signoff-3
    * - IR drop, block alone
-     - 4.03% VDD, 4.27% VSS on the previous grid (M8 10.8 um, M9 21.6 um, 66 points per net);
-       1.42% on both rails for the grid described here (estimate: placement, inputs at 0.5 toggles
-       a cycle, own analysis)
-     - signoff-2; ``make ir-estimate`` at c5afe62
+     - 1.38% VDD, 1.42% VSS on the grid described here, at the 258 source points per rail
+       (estimate: SRAMs at 5 mW each)
+     - signoff-3
    * - power at TT, sustained workload
      - 197.4 mW (estimate: SRAMs at 5 mW each, typical-only views)
      - signoff-2
@@ -355,6 +354,5 @@ SRAM views or on estimated wires are marked as estimates.
      - 5 mW each, 14 macros
      - specification
 
-Note that the block is not signed off. Setup, hold, clock slew, port skew and IR drop miss their
-limits at signoff-2, and the grid described above has not yet been through a sign-off run, so every
-figure here will move with the closing run.
+Note that the block is not signed off. Setup, hold, clock slew and port skew miss their limits at
+signoff-3, so every figure here will move with the closing run.

@@ -92,3 +92,55 @@ repeaters changed the advances at FF to 8.1 to 134.8 ps. With 15 ps assumed per 
 stages brought the ten large ones to 43.5 to 60.6 ps, since a stage takes 18 to 20 ps at FF,
 hence 20 ps in the stage. ``plane[3].ingress.staging_even`` is left 8.1 ps ahead once its
 tap wire has repeaters, and its input hold is left to the ECO's hold repair.
+
+The ECO in this form did not run in this pass. With route-3 finished, the time left was not
+enough for the ECO's second route and a sign-off run after it. signoff-3 therefore signed the
+routed database (``make signoff FINAL_FROM=6_route``), and its hold and electrical figures are
+without the ECO.
+
+Route and sign-off
+------------------
+
+route-3 (12 threads) routed with no global-route overflow and no router violation, in 89
+minutes (79 of them in detailed routing). At global route, setup read -234.6 ps (TNS -108.8 ns)
+and hold -98.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2 (6aee2bc)
+     - signoff-3 (2c98a6f)
+   * - Setup WNS, TNS at SS
+     - -230.5 ps, -138.3 ns, 2,231 endpoints
+     - -314.2 ps, -158 ns, 2,384 endpoints
+   * - Hold WNS at FF, at SS
+     - -96.3 ps, -77.3 ps
+     - -77.9 ps (2,069 endpoints), -95.2 ps (1,343)
+   * - ``clk_core`` register insertion at SS, min, mean, max
+     - 479.6, 539.9, 638.9 ps
+     - 498.6, 545.0, 653.6 ps
+   * - Worst clock-pin slew at TT
+     - 229.3 ps
+     - 82.9 ps
+   * - Worst slew inside the tree at SS
+     - 231.3 ps
+     - 340.0 ps (``sram_clock_buffer_11/A``)
+   * - SRAM advance at FF, at SS (least)
+     - 58.3 ps, 113.0 ps
+     - 45.0 ps, 106.3 ps
+   * - Static IR drop, VDD and VSS
+     - 4.03%, 4.27%
+     - 1.38%, 1.42%
+   * - Signal slew at SS, capacitance
+     - 1,907 pins, 1 output
+     - 2,012 pins, 8 outputs
+
+The long-wire pass did its job at the register clock pins (229.3 to 82.9 ps at TT), and the new
+grid meets the drop limit. The register spread at SS is 155.0 ps on the routed tree where the
+estimate gave 107.5 ps, so the routed clock wires still differ from the estimate by up to 90 ps
+in arrival. Setup got worse. The worst path (``context_lookup.adm_imm_flag`` to
+``completion.check_imm_flag``, -314.2 ps) is logic from the context unit in the centre to the
+completion unit in the east. We have not yet read why it lost 84 ps against signoff-2's worst
+path. The worst hold at SS is a staging SRAM's read data into the egress registers, which the
+SRAM advance makes early.

@@ -37,6 +37,14 @@ RUNS = [
     ("signoff-2", "6aee2bc", "fill, GDS, make signoff in func and shift (route-2, without the ECO)", "132,170",
      "40,002", "-230.5", "-138.3", "-96.3 ps at FF, -77.3 ps at SS", "0", "pass (kit deck, 154 of 768 windows)",
      "2026-12-24-netlist"),
+    ("place-7", "2c98a6f", "placement with gate copies split to 24 registers and 20 um, grid of c5afe62",
+     "132,184", "37,865", "-0.3", "-0.0003", "not run", "not run", "not run", "2026-12-24-clock-wires"),
+    ("cts-3", "2c98a6f (wire buffers left out)", "clock tree with the clock-wire pass", "132,184", "41,342", "-111.3",
+     "-15.9", "-50.1 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-24-clock-wires"),
+    ("cts-4", "2c98a6f", "clock tree with the clock-wire pass, wire buffers included", "132,184", "41,326",
+     "-114.5", "-12.3", "-34.9 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-24-clock-wires"),
+    ("route-3", "2c98a6f", "global and detailed route", "132,184", "41,326", "-234.6 (global route)", "-108.8",
+     "-98.6 ps (global route)", "0", "0 router violations", "2026-12-24-clock-wires"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
