@@ -141,6 +141,21 @@ grid meets the drop limit. The register spread at SS is 155.0 ps on the routed t
 estimate gave 107.5 ps, so the routed clock wires still differ from the estimate by up to 90 ps
 in arrival. Setup got worse. The worst path (``context_lookup.adm_imm_flag`` to
 ``completion.check_imm_flag``, -314.2 ps) is logic from the context unit in the centre to the
-completion unit in the east. We have not yet read why it lost 84 ps against signoff-2's worst
-path. The worst hold at SS is a staging SRAM's read data into the egress registers, which the
-SRAM advance makes early.
+completion unit in the east, and its launch clock is late on one wire of the top of the
+register tree::
+
+     4   56.5186    0.0325    0.0609    0.2429 ^ clkbuf_1_1_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+     1    9.4567    0.0297    0.1377    0.3807 ^ clkbuf_2_2_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+
+The capture side takes 65.5 ps over the matching wire of the other half, so this one net costs
+the path about 72 ps, and every register under ``clkbuf_2_2_0`` is launched late by as much
+(239.1 ps of slew at its input at SS). ``clkbuf_2_2_0`` is only 49 um from its driver, but the
+SRAM hang tapped the clock buffers of two macros (``sram_clock_buffer_9`` and ``_11``) onto the
+same net, 113 and 106 um away, and their wires load the top of the register tree. The hang runs
+after the clock-wire pass, so the pass never saw them. In the ECO the pass does run after the
+hang, but its repeater for a 110 um tap sits halfway, which still leaves 55 um on the tree net.
+The hang should take taps near the macro, or put the first buffer beside the tap.
+The same path also carries 189 ps
+in one BUFx3 whose input has 107 ps of slew behind an INVx3 driving 38 fF
+(``adm_imm_flag``'s fanout). The worst hold at SS is a staging SRAM's read data into the egress
+registers, which the SRAM advance makes early.
