@@ -338,8 +338,9 @@ SRAM views or on estimated wires are marked as estimates.
      - SS 541.5 ps, TT 425.2, FF 359.5 (``fence_req_data[48]``)
      - handoff-1, Liberty
    * - port skew, port registers against the mean arrival
-     - up to 98.9 ps at SS against 47.2 ps (160 of 6,236 port registers over)
-     - signoff-2
+     - up to 108.6 ps at SS, 93.5 at TT, 84.5 at FF, against 47.2 ps (233 of 6,237 port registers
+       over at SS)
+     - signoff-3
    * - setup and hold inside the block
      - setup at SS -314.2 ps, hold at FF -77.9 ps (estimate: typical-only SRAM views)
      - signoff-3
@@ -348,8 +349,8 @@ SRAM views or on estimated wires are marked as estimates.
        (estimate: SRAMs at 5 mW each)
      - signoff-3
    * - power at TT, sustained workload
-     - 197.4 mW (estimate: SRAMs at 5 mW each, typical-only views)
-     - signoff-2
+     - 207.6 mW (estimate: SRAMs at 5 mW each, typical-only views)
+     - signoff-3
    * - SRAM power assumed
      - 5 mW each, 14 macros
      - specification

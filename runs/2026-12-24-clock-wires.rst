@@ -135,6 +135,15 @@ and hold -98.6 ps.
    * - Signal slew at SS, capacitance
      - 1,907 pins, 1 output
      - 2,012 pins, 8 outputs
+   * - Port registers from the mean arrival at SS
+     - 98.9 ps, 160 over 47.2 ps
+     - 108.6 ps, 233 over 47.2 ps
+   * - Power at TT (estimate)
+     - 197.4 mW
+     - 207.6 mW
+
+signoff-3 ended with SIGNOFF FAIL after 136 minutes. Its open checks are slack, clocks,
+electrical and rtl, and ir failed only on its pending row, which is now removed.
 
 The long-wire pass did its job at the register clock pins (229.3 to 82.9 ps at TT), and the new
 grid meets the drop limit. The register spread at SS is 155.0 ps on the routed tree where the

@@ -45,6 +45,9 @@ RUNS = [
      "-114.5", "-12.3", "-34.9 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-24-clock-wires"),
     ("route-3", "2c98a6f", "global and detailed route", "132,184", "41,326", "-234.6 (global route)", "-108.8",
      "-98.6 ps (global route)", "0", "0 router violations", "2026-12-24-clock-wires"),
+    ("signoff-3", "2c98a6f", "fill, GDS, make signoff FINAL_FROM=6_route in func and shift (route-3, without the ECO)",
+     "132,170", "41,326", "-314.2", "-158", "-77.9 ps at FF, -95.2 ps at SS", "0", "pass (kit deck, 154 of 768 windows)",
+     "2026-12-24-clock-wires"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

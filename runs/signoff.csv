@@ -5,16 +5,16 @@ wpe,bench_offered_beats_per_kcycle,2948
 wpe,bench_short_128_beats_per_kcycle,1074
 wpe,bench_short_256_beats_per_kcycle,2007
 wpe,bench_short_512_beats_per_kcycle,3029
-wpe,cell_area_um2,24209.8
+wpe,cell_area_um2,25533.5
 wpe,core_area_um2,71789.4
 wpe,die_area_um2,74143.7
 wpe,excepted_endpoints,5602
 wpe,exceptions,16
-wpe,hold_slack_ns,-0.096333
+wpe,hold_slack_ns,-0.095199
 wpe,max_delays_ns,10.943
 wpe,period_ns,0.943
-wpe,power_mw,197.433
-wpe,setup_slack_ns,-0.230494
+wpe,power_mw,207.611
+wpe,setup_slack_ns,-0.314227
 wpe,synth_cells,132170
-wpe,timed_endpoints,133722
-wpe,wire_length_um,1.79179e+06
+wpe,timed_endpoints,135062
+wpe,wire_length_um,1.83179e+06

@@ -14,7 +14,8 @@ from the routed database without the hold ECO) gave SIGNOFF FAIL. The bench, cov
 equivalence, crossings, gatesim, power, DRC, LVS, routing and our own scan-sim, xcheck and
 cells-all checks pass. Static IR drop now passes on the new grid (1.38% VDD, 1.42% VSS). Still
 open, with their misses in `signoff/pending`: slack (setup and hold), clocks, electrical and rtl,
-and our own clock-slew report. The ECO stage, which now routes every net again after its
+and our own clock-slew report. Port registers stand up to 108.6 ps from the mean clock arrival
+at SS against 47.2 ps. The ECO stage, which now routes every net again after its
 repairs, has not yet run to the end.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
@@ -44,9 +45,9 @@ extracted parasitics) unless another run is named.
 | Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 violations | route-3, 2c98a6f |
 | DRC, LVS | clean | both pass (the kit's deck on 154 of 768 windows; LVS traces metal to pins) | signoff-3 |
 | Static IR drop per rail | at most 3% | 1.38% VDD, 1.42% VSS at the 258 Pad crossings per rail (signoff-2's grid: 4.03%, 4.27%) | signoff-3 |
-| Power at TT, sustained workload | (reported) | 197.4 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-2 |
+| Power at TT, sustained workload | (reported) | 207.6 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-3 |
 | Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 82.9 ps at clock pins at TT and 124.1 ps at SS (signoff-2: 229.3 ps at TT); inside the tree up to 330.7 ps at TT on SRAM clock-buffer inputs and 106 ps on leaf-buffer inputs | signoff-3 (`reports`) |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 98.9 ps at SS (160 of 6,236 port registers over) | signoff-2 |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 108.6 ps at SS (233 of 6,237 port registers over), 93.5 ps at TT, 84.5 ps at FF | signoff-3 |
 | Clock insertion, `clk_core` registers at SS | (reported) | 498.6 to 653.6 ps, mean 545.0 ps, spread 155.0 ps | signoff-3 (`reports`) |
 | SRAM clock advance at FF | at least 45 ps | at least 45.0 ps (106.3 ps at SS) | signoff-3 (`reports`) |
 | CI | 20 minutes | 1,067 s from an empty build folder | `.ci/run`, 85e3c30 with c5afe62's grid |
