@@ -168,3 +168,15 @@ The same path also carries 189 ps
 in one BUFx3 whose input has 107 ps of slew behind an INVx3 driving 38 fF
 (``adm_imm_flag``'s fanout). The worst hold at SS is a staging SRAM's read data into the egress
 registers, which the SRAM advance makes early.
+
+After signoff-3, ``make eco`` ran on route-3 and stopped at its first extraction. The SPEF
+reader rejected the net of a tree buffer that the clock-wire pass had moved
+(``clknet_6_38_0_clk_core_regs``), since extraction wrote it with an empty ``*CONN`` section. The
+stage now takes the wires off every net of a new, resized or moved cell before it extracts. A
+copy of the stage up to its first figures then ran on route-3 (8 threads) and read, with those
+nets timed without wires::
+
+    before: setup_wns_ss_ps -244.7 setup_tns_ss_ps -93429.0 hold_wns_ss_ps -83.7
+    hold_tns_ss_ps -12390.6 hold_wns_ff_ps -54.5 hold_tns_ff_ps -6994.0
+
+The rest of the stage (repair, second route, extraction) has not run.

@@ -117,6 +117,21 @@ foreach pin_name $sram_pins {
     [expr {$local - [clock_arrival_min $pin_name]}]]
 }
 
+# Extraction writes a net whose driver has moved off its wires with an empty *CONN section,
+# which the SPEF reader rejects, so the nets of moved and new cells lose their wires here.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 extract_routing $pnr/6_eco_before.spef
 set before [slack_figures]
 set electrical_before [electrical_misses]
