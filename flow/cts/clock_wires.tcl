@@ -32,20 +32,30 @@ proc sta_pin {iterm} {
 }
 
 proc clock_loads {net} {
+  # a cell's place, or for a macro its pin's, since a macro's origin can lie 100 um from its pins
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
+      if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       lappend loads [list $iterm $x $y]
     }
   }
   return $loads
 }
 
-proc clock_drivers {block} {
+proc clock_drivers {block pattern} {
   set drivers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       lappend drivers [list $inst GCLK]
@@ -61,7 +71,8 @@ proc clock_drivers {block} {
   return $drivers
 }
 
-proc repeat_clock_wires {} {
+proc repeat_clock_wires {{pattern *}} {
+  # drivers whose names match pattern
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$::clock_wire_um * $dbu}]
@@ -69,10 +80,12 @@ proc repeat_clock_wires {} {
 
   # tree buffers to their loads
   set moved 0
-  foreach item [clock_drivers $block] {
+  foreach item [clock_drivers $block $pattern] {
     lassign $item driver pin
     set net [[$driver findITerm $pin] getNet]
-    if {$net eq "NULL" || $pin ne "Y" || [string match *_root_buffer* [$driver getName]]} {
+    # An SRAM tap buffer and its repeaters stand where sram_clock.tcl put them.
+    if {$net eq "NULL" || $pin ne "Y" || [string match *_root_buffer* [$driver getName]]
+        || [string match sram_clock_tap_* [$driver getName]] || [string match sram_clock_repeater_* [$driver getName]]} {
       continue
     }
     set loads [clock_loads $net]
@@ -98,7 +111,7 @@ proc repeat_clock_wires {} {
   # far groups and long single wires
   set count 0
   set nets 0
-  foreach item [clock_drivers $block] {
+  foreach item [clock_drivers $block $pattern] {
     lassign $item driver pin
     set net [[$driver findITerm $pin] getNet]
     if {$net eq "NULL"} {

@@ -40,8 +40,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+source flow/cts/clock_wires.tcl
 source flow/cts/sram_clock.tcl
 hang_srams $sram_pins
+trim_sram_advance
+check_sram_advance
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -1,17 +1,24 @@
 # SRAM clock advance
 #
-# Each SRAM's clock pins get a BUFx4 of their own, fed from the ungated register tree of clk_core
-# at the deepest net that still clocks them at least sram_advance_ps ahead, at the fast corner, of
+# Each SRAM's clock pins get a BUFx16f of their own beside the macro, fed through a BUFx12 tap
+# buffer from the ungated register tree of clk_core at the deepest net that still clocks them at least sram_advance_ps ahead, at the fast corner, of
 # the registers that launch their inputs and capture their outputs (the macros' 55 ps hold
 # against a 31 ps flop clock-to-output). The arrivals are the early ones of the fast corner, read
 # from the timer after each change. Registers merely near a macro were clocked up to 200 ps
 # later at SS than those on its own paths, and the advance then cost the write side that much.
+#
+# The tap buffer stands beside the tree net's driver, so that the tree net carries one input pin
+# and no long wire. On signoff-3 two macros' BUFx4 buffers hung straight on a top net of the
+# register tree (clkbuf_1_1_0_clk_core_regs) by wires of 106 and 113 um, and every register under
+# that net was launched 72 ps late (239 ps of slew at SS at the next buffer's input).
 
 set sram_advance_ps 45
 set sram_target_ps 55
 set sram_window_ps 25
 set sram_radius_um 60
-set sram_buffer BUFx4_ASAP7_75t_L
+set sram_buffer BUFx16f_ASAP7_75t_L
+set sram_tap_buffer BUFx12_ASAP7_75t_L
+set sram_repeater_um 80
 
 proc clock_arrival_min {pin_name} {
   set pin [get_pins $pin_name]
@@ -127,10 +134,50 @@ proc own_register_arrival {macro} {
   return [list [expr {$count ? $sum / $count : 0.0}] $count]
 }
 
+proc sram_tap_wire {index tap buffer} {
+  # the wire from a tap buffer to its SRAM clock buffer, with a BUFx12 every sram_repeater_um,
+  # built again after each move of the tap
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::sram_tap_buffer]
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp "^sram_clock_repeater_${index}_\[0-9\]+\$" [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set driver_net [[$tap findITerm Y] getNet]
+  lassign [$tap getLocation] tx ty
+  lassign [$buffer getLocation] bx by
+  set distance [expr {abs($bx - $tx) + abs($by - $ty)}]
+  set steps [expr {max(1, int(ceil($distance / double($::sram_repeater_um * $dbu))))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set repeater [odb::dbInst_create $block $master sram_clock_repeater_${index}_$step]
+    set net [odb::dbNet_create $block sram_clock_repeater_${index}_${step}_net]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $driver_net
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr {int($tx + ($bx - $tx) * $step / double($steps))}] \
+      [expr {int($ty + ($by - $ty) * $step / double($steps))}]
+    $repeater setPlacementStatus PLACED
+    set driver_net $net
+  }
+  $input connect $driver_net
+  return [expr {$steps - 1}]
+}
+
 proc hang_srams {sram_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::sram_buffer]
+  set tap_master [[ord::get_db] findMaster $::sram_tap_buffer]
   set radius [expr {int($::sram_radius_um * $dbu)}]
 
   # clock pins by macro
@@ -159,16 +206,22 @@ proc hang_srams {sram_pins} {
     }
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
+    set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
+    set tap_net [odb::dbNet_create $block "sram_clock_tap_net_$index"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $tap setLocation $px $py
+    $tap setPlacementStatus PLACED
     lappend macros [dict create name $name pin "$name/[[[lindex $iterms 0] getMTerm] getName]" \
-      buffer $buffer x $px y $py local $local count $count target [expr {$local - $::sram_target_ps}] \
+      index $index buffer $buffer tap $tap x $px y $py local $local count $count target [expr {$local - $::sram_target_ps}] \
       correction 0.0 done 0]
     incr index
   }
 
   # Rounds: each macro takes the latest ungated tree net whose estimated arrival at the macro
   # meets its target, no more than sram_window_ps early, since every picosecond of advance is
-  # taken from the write paths into the macro, then one parasitic estimate times them all. The buffer and its input
-  # wire are guessed at 20 ps and 0.35 ps a micron, and a macro that misses its target is
+  # taken from the write paths into the macro, then one parasitic estimate times them all. The two
+  # buffers and the wire between them are guessed at 35 ps and 0.35 ps a micron, and a macro that misses its target is
   # corrected by the miss for the next round.
   set nets [tree_nets $block]
   for {set round 1} {$round <= 8} {incr round} {
@@ -184,13 +237,13 @@ proc hang_srams {sram_pins} {
       foreach item $nets {
         lassign $item net arrival x y
         set distance [expr {(abs($x - [dict get $macro x]) + abs($y - [dict get $macro y])) / double($dbu)}]
-        set estimate [expr {$arrival + 20.0 + 0.35 * $distance + [dict get $macro correction]}]
+        set estimate [expr {$arrival + 35.0 + 0.35 * $distance + [dict get $macro correction]}]
         if {$estimate <= [dict get $macro target] && $estimate > $best_estimate} {
-          set best $net
+          set best $item
           set best_estimate $estimate
         }
         if {$estimate < $earliest_estimate} {
-          set earliest $net
+          set earliest $item
           set earliest_estimate $estimate
         }
       }
@@ -200,11 +253,14 @@ proc hang_srams {sram_pins} {
         puts "SRAM clock: no tree net meets [dict get $macro name]'s corrected target, the earliest is taken"
         set best $earliest
       }
-      set input [[dict get $macro buffer] findITerm A]
+      lassign $best net arrival x y
+      set input [[dict get $macro tap] findITerm A]
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
-      $input connect $best
+      $input connect $net
+      [dict get $macro tap] setLocation $x $y
+      sram_tap_wire [dict get $macro index] [dict get $macro tap] [dict get $macro buffer]
       incr open
     }
     if {$open == 0} {
@@ -218,7 +274,8 @@ proc hang_srams {sram_pins} {
       set target [dict get $macro target]
       set advance [expr {[dict get $macro local] - $reached}]
       if {$advance >= $::sram_advance_ps && (![dict exists $macro fallback] || $advance < [dict get $macro fallback_advance])} {
-        dict set macro fallback [[[dict get $macro buffer] findITerm A] getNet]
+        dict set macro fallback [[[dict get $macro tap] findITerm A] getNet]
+        dict set macro fallback_location [[dict get $macro tap] getLocation]
         dict set macro fallback_advance $advance
       }
       # From the fifth round on, any net ahead of the target is taken, so that a macro swinging
@@ -244,9 +301,11 @@ proc hang_srams {sram_pins} {
   foreach macro $macros {
     set advance [expr {[dict get $macro local] - [dict get $macro reached]}]
     if {$advance < $::sram_advance_ps && [dict exists $macro fallback]} {
-      set input [[dict get $macro buffer] findITerm A]
+      set input [[dict get $macro tap] findITerm A]
       $input disconnect
       $input connect [dict get $macro fallback]
+      [dict get $macro tap] setLocation {*}[dict get $macro fallback_location]
+      sram_tap_wire [dict get $macro index] [dict get $macro tap] [dict get $macro buffer]
       incr moved
     }
     lappend updated $macro
@@ -261,13 +320,112 @@ proc hang_srams {sram_pins} {
     }
     set macros $updated
   }
-  foreach macro $macros {
-    set net [[[dict get $macro buffer] findITerm A] getNet]
-    set advance [expr {[dict get $macro local] - [dict get $macro reached]}]
+  set ::sram_macros $macros
+}
+
+proc check_sram_advance {} {
+  # after the tap wires have their repeaters: each macro at least sram_advance_ps ahead
+  foreach macro $::sram_macros {
+    set net [[[dict get $macro tap] findITerm A] getNet]
+    set reached [clock_arrival_min [dict get $macro pin]]
+    set advance [expr {[dict get $macro local] - $reached}]
     puts [format "SRAM clock %-48s registers %6.1f ps (%d), macro %6.1f ps, advance %5.1f ps, from %s" \
-      [dict get $macro name] [dict get $macro local] [dict get $macro count] [dict get $macro reached] $advance [$net getName]]
+      [dict get $macro name] [dict get $macro local] [dict get $macro count] $reached $advance [$net getName]]
     if {$advance < $::sram_advance_ps} {
       error "SRAM clock: [dict get $macro name] is only $advance ps ahead of its registers"
     }
   }
+}
+
+# Delay stages for excess advance
+# Tree nets come in steps of 30 ps and more near the top of the tree, and cts-4 left five macros
+# 80 to 118 ps ahead of their own registers at FF, about twice that at SS, where the worst setup
+# endpoints were their address and write-data pins, and their read data took most of the hold
+# buffers. Each macro whose advance at FF exceeds sram_target_ps gets a BUFx4 delay stage beside
+# its clock buffer for every sram_stage_ps of excess, so that it keeps at least the target.
+set sram_stage_ps 20
+set sram_stage_buffer BUFx4_ASAP7_75t_L
+
+proc trim_sram_advance {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sram_pins {}
+  set count 0
+  # stage names continue from those of an earlier stage
+  set ::sram_delay_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^sram_clock_delay_([0-9]+)$} [$inst getName] -> index]} {
+      set ::sram_delay_count [expr {max($::sram_delay_count, $index)}]
+    }
+  }
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$buffer getName]]} {
+      continue
+    }
+    # through the delay stages of an earlier stage to the macro's clock pins
+    set pins {}
+    set iterms {}
+    set macro ""
+    set net [[$buffer findITerm Y] getNet]
+    while {$macro eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+          set macro [[$iterm getInst] getName]
+          lappend pins [sta_pin $iterm]
+          lappend iterms $iterm
+        } elseif {[string match sram_clock_delay_* [[$iterm getInst] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$macro eq ""} {
+        if {$next eq ""} {
+          error "SRAM advance: no macro behind [$buffer getName]"
+        }
+        set net $next
+      }
+    }
+    set pin_name "$macro/[lindex [split [get_full_name [lindex $pins 0]] /] end]"
+    lassign [own_register_arrival $macro] local count_registers
+    set advance [expr {$local - [clock_arrival_min $pin_name]}]
+    set stages [expr {max(0, int(($advance - $::sram_target_ps) / $::sram_stage_ps))}]
+    lassign [$buffer getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set name sram_clock_delay_[incr ::sram_delay_count]
+      set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      insert_buffer -buffer_cell $::sram_stage_buffer -net $net -load_pins $pins -location $location \
+        -buffer_name $name -net_name ${name}_net
+      # With one load pin the tool names the buffer and its net itself (RSZ-0069), so the new
+      # driver of the macro's pin gets the stage's name, by which later stages find it.
+      set new_net [[lindex $iterms 0] getNet]
+      set stage_inst ""
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set stage_inst [$iterm getInst]
+        }
+      }
+      if {$stage_inst eq "" || [[$stage_inst getMaster] getName] ne $::sram_stage_buffer} {
+        error "SRAM advance: delay stage $name was not inserted"
+      }
+      if {[$stage_inst getName] ne $name} {
+        $stage_inst rename $name
+      }
+      $new_net setSigType CLOCK
+      incr count
+    }
+    lappend sram_pins $pin_name
+    puts [format "SRAM advance %-48s %6.1f ps at FF, %d delay stages" $macro $advance $stages]
+  }
+  estimate_parasitics -placement
+  foreach pin_name $sram_pins {
+    set macro [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    lassign [own_register_arrival $macro] local count_registers
+    puts [format "SRAM advance %-48s %6.1f ps at FF after the delay stages" $macro \
+      [expr {$local - [clock_arrival_min $pin_name]}]]
+  }
+  puts "SRAM advance: $count delay stages"
 }

@@ -33,6 +33,8 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # register trees on clk_core and clk_ring
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+source flow/cts/gate_trees.tcl
+collapse_gate_trees
 
 # root buffers at the clock pins
 # The ports are driven like any input (BUFx2), and their nets ran from the west edge to the

@@ -60,10 +60,11 @@ foreach net [$block getNets] {
 }
 
 # SRAM clock buffers
-# At the tree stage (cts-4) the SRAM clock pins were the worst of the tree: 241 ps at SS on the
-# input of a BUFx4 at the end of a long tap wire, 164 ps at its output, and each macro clocked
-# at least 145 ps before its registers at SS. The buffers become BUFx16f, and the long tap wires
-# get repeaters like any other clock wire, which also takes some of the advance back.
+# At the tree stage of cts-4 the SRAM clock pins were the worst of the tree: 241 ps at SS on the
+# input of a BUFx4 at the end of a long tap wire. The tree stage now builds them as BUFx16f
+# behind a tap buffer with repeaters; on a tree built before that, they become BUFx16f here.
+# The clock-wire pass runs on the SRAM clock nets alone: on route-3, run on the whole tree, it
+# moved ten buffers of the routed tree.
 set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[string match sram_clock_buffer_* [$inst getName]]} {
@@ -71,51 +72,15 @@ foreach inst [$block getInsts] {
   }
 }
 source flow/cts/clock_wires.tcl
-repeat_clock_wires
+repeat_clock_wires sram_clock_*
 
-# SRAM advance
-# cts-4 left five macros 80 to 118 ps ahead of their own registers at FF, about twice that at
-# SS, where the worst setup endpoints were their address and write-data pins. Each macro whose
-# advance exceeds the tree stage's 55 ps target gets BUFx4 delay stages behind its clock buffer,
-# one for every 20 ps of excess, so that it keeps at least the target.
+# SRAM advance on the routed clock wires
+# The tree stage trims each macro's advance on estimated wires. Routed wires move the arrivals
+# (this stage read 8.1 to 134.8 ps at FF on route-3), so a macro still more than the target
+# ahead at FF gets further delay stages here, by the same procedure.
 source flow/cts/sram_clock.tcl
-set sram_stage_ps 20
-set sram_pins {}
 estimate_parasitics -placement
-foreach buffer [$block getInsts] {
-  if {![string match sram_clock_buffer_* [$buffer getName]]} {
-    continue
-  }
-  set pins {}
-  set macro ""
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set macro [[$iterm getInst] getName]
-      lappend pins [sta_pin $iterm]
-    }
-  }
-  set pin_name "$macro/[lindex [split [get_full_name [lindex $pins 0]] /] end]"
-  lassign [own_register_arrival $macro] local count
-  set advance [expr {$local - [clock_arrival_min $pin_name]}]
-  set stages [expr {max(0, int(($advance - $sram_target_ps) / $sram_stage_ps))}]
-  lassign [$buffer getLocation] x y
-  set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set name sram_clock_delay_[incr sram_delay_count]
-    set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-    insert_buffer -buffer_cell $sram_buffer -net $net -load_pins $pins -location $location \
-      -buffer_name $name -net_name ${name}_net
-  }
-  lappend sram_pins $pin_name
-  puts [format "SRAM advance %-48s %6.1f ps at FF, %d delay stages" $macro $advance $stages]
-}
-estimate_parasitics -placement
-foreach pin_name $sram_pins {
-  set macro [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  lassign [own_register_arrival $macro] local count
-  puts [format "SRAM advance %-48s %6.1f ps at FF after the delay stages" $macro \
-    [expr {$local - [clock_arrival_min $pin_name]}]]
-}
+trim_sram_advance
 
 # Extraction writes a net whose driver has moved off its wires with an empty *CONN section,
 # which the SPEF reader rejects, so the nets of moved and new cells lose their wires here.
