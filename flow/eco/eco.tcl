@@ -63,8 +63,10 @@ foreach net [$block getNets] {
 # At the tree stage of cts-4 the SRAM clock pins were the worst of the tree: 241 ps at SS on the
 # input of a BUFx4 at the end of a long tap wire. The tree stage now builds them as BUFx16f
 # behind a tap buffer with repeaters; on a tree built before that, they become BUFx16f here.
-# The clock-wire pass runs on the SRAM clock nets alone: on route-3, run on the whole tree, it
-# moved ten buffers of the routed tree.
+# The clock-wire pass runs on the SRAM clock nets alone. On route-3 (eco-2), run on the whole
+# tree, it moved ten buffers of the routed tree and put repeaters on the old SRAM taps of the
+# top nets, and clkbuf_1_0_0_clk_core then took 113.5 ps at FF: the gated tree came out about
+# 100 ps later than the register tree, and hold at FF went from -54.5 to -102.5 ps.
 set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[string match sram_clock_buffer_* [$inst getName]]} {
@@ -73,14 +75,6 @@ foreach inst [$block getInsts] {
 }
 source flow/cts/clock_wires.tcl
 repeat_clock_wires sram_clock_*
-
-# SRAM advance on the routed clock wires
-# The tree stage trims each macro's advance on estimated wires. Routed wires move the arrivals
-# (this stage read 8.1 to 134.8 ps at FF on route-3), so a macro still more than the target
-# ahead at FF gets further delay stages here, by the same procedure.
-source flow/cts/sram_clock.tcl
-estimate_parasitics -placement
-trim_sram_advance
 
 # Extraction writes a net whose driver has moved off its wires with an empty *CONN section,
 # which the SPEF reader rejects, so the nets of moved and new cells lose their wires here.
@@ -101,6 +95,14 @@ extract_routing $pnr/6_eco_before.spef
 set before [slack_figures]
 set electrical_before [electrical_misses]
 puts "before: $before, electrical misses $electrical_before"
+
+# SRAM advance on the routed clock wires
+# The tree stage trims each macro's advance on estimated wires, and routed wires move the
+# arrivals, so a macro still more than the target ahead at FF on the extracted parasitics gets
+# further delay stages here, by the same procedure (the stages' own nets are timed without
+# wires until the second extraction).
+source flow/cts/sram_clock.tcl
+trim_sram_advance 0
 
 # Changed nets lose their SPEF values and are timed without wires until the new extraction,
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.
@@ -163,6 +165,8 @@ foreach net [$block getNets] {
   }
 }
 puts "wires taken off $cleared nets"
+# the route stage's layer adjustment, which eco-2 routed without
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
 
 set drt_start [clock seconds]
