@@ -346,8 +346,7 @@ proc check_sram_advance {} {
 set sram_stage_ps 20
 set sram_stage_buffer BUFx4_ASAP7_75t_L
 
-proc trim_sram_advance {{estimate 1}} {
-  # estimate: 1 to time on placement estimates, 0 to keep the parasitics already read
+proc trim_sram_advance {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set sram_pins {}
@@ -421,9 +420,7 @@ proc trim_sram_advance {{estimate 1}} {
     lappend sram_pins $pin_name
     puts [format "SRAM advance %-48s %6.1f ps at FF, %d delay stages" $macro $advance $stages]
   }
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   foreach pin_name $sram_pins {
     set macro [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     lassign [own_register_arrival $macro] local count_registers

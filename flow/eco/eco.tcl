@@ -99,10 +99,15 @@ puts "before: $before, electrical misses $electrical_before"
 # SRAM advance on the routed clock wires
 # The tree stage trims each macro's advance on estimated wires, and routed wires move the
 # arrivals, so a macro still more than the target ahead at FF on the extracted parasitics gets
-# further delay stages here, by the same procedure (the stages' own nets are timed without
+# further delay stages here, by the same procedure. The procedure measures before it inserts,
+# on the parasitics in force, and then estimates all nets from placement for its closing
+# figures, so the extraction is read again after it (the stages' own nets are timed without
 # wires until the second extraction).
 source flow/cts/sram_clock.tcl
-trim_sram_advance 0
+trim_sram_advance
+foreach corner {ss ff} {
+  read_spef -corner $corner $pnr/6_eco_before.spef
+}
 
 # Changed nets lose their SPEF values and are timed without wires until the new extraction,
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.
