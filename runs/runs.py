@@ -48,6 +48,16 @@ RUNS = [
     ("signoff-3", "2c98a6f", "fill, GDS, make signoff FINAL_FROM=6_route in func and shift (route-3, without the ECO)",
      "132,170", "41,326", "-314.2", "-158", "-77.9 ps at FF, -95.2 ps at SS", "0", "pass (kit deck, 154 of 768 windows)",
      "2026-12-24-clock-wires"),
+    ("eco-2", "70229d6", "electrical and hold ECO on route-3, every net routed again", "4,249 added", "not written",
+     "-328.3 (extracted, after; -244.7 before)", "-234.3", "-102.5 ps at FF, -103.7 ps at SS (after)", "-",
+     "0 router violations", "2026-12-25-sram-taps"),
+    ("cts-5", "bb09d51 (gate trees left out)", "clock tree with isolated SRAM taps and delay stages", "not counted",
+     "40,739", "-61.2", "-1.6", "-20.4 ps (SS and FF, estimated wires)", "0 (global route only: -112.0 ps, -17.7 ns)",
+     "not run", "2026-12-25-sram-taps"),
+    ("cts-6", "bb09d51", "clock tree with gate trees of one buffer", "not counted", "39,551", "-61.0", "-1.5",
+     "-4.2 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-25-sram-taps"),
+    ("route-4", "bb09d51", "global and detailed route", "not counted", "39,551", "-83.7 (global route)", "-15.5",
+     "-29.5 ps (global route)", "0", "running", "2026-12-25-sram-taps"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
