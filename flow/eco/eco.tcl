@@ -113,6 +113,17 @@ foreach corner {ss ff} {
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.
 repair_design -verbose
 
+# setup on the extracted parasitics, bounded as at the tree stage
+# Routing moved the worst setup path from -61.0 ps at the tree stage to -83.7 ps at global route
+# on route-4, most of it on long data wires that only the routed database shows. Repair here
+# resizes and buffers with those wires in force; hold repair follows, since setup repair can
+# shorten paths.
+set setup_start [clock seconds]
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0 -max_iterations 200 -verbose
+set setup_seconds [expr {[clock seconds] - $setup_start}]
+set repaired [slack_figures]
+puts "after setup repair: $repaired"
+
 # hold at both corners, with BUFx2 alone as at the tree stage
 set hold_barred {}
 foreach cell [get_lib_cells -quiet {*/BUF* */INV* */HB*}] {
@@ -212,6 +223,7 @@ puts $figures "  \"cells_resized\": [expr {[llength $changed] - $new_cells}],"
 puts $figures "  \"nets_rerouted\": $cleared,"
 puts $figures "  \"router_violations\": $router_violations,"
 puts $figures "  \"unrouted_nets\": $unrouted,"
+puts $figures "  \"setup_repair_seconds\": $setup_seconds,"
 puts $figures "  \"hold_repair_seconds\": $hold_seconds,"
 puts $figures "  \"detailed_route_seconds\": $drt_seconds,"
 puts $figures "  \"seconds\": [expr {[clock seconds] - $start}],"
