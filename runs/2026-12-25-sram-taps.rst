@@ -150,11 +150,107 @@ stage's layer adjustment of 0.25. The ECO now runs the clock-wire pass on the SR
 alone (which stand isolated from the tree since bb09d51), sets the adjustment, and trims the
 SRAM advance on the first extraction. eco-2's database was not signed.
 
+route-4 and signoff-4
+---------------------
+
+route-4 (``make route`` on cts-6, 12 threads) took 55 minutes, 50 of them in detailed routing
+(30.0 GB), with no global-route overflow and no router violation. route-3 on cts-4 had taken 89.
+
+signoff-4 is ``make signoff FINAL_FROM=6_route SIGNOFF_ARGS=--record`` on route-4, without the
+ECO stage, from a checkout of b9faaaf (whose flow up to the route stage is that of bb09d51).
+Its figures are in the README and in ``runs/signoff.csv``; against signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3 (route-3)
+     - signoff-4 (route-4)
+   * - Setup WNS, TNS at SS
+     - -314.2 ps, -158 ns, 2,384 endpoints
+     - -137.6 ps, -45.6 ns, 1,159 endpoints
+   * - Hold WNS at FF, at SS
+     - -77.9 ps (2,069), -95.2 ps (1,343)
+     - -30.6 ps (1,407), -41.4 ps (420)
+   * - ``clk_core`` registers at SS, min, mean, max (our clock report)
+     - 498.6, 545.0, 653.6 ps (spread 155.0)
+     - 440.5, 474.4, 548.8 ps (spread 108.4)
+   * - SRAM advance at FF, least (our clock report)
+     - 45.0 ps
+     - 26.7 ps (``plane[0].ingress.staging_odd``), mean 71.7 ps
+   * - Clock-pin slew at TT, worst tree pin at TT (our slew report)
+     - 82.9 ps, 330.7 ps
+     - 42.9 ps, 104.1 ps (``clkbuf_leaf_183_clk_core_regs/A``)
+   * - Signal slew at SS, capacitance
+     - 2,012 pins, 8 outputs
+     - 1,824 pins, 2 outputs
+   * - Static IR drop, VDD and VSS
+     - 1.38%, 1.42%
+     - 1.37%, 1.41%
+
+The worst setup endpoints at SS are the completion unit's (``holder_check_epoch``,
+``check_imm_flag``, 256 ``pending`` bits at -130.0 ps, 244 ``waiting`` bits), the context unit's
+``ev_drop`` flags and the write masters' ``wdata`` and ``w_port_gate`` enables. The hold misses
+at FF are the plane inputs into ``port_data`` (886 endpoints, -30.6 ps at worst), whose
+registers at the west edge are clocked after the mean arrival that the ports' 0 ps minimum delay
+counts from. One macro's advance shrank from 50.6 ps in cts-6's estimate to 26.7 ps on the
+routed wires; its tap hangs on ``clknet_1_0_0_clk_core``, a level-1 net of the tree.
+
+handoff-2 is ``make handoff`` on signoff-4's final database (15 minutes at two jobs); its
+Liberty figures are in the integration notes.
+
+A copy of the new ECO stage up to its second route ran on route-4 (4 threads, 14 minutes, 5.2
+GB), with the figures in the commit that added its setup repair: extracted before the stage,
+setup -137.6 ps and hold -33.5 ps at FF; after repair_design, setup repair and hold repair,
+setup -54.6 ps (TNS -0.26 ns) with the repaired nets still unwired, and 362 hold buffers. The
+stage's second route has not run on route-4.
+
+cts-7: the nearest tap within the window
+-----------------------------------------
+
+The hang takes, for each macro, the latest tree net whose estimate meets the target. A variant
+took, among the nets within the 25 ps window, the nearest one, so that less tap wire stands
+between estimate and route (11 lines in ``hang_srams``; not committed). Both tree databases
+were routed globally by a session of ours (the route stage's settings, 2 threads) and each
+macro's advance at FF read on the global-route wires. The proxy holds: cts-6's
+``plane[0].ingress.staging_odd`` reads 24.3 ps there and 26.7 ps in signoff-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-6 (kept)
+     - cts-7 (nearest tap)
+   * - Tree stage: setup WNS, TNS; hold; hold buffers
+     - -61.0 ps, -1.5 ns; -4.2 ps; 6,444
+     - -72.2 ps, -2.6 ns; -5.4 ps; 6,174
+   * - Global route: setup WNS, TNS; hold
+     - -83.7 ps, -15.5 ns; -29.5 ps
+     - -96.0 ps, -22.0 ns; -23.9 ps
+   * - SRAM advance at FF on global-route wires, least and most
+     - 24.3 ps (``plane[0].ingress.staging_odd``), 80.0 ps
+     - 61.2 ps, 82.4 ps
+
+cts-7 keeps every macro over 45 ps on global-route wires, and reads 12.3 ps worse in setup at
+global route (TNS 6.6 ns more). Its mean advance is higher, which costs the write side of the
+macros; which paths took the loss was not traced. It is left for the next pass, where the ECO's
+setup repair can be weighed against it.
+
 What remains
 ------------
 
-- The ECO has no setup repair, and the new ECO has not run.
+- The new ECO stage (setup repair, SRAM trim on the extraction, clock-wire pass on the SRAM
+  nets alone) has not run to its end.
+- ``plane[0].ingress.staging_odd`` is 26.7 ps ahead at FF on route-4, under the 45 ps that our
+  clock report asks for; cts-7 is the candidate fix.
+- Synthesis recodes the ack trackers' ``update_slot`` as a one-hot state (Yosys ``fsm``), which
+  leaves 20 netlist registers without an RTL partner and their neighbours unproved in the RTL
+  check. A synthesis with ``-nofsm`` (run here into a scratch folder, 132,744 cells, 35,490 um2)
+  keeps ``update_slot`` at its three RTL bits. It changes every stage after synthesis and is not
+  yet in the flow.
 - The port-register window at SS (67.5 ps on cts-6's estimate) comes from the west-edge port
   registers behind repeated level-6 wires of the register tree.
-- 19 leaf-buffer inputs under one level-7 net of the register tree are at 72.3 ps at TT in our
-  slew report (sign-off judges clock pins, 42.4 ps here).
+- 37 tree pins are over 60 ps at TT in our slew report on route-4, the worst the inputs of
+  ``clkbuf_leaf_175`` to ``_186_clk_core_regs`` (104.1 ps), all on one level-7 net of the register
+  tree; the tree-stage estimate had them at 72.3 ps. Sign-off judges the clock pins (42.9 ps at
+  TT). The clock-wire pass has no bound on a net's load yet.

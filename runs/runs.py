@@ -57,7 +57,10 @@ RUNS = [
     ("cts-6", "bb09d51", "clock tree with gate trees of one buffer", "not counted", "39,551", "-61.0", "-1.5",
      "-4.2 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-25-sram-taps"),
     ("route-4", "bb09d51", "global and detailed route", "not counted", "39,551", "-83.7 (global route)", "-15.5",
-     "-29.5 ps (global route)", "0", "running", "2026-12-25-sram-taps"),
+     "-29.5 ps (global route)", "0", "0 router violations", "2026-12-25-sram-taps"),
+    ("cts-7", "301eb2c with the nearest tap in hang_srams (not committed)", "clock tree, SRAM tap nearest within the window",
+     "not counted", "39,529", "-72.2", "-2.6", "-5.4 ps (SS and FF, estimated wires)",
+     "0 (global route only: -96.0 ps, -22.0 ns)", "not run", "2026-12-25-sram-taps"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
