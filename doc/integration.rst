@@ -144,7 +144,7 @@ and time no path between them. In the ``shift`` mode both clocks run at 10 ns.
 The block's tree starts at its clock pins. The top must balance its own registers that talk to the
 block to the insertion delay of the block's registers (Figures, rows "insertion"). The timing
 models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
-Note that the tree is about 540 ps deep at SS, so a top balanced to a different figure, for example
+Note that the tree is about 475 ps deep at SS, so a top balanced to a different figure, for example
 to an abstract written before routing, will miss hold at the ports.
 
 Every port budget in the SDCs is counted from the mean clock arrival at the block's registers, not
@@ -310,10 +310,10 @@ Each copy must be balanced to its own insertion delay, and a mirrored copy has t
 Figures
 =======
 
-Every figure names its run and database. signoff-3 is the sign-off run of commit 2c98a6f's flow
-on the routed database without the ECO stage, signoff-1 that of commit f1186b1, and handoff-1 is
-``make handoff`` on signoff-1's final database. The views have not been written since signoff-1. Figures that rest on the typical-only
-SRAM views or on estimated wires are marked as estimates.
+Every figure names its run and database. signoff-4 is the sign-off run of the routed database
+route-4 without the ECO stage (the flow of commit bb09d51 up to the route stage, signed from a
+checkout of b9faaaf), and handoff-2 is ``make handoff`` on signoff-4's final database. Figures
+that rest on the typical-only SRAM views or on estimated wires are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -323,37 +323,39 @@ SRAM views or on estimated wires are marked as estimates.
      - Value
      - Run
    * - insertion, ``clk_core`` registers, mean (min to max)
-     - SS 545.0 ps (498.6 to 653.6), TT 416.7 (381.4 to 510.2), FF 344.3 (312.5 to 428.8)
-     - signoff-3, own clock report
+     - SS 474.4 ps (440.5 to 548.8), TT 360.8 (334.0 to 419.8), FF 296.3 (273.2 to 348.9)
+     - signoff-4, own clock report
    * - insertion, ``clk_ring`` registers, mean (min to max)
-     - SS 112.1 ps (109.4 to 114.4), TT 83.6 (81.2 to 85.7), FF 67.6 (65.3 to 69.7)
-     - signoff-3, own clock report
+     - SS 112.0 ps (108.5 to 114.9), TT 83.5 (80.8 to 86.1), FF 67.5 (65.2 to 69.9)
+     - signoff-4, own clock report
    * - model clock tree path, ``clk_core``, min and max
-     - SS 264.3 and 656.4 ps, TT 211.4 and 516.8, FF 179.8 and 438.1
-     - handoff-1, Liberty
+     - SS 312.2 and 591.1 ps, TT 240.0 and 440.8, FF 198.7 and 363.7
+     - handoff-2, Liberty
    * - model clock to output at the least load
-     - SS 179.3 to 849.1 ps, TT 126.6 to 634.4, FF 96.9 to 519.7
-     - handoff-1, Liberty
+     - SS 196.5 to 827.4 ps, TT 142.7 to 577.5, FF 111.6 to 439.0
+     - handoff-2, Liberty
    * - model hold at inputs, largest
-     - SS 541.5 ps, TT 425.2, FF 359.5 (``fence_req_data[48]``)
-     - handoff-1, Liberty
+     - SS 468.0 ps, TT 353.9, FF 293.6 (``pl2_tdata[233]``)
+     - handoff-2, Liberty
    * - port skew, port registers against the mean arrival
-     - up to 108.6 ps at SS, 93.5 at TT, 84.5 at FF, against 47.2 ps (233 of 6,237 port registers
+     - up to 71.9 ps at SS, 58.9 at TT, 51.2 at FF, against 47.2 ps (191 of 6,237 port registers
        over at SS)
-     - signoff-3
+     - signoff-4
    * - setup and hold inside the block
-     - setup at SS -314.2 ps, hold at FF -77.9 ps (estimate: typical-only SRAM views)
-     - signoff-3
+     - setup at SS -137.6 ps, hold at FF -30.6 ps, without the ECO stage (estimate: typical-only
+       SRAM views)
+     - signoff-4
    * - IR drop, block alone
-     - 1.38% VDD, 1.42% VSS on the grid described here, at the 258 source points per rail
+     - 1.37% VDD, 1.41% VSS on the grid described here, at the 258 source points per rail
        (estimate: SRAMs at 5 mW each)
-     - signoff-3
+     - signoff-4
    * - power at TT, sustained workload
-     - 207.6 mW (estimate: SRAMs at 5 mW each, typical-only views)
-     - signoff-3
+     - 200.1 mW (estimate: SRAMs at 5 mW each, typical-only views)
+     - signoff-4
    * - SRAM power assumed
      - 5 mW each, 14 macros
      - specification
 
-Note that the block is not signed off. Setup, hold, clock slew and port skew miss their limits at
-signoff-3, so every figure here will move with the closing run.
+Note that the block is not signed off. Setup, hold, port skew, the clock slew inside the tree
+and one SRAM's clock advance miss their limits at signoff-4, which was signed without the ECO
+stage, so every figure here will move with the closing run.

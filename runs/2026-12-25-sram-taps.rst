@@ -97,7 +97,7 @@ in the repository.
    * - Worst tree slew at TT (our report)
      - 82.6 ps at SRAM clock pins
      - 72.3 ps
-     - 72.3 ps at 19 leaf-buffer inputs under one level-7 net; clock pins 42.4 ps
+     - 72.3 ps on leaf-buffer inputs (19 pins over 60 ps); clock pins 42.4 ps
 
 Global route (``global_route`` as in the route stage, slack on global-route wires):
 
@@ -158,7 +158,8 @@ route-4 (``make route`` on cts-6, 12 threads) took 55 minutes, 50 of them in det
 
 signoff-4 is ``make signoff FINAL_FROM=6_route SIGNOFF_ARGS=--record`` on route-4, without the
 ECO stage, from a checkout of b9faaaf (whose flow up to the route stage is that of bb09d51).
-Its figures are in the README and in ``runs/signoff.csv``; against signoff-3:
+Its figures are in the README and in ``runs/signoff.csv`` (written by ``--record``); against
+signoff-3:
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +188,16 @@ Its figures are in the README and in ``runs/signoff.csv``; against signoff-3:
    * - Static IR drop, VDD and VSS
      - 1.38%, 1.42%
      - 1.37%, 1.41%
+   * - Port registers from the mean arrival at SS, TT, FF
+     - 108.6, 93.5, 84.5 ps
+     - 71.9 ps (191 over 47.2 ps), 58.9 ps (99), 51.2 ps (97)
+   * - Power at TT (estimate)
+     - 207.6 mW
+     - 200.1 mW
+   * - Verdict
+     - SIGNOFF FAIL (136 minutes)
+     - SIGNOFF OPEN (98 minutes): 24 checks pass; rtl, slack, clocks and electrical open under
+       their pending rows; our reports fail on the tree's slew and one SRAM's advance
 
 The worst setup endpoints at SS are the completion unit's (``holder_check_epoch``,
 ``check_imm_flag``, 256 ``pending`` bits at -130.0 ps, 244 ``waiting`` bits), the context unit's
@@ -251,6 +262,7 @@ What remains
 - The port-register window at SS (67.5 ps on cts-6's estimate) comes from the west-edge port
   registers behind repeated level-6 wires of the register tree.
 - 37 tree pins are over 60 ps at TT in our slew report on route-4, the worst the inputs of
-  ``clkbuf_leaf_175`` to ``_186_clk_core_regs`` (104.1 ps), all on one level-7 net of the register
-  tree; the tree-stage estimate had them at 72.3 ps. Sign-off judges the clock pins (42.9 ps at
+  eight leaf buffers on ``clknet_7_64__leaf_clk_core_regs`` (``clkbuf_leaf_175`` to ``_186``, 104.1 ps),
+  driven by one BUFx16f at level 7 of the register tree; in the tree-stage estimate 19
+  leaf-buffer inputs were over 60 ps, the worst at 72.3 ps. Sign-off judges the clock pins (42.9 ps at
   TT). The clock-wire pass has no bound on a net's load yet.

@@ -61,6 +61,9 @@ RUNS = [
     ("cts-7", "301eb2c with the nearest tap in hang_srams (not committed)", "clock tree, SRAM tap nearest within the window",
      "not counted", "39,529", "-72.2", "-2.6", "-5.4 ps (SS and FF, estimated wires)",
      "0 (global route only: -96.0 ps, -22.0 ns)", "not run", "2026-12-25-sram-taps"),
+    ("signoff-4", "bb09d51 (signed from b9faaaf)", "fill, GDS, make signoff FINAL_FROM=6_route in func and shift (route-4, without the ECO)",
+     "132,170", "39,551", "-137.6", "-45.6", "-30.6 ps at FF, -41.4 ps at SS", "0", "pass (kit deck, 154 of 768 windows)",
+     "2026-12-25-sram-taps"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
