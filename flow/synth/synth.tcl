@@ -58,7 +58,10 @@ opt_clean
 memory -nowiden
 
 # coarse, per module
-synth -top $top -noabc -run :fine
+# No FSM recoding: with it, each ack tracker's three-bit update_slot came out as eight one-hot
+# flops (update_slot[3] to [7] with no partner in the RTL), and the RTL proof left 112 registers
+# unproved around them (signoff-4). The handshake and ring-node states keep their RTL encoding too.
+synth -top $top -noabc -nofsm -run :fine
 synth -top $top -noabc -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
