@@ -42,7 +42,7 @@ $(PNR)/4_place.sha256: flow/place/place.tcl flow/scan/stitch.tcl $(SDC) $(DONT_U
 $(PNR)/5_1_tree.sha256: flow/cts/tree.tcl flow/cts/gate_trees.tcl flow/cts/clock_wires.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/4_place.sha256 FORCE
 	$(stamp)
 
-$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/sram_clock.tcl flow/cts/clock_wires.tcl flow/scan/stitch.tcl flow/scan/reorder.tcl \
+$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/gate_trees.tcl flow/cts/sram_clock.tcl flow/cts/clock_wires.tcl flow/scan/stitch.tcl flow/scan/reorder.tcl \
                      $(PNR)/5_1_tree.sha256 FORCE
 	$(stamp)
 

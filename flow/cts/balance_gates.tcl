@@ -8,6 +8,7 @@
 # the late ones of the slow corner, against the median of all clk_core registers.
 
 source flow/scan/stitch.tcl
+source flow/cts/gate_trees.tcl
 
 set gate_tolerance_ps 12
 set gate_step_ps 24
@@ -15,25 +16,8 @@ set gate_buffer BUFx4_ASAP7_75t_L
 
 proc gate_sinks {gate} {
   # register clock pins behind a gate, through the buffers of its tree
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend pins "[$inst getName]/CLK"
-      } elseif {[string match BUF* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $pins
+  lassign [clock_subtree [[$gate findITerm GCLK] getNet]] sinks buffers other
+  return [lmap iterm $sinks {string cat [[$iterm getInst] getName] /CLK}]
 }
 
 proc late_arrival {pin_name} {

@@ -11,6 +11,34 @@
 
 set gate_tree_max_sinks 32
 
+proc clock_subtree {net} {
+  # register clock pins, buffers and other loads below a clock net, through its buffers
+  set buffers {}
+  set sinks {}
+  set other 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend sinks $iterm
+      } elseif {[string match BUF* $master]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        incr other
+      }
+    }
+  }
+  return [list $sinks $buffers $other]
+}
+
 proc collapse_gate_trees {} {
   set block [ord::get_db_block]
   set collapsed 0
@@ -37,29 +65,7 @@ proc collapse_gate_trees {} {
       continue
     }
     # the buffers and register clock pins below the first buffer
-    set buffers {}
-    set sinks {}
-    set other 0
-    set nets [list [[$first findITerm Y] getNet]]
-    while {[llength $nets]} {
-      set current [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-          lappend sinks $iterm
-        } elseif {[string match BUF* $master]} {
-          lappend buffers $inst
-          lappend nets [[$inst findITerm Y] getNet]
-        } else {
-          incr other
-        }
-      }
-    }
+    lassign [clock_subtree [[$first findITerm Y] getNet]] sinks buffers other
     if {[llength $buffers] == 0 || $other > 0 || [llength $sinks] > $::gate_tree_max_sinks} {
       continue
     }
