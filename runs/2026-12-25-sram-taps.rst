@@ -257,8 +257,8 @@ What remains
 - Synthesis recodes the ack trackers' ``update_slot`` as a one-hot state (Yosys ``fsm``), which
   leaves 20 netlist registers without an RTL partner and their neighbours unproved in the RTL
   check. A synthesis with ``-nofsm`` (run here into a scratch folder, 132,744 cells, 35,490 um2)
-  keeps ``update_slot`` at its three RTL bits. It changes every stage after synthesis and is not
-  yet in the flow.
+  keeps ``update_slot`` at its three RTL bits. The flow synthesizes so since 88f148c; no stage
+  after synthesis has run on it.
 - The port-register window at SS (67.5 ps on cts-6's estimate) comes from the west-edge port
   registers behind repeated level-6 wires of the register tree.
 - 37 tree pins are over 60 ps at TT in our slew report on route-4, the worst the inputs of

@@ -121,8 +121,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from sign
 - Inside the clock tree, the eight leaf-buffer inputs of one net reach 104.1 ps at TT (clock pins
   42.9 ps); the clock-wire pass does not yet bound a net's load.
 - The RTL proof leaves 112 registers unproved, whose fan-in holds 28 unpaired registers.
-  Synthesis recodes each ack tracker's `update_slot` as a one-hot state; a synthesis with
-  `-nofsm` keeps its three bits and is not yet in the flow.
+  Synthesis recoded each ack tracker's `update_slot` as a one-hot state. Since 88f148c it runs
+  with `-nofsm`, which keeps the three bits; no stage after synthesis has run on it yet, so
+  signoff-4's figures are those of the recoding flow.
 - The block is 132,170 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
   the size check's margin of 1.5 times holds. The four plane ingress units are 59,000 of it.
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
