@@ -50,7 +50,7 @@ to the route stage, extracted parasitics, without the ECO stage) unless another 
 | Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 71.9 ps at SS (191 of 6,237 port registers over), 58.9 ps at TT, 51.2 ps at FF (signoff-3: 108.6 ps at SS) | signoff-4 |
 | Clock insertion, `clk_core` registers at SS | (reported) | 440.5 to 548.8 ps, mean 474.4 ps, spread 108.4 ps (signoff-3: spread 155.0 ps) | signoff-4 (`reports`) |
 | SRAM clock advance at FF | at least 45 ps | 26.7 ps at `plane[0].ingress.staging_odd` (mean 71.7 ps), under the bar | signoff-4 (`reports`) |
-| CI | 20 minutes | 882 s from a clean clone of 301eb2c, run by hand while signoff-4 ran beside it (12 steps pass) | `.ci/run`, 301eb2c |
+| CI | 20 minutes | 1,300 s from a clean clone of 88f148c (12 steps pass), run by hand beside the ECO's detailed route; 882 s on 301eb2c beside signoff-4. No run on a quiet machine this pass | `.ci/run`, 88f148c |
 
 Figures name their run in [runs/](runs/README.rst).
 
