@@ -216,6 +216,22 @@ setup -137.6 ps and hold -33.5 ps at FF; after repair_design, setup repair and h
 setup -54.6 ps (TNS -0.26 ns) with the repaired nets still unwired, and 362 hold buffers. The
 stage's second route has not run on route-4.
 
+eco-3: the new ECO on route-4
+-----------------------------
+
+``make eco`` on route-4 (flow of 301eb2c, 12 threads, 83 minutes, 60 of them in detailed
+routing beside other runs, 32.3 GB) routed every net again with no router violation and no
+unrouted net. Extracted, before and after::
+
+    before: setup_wns_ss_ps -137.6 setup_tns_ss_ps -45438.5 hold_wns_ss_ps -43.9 hold_wns_ff_ps -33.5
+    after:  setup_wns_ss_ps -224.5 setup_tns_ss_ps -23963.2 hold_wns_ss_ps -11.7 hold_tns_ss_ps -22.5
+            hold_wns_ff_ps -13.8 hold_tns_ff_ps -501.9, electrical misses 1840 -> 741
+
+Hold and TNS fell, but the worst setup endpoint got worse: ``plane[2].ingress.send_upper_ones[1]``
+at -224.5 ps, then ``send_upper[10]`` at -135.7 ps and ``plane[1].ingress.eg_w_data[246]`` at
+-120.1 ps. The setup repair saw -54.6 ps with its own nets unwired; the path to that endpoint has
+not been read. eco-3's database is not signed.
+
 cts-7: the nearest tap within the window
 -----------------------------------------
 

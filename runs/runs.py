@@ -64,6 +64,9 @@ RUNS = [
     ("signoff-4", "bb09d51 (signed from b9faaaf)", "fill, GDS, make signoff FINAL_FROM=6_route in func and shift (route-4, without the ECO)",
      "132,170", "39,551", "-137.6", "-45.6", "-30.6 ps at FF, -41.4 ps at SS", "0", "pass (kit deck, 154 of 768 windows)",
      "2026-12-25-sram-taps"),
+    ("eco-3", "301eb2c", "ECO with setup repair on route-4, every net routed again", "5,441 added", "not written",
+     "-224.5 (extracted, after; -137.6 before)", "-24.0", "-13.8 ps at FF, -11.7 ps at SS (after)", "-",
+     "0 router violations", "2026-12-25-sram-taps"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

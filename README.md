@@ -105,9 +105,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from sign
 - Setup at SS is -137.6 ps (TNS -45.6 ns). The worst endpoints are the completion unit's
   (`holder_check_epoch`, `check_imm_flag` from `context_lookup.adm_imm_flag`, 256 `pending` and 244
   `waiting` bits), the context unit's `ev_drop` flags and the write masters' `wdata` and gate
-  enables. The ECO stage now repairs setup on the extracted parasitics: a copy of it up to its
-  second route on route-4 reached -54.6 ps with the repaired nets not yet routed. Its full run,
-  with the second route and extraction, has not ended.
+  enables. The ECO stage now repairs setup on the extracted parasitics. Its run on route-4
+  (eco-3, not signed) routed clean and read, extracted, TNS -24.0 ns (from -45.4), hold -13.8 ps
+  at FF and -11.7 ps at SS, and 741 electrical misses (from 1,840), but its worst setup endpoint
+  went to -224.5 ps (`plane[2].ingress.send_upper_ones[1]`), a path not yet read.
 - Hold misses by 30.6 ps at FF and 41.4 ps at SS, mostly the plane inputs into `port_data`, whose
   registers at the west edge are clocked after the mean arrival. signoff-4 was signed without
   the ECO stage, which repairs hold.
