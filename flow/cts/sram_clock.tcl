@@ -218,9 +218,12 @@ proc hang_srams {sram_pins} {
     incr index
   }
 
-  # Rounds: each macro takes the latest ungated tree net whose estimated arrival at the macro
+  # Rounds: each macro takes the nearest ungated tree net whose estimated arrival at the macro
   # meets its target, no more than sram_window_ps early, since every picosecond of advance is
-  # taken from the write paths into the macro, then one parasitic estimate times them all. The two
+  # taken from the write paths into the macro, and a short tap wire keeps the routed arrival
+  # near the estimate (signoff-4: a macro tapped on a far level-1 net came 24 ps later than its
+  # estimate at FF). Without such a net the latest one that meets the target is taken. One
+  # parasitic estimate then times them all. The two
   # buffers and the wire between them are guessed at 35 ps and 0.35 ps a micron, and a macro that misses its target is
   # corrected by the miss for the next round.
   set nets [tree_nets $block]
@@ -234,6 +237,8 @@ proc hang_srams {sram_pins} {
       set best_estimate -1e9
       set earliest ""
       set earliest_estimate 1e9
+      set near ""
+      set near_distance 1e18
       foreach item $nets {
         lassign $item net arrival x y
         set distance [expr {(abs($x - [dict get $macro x]) + abs($y - [dict get $macro y])) / double($dbu)}]
@@ -242,6 +247,11 @@ proc hang_srams {sram_pins} {
           set best $item
           set best_estimate $estimate
         }
+        if {$estimate <= [dict get $macro target] && $estimate >= [dict get $macro target] - $::sram_window_ps
+            && $distance < $near_distance} {
+          set near $item
+          set near_distance $distance
+        }
         if {$estimate < $earliest_estimate} {
           set earliest $item
           set earliest_estimate $estimate
@@ -249,7 +259,9 @@ proc hang_srams {sram_pins} {
       }
       # The correction can grow past every net when the wire to a far net is slower than its
       # guess. The earliest net is taken then, and the advance check below decides.
-      if {$best eq ""} {
+      if {$near ne ""} {
+        set best $near
+      } elseif {$best eq ""} {
         puts "SRAM clock: no tree net meets [dict get $macro name]'s corrected target, the earliest is taken"
         set best $earliest
       }

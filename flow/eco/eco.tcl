@@ -111,7 +111,11 @@ foreach corner {ss ff} {
 
 # Changed nets lose their SPEF values and are timed without wires until the new extraction,
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.
-repair_design -verbose
+# Every net is routed again below, and a net's new wire can differ from its old one: on eco-3
+# a fanout-2 net of an AO21x1 (plane[2].ingress, 31 um to its loads) met the slew limit on
+# route-4's wires and came out at 33.3 fF and 536 ps after the new route, which made the worst
+# setup endpoint (-224.5 ps). Slew and capacitance are therefore repaired with a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # setup on the extracted parasitics, bounded as at the tree stage
 # Routing moved the worst setup path from -61.0 ps at the tree stage to -83.7 ps at global route
@@ -119,7 +123,9 @@ repair_design -verbose
 # resizes and buffers with those wires in force; hold repair follows, since setup repair can
 # shorten paths.
 set setup_start [clock seconds]
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0 -max_iterations 200 -verbose
+# The margin of 10 ps covers the same change of wires on the paths that repair leaves nearest
+# the limit.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 10 -max_iterations 200 -verbose
 set setup_seconds [expr {[clock seconds] - $setup_start}]
 set repaired [slack_figures]
 puts "after setup repair: $repaired"
