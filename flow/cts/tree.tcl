@@ -30,9 +30,60 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
+# clock pins on the clock ports before the tree, to find any that the tree builder leaves open
+set port_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match SDFH* $master]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [$net getName] in {clk_core clk_ring}} {
+      lappend port_clock_pins [list $inst [$net getName]]
+    }
+  }
+}
+
 # register trees on clk_core and clk_ring
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# On the -nofsm netlist the tree builder left one gate copy's clock pin unconnected
+# (plane[2].ingress.chunk_entry[2].answer_gate.gate_copy3, whose two registers were then
+# unclocked). Such a pin goes on the nearest leaf net of its clock's tree, and the count is
+# printed; the gate balancing of the next stage then times it like any other gate.
+set reconnected 0
+foreach item $port_clock_pins {
+  lassign $item inst root
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  # a gate on the gates' tree (clkbuf_leaf_*_clk_core), a register on either
+  set pattern [expr {[string match ICG* [[$inst getMaster] getName]] ? "clkbuf_leaf_*_$root" : "clkbuf_leaf_*_${root}*"}]
+  set nearest NULL
+  set nearest_distance 1e18
+  foreach leaf [$block getInsts] {
+    if {![string match $pattern [$leaf getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq "NULL"} {
+    puts "ERROR tree: [$inst getName]/CLK is unconnected and $root has no leaf buffer"
+    exit 1
+  }
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts [format "tree: %s/CLK left unconnected by the tree builder, put on %s (%.1f um away)" [$inst getName] \
+    [[[$nearest findITerm Y] getNet] getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+  incr reconnected
+}
+puts "tree: $reconnected clock pins reconnected after the tree builder"
+
 source flow/cts/gate_trees.tcl
 collapse_gate_trees
 
