@@ -109,6 +109,12 @@ foreach corner {ss ff} {
   read_spef -corner $corner $pnr/6_eco_before.spef
 }
 
+# Tree nets whose buffer inputs are over 55 ps of slew get a second driver (split_clock_nets in
+# clock_wires.tcl): on route-4's extracted wires that found 11 nets, worst 106.5 ps at SS on
+# clknet_7_64__leaf_clk_core_regs. The split nets are timed without wires until the new
+# extraction, as below.
+split_clock_nets
+
 # Changed nets lose their SPEF values and are timed without wires until the new extraction,
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.
 # Every net is routed again below, and a net's new wire can differ from its old one: on eco-3
