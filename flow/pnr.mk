@@ -84,7 +84,7 @@ $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 
 # Electrical and hold repair on the extracted routing, then an incremental route of the touched
 # nets. It routes with the same pinned thread count as the route stage.
-$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
+$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/split_clock.tcl flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb

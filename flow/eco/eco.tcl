@@ -103,17 +103,21 @@ puts "before: $before, electrical misses $electrical_before"
 # on the parasitics in force, and then estimates all nets from placement for its closing
 # figures, so the extraction is read again after it (the stages' own nets are timed without
 # wires until the second extraction).
+#
+# Tree nets whose buffer inputs are over 55 ps of slew on the extraction get a second driver
+# (heavy_clock_nets and split_clock_nets in split_clock.tcl): on route-4's extracted wires that
+# found 11 nets, worst 106.5 ps at SS on clknet_7_64__leaf_clk_core_regs. The split is made
+# ahead of the trim's placement estimate and the second reading of the extraction: made after
+# them, on nets that carried SPEF values, it left repair_design with EST-0104 (inconsistent
+# parasitics state). The split nets are timed without wires until the new extraction, as below.
+source flow/eco/split_clock.tcl
+set heavy_clock [heavy_clock_nets]
+split_clock_nets $heavy_clock
 source flow/cts/sram_clock.tcl
 trim_sram_advance
 foreach corner {ss ff} {
   read_spef -corner $corner $pnr/6_eco_before.spef
 }
-
-# Tree nets whose buffer inputs are over 55 ps of slew get a second driver (split_clock_nets in
-# clock_wires.tcl): on route-4's extracted wires that found 11 nets, worst 106.5 ps at SS on
-# clknet_7_64__leaf_clk_core_regs. The split nets are timed without wires until the new
-# extraction, as below.
-split_clock_nets
 
 # Changed nets lose their SPEF values and are timed without wires until the new extraction,
 # which makes hold repair slightly pessimistic and the setup check slightly optimistic.

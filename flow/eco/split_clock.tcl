@@ -1,0 +1,100 @@
+# Heavy clock-tree nets, split in the ECO
+#
+# Uses sta_pin from flow/cts/clock_wires.tcl, which the ECO sources first.
+#
+# The tree builder can hang up to eleven leaf buffers on one BUFx16f at level 7 of the register
+# tree: on signoff-4 the eight leaf-buffer inputs of clknet_7_64__leaf_clk_core_regs had 104.1
+# ps of slew at TT against the 60 ps of the SDC, and cts-8 had the same shape on the net of
+# clkbuf_leaf_192 to _202_clk_core_regs (64.8 ps on estimated wires). A tree net that drives
+# only buffers, at least clock_split_min_loads of them, and whose worst input among them has more
+# than clock_split_slew_ps of slew on the parasitics in force (55 ps at SS, against 60 ps at TT,
+# where the tree's slew is about the same), gets a second driver of the same
+# cell on the same input net, placed at the centre of the half of its loads that lies farther
+# along the longer side of their box. Each half then carries about half the pin and wire load.
+set clock_split_slew_ps 55
+set clock_split_min_loads 4
+proc heavy_clock_nets {} {
+  # drivers of the tree nets to split, judged on the parasitics in force
+  set block [ord::get_db_block]
+  set heavy {}
+  foreach driver [$block getInsts] {
+    set name [$driver getName]
+    if {![string match clkbuf_* $name] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set net [[$driver findITerm Y] getNet]
+    if {$net eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set count 0
+    set worst 0.0
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffers_only 0
+        break
+      }
+      incr count
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$buffers_only && $count >= $::clock_split_min_loads && $worst > $::clock_split_slew_ps} {
+      lappend heavy [list $driver $worst]
+    }
+  }
+  return $heavy
+}
+
+proc split_clock_nets {heavy} {
+  # heavy: {driver worst_slew} pairs from heavy_clock_nets
+  set block [ord::get_db_block]
+  set split 0
+  foreach item $heavy {
+    lassign $item driver worst
+    set name [$driver getName]
+    set net [[$driver findITerm Y] getNet]
+    set input [[$driver findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    # the half farther from the driver moves
+    lassign [$driver getLocation] dx dy
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set d_low [expr {abs([lindex $low 0 $axis] - ($axis == 1 ? $dx : $dy))}]
+    set d_high [expr {abs([lindex $high end $axis] - ($axis == 1 ? $dx : $dy))}]
+    set moving [expr {$d_high >= $d_low ? $high : $low}]
+    set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    set x_sum 0
+    set y_sum 0
+    foreach load $moving {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $copy setLocation [expr {$x_sum / [llength $moving]}] [expr {$y_sum / [llength $moving]}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock net split: %s drove %d buffers, worst input %.1f ps; %d moved to %s" [$net getName] \
+      [llength $loads] $worst [llength $moving] [$copy getName]]
+    incr split
+  }
+  puts "clock nets split: $split"
+  return $split
+}
