@@ -37,7 +37,8 @@ $(PNR)/6_final_shift.sdc: $(PNR)/6_final.sha256 flow/final/handoff_sdc.tcl flow/
 
 # GDS
 # KLayout finds the LEF files of a .lyt relative to the DEF's folder, so the technology file
-# is written next to the DEF. The kit ships no layout for the SRAM macros, so they stay empty
+# is written next to the DEF. KLayout streams a copy of the DEF in which end_stubs.py has
+# folded the router's short end stubs into end extensions of the same length. The kit ships no layout for the SRAM macros, so they stay empty
 # cells (GDS_ALLOW_EMPTY as in the kit's own flow, widened to the fakeregfile).
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -45,7 +46,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 STREAM_ALLOW_EMPTY := fake.*
 
-$(PNR)/6_final_gds.sha256: flow/final/check_gds.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(PNR)/6_final_gds.sha256: flow/final/check_gds.py flow/final/end_stubs.py $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
                            $(STREAM_LEFS) $(STREAM_GDS) $(PNR)/6_final.sha256 FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -53,10 +54,11 @@ $(PNR)/6_final_gds.sha256: flow/final/check_gds.py $(FLOW_HOME)/util/def2stream.
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PNR)/6_final.gds: $(PNR)/6_final_gds.sha256 $(PNR)/6_final.def $(PNR)/6_final.json
+	$(PYTHON_EXE) flow/final/end_stubs.py $(PNR)/6_final.def $(PNR)/6_final_stream.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(PNR)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(PNR)
 	set -o pipefail; GDS_ALLOW_EMPTY='$(STREAM_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen \
-	  $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(PNR)/6_final.def -rd in_files="$(STREAM_GDS)" \
+	  $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(PNR)/6_final_stream.def -rd in_files="$(STREAM_GDS)" \
 	  -rd seal_file= -rd out_file=$(PNR)/6_final.tmp.gds -rd tech_file=$(PNR)/6_final.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR)/6_final_gds.log
 	set -o pipefail; $(PYTHON_EXE) flow/final/check_gds.py $(PNR)/6_final.tmp.gds --top $(DESIGN_TOP) --figures $(PNR)/6_final.json \
