@@ -1,6 +1,6 @@
 # Heavy clock-tree nets, split in the ECO
 #
-# Uses sta_pin from flow/cts/clock_wires.tcl, which the ECO sources first.
+# Uses sta_pin and clock_loads from flow/cts/clock_wires.tcl, which the ECO sources first.
 #
 # The tree builder can hang up to eleven leaf buffers on one BUFx16f at level 7 of the register
 # tree: on signoff-4 the eight leaf-buffer inputs of clknet_7_64__leaf_clk_core_regs had 104.1
@@ -56,13 +56,7 @@ proc split_clock_nets {heavy} {
     set name [$driver getName]
     set net [[$driver findITerm Y] getNet]
     set input [[$driver findITerm A] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $iterm $x $y]
-      }
-    }
+    set loads [clock_loads $net]
     set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
     set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
