@@ -123,17 +123,17 @@ Plan review
        against 55 ps hold and 8 ps uncertainty on 2,892 macro inputs.
      - Minor
      - An advance of at least 45 ps at FF, about 85 ps at SS
-     - Our clock report on signoff-4's database: fails, one macro
-       (``plane[0].ingress.staging_odd``) 26.7 ps ahead at FF, the others at least 45 ps (mean
-       71.7 ps); listed in ``signoff/pending``. Hold at FF is open (-30.6 ps, signoff-4, without the
-       ECO stage).
+     - Our clock report on signoff-5's database: fails, one macro
+       (``plane[2].ingress.staging_even``, hung on a level-1 tree net) 17.6 ps ahead at FF, mean
+       68.0 ps; listed in ``signoff/pending``. Hold at FF is open (-26.0 ps, signoff-5), on that
+       macro's write-data inputs.
    * - 15
      - 37 fF of M7 on an SDFHx1 gives well over the 320 ps slew limit at SS (about 530 ps from
        the kit's table for a lumped load).
      - Minor
      - A strong flop for pass-through stage 1, or a repeater at mid-height
-     - Electrical check of signoff-4: no pass-through pin among the 1,824 pins over the slew limit
-       at SS (the check fails on other nets, without the ECO stage)
+     - Electrical check of signoff-5: no pass-through pin among the 139 pins over the slew limit
+       at SS (the check fails on other nets)
    * - 16
      - A ring read of a core register waits for an acknowledge that a core in reset never gives, so
        a core reset alone stalls the ring.

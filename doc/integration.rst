@@ -310,10 +310,10 @@ Each copy must be balanced to its own insertion delay, and a mirrored copy has t
 Figures
 =======
 
-Every figure names its run and database. signoff-4 is the sign-off run of the routed database
-route-4 without the ECO stage (the flow of commit bb09d51 up to the route stage, signed from a
-checkout of b9faaaf), and handoff-2 is ``make handoff`` on signoff-4's final database. Figures
-that rest on the typical-only SRAM views or on estimated wires are marked as estimates.
+Every figure names its run and database. signoff-5 is the sign-off run of eco-4, the ECO
+stage's database of the flow of commit 751064a, and handoff-3 is ``make handoff`` on signoff-5's
+final database. Figures that rest on the typical-only SRAM views or on estimated wires are marked
+as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -323,28 +323,27 @@ that rest on the typical-only SRAM views or on estimated wires are marked as est
      - Value
      - Run
    * - insertion, ``clk_core`` registers, mean (min to max)
-     - SS 474.4 ps (440.5 to 548.8), TT 360.8 (334.0 to 419.8), FF 296.3 (273.2 to 348.9)
-     - signoff-4, own clock report
+     - SS 483.8 ps (458.7 to 553.0), TT 367.4 (346.6 to 425.5), FF 301.4 (282.3 to 353.1)
+     - signoff-5, own clock report
    * - insertion, ``clk_ring`` registers, mean (min to max)
-     - SS 112.0 ps (108.5 to 114.9), TT 83.5 (80.8 to 86.1), FF 67.5 (65.2 to 69.9)
-     - signoff-4, own clock report
+     - SS 111.1 ps (107.6 to 113.9), TT 82.6 (79.8 to 84.9), FF 66.6 (64.2 to 68.7)
+     - signoff-5, own clock report
    * - model clock tree path, ``clk_core``, min and max
-     - SS 312.2 and 591.1 ps, TT 240.0 and 440.8, FF 198.7 and 363.7
-     - handoff-2, Liberty
+     - SS 319.1 and 592.2 ps, TT 247.4 and 447.9, FF 205.4 and 368.2
+     - handoff-3, Liberty
    * - model clock to output at the least load
-     - SS 196.5 to 827.4 ps, TT 142.7 to 577.5, FF 111.6 to 439.0
-     - handoff-2, Liberty
+     - SS 193.8 to 762.0 ps, TT 140.5 to 568.5, FF 109.6 to 461.6
+     - handoff-3, Liberty
    * - model hold at inputs, largest
-     - SS 468.0 ps, TT 353.9, FF 293.6 (``pl2_tdata[233]``)
-     - handoff-2, Liberty
+     - SS 440.6 ps, TT 339.7, FF 285.2 (``ctx_data[7]``)
+     - handoff-3, Liberty
    * - port skew, port registers against the mean arrival
      - up to 71.9 ps at SS, 58.9 at TT, 51.2 at FF, against 47.2 ps (191 of 6,237 port registers
        over at SS)
      - signoff-4
    * - setup and hold inside the block
-     - setup at SS -137.6 ps, hold at FF -30.6 ps, without the ECO stage (estimate: typical-only
-       SRAM views)
-     - signoff-4
+     - setup at SS -250.6 ps, hold at FF -26.0 ps (estimate: typical-only SRAM views)
+     - signoff-5
    * - IR drop, block alone
      - 1.37% VDD, 1.41% VSS on the grid described here, at the 258 source points per rail
        (estimate: SRAMs at 5 mW each)
@@ -356,6 +355,5 @@ that rest on the typical-only SRAM views or on estimated wires are marked as est
      - 5 mW each, 14 macros
      - specification
 
-Note that the block is not signed off. Setup, hold, port skew, the clock slew inside the tree
-and one SRAM's clock advance miss their limits at signoff-4, which was signed without the ECO
-stage, so every figure here will move with the closing run.
+Note that the block is not signed off. Setup, hold, the clock slew, one SRAM's clock advance and
+the kit's DRC deck miss at signoff-5, so every figure here will move with the closing run.

@@ -67,6 +67,18 @@ RUNS = [
     ("eco-3", "301eb2c", "ECO with setup repair on route-4, every net routed again", "5,441 added", "not written",
      "-224.5 (extracted, after; -137.6 before)", "-24.0", "-13.8 ps at FF, -11.7 ps at SS (after)", "-",
      "0 router violations", "2026-12-25-sram-taps"),
+    ("synth-5, place-8", "88f148c", "synthesis with -nofsm, floorplan, grid and placement", "132,744 synthesized",
+     "37,846", "0.3", "0.0", "not run", "not run", "not run", "2026-12-25-nofsm-pass"),
+    ("cts-8", "64493dd", "clock tree with the nearest SRAM tap and the open clock pin reconnected", "not counted",
+     "39,564", "-59.6", "-3.4", "-3.1 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-25-nofsm-pass"),
+    ("route-5", "64493dd", "global and detailed route", "not counted", "39,564", "-270.6 (global route)", "-43.5",
+     "-18.5 ps (global route)", "0", "0 router violations", "2026-12-25-nofsm-pass"),
+    ("eco-4", "751064a", "ECO with split tree nets and repair margins on route-5, every net routed again", "3,997 added",
+     "not written", "-250.6 (extracted, after; -336.2 before)", "-19.3", "-26.0 ps at FF, +1.7 ps at SS (after)", "-",
+     "0 router violations", "2026-12-25-nofsm-pass"),
+    ("signoff-5", "751064a (GDS of c5e627f for drc and lvs)", "fill, GDS, make signoff in func and shift (eco-4)",
+     "132,744 synthesized", "not written", "-250.6", "-19.65", "-26.0 ps at FF, -7.7 ps at TT, met at SS", "0",
+     "fail: 112,439 markers in 154 of 768 windows; LVS passes", "2026-12-25-nofsm-pass"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -9,14 +9,19 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The fourth full pass (signoff-4: the routed database route-4 of the
-flow of commit bb09d51, signed without the ECO stage from a checkout of b9faaaf) gave SIGNOFF
-OPEN: 24 checks pass, and the four that are open (slack, clocks, electrical and rtl) miss only
-under their rows in `signoff/pending`. Our own clock report fails on one SRAM's clock advance at
-FF and our slew report on pins inside the clock tree. Setup at SS went from -314.2 ps (signoff-3)
-to -137.6 ps and hold at FF from -77.9 to -30.6 ps, after the SRAM taps were taken off the top of
-the register tree and each clock-gate copy got a tree of one buffer. The ECO stage, which now
-also repairs setup on the extracted parasitics, has not yet run to its end on route-4.
+**State: not signed off.** The fifth full pass (signoff-5: `make signoff` on eco-4, the ECO
+stage's database of the flow of commit 751064a, rebuilt from synthesis with `-nofsm`) did not
+reach a verdict of its own that counts: its GDS step failed our stream check, so sign-off's drc
+and lvs had no GDS. With the stream fixed (c5e627f) on the same database, `signoff run --only
+drc,lvs` gave LVS PASS and DRC FAIL: eco-4's routing breaks the kit deck on rules that route-4
+passed (38,105 markers of V1.M2.EN.2, 3,652 of M3.S.6 and others in 154 of 768 windows), though
+the router reported none; the cause has not been found. Against signoff-4 (route-4 without the
+ECO), the ECO stage met hold at SS, cut TNS from -45.6 to -19.65 ns and the slew misses from
+1,824 to 139, and the RTL proof's misses from 112 to 36; the worst setup endpoint went from
+-137.6 to -250.6 ps on a net whose wire the ECO's new route made three times as long, and the
+clock slew and one SRAM's advance got worse behind the ECO's SRAM delay stages and a level-1 tap.
+Setup at SS has now been missed by three passes with different fixes (-314.2, -137.6 and -250.6
+ps); its best figure is signoff-4's.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
@@ -26,31 +31,33 @@ RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the sign-off run of the fourth full pass (signoff-4, the flow of commit bb09d51 up
-to the route stage, extracted parasitics, without the ECO stage) unless another run is named.
+Figures from the sign-off run of the fifth full pass (signoff-5: `make signoff` on eco-4, the
+flow of commit 751064a, extracted parasitics) unless another run is named. signoff-5's own drc
+and lvs had no GDS; theirs come from `signoff run --only drc,lvs` on the same database with the
+GDS of c5e627f, and our own checks from `make -k cells-all scan-sim reports` on it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -137.6 ps, TNS -45.6 ns on 1,159 endpoints (signoff-3: -314.2 ps) | signoff-4, bb09d51 |
-| Hold at FF, 8 ps uncertainty | >= 0 | WNS -30.6 ps, TNS -9.5 ns on 1,407 endpoints (SS: -41.4 ps on 420), without the ECO stage | signoff-4, bb09d51 |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-4 |
-| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-4 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass | signoff-4 |
-| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes | signoff-4 |
-| RTL proof | every register's next state equal to the RTL | 112 of 30,534 differ, 8 RTL and 20 netlist registers unpaired (synthesis recodes `update_slot`) | signoff-4 |
-| Banned instances | 0 | 0 in every netlist from synthesis to the final one | signoff-4 (`cells-all`) |
-| SLVT share of standard cells | at most 32% | 11.3% synthesized, 11.1% final | signoff-4 (`cells-all`) |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 132,170 cells, `FENCE_ENTRIES` = 32 | synth-4, 26808d7 |
-| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 55.1% after the tree, repair and routing | signoff-4 (`reports`) |
-| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 violations | route-4, bb09d51 |
-| DRC, LVS | clean | both pass (the kit's deck on 154 of 768 windows; LVS traces metal to pins) | signoff-4 |
-| Static IR drop per rail | at most 3% | 1.37% VDD, 1.41% VSS at the 258 Pad crossings per rail | signoff-4 |
-| Power at TT, sustained workload | (reported) | 200.1 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-4 |
-| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 42.9 ps at clock pins at TT and 63.9 ps at SS (signoff-3: 82.9 ps at TT); inside the tree up to 104.1 ps at TT on the eight leaf-buffer inputs of one net | signoff-4 (`reports`) |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 71.9 ps at SS (191 of 6,237 port registers over), 58.9 ps at TT, 51.2 ps at FF (signoff-3: 108.6 ps at SS) | signoff-4 |
-| Clock insertion, `clk_core` registers at SS | (reported) | 440.5 to 548.8 ps, mean 474.4 ps, spread 108.4 ps (signoff-3: spread 155.0 ps) | signoff-4 (`reports`) |
-| SRAM clock advance at FF | at least 45 ps | 26.7 ps at `plane[0].ingress.staging_odd` (mean 71.7 ps), under the bar | signoff-4 (`reports`) |
-| CI | 20 minutes | 1,300 s from a clean clone of 88f148c (12 steps pass), run by hand beside the ECO's detailed route; 882 s on 301eb2c beside signoff-4. No run on a quiet machine this pass | `.ci/run`, 88f148c |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -250.6 ps, TNS -19.65 ns on 811 endpoints; best so far -137.6 ps (signoff-4, TNS -45.6 ns) | signoff-5, 751064a |
+| Hold at FF, 8 ps uncertainty | >= 0 | WNS -26.0 ps, TNS -4.49 ns on 312 endpoints (TT: -7.7 ps on 82; SS met) | signoff-5, 751064a |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-5 |
+| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-5 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass | signoff-5 |
+| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes | signoff-5 |
+| RTL proof | every register's next state equal to the RTL | 36 of 30,537 differ, all behind 8 RTL registers that synthesis tied to constants (loaded with constants, no reset) | signoff-5 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` on signoff-5's database |
+| SLVT share of standard cells | at most 32% | 11.6% synthesized, 11.7% final | `cells-all` on signoff-5's database |
+| Size | about 50,000 cells (estimate), ceiling 100,000 | 132,744 cells, `FENCE_ENTRIES` = 32 | synth-5, 88f148c |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 55.7% after the tree, repair and routing | `reports` on signoff-5's database |
+| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-5 and eco-4 |
+| DRC, LVS | clean | LVS passes; DRC fails on 112,439 markers in 154 of 768 windows (V1.M2.EN.2 38,105, M3.S.6 3,652 and others that route-4 did not break) | `signoff run --only drc,lvs` on signoff-5's database, c5e627f |
+| Static IR drop per rail | at most 3% | not read from signoff-5 (its run had not ended at this record); signoff-4: 1.37% VDD, 1.41% VSS at the 258 Pad crossings per rail | signoff-4, bb09d51 |
+| Power at TT, sustained workload | (reported) | signoff-5's power check passes; its figure was not read before this record (signoff-4: 200.1 mW, estimate: SRAMs at 5 mW, typical-only views) | signoff-5; figure signoff-4 |
+| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 82.8 ps at clock pins at TT (`coverage.bank[0]`'s macro pins behind a BUFx4 delay stage of the ECO) and 123.9 ps at SS; inside the tree up to 120.8 ps at TT (signoff-4: 42.9 and 104.1 ps) | `reports` on signoff-5's database |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 58.7 ps at SS (1 of 6,236 port registers over, `plane[2].ingress.port_register[0].user[61]`), 46.5 ps at TT, 39.4 ps at FF (signoff-4: 71.9 ps at SS, 191 over) | our port-window session on signoff-5's database and SPEF |
+| Clock insertion, `clk_core` registers at SS | (reported) | 458.7 to 553.0 ps, mean 483.8 ps, spread 94.3 ps (signoff-4: spread 108.4 ps) | `reports` on signoff-5's database |
+| SRAM clock advance at FF | at least 45 ps | 17.6 ps at `plane[2].ingress.staging_even` (mean 68.0 ps), under the bar | `reports` on signoff-5's database |
+| CI | 20 minutes | passed in 1,196 s at the landing of c3c2557 (the machine's CI); by hand 1,300 s on 88f148c beside the ECO's detailed route | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
 
@@ -100,35 +107,34 @@ inputs' content changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-4:
+Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-5:
 
-- Setup at SS is -137.6 ps (TNS -45.6 ns). The worst endpoints are the completion unit's
-  (`holder_check_epoch`, `check_imm_flag` from `context_lookup.adm_imm_flag`, 256 `pending` and 244
-  `waiting` bits), the context unit's `ev_drop` flags and the write masters' `wdata` and gate
-  enables. The ECO stage now repairs setup on the extracted parasitics. Its run on route-4
-  (eco-3, not signed) routed clean and read, extracted, TNS -24.0 ns (from -45.4), hold -13.8 ps
-  at FF and -11.7 ps at SS, and 741 electrical misses (from 1,840), but its worst setup endpoint
-  went to -224.5 ps (`plane[2].ingress.send_upper_ones[1]`), a path not yet read.
-- Hold misses by 30.6 ps at FF and 41.4 ps at SS, mostly the plane inputs into `port_data`, whose
-  registers at the west edge are clocked after the mean arrival. signoff-4 was signed without
-  the ECO stage, which repairs hold.
-- Port registers stand up to 71.9 ps from the mean arrival at SS against 47.2 ps: the west-edge
-  registers (`context_lookup.write_word`) sit behind repeated long wires of the register tree.
-- Slew on 1,824 signal pins at SS and 2 flop outputs over their capacitance limit, which the ECO
-  stage repairs (eco-2 cut its count of misses from 2,011 to 670).
-- One SRAM (`plane[0].ingress.staging_odd`) is clocked only 26.7 ps ahead at FF on the routed tree
-  (45 ps asked by our clock report); a variant of the tap choice that keeps every macro over 61
-  ps on global-route wires (cts-7) costs 12 ps of setup there and is not yet in the flow.
-- Inside the clock tree, the eight leaf-buffer inputs of one net reach 104.1 ps at TT (clock pins
-  42.9 ps); the clock-wire pass does not yet bound a net's load.
-- The RTL proof leaves 112 registers unproved, whose fan-in holds 28 unpaired registers.
-  Synthesis recoded each ack tracker's `update_slot` as a one-hot state. Since 88f148c it runs
-  with `-nofsm`, which keeps the three bits; no stage after synthesis has run on it yet, so
-  signoff-4's figures are those of the recoding flow.
-- The block is 132,170 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
-  the size check's margin of 1.5 times holds. The four plane ingress units are 59,000 of it.
+- Setup at SS is -250.6 ps (TNS -19.65 ns on 811 endpoints). The worst endpoint,
+  `plane[2].ingress.send_upper_ones[3]`, sits behind an AO21x1 net whose routed length went from
+  73.2 um in route-5 to 203.2 um when the ECO routed every net again (40.0 fF, 644 ps of slew);
+  eco-3's worst endpoint was the same shape on the same unit. Then come the completion unit's
+  check flags from `context_lookup.adm_valid` and `sram_we`. Three passes with different fixes
+  have missed setup (-314.2, -137.6 and -250.6 ps); the best is signoff-4's -137.6 ps, and what
+  limits the ECO is that its new route can move a repaired net past its limits again.
+- Hold misses by 26.0 ps at FF (312 endpoints) and 7.7 ps at TT, on the write data of
+  `plane[2].ingress.staging_even`, whose clock comes through a level-1 tap and a delay stage;
+  hold at SS is met.
+- DRC fails on eco-4's routing (V1.M2.EN.2, M3.S.6, M2.S.6 and others, spread over the die)
+  while the router reported none and route-4 passed the same deck; the cause has not been found.
+- Slew on 139 signal pins at SS, most on the same long nets, and 21 input ports that drive logic
+  with no buffer between (72 at signoff-4, not listed until this pass).
+- One SRAM (`plane[2].ingress.staging_even`) is clocked only 17.6 ps ahead at FF (45 ps asked by
+  our clock report), and the clock slew reaches 120.8 ps at TT inside the tree and 82.8 ps at
+  `coverage.bank[0]`'s clock pins: the SRAM delay stages are BUFx4 cells that drive the macro's
+  pins, and the tap wire of a level-1 net is slow.
+- The RTL proof leaves 36 registers unproved (the write masters' ID bits 4 and 3 and strobe bit
+  0), all behind 8 RTL registers that are loaded with constants and have no reset, which
+  synthesis tied to their constants. A `[[retimed]]` entry cannot serve them, since the random
+  cycles never change a constant. The ack trackers' `update_slot` now pairs (`-nofsm`).
+- The block is 132,744 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
+  the size check's margin of 1.5 times holds. The four plane ingress units are 58,927 of it (synth-5).
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
   bench test yet.
 - The block is flat, so the flat-timing check across a hierarchy does not apply.
-- The hand-off views were written from signoff-4's final database (handoff-2); release 1.0 and
+- The hand-off views were written from signoff-5's final database (handoff-3); release 1.0 and
   its clean-clone run have not been made, since the block is not signed off.
