@@ -338,9 +338,9 @@ as estimates.
      - SS 440.6 ps, TT 339.7, FF 285.2 (``ctx_data[7]``)
      - handoff-3, Liberty
    * - port skew, port registers against the mean arrival
-     - up to 71.9 ps at SS, 58.9 at TT, 51.2 at FF, against 47.2 ps (191 of 6,237 port registers
+     - up to 58.7 ps at SS, 46.5 at TT, 39.4 at FF, against 47.2 ps (1 of 6,236 port registers
        over at SS)
-     - signoff-4
+     - signoff-5's database, our own session (sign-off's clocks check had not ended)
    * - setup and hold inside the block
      - setup at SS -250.6 ps, hold at FF -26.0 ps (estimate: typical-only SRAM views)
      - signoff-5
