@@ -16,8 +16,9 @@ and lvs had no GDS. With the stream fixed (c5e627f) on the same database, `signo
 drc,lvs` gave LVS PASS and DRC FAIL: eco-4's routing breaks the kit deck on rules that route-4
 passed (38,105 markers of V1.M2.EN.2, 3,652 of M3.S.6 and others in 154 of 768 windows), though
 the router reported none; the cause has not been found. Against signoff-4 (route-4 without the
-ECO), the ECO stage met hold at SS, cut TNS from -45.6 to -19.65 ns and the slew misses from
-1,824 to 139, and the RTL proof's misses from 112 to 36; the worst setup endpoint went from
+ECO), this pass met hold at SS, cut TNS from -45.6 to -19.65 ns and the slew misses from 1,824
+to 139 (the ECO stage), and the RTL proof's misses from 112 to 36 (the `-nofsm` synthesis); the
+worst setup endpoint went from
 -137.6 to -250.6 ps on a net whose wire the ECO's new route made three times as long, and the
 clock slew and one SRAM's advance got worse behind the ECO's SRAM delay stages and a level-1 tap.
 Setup at SS has now been missed by three passes with different fixes (-314.2, -137.6 and -250.6
