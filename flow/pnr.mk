@@ -83,12 +83,14 @@ $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route/route.tcl 2>&1 | tee $(PNR)/6_route.log
 
 # Electrical and hold repair on the extracted routing, then an incremental route of the touched
-# nets. It routes with the same pinned thread count as the route stage.
-$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/split_clock.tcl flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
+# nets. It routes with the same pinned thread count as the route stage, and extracts in sessions
+# of its own (flow/eco/extract.tcl).
+$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/extract.tcl flow/eco/split_clock.tcl flow/eco/sram_stages.tcl \
+                     flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb
-	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/eco/eco.tcl 2>&1 | tee $(PNR)/6_eco.log
+	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/eco.tcl 2>&1 | tee $(PNR)/6_eco.log
 
 # Clock-tree picture for runs/ (committed as runs/wpe_clock_tree.png), drawn with KLayout's Python module
 PYTHON_EXE ?= python3

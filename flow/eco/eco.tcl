@@ -21,12 +21,19 @@ load_dont_use
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The global router follows every edit from here on, so that its closing pass routes only the
+# nets that the stage changes (the route stage's layer adjustment, which eco-2 routed without).
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
 
-# The kit's extraction rules hold one process corner, so both corners read the same SPEF.
-proc extract_routing {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# The kit's extraction rules hold one process corner, so both corners read the same SPEF. The
+# database is written and extracted in a session of its own (flow/eco/extract.tcl), since an
+# extraction in this session would take the router's patch shapes off every wire.
+proc extract_routing {odb spef} {
+  write_db $odb
+  set ::env(EXTRACT_DB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD) -no_init -exit flow/eco/extract.tcl >@ stdout 2>@ stderr
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
@@ -54,9 +61,67 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set pin_counts [dict create]
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_pin_sets [dict create]
 foreach net [$block getNets] {
-  dict set pin_counts [$net getName] [expr {[$net getITermCount] + [$net getBTermCount]}]
+  if {![$net isSpecial]} {
+    dict set net_pin_sets [$net getName] [net_pins $net]
+  }
+}
+
+# nets changed since the snapshot: new nets, nets whose pins differ, and the nets of new,
+# resized or moved cells
+proc changed_nets {} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::masters $name] && [dict get $::masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::net_pin_sets $name] || [dict get $::net_pin_sets $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Extraction writes a net whose driver has moved off its wires with an empty *CONN section,
+# which the SPEF reader rejects, and a net whose pins have changed does not match its old
+# wires, so changed nets lose their wires ahead of each extraction and are timed without them
+# until the next.
+proc take_off_changed_wires {} {
+  set block [ord::get_db_block]
+  set changed [changed_nets]
+  set cleared 0
+  dict for {name flag} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return [list [dict size $changed] $cleared]
 }
 
 # SRAM clock buffers
@@ -76,22 +141,15 @@ foreach inst [$block getInsts] {
 source flow/cts/clock_wires.tcl
 repeat_clock_wires sram_clock_*
 
-# Extraction writes a net whose driver has moved off its wires with an empty *CONN section,
-# which the SPEF reader rejects, so the nets of moved and new cells lose their wires here.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-extract_routing $pnr/6_eco_before.spef
+# The tree stage's SRAM delay stages go ahead of their macros' clock buffers
+# (flow/eco/sram_stages.tcl) before the first extraction, so that the trim below measures the
+# macros as they will be.
+source flow/cts/sram_clock.tcl
+source flow/eco/sram_stages.tcl
+sram_stages_ahead
+take_off_changed_wires
+extract_routing $pnr/6_eco_before.odb $pnr/6_eco_before.spef
+file delete $pnr/6_eco_before.odb
 set before [slack_figures]
 set electrical_before [electrical_misses]
 puts "before: $before, electrical misses $electrical_before"
@@ -99,31 +157,79 @@ puts "before: $before, electrical misses $electrical_before"
 # SRAM advance on the routed clock wires
 # The tree stage trims each macro's advance on estimated wires, and routed wires move the
 # arrivals, so a macro still more than the target ahead at FF on the extracted parasitics gets
-# further delay stages here, by the same procedure. The procedure measures before it inserts,
-# on the parasitics in force, and then estimates all nets from placement for its closing
-# figures, so the extraction is read again after it (the stages' own nets are timed without
-# wires until the second extraction).
+# further delay stages here, by the same procedure, and they go ahead of the macro's clock buffer
+# as well. The procedure measures before it inserts, on the parasitics in force, and then
+# estimates all nets from placement for its closing figures, so the database is extracted again
+# after it; the stages' own nets are timed on placement estimates until the route.
 #
 # Tree nets whose buffer inputs are over 55 ps of slew on the extraction get a second driver
 # (heavy_clock_nets and split_clock_nets in split_clock.tcl): on route-4's extracted wires that
 # found 11 nets, worst 106.5 ps at SS on clknet_7_64__leaf_clk_core_regs. The split is made
-# ahead of the trim's placement estimate and the second reading of the extraction: made after
-# them, on nets that carried SPEF values, it left repair_design with EST-0104 (inconsistent
-# parasitics state). The split nets are timed without wires until the new extraction, as below.
+# ahead of the trim's placement estimate and the second extraction: made after them, on nets
+# that carried SPEF values, it left repair_design with EST-0104 (inconsistent parasitics state).
 source flow/eco/split_clock.tcl
 set heavy_clock [heavy_clock_nets]
 split_clock_nets $heavy_clock
-source flow/cts/sram_clock.tcl
 trim_sram_advance
-foreach corner {ss ff} {
-  read_spef -corner $corner $pnr/6_eco_before.spef
-}
+sram_stages_ahead
+estimate_parasitics -placement
+sram_advance_after_stages
+# The clock nets that the split, the trim and the turn changed lose their wires, and the
+# database is extracted again, so that no net carries parasitics of pins it no longer has.
+lassign [take_off_changed_wires] changed_count cleared_count
+puts "clock edits: $changed_count nets changed since the routed database, wires taken off $cleared_count"
+extract_routing $pnr/6_eco_clock.odb $pnr/6_eco_clock.spef
+file delete $pnr/6_eco_clock.odb
 
-# Changed nets lose their SPEF values and are timed without wires until the new extraction,
-# which makes hold repair slightly pessimistic and the setup check slightly optimistic.
-# Every net is routed again below, and a net's new wire can differ from its old one: on eco-3
-# a fanout-2 net of an AO21x1 (plane[2].ingress, 31 um to its loads) met the slew limit on
-# route-4's wires and came out at 33.3 fF and 536 ps after the new route, which made the worst
+# a buffer at each input port
+# Sign-off wants a buffer or pad at each port that switches, and on signoff-5 21 input ports
+# (cmpl_ready, ctx_data[0] and others) drove logic directly: placement inserts no port buffers,
+# and those ports had none from repair. Each input port outside the clocks whose net reaches
+# anything but a buffer gets a BUFx4 beside its pin, driving all of the net's loads.
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set loads {}
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta_pin $iterm]
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set unbuffered 1
+        }
+      }
+    }
+    if {!$unbuffered} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set name port_buffer_[incr count]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net
+    puts "port buffer: [$bterm getName] ([llength $loads] loads)"
+  }
+  puts "port buffers: $count input ports"
+}
+buffer_input_ports
+
+# Nets that repair changes lose their SPEF values and are timed on estimates until the new
+# extraction, which makes hold repair slightly pessimistic and the setup check slightly
+# optimistic. Those nets are routed again below, and a new wire can differ from the estimate:
+# on eco-3 a fanout-2 net of an AO21x1 (plane[2].ingress, 31 um to its loads) met the slew limit
+# on route-4's wires and came out at 33.3 fF and 536 ps after a new route, which made the worst
 # setup endpoint (-224.5 ps). Slew and capacitance are therefore repaired with a margin of 20%.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
@@ -183,26 +289,88 @@ foreach inst $changed {
 }
 puts "cells added: $new_cells, resized or moved: [expr {[llength $changed] - $new_cells}]"
 
-# global and detailed route of every net
-# The router did not work incrementally on the routed database. With only the touched nets'
-# wires taken off, eco-1 and a second run with the route stage's guides put back on 153,812
-# untouched nets both reached about 2.6 million violations at 30% of the first iteration, and
-# on the unchanged database it stopped with DRT-1231 on an untouched scan-enable pin. Every
-# signal wire is therefore taken off, and the design is routed again as in the route stage.
-set cleared 0
+# incremental route of the changed nets
+# Only the nets that the stage changed lose their wires: those whose pins differ from the routed
+# database's and those on a new, resized or moved cell. Every other net keeps the route stage's
+# wires and patches, so a net that setup repair left near its limit on extracted wires keeps
+# them. eco-3 and eco-4 routed every net again, and the worst setup path of each came from a
+# net that the new route made longer (on eco-4 an AO21x1 net went from 73.2 to 203.2 um and
+# 644 ps). eco-1 had found the router unable to work incrementally (2.6 million violations at
+# 30% of its first iteration, against none on the unchanged database): that stage had
+# extracted in its own session first, which took the patches off every untouched wire.
+lassign [take_off_changed_wires] changed_count cleared
+# The scan-enable nets are routed again as well. On route-5 with the wires of 668 nets taken
+# off (our own trial, 8 threads), the router stopped at 40% of its first iteration with
+# DRT-1231 on an untouched scan-enable pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE, net
+# scan_en_fanout125); with the 258 scan-enable nets' wires taken off too, it went on.
+set scan_cleared 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr scan_cleared
+      break
+    }
   }
 }
-puts "wires taken off $cleared nets"
-# the route stage's layer adjustment, which eco-2 routed without
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 100 -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
+puts "scan-enable nets routed again: $scan_cleared"
+puts "nets changed: $changed_count, wires taken off: $cleared"
+global_route -end_incremental -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
 
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the stage did
+# not touch. The nets that its message names lose their wires too, and it runs again; a message
+# that names no net of the design takes the wires off every net, as eco-2 to eco-4 routed.
+proc nets_named_in {message} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  # the router writes names as the database holds them, brackets escaped
+  foreach word [regexp -all -inline {[^\s,;:()']+} $message] {
+    foreach name [list $word [string map {\\ ""} $word]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] 1
+        continue
+      }
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$slash > 0 && $inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
 set drt_start [clock seconds]
-detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set named [nets_named_in $message]
+  puts "detailed route stopped ($message); wires taken off the nets it names: [llength $named]"
+  if {[llength $named] == 0} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  foreach name $named {
+    set net [$block findNet $name]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set drt_seconds [expr {[clock seconds] - $drt_start}]
 set handle [open $pnr/6_eco_drc.rpt]
 set router_violations [regexp -all {violation type:} [read $handle]]
@@ -217,7 +385,7 @@ foreach net [$block getNets] {
 puts "unrouted signal nets: $unrouted, router violations: $router_violations"
 
 # timing on the new wires
-extract_routing $pnr/6_eco.spef
+extract_routing $pnr/6_eco_routed.odb $pnr/6_eco.spef
 set after [slack_figures]
 set electrical_after [electrical_misses]
 puts "after: $after, electrical misses $electrical_after"
@@ -236,21 +404,24 @@ puts $figures "  \"electrical_misses_before\": $electrical_before,"
 puts $figures "  \"electrical_misses_after\": $electrical_after,"
 puts $figures "  \"cells_added\": $new_cells,"
 puts $figures "  \"cells_resized\": [expr {[llength $changed] - $new_cells}],"
+puts $figures "  \"nets_changed\": $changed_count,"
 puts $figures "  \"nets_rerouted\": $cleared,"
 puts $figures "  \"router_violations\": $router_violations,"
 puts $figures "  \"unrouted_nets\": $unrouted,"
 puts $figures "  \"setup_repair_seconds\": $setup_seconds,"
 puts $figures "  \"hold_repair_seconds\": $hold_seconds,"
 puts $figures "  \"detailed_route_seconds\": $drt_seconds,"
+puts $figures "  \"detailed_route_runs\": $attempt,"
 puts $figures "  \"seconds\": [expr {[clock seconds] - $start}],"
 puts $figures "  \"peak_memory_mb\": [peak_memory_mb]"
 puts $figures "}"
 close $figures
 
+# The routed database was written ahead of its extraction.
 if {$unrouted > 0 || $router_violations > 0} {
-  write_db $pnr/6_eco_failed.odb
+  file rename -force $pnr/6_eco_routed.odb $pnr/6_eco_failed.odb
   puts "ERROR eco: $unrouted nets without wires, $router_violations router violations"
   exit 1
 }
-write_db $pnr/6_eco.odb
+file rename -force $pnr/6_eco_routed.odb $pnr/6_eco.odb
 puts "eco stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"
