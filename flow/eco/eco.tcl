@@ -21,8 +21,9 @@ load_dont_use
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The global router follows every edit from here on, so that its closing pass routes only the
-# nets that the stage changes (the route stage's layer adjustment, which eco-2 routed without).
+# The global router follows every edit from here on, so that its closing pass gives new guides
+# only to the nets that the stage changes (the route stage's layer adjustment, which eco-2 routed
+# without).
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
@@ -289,88 +290,35 @@ foreach inst $changed {
 }
 puts "cells added: $new_cells, resized or moved: [expr {[llength $changed] - $new_cells}]"
 
-# incremental route of the changed nets
-# Only the nets that the stage changed lose their wires: those whose pins differ from the routed
-# database's and those on a new, resized or moved cell. Every other net keeps the route stage's
-# wires and patches, so a net that setup repair left near its limit on extracted wires keeps
-# them. eco-3 and eco-4 routed every net again, and the worst setup path of each came from a
-# net that the new route made longer (on eco-4 an AO21x1 net went from 73.2 to 203.2 um and
-# 644 ps). eco-1 had found the router unable to work incrementally (2.6 million violations at
-# 30% of its first iteration, against none on the unchanged database): that stage had
-# extracted in its own session first, which took the patches off every untouched wire.
-lassign [take_off_changed_wires] changed_count cleared
-# The scan-enable nets are routed again as well. On route-5 with the wires of 668 nets taken
-# off (our own trial, 8 threads), the router stopped at 40% of its first iteration with
-# DRT-1231 on an untouched scan-enable pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE, net
-# scan_en_fanout125); with the 258 scan-enable nets' wires taken off too, it went on.
-set scan_cleared 0
+# route of the changed nets on the route stage's guides
+# Every net keeps the route stage's guides, and only the nets that the stage changed (pins differ
+# from the routed database's, or on a new, resized or moved cell) get new ones, from the
+# incremental global route. eco-3 and eco-4 took new guides for every net from a full global
+# route, and the worst setup path of each came from a net that the new route made longer (on
+# eco-4 an AO21x1 net went from 73.2 to 203.2 um and 644 ps).
+#
+# The wires themselves all come off, as in eco-2 to eco-4. A route of the changed nets alone
+# on the kept wires did not end in our two trials on route-5 (8 threads, the wires of 668 nets
+# taken off): the router stopped with DRT-1231 at 40% of its first iteration on an untouched
+# scan-enable pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE), and, with the 258 scan-enable
+# nets' wires taken off as well, in its third iteration on an untouched scan input
+# (plane[3].ingress.buffer_data[607]$_DFF_P_/SI) after 3,738 and 169 violations. Both pins are
+# on nets that kept their wires; why the router had no access point for them was not read.
+# (eco-1 had found 2.6 million violations on the kept wires: that stage had
+# extracted in its own session first, which took the patches off every wire.)
+lassign [take_off_changed_wires] changed_count changed_cleared
+set cleared $changed_cleared
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbWire_destroy [$net getWire]
-      incr scan_cleared
-      break
-    }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "scan-enable nets routed again: $scan_cleared"
 puts "nets changed: $changed_count, wires taken off: $cleared"
 global_route -end_incremental -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net that the stage did
-# not touch. The nets that its message names lose their wires too, and it runs again; a message
-# that names no net of the design takes the wires off every net, as eco-2 to eco-4 routed.
-proc nets_named_in {message} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  # the router writes names as the database holds them, brackets escaped
-  foreach word [regexp -all -inline {[^\s,;:()']+} $message] {
-    foreach name [list $word [string map {\\ ""} $word]] {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
-        dict set nets [$net getName] 1
-        continue
-      }
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$slash > 0 && $inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            dict set nets [[$iterm getNet] getName] 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
 set drt_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error "eco: detailed route stopped: $message"
-  }
-  set named [nets_named_in $message]
-  puts "detailed route stopped ($message); wires taken off the nets it names: [llength $named]"
-  if {[llength $named] == 0} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  foreach name $named {
-    set net [$block findNet $name]
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set drt_seconds [expr {[clock seconds] - $drt_start}]
 set handle [open $pnr/6_eco_drc.rpt]
 set router_violations [regexp -all {violation type:} [read $handle]]
@@ -411,7 +359,6 @@ puts $figures "  \"unrouted_nets\": $unrouted,"
 puts $figures "  \"setup_repair_seconds\": $setup_seconds,"
 puts $figures "  \"hold_repair_seconds\": $hold_seconds,"
 puts $figures "  \"detailed_route_seconds\": $drt_seconds,"
-puts $figures "  \"detailed_route_runs\": $attempt,"
 puts $figures "  \"seconds\": [expr {[clock seconds] - $start}],"
 puts $figures "  \"peak_memory_mb\": [peak_memory_mb]"
 puts $figures "}"

@@ -5,8 +5,8 @@
 # stacked V1 and V2 cuts, among others), and the same database written after an extraction in
 # the same session held 14. eco-3 and eco-4 extracted in the stage's own session and wrote what
 # was left, and sign-off's DRC then found 38,105 V1.M2.EN.2 markers and others at those cuts.
-# The stage therefore writes its database first and extracts the copy here; its own database
-# keeps every patch, and the router can take the untouched nets' wires as they are.
+# The stage therefore writes its database first and extracts the copy here, and its own
+# database keeps every patch.
 #
 # Environment: EXTRACT_DB (database to read), EXTRACT_SPEF (SPEF to write), PLATFORM_DIR.
 source flow/common/corners.tcl
