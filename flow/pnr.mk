@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place cts route eco tree-picture congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route eco vt tree-picture congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
@@ -18,6 +18,7 @@ place: $(PNR)/4_place.odb
 cts: $(PNR)/5_cts.odb
 route: $(PNR)/6_route.odb
 eco: $(PNR)/6_eco.odb
+vt: $(PNR)/6_vt.odb
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
 # checksums of a stage's inputs and is rewritten only when they differ, so its date moves
@@ -91,6 +92,14 @@ $(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/extract.tcl flow/eco/split_clock.
 
 $(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb
 	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/eco.tcl 2>&1 | tee $(PNR)/6_eco.log
+
+# Setup repair by threshold-voltage swaps alone on the ECO's routed database: no cell moves or
+# changes its footprint, so no net is routed again.
+$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_vt.odb: $(PNR)/6_vt.sha256 | $(PNR)/6_eco.odb
+	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/eco/vt_swap.tcl 2>&1 | tee $(PNR)/6_vt.log
 
 # Clock-tree picture for runs/ (committed as runs/wpe_clock_tree.png), drawn with KLayout's Python module
 PYTHON_EXE ?= python3

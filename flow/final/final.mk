@@ -10,9 +10,10 @@ final: $(PNR)/6_final.odb $(PNR)/6_final.gds $(PNR)/6_final.sdc $(PNR)/6_final_s
 final-sdc: $(PNR)/6_final.sdc $(PNR)/6_final_shift.sdc
 
 # fill and views
-# The final stage reads the ECO's database. FINAL_FROM=6_route signs the routed database without
-# the ECO, as a run of its own.
-FINAL_FROM ?= 6_eco
+# The final stage reads the database of the threshold-voltage swaps that follow the ECO.
+# FINAL_FROM=6_eco signs the ECO's database without them, and FINAL_FROM=6_route the routed
+# database without the ECO, each as a run of its own.
+FINAL_FROM ?= 6_vt
 
 $(PNR)/6_final.sha256: flow/final/final.tcl $(PNR)/$(FINAL_FROM).sha256 FORCE
 	$(stamp)
@@ -68,7 +69,7 @@ $(PNR)/6_final.gds: $(PNR)/6_final_gds.sha256 $(PNR)/6_final.def $(PNR)/6_final.
 # Approved-list check of every netlist, from synthesis to the final database. Each stage's
 # netlist is written from its database, so that cells added by the flow are counted.
 CELLCHECK_DIR := $(BUILD)/cellcheck
-CELL_STAGES := 4_place 5_cts 6_route $(filter-out 6_route,$(FINAL_FROM)) 6_final
+CELL_STAGES := 4_place 5_cts 6_route $(if $(filter 6_vt,$(FINAL_FROM)),6_eco) $(filter-out 6_route,$(FINAL_FROM)) 6_final
 
 $(CELLCHECK_DIR)/%.v: $(PNR)/%.odb flow/final/write_netlist.tcl
 	@mkdir -p $(@D)
