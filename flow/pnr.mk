@@ -95,11 +95,11 @@ $(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb
 
 # Setup repair by threshold-voltage swaps alone on the ECO's routed database: no cell moves or
 # changes its footprint, so no net is routed again.
-$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
+$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_apply.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_vt.odb: $(PNR)/6_vt.sha256 | $(PNR)/6_eco.odb
-	set -o pipefail; $(PNR_ENV) $(OPENROAD) -no_init -exit flow/eco/vt_swap.tcl 2>&1 | tee $(PNR)/6_vt.log
+	set -o pipefail; $(PNR_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/vt_swap.tcl 2>&1 | tee $(PNR)/6_vt.log
 
 # Clock-tree picture for runs/ (committed as runs/wpe_clock_tree.png), drawn with KLayout's Python module
 PYTHON_EXE ?= python3

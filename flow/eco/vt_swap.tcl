@@ -78,6 +78,19 @@ set after [slack_figures]
 puts "after: $after, cells swapped: $swapped"
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
+# The swaps are applied again in a session of its own, on the ECO's database as written. In this
+# session the resizer's swaps took the wires off the nets of the swapped cells (2,064 nets
+# without routing in the first 6_vt.odb, found by our reports' extraction).
+set handle [open $pnr/6_vt_swaps.txt w]
+foreach inst [$block getInsts] {
+  if {[dict get $masters [$inst getName]] ne [$inst getMaster]} {
+    puts $handle "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $handle
+set ::env(VT_SWAPS) $pnr/6_vt_swaps.txt
+exec $::env(OPENROAD) -no_init -exit flow/eco/vt_apply.tcl >@ stdout 2>@ stderr
+
 set figures [open $pnr/6_vt.json w]
 puts $figures "{"
 dict for {key value} $before {
@@ -90,5 +103,4 @@ puts $figures "  \"cells_swapped\": $swapped,"
 puts $figures "  \"seconds\": [expr {[clock seconds] - $start}]"
 puts $figures "}"
 close $figures
-write_db $pnr/6_vt.odb
 puts "vt stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"
