@@ -37,13 +37,13 @@ $(PNR)/2_floorplan.sha256: flow/floorplan/floorplan.py flow/floorplan/macros.py 
 $(PNR)/3_pdn.sha256: flow/pdn/pdn.tcl flow/pdn/stacks.py flow/pdn/check.tcl $(PNR)/2_floorplan.sha256 FORCE
 	$(stamp)
 
-$(PNR)/4_place.sha256: flow/place/place.tcl flow/scan/stitch.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
+$(PNR)/4_place.sha256: flow/place/place.tcl flow/common/ports.tcl flow/scan/stitch.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
 	$(stamp)
 
 $(PNR)/5_1_tree.sha256: flow/cts/tree.tcl flow/cts/gate_trees.tcl flow/cts/clock_wires.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/4_place.sha256 FORCE
 	$(stamp)
 
-$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/gate_trees.tcl flow/cts/sram_clock.tcl flow/cts/clock_wires.tcl flow/scan/stitch.tcl flow/scan/reorder.tcl \
+$(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/gate_trees.tcl flow/cts/sram_clock.tcl flow/cts/sram_stages.tcl flow/cts/clock_wires.tcl flow/scan/stitch.tcl flow/scan/reorder.tcl \
                      $(PNR)/5_1_tree.sha256 FORCE
 	$(stamp)
 
@@ -86,7 +86,7 @@ $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 # Electrical and hold repair on the extracted routing, then an incremental route of the touched
 # nets. It routes with the same pinned thread count as the route stage, and extracts in sessions
 # of its own (flow/eco/extract.tcl).
-$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/extract.tcl flow/eco/split_clock.tcl flow/eco/sram_stages.tcl \
+$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/extract.tcl flow/common/ports.tcl flow/eco/split_clock.tcl flow/cts/sram_stages.tcl \
                      flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
 	$(stamp)
 

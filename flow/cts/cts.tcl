@@ -44,6 +44,10 @@ source flow/cts/clock_wires.tcl
 source flow/cts/sram_clock.tcl
 hang_srams $sram_pins
 trim_sram_advance
+# the trim's delay stages drive the macro's BUFx16f, not its clock pins
+source flow/cts/sram_stages.tcl
+sram_stages_ahead
+estimate_parasitics -placement
 check_sram_advance
 
 estimate_parasitics -placement

@@ -45,10 +45,15 @@ proc ungated {inst} {
 
 proc tree_nets {block} {
   # ungated clk_core tree nets with their driving buffer, arrival and location
+  # The root's and level 1's nets are left out: they span half the die, and on signoff-5
+  # plane[2].ingress.staging_even, tapped on clknet_1_0_0_clk_core_regs, was 54.2 ps ahead at FF
+  # on the tree stage's estimate and 17.6 ps on the routed layout, with 120.8 ps of slew at TT at
+  # its tap wire's repeater.
   set nets {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] || ![string match clkbuf* [$inst getName]] || ![ungated $inst]} {
+    if {![string match BUF* $master] || ![string match clkbuf* [$inst getName]] || ![ungated $inst]
+        || [regexp {^clkbuf_[01]_} [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]

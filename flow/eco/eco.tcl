@@ -143,10 +143,10 @@ source flow/cts/clock_wires.tcl
 repeat_clock_wires sram_clock_*
 
 # The tree stage's SRAM delay stages go ahead of their macros' clock buffers
-# (flow/eco/sram_stages.tcl) before the first extraction, so that the trim below measures the
+# (flow/cts/sram_stages.tcl) before the first extraction, so that the trim below measures the
 # macros as they will be.
 source flow/cts/sram_clock.tcl
-source flow/eco/sram_stages.tcl
+source flow/cts/sram_stages.tcl
 sram_stages_ahead
 take_off_changed_wires
 extract_routing $pnr/6_eco_before.odb $pnr/6_eco_before.spef
@@ -182,49 +182,9 @@ puts "clock edits: $changed_count nets changed since the routed database, wires 
 extract_routing $pnr/6_eco_clock.odb $pnr/6_eco_clock.spef
 file delete $pnr/6_eco_clock.odb
 
-# a buffer at each input port
-# Sign-off wants a buffer or pad at each port that switches, and on signoff-5 21 input ports
-# (cmpl_ready, ctx_data[0] and others) drove logic directly: placement inserts no port buffers,
-# and those ports had none from repair. Each input port outside the clocks whose net reaches
-# anything but a buffer gets a BUFx4 beside its pin, driving all of the net's loads.
-proc buffer_input_ports {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
-      continue
-    }
-    set loads {}
-    set unbuffered 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [sta_pin $iterm]
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set unbuffered 1
-        }
-      }
-    }
-    if {!$unbuffered} {
-      continue
-    }
-    set box [$bterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    set name port_buffer_[incr count]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -load_pins $loads -location $location \
-      -buffer_name $name -net_name ${name}_net
-    puts "port buffer: [$bterm getName] ([llength $loads] loads)"
-  }
-  puts "port buffers: $count input ports"
-}
-buffer_input_ports
+# a buffer at each input port (flow/common/ports.tcl), for a database placed without them
+source flow/common/ports.tcl
+buffer_input_ports eco_port_buffer_
 
 # Nets that repair changes lose their SPEF values and are timed on estimates until the new
 # extraction, which makes hold repair slightly pessimistic and the setup check slightly

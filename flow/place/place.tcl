@@ -220,7 +220,9 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates: $clones copies added, at most $gate_fanout registers and $gate_span_um um each"
 
-# electrical repair, then supplies for the new buffers
+# a buffer at each input port, then electrical repair, then supplies for the new buffers
+source flow/common/ports.tcl
+set port_buffers [buffer_input_ports port_buffer_]
 estimate_parasitics -placement
 repair_design
 global_connect
@@ -231,7 +233,16 @@ detailed_placement
 # setup repair on placement wires, so that the placed slack is judged after sizing and buffering
 # of the long nets; the clock tree stage repairs again with real clock arrivals
 estimate_parasitics -placement
+# The port buffers are kept from this repair, which removes buffers that it finds needless, and
+# only from it: kept from changes for good, they left the clock stage's hold repair (cts.tcl)
+# unable to put a buffer on the port's net (RSZ-3009 on pl2_tuser[61], our first run with them).
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
 repair_timing -setup -skip_pin_swap -setup_margin 0 -max_passes 200
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 0
+}
 global_connect
 detailed_placement
 optimize_mirroring
