@@ -21,11 +21,6 @@ load_dont_use
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The global router follows every edit from here on, so that its closing pass gives new guides
-# only to the nets that the stage changes (the route stage's layer adjustment, which eco-2 routed
-# without).
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 
 # The kit's extraction rules hold one process corner, so both corners read the same SPEF. The
 # database is written and extracted in a session of its own (flow/eco/extract.tcl), since an
@@ -250,22 +245,21 @@ foreach inst $changed {
 }
 puts "cells added: $new_cells, resized or moved: [expr {[llength $changed] - $new_cells}]"
 
-# route of the changed nets on the route stage's guides
-# Every net keeps the route stage's guides, and only the nets that the stage changed (pins differ
-# from the routed database's, or on a new, resized or moved cell) get new ones, from the
-# incremental global route. eco-3 and eco-4 took new guides for every net from a full global
-# route, and the worst setup path of each came from a net that the new route made longer (on
-# eco-4 an AO21x1 net went from 73.2 to 203.2 um and 644 ps).
+# global and detailed route of every net
+# Every wire comes off, and a full global route gives every net new guides, as on eco-2 to
+# eco-4. eco-5 kept the route stage's guides and gave new ones to the changed nets alone, from
+# an incremental global route that saw none of the other nets (its demand was the 7,464 nets it
+# routed, 5.26% of the resources): setup came out at -290.1 ps and -45.2 ns at SS, against
+# -250.6 ps and -19.3 ns on eco-4's full global route, the completion unit's check flags worst.
 #
-# The wires themselves all come off, as in eco-2 to eco-4. A route of the changed nets alone
-# on the kept wires did not end in our two trials on route-5 (8 threads, the wires of 668 nets
-# taken off): the router stopped with DRT-1231 at 40% of its first iteration on an untouched
-# scan-enable pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE), and, with the 258 scan-enable
-# nets' wires taken off as well, in its third iteration on an untouched scan input
-# (plane[3].ingress.buffer_data[607]$_DFF_P_/SI) after 3,738 and 169 violations. Both pins are
-# on nets that kept their wires; why the router had no access point for them was not read.
-# (eco-1 had found 2.6 million violations on the kept wires: that stage had
-# extracted in its own session first, which took the patches off every wire.)
+# A route of the changed nets alone on the kept wires did not end in our two trials on route-5
+# (8 threads, the wires of 668 nets taken off): the router stopped with DRT-1231 at 40% of its
+# first iteration on an untouched scan-enable pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE),
+# and, with the 258 scan-enable nets' wires taken off as well, in its third iteration on an
+# untouched scan input (plane[3].ingress.buffer_data[607]$_DFF_P_/SI) after 3,738 and 169
+# violations. Both pins are on nets that kept their wires; why the router had no access point
+# for them was not read. (eco-1 had found 2.6 million violations on the kept wires: that stage
+# had extracted in its own session first, which took the patches off every wire.)
 lassign [take_off_changed_wires] changed_count changed_cleared
 set cleared $changed_cleared
 foreach net [$block getNets] {
@@ -275,7 +269,9 @@ foreach net [$block getNets] {
   }
 }
 puts "nets changed: $changed_count, wires taken off: $cleared"
-global_route -end_incremental -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
+# the route stage's layer adjustment, which eco-2 routed without
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
 
 set drt_start [clock seconds]
 detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
