@@ -177,9 +177,9 @@ puts "clock edits: $changed_count nets changed since the routed database, wires 
 extract_routing $pnr/6_eco_clock.odb $pnr/6_eco_clock.spef
 file delete $pnr/6_eco_clock.odb
 
-# a buffer at each input port (flow/common/ports.tcl), for a database placed without them
+# a buffer at each port (flow/common/ports.tcl), for a database placed without them
 source flow/common/ports.tcl
-buffer_input_ports eco_port_buffer_
+buffer_ports eco_port_buffer_
 
 # Nets that repair changes lose their SPEF values and are timed on estimates until the new
 # extraction, which makes hold repair slightly pessimistic and the setup check slightly

@@ -220,9 +220,9 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates: $clones copies added, at most $gate_fanout registers and $gate_span_um um each"
 
-# a buffer at each input port, then electrical repair, then supplies for the new buffers
+# a buffer at each port, then electrical repair, then supplies for the new buffers
 source flow/common/ports.tcl
-set port_buffers [buffer_input_ports port_buffer_]
+set port_buffers [buffer_ports port_buffer_]
 estimate_parasitics -placement
 repair_design
 global_connect
