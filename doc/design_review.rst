@@ -123,16 +123,16 @@ Plan review
        against 55 ps hold and 8 ps uncertainty on 2,892 macro inputs.
      - Minor
      - An advance of at least 45 ps at FF, about 85 ps at SS
-     - Our clock report on signoff-5's database: fails, one macro
-       (``plane[2].ingress.staging_even``, hung on a level-1 tree net) 17.6 ps ahead at FF, mean
-       68.0 ps; listed in ``signoff/pending``. Hold at FF is open (-26.0 ps, signoff-5), on that
-       macro's write-data inputs.
+     - Our clock report in signoff-6: passes, every macro at least 64.5 ps ahead at FF
+       (``plane[1].ingress.staging_odd``), mean 74.0 ps. Hold at FF is open (-23.9 ps,
+       signoff-6); the ten worst paths in sign-off's hold report end at port and ring registers,
+       none at a macro input.
    * - 15
      - 37 fF of M7 on an SDFHx1 gives well over the 320 ps slew limit at SS (about 530 ps from
        the kit's table for a lumped load).
      - Minor
      - A strong flop for pass-through stage 1, or a repeater at mid-height
-     - Electrical check of signoff-5: no pass-through pin among the 139 pins over the slew limit
+     - Electrical check of signoff-6: no pass-through pin among the 75 pins over the slew limit
        at SS (the check fails on other nets)
    * - 16
      - A ring read of a core register waits for an acknowledge that a core in reset never gives, so

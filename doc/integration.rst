@@ -310,10 +310,11 @@ Each copy must be balanced to its own insertion delay, and a mirrored copy has t
 Figures
 =======
 
-Every figure names its run and database. signoff-5 is the sign-off run of eco-4, the ECO
-stage's database of the flow of commit 751064a, and handoff-3 is ``make handoff`` on signoff-5's
-final database. Figures that rest on the typical-only SRAM views or on estimated wires are marked
-as estimates.
+Every figure names its run and database. signoff-6 is the sign-off run of vt-1, the stage of
+threshold-voltage swaps on eco-5 (the ECO stage's database of the flow of commit 1403de7 on
+route-5), in the flow of commit 474fe38, and handoff-4 is ``make handoff`` on signoff-6's final
+database. Figures that rest on the typical-only SRAM views or on estimated wires are marked as
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -323,37 +324,41 @@ as estimates.
      - Value
      - Run
    * - insertion, ``clk_core`` registers, mean (min to max)
-     - SS 483.8 ps (458.7 to 553.0), TT 367.4 (346.6 to 425.5), FF 301.4 (282.3 to 353.1)
-     - signoff-5, own clock report
+     - SS 484.0 ps (453.2 to 558.7), TT 368.1 (342.5 to 428.9), FF 302.2 (279.5 to 354.9)
+     - signoff-6, own clock report
    * - insertion, ``clk_ring`` registers, mean (min to max)
-     - SS 111.1 ps (107.6 to 113.9), TT 82.6 (79.8 to 84.9), FF 66.6 (64.2 to 68.7)
-     - signoff-5, own clock report
+     - SS 109.8 ps (107.0 to 112.0), TT 81.6 (79.3 to 83.7), FF 65.8 (63.9 to 67.9)
+     - signoff-6, own clock report
    * - model clock tree path, ``clk_core``, min and max
-     - SS 319.1 and 592.2 ps, TT 247.4 and 447.9, FF 205.4 and 368.2
-     - handoff-3, Liberty
+     - SS 317.9 and 602.9 ps, TT 247.4 and 453.6, FF 206.3 and 370.5
+     - handoff-4, Liberty
    * - model clock to output at the least load
-     - SS 193.8 to 762.0 ps, TT 140.5 to 568.5, FF 109.6 to 461.6
-     - handoff-3, Liberty
+     - SS 193.3 to 764.3 ps, TT 140.3 to 563.6, FF 109.3 to 453.9
+     - handoff-4, Liberty
    * - model hold at inputs, largest
-     - SS 440.6 ps, TT 339.7, FF 285.2 (``ctx_data[7]``)
-     - handoff-3, Liberty
+     - SS 425.6 ps, TT 326.9, FF 273.5 (``pl2_tdata[250]``)
+     - handoff-4, Liberty
    * - port skew, port registers against the mean arrival
-     - up to 58.7 ps at SS, 46.5 at TT, 39.4 at FF, against 47.2 ps (1 of 6,236 port registers
-       over at SS)
-     - signoff-5's database, our own session (sign-off's clocks check had not ended)
+     - up to 74.6 ps at SS, 60.9 at TT, 52.7 at FF, against 47.2 ps (1 of 6,236 port registers
+       over at each, ``plane[2].ingress.port_register[0].user[61]``)
+     - signoff-6's database, our own session
    * - setup and hold inside the block
-     - setup at SS -250.6 ps, hold at FF -26.0 ps (estimate: typical-only SRAM views)
-     - signoff-5
+     - setup at SS -250.8 ps, hold at FF -23.9 ps and at SS -28.0 ps, on input-port paths
+       (estimate: typical-only SRAM views)
+     - signoff-6
    * - IR drop, block alone
-     - 1.37% VDD, 1.41% VSS on the grid described here, at the 258 source points per rail
+     - 1.37% VDD, 1.40% VSS on the grid described here, at the 258 source points per rail
        (estimate: SRAMs at 5 mW each)
-     - signoff-4
+     - signoff-6
    * - power at TT, sustained workload
-     - 200.1 mW (estimate: SRAMs at 5 mW each, typical-only views)
-     - signoff-4
+     - 200.3 mW (estimate: SRAMs at 5 mW each, typical-only views)
+     - signoff-6
    * - SRAM power assumed
      - 5 mW each, 14 macros
      - specification
 
-Note that the block is not signed off. Setup, hold, the clock slew, one SRAM's clock advance and
-the kit's DRC deck miss at signoff-5, so every figure here will move with the closing run.
+Note that the block is not signed off. Setup, hold, the signal and clock slew, four output ports
+without a buffer and the RTL proof miss at signoff-6, so every figure here will move with the
+closing run. Since the flow of commit 3058db0 each input port, and since 297409d each output
+port, has a BUFx4 beside its pin in the placed design; signoff-6's database has input buffers
+from its ECO only where an input reached logic directly (25 ports).

@@ -5,16 +5,16 @@ wpe,bench_offered_beats_per_kcycle,2948
 wpe,bench_short_128_beats_per_kcycle,1074
 wpe,bench_short_256_beats_per_kcycle,2007
 wpe,bench_short_512_beats_per_kcycle,3029
-wpe,cell_area_um2,23759.1
+wpe,cell_area_um2,24181.9
 wpe,core_area_um2,71789.4
 wpe,die_area_um2,74143.7
-wpe,excepted_endpoints,5602
+wpe,excepted_endpoints,5594
 wpe,exceptions,16
-wpe,hold_slack_ns,-0.041439
+wpe,hold_slack_ns,-0.027974
 wpe,max_delays_ns,10.943
 wpe,period_ns,0.943
-wpe,power_mw,200.128
-wpe,setup_slack_ns,-0.137584
-wpe,synth_cells,132170
-wpe,timed_endpoints,135062
-wpe,wire_length_um,1.76668e+06
+wpe,power_mw,200.342
+wpe,setup_slack_ns,-0.250818
+wpe,synth_cells,132730
+wpe,timed_endpoints,134994
+wpe,wire_length_um,1.77626e+06

@@ -9,20 +9,22 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The fifth full pass (signoff-5: `make signoff` on eco-4, the ECO
-stage's database of the flow of commit 751064a, rebuilt from synthesis with `-nofsm`) did not
-reach a verdict of its own that counts: its GDS step failed our stream check, so sign-off's drc
-and lvs had no GDS. With the stream fixed (c5e627f) on the same database, `signoff run --only
-drc,lvs` gave LVS PASS and DRC FAIL: eco-4's routing breaks the kit deck on rules that route-4
-passed (38,105 markers of V1.M2.EN.2, 3,652 of M3.S.6 and others in 154 of 768 windows), though
-the router reported none; the cause has not been found. Against signoff-4 (route-4 without the
-ECO), this pass met hold at SS, cut TNS from -45.6 to -19.65 ns and the slew misses from 1,824
-to 139 (the ECO stage), and the RTL proof's misses from 112 to 36 (the `-nofsm` synthesis); the
-worst setup endpoint went from
--137.6 to -250.6 ps on a net whose wire the ECO's new route made three times as long, and the
-clock slew and one SRAM's advance got worse behind the ECO's SRAM delay stages and a level-1 tap.
-Setup at SS has now been missed by three passes with different fixes (-314.2, -137.6 and -250.6
-ps); its best figure is signoff-4's.
+**State: not signed off.** The sixth sign-off run (signoff-6: `make signoff` on vt-1, a stage of
+threshold-voltage swaps on eco-5, the ECO of commit 1403de7 run again on route-5; the flow of
+commit 474fe38) ends SIGNOFF OPEN: 24 checks pass, rtl, slack, clocks and electrical are open
+under their pending rows, and our own slew report fails at TT and FF. It passes DRC and LVS: eco-3's and eco-4's DRC markers
+came from the ECO's own extraction, which took the router's 260,632 patch shapes off every wire
+before the database was written, and the ECO now writes its database first and extracts a copy in
+a session of its own. Against signoff-5 it cut setup TNS at SS from -19.65 to -13.77 ns (457
+endpoints, WNS -250.8 against -250.6 ps), hold TNS at FF from -4.49 to -0.41 ns, the slew misses
+at SS from 139 to 75 and the unbuffered ports from 21 to 4, and our clock report passes at every
+corner (SRAM advance at least 64.5 ps at FF, from 17.6); hold at SS went from met to -28.0 ps, worst
+on an input-port path behind one of the ECO's new port buffers. Setup at SS has now been missed by four
+passes with different fixes (-314.2, -137.6, -250.6 and -250.8 ps); its best figure is
+signoff-4's. Since signoff-6, commits 3058db0, 55aa159 and 297409d change placement (a buffer at
+every port), the clock stage (SRAM delay stages ahead of the macro's buffer, no SRAM tap on the
+root's or level 1's nets) and the ECO (a full global route again); they have run up to the clock
+tree in a build of their own (cts-9 and cts-10), not to a route or a sign-off.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
@@ -32,32 +34,31 @@ RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the sign-off run of the fifth full pass (signoff-5: `make signoff` on eco-4, the
-flow of commit 751064a, extracted parasitics) unless another run is named. signoff-5's own drc
-and lvs had no GDS; theirs come from `signoff run --only drc,lvs` on the same database with the
-GDS of c5e627f, and our own checks from `make -k cells-all scan-sim reports` on it.
+Figures from the sign-off run signoff-6 (`make signoff` on vt-1, the flow of commit 474fe38 on
+route-5 of commit 64493dd, extracted parasitics) unless another run is named; our own checks ran
+inside it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -250.6 ps, TNS -19.65 ns on 811 endpoints; best so far -137.6 ps (signoff-4, TNS -45.6 ns) | signoff-5, 751064a |
-| Hold at FF, 8 ps uncertainty | >= 0 | WNS -26.0 ps, TNS -4.49 ns on 312 endpoints (TT: -7.7 ps on 82; SS met) | signoff-5, 751064a |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-5 |
-| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-5 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass | signoff-5 |
-| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes | signoff-5 |
-| RTL proof | every register's next state equal to the RTL | 36 of 30,537 differ, all behind 8 RTL registers that synthesis tied to constants (loaded with constants, no reset) | signoff-5 |
-| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` on signoff-5's database |
-| SLVT share of standard cells | at most 32% | 11.6% synthesized, 11.7% final | `cells-all` on signoff-5's database |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -250.8 ps, TNS -13.77 ns on 457 endpoints (`context_lookup.adm_valid` to `completion.holder_check_epoch[1]`); best so far -137.6 ps (signoff-4, TNS -45.6 ns) | signoff-6, 474fe38 |
+| Hold at FF, 8 ps uncertainty | >= 0 | WNS -23.9 ps, TNS -0.41 ns on 139 endpoints (TT: -20.9 ps on 2; SS: -28.0 ps on 28); worst at every corner from the input `pl2_tdata[250]` to `plane[2].ingress.port_data[506]` | signoff-6, 474fe38 |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-6 |
+| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-6 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass | signoff-6 |
+| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes | signoff-6 |
+| RTL proof | every register's next state equal to the RTL | 36 of 30,537 differ, all behind 8 RTL registers that synthesis tied to constants (loaded with constants, no reset) | signoff-6 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-6 |
+| SLVT share of standard cells | at most 32% | 11.6% synthesized, 12.3% final (the threshold-voltage stage swapped 726 cells) | `cells-all` in signoff-6 |
 | Size | about 50,000 cells (estimate), ceiling 100,000 | 132,744 cells, `FENCE_ENTRIES` = 32 | synth-5, 88f148c |
-| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 55.7% after the tree, repair and routing | `reports` on signoff-5's database |
-| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-5 and eco-4 |
-| DRC, LVS | clean | LVS passes; DRC fails on 112,439 markers in 154 of 768 windows (V1.M2.EN.2 38,105, M3.S.6 3,652 and others that route-4 did not break) | `signoff run --only drc,lvs` on signoff-5's database, c5e627f |
-| Static IR drop per rail | at most 3% | not read from signoff-5 (its run had not ended at this record); signoff-4: 1.37% VDD, 1.41% VSS at the 258 Pad crossings per rail | signoff-4, bb09d51 |
-| Power at TT, sustained workload | (reported) | signoff-5's power check passes; its figure was not read before this record (signoff-4: 200.1 mW, estimate: SRAMs at 5 mW, typical-only views) | signoff-5; figure signoff-4 |
-| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 82.8 ps at clock pins at TT (`coverage.bank[0]`'s macro pins behind a BUFx4 delay stage of the ECO) and 123.9 ps at SS; inside the tree up to 120.8 ps at TT (signoff-4: 42.9 and 104.1 ps) | `reports` on signoff-5's database |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 58.7 ps at SS (1 of 6,236 port registers over, `plane[2].ingress.port_register[0].user[61]`), 46.5 ps at TT, 39.4 ps at FF (signoff-4: 71.9 ps at SS, 191 over) | our port-window session on signoff-5's database and SPEF |
-| Clock insertion, `clk_core` registers at SS | (reported) | 458.7 to 553.0 ps, mean 483.8 ps, spread 94.3 ps (signoff-4: spread 108.4 ps) | `reports` on signoff-5's database |
-| SRAM clock advance at FF | at least 45 ps | 17.6 ps at `plane[2].ingress.staging_even` (mean 68.0 ps), under the bar | `reports` on signoff-5's database |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 55.7% after the tree, repair and routing | `reports` in signoff-6 |
+| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-5 and eco-5 |
+| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-6 |
+| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS at the 258 Pad crossings per rail | signoff-6 |
+| Power at TT, sustained workload | (reported) | 200.3 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-6 |
+| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 71.0 ps at a clock pin at TT (`completion.message[95].link_gate.gate/CLK`) and 79.6 ps at SS; inside the tree 73.1 ps at TT (`delaybuf_394_clk_core/A`), 5 pins over at TT (signoff-5: 82.8 and 120.8 ps) | `reports` in signoff-6 |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 74.6 ps at SS (1 of 6,236 port registers over, `plane[2].ingress.port_register[0].user[61]`), 60.9 ps at TT, 52.7 ps at FF (signoff-5: 58.7 ps at SS, 1 over) | signoff-6's clocks check and our port-window session on its database and SPEF |
+| Clock insertion, `clk_core` registers at SS | (reported) | 453.2 to 558.7 ps, mean 484.0 ps, spread 105.5 ps (signoff-5: spread 94.3 ps) | `reports` in signoff-6 |
+| SRAM clock advance at FF | at least 45 ps | least 64.5 ps (`plane[1].ingress.staging_odd`), mean 74.0 ps | `reports` in signoff-6 |
 | CI | 20 minutes | passed in 1,196 s at the landing of c3c2557 (the machine's CI); by hand 1,300 s on 88f148c beside the ECO's detailed route | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
@@ -81,7 +82,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
-| `make cts`, `make route`, `make eco`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, electrical, setup and hold repair on the extracted routing, then global and detailed routing of every net again; fill, GDS and hand-off SDCs from the ECO's database (`FINAL_FROM=6_route` signs the routed database instead) |
+| `make cts`, `make route`, `make eco`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then global and detailed routing of every net again; setup repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`FINAL_FROM=6_eco` or `FINAL_FROM=6_route` signs an earlier database instead) |
 | `make tree-picture` | the clock-tree picture `runs/wpe_clock_tree.png`, each register coloured by its arrival at SS |
 | `make scan-sim`, `make scan-sim-fail` | the scan-shift simulation through all eight chains of the final netlist, and its failing copy |
 | `make reports`, `make reports-fail` | our clock (insertion delay, skew, SRAM advance), clock-slew and utilization reports on the final layout, and their failing copies |
@@ -108,34 +109,35 @@ inputs' content changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-5:
+Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-6:
 
-- Setup at SS is -250.6 ps (TNS -19.65 ns on 811 endpoints). The worst endpoint,
-  `plane[2].ingress.send_upper_ones[3]`, sits behind an AO21x1 net whose routed length went from
-  73.2 um in route-5 to 203.2 um when the ECO routed every net again (40.0 fF, 644 ps of slew);
-  eco-3's worst endpoint was the same shape on the same unit. Then come the completion unit's
-  check flags from `context_lookup.adm_valid` and `sram_we`. Three passes with different fixes
-  have missed setup (-314.2, -137.6 and -250.6 ps); the best is signoff-4's -137.6 ps, and what
-  limits the ECO is that its new route can move a repaired net past its limits again.
-- Hold misses by 26.0 ps at FF (312 endpoints) and 7.7 ps at TT, on the write data of
-  `plane[2].ingress.staging_even`, whose clock comes through a level-1 tap and a delay stage;
-  hold at SS is met.
-- DRC fails on eco-4's routing (V1.M2.EN.2, M3.S.6, M2.S.6 and others, spread over the die)
-  while the router reported none and route-4 passed the same deck; the cause has not been found.
-- Slew on 139 signal pins at SS, most on the same long nets, and 21 input ports that drive logic
-  with no buffer between (72 at signoff-4, not listed until this pass).
-- One SRAM (`plane[2].ingress.staging_even`) is clocked only 17.6 ps ahead at FF (45 ps asked by
-  our clock report), and the clock slew reaches 120.8 ps at TT inside the tree and 82.8 ps at
-  `coverage.bank[0]`'s clock pins: the SRAM delay stages are BUFx4 cells that drive the macro's
-  pins, and the tap wire of a level-1 net is slow.
+- Setup at SS is -250.8 ps (TNS -13.77 ns on 457 endpoints). The worst endpoints are the
+  completion unit's check flags, from `context_lookup.adm_valid` in the centre to the east: on
+  eco-5's wires the path carries a 50 fF repair buffer net and a 67 ps later launch than capture
+  clock. eco-5's incremental global route gave the changed nets guides that took no account of the
+  other nets, and that path went from -170.6 ps (eco-4) to -290.1 ps; the threshold-voltage stage
+  brought it to -250.8 ps. Four passes with different fixes have missed setup (-314.2, -137.6,
+  -250.6 and -250.8 ps); the best is signoff-4's -137.6 ps, and what limits the ECO is that its
+  route moves the nets that it repaired on estimates.
+- Hold misses by 28.0 ps at SS (28 endpoints), 20.9 ps at TT and 23.9 ps at FF (139 endpoints,
+  TNS -0.41 ns), worst on the input-port path from `pl2_tdata[250]` through its new port buffer to
+  `plane[2].ingress.port_data[506]`, whose clock comes later than that of the port's reference
+  register; why the ECO's hold repair (which ran after the port buffers) left them was not read.
+- Slew on 75 signal pins at SS: 26 on the enable and scan-enable pins of clock-gate copies in
+  `plane[1]` and `plane[2]` (worst 717 ps), 11 on `eg_w_data` registers, 8 on wire buffers; and
+  four output ports (`pl0_tready` to `pl3_tready`)
+  driven by logic with no buffer between. Placement now buffers every port (not yet routed).
+- Clock slew at TT is over 60 ps on 5 pins (worst 73.1 ps at `delaybuf_394_clk_core/A`, and
+  71.0 ps at one clock gate's clock pin).
 - The RTL proof leaves 36 registers unproved (the write masters' ID bits 4 and 3 and strobe bit
   0), all behind 8 RTL registers that are loaded with constants and have no reset, which
-  synthesis tied to their constants. A `[[retimed]]` entry cannot serve them, since the random
-  cycles never change a constant. The ack trackers' `update_slot` now pairs (`-nofsm`).
+  synthesis tied to their constants. A `[[retimed]]` entry cannot serve them (the random cycles
+  never change a constant), and a `keep` attribute on their flops did not stop Yosys's `opt_dff`
+  from setting the constants (our synthesis trial, not committed).
 - The block is 132,744 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
   the size check's margin of 1.5 times holds. The four plane ingress units are 58,927 of it (synth-5).
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
   bench test yet.
 - The block is flat, so the flat-timing check across a hierarchy does not apply.
-- The hand-off views were written from signoff-5's final database (handoff-3); release 1.0 and
+- The hand-off views were written from signoff-6's final database (handoff-4); release 1.0 and
   its clean-clone run have not been made, since the block is not signed off.
