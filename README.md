@@ -59,7 +59,7 @@ inside it.
 | Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 74.6 ps at SS (1 of 6,236 port registers over, `plane[2].ingress.port_register[0].user[61]`), 60.9 ps at TT, 52.7 ps at FF (signoff-5: 58.7 ps at SS, 1 over) | signoff-6's clocks check and our port-window session on its database and SPEF |
 | Clock insertion, `clk_core` registers at SS | (reported) | 453.2 to 558.7 ps, mean 484.0 ps, spread 105.5 ps (signoff-5: spread 94.3 ps) | `reports` in signoff-6 |
 | SRAM clock advance at FF | at least 45 ps | least 64.5 ps (`plane[1].ingress.staging_odd`), mean 74.0 ps | `reports` in signoff-6 |
-| CI | 20 minutes | passed in 1,196 s at the landing of c3c2557 (the machine's CI); by hand 1,300 s on 88f148c beside the ECO's detailed route | `.ci/run` |
+| CI | 20 minutes | passed in 932 s at the landing of 4f835b2 (the machine's CI) | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
 
