@@ -113,8 +113,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from sign
 
 - Setup at SS is -250.8 ps (TNS -13.77 ns on 457 endpoints). The worst endpoints are the
   completion unit's check flags, from `context_lookup.adm_valid` in the centre to the east: on
-  eco-5's wires the path carries a 50 fF repair buffer net and a 67 ps later launch than capture
-  clock. eco-5's incremental global route gave the changed nets guides that took no account of the
+  eco-5's wires the path carries a 50 fF repair-buffer net, and its launch clock comes 67 ps after
+  its capture clock. eco-5's incremental global route gave the changed nets guides that took no account of the
   other nets, and that path went from -170.6 ps (eco-4) to -290.1 ps; the threshold-voltage stage
   brought it to -250.8 ps. Four passes with different fixes have missed setup (-314.2, -137.6,
   -250.6 and -250.8 ps); the best is signoff-4's -137.6 ps, and what limits the ECO is that its
@@ -129,6 +129,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from sign
   driven by logic with no buffer between. Placement now buffers every port (not yet routed).
 - Clock slew at TT is over 60 ps on 5 pins (worst 73.1 ps at `delaybuf_394_clk_core/A`, and
   71.0 ps at one clock gate's clock pin).
+- One port register, `plane[2].ingress.port_register[0].user[61]`, the latest register of the
+  tree, is 74.6 ps from the mean arrival at SS (60.9 at TT, 52.7 at FF) against 47.2 ps; the other
+  6,235 are within.
 - The RTL proof leaves 36 registers unproved (the write masters' ID bits 4 and 3 and strobe bit
   0), all behind 8 RTL registers that are loaded with constants and have no reset, which
   synthesis tied to their constants. A `[[retimed]]` entry cannot serve them (the random cycles
