@@ -239,7 +239,10 @@ WNS +0.2 ps and 38,177 um2; after the clock stage setup -47.3 ps (TNS -3.22 ns),
 with 4,449 hold buffers, 39,691 um2.
 
 55aa159 takes the ECO back to a full global route after every wire comes off (see eco-5
-above). No route has run on cts-9 or cts-10; the next pass starts from the flow of 297409d.
+above). route-6 is ``make route`` on cts-10 in the same build (12 threads): global route with no
+overflow, 2,064,121 um, and on its wires setup -170.8 ps (TNS -34.4 ns) and hold -13.5 ps at SS,
+against route-5's -270.6 ps (-43.5 ns) and -18.5 ps. The detailed route ended with 0 violations and no net unrouted (41 minutes, 29.9 GB). The ECO, the threshold-voltage
+stage and a sign-off have not run on it.
 
 signoff-6
 ---------

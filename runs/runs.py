@@ -93,6 +93,8 @@ RUNS = [
      "not counted", "39,536", "-40.6", "-3.6", "-2.0 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-25-eco-patches"),
     ("place-10, cts-10", "297409d", "as place-9 and cts-9, with output port buffers too (a build of their own)",
      "not counted", "39,691", "-47.3", "-3.2", "-0.7 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-25-eco-patches"),
+    ("route-6", "297409d (a build of its own)", "global and detailed route of cts-10", "not counted", "39,691",
+     "-170.8 (global route)", "-34.4", "-13.5 ps (global route)", "0", "0 router violations", "2026-12-25-eco-patches"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
