@@ -23,8 +23,9 @@ on an input-port path behind one of the ECO's new port buffers. Setup at SS has 
 passes with different fixes (-314.2, -137.6, -250.6 and -250.8 ps); its best figure is
 signoff-4's. Since signoff-6, commits 3058db0, 55aa159 and 297409d change placement (a buffer at
 every port), the clock stage (SRAM delay stages ahead of the macro's buffer, no SRAM tap on the
-root's or level 1's nets) and the ECO (a full global route again); they have run up to the clock
-tree in a build of their own (cts-9 and cts-10), not to a route or a sign-off.
+root's or level 1's nets) and the ECO (a full global route again); in a build of their own they
+have run up to the route (route-6 on cts-10: setup -170.8 ps at global route against route-5's
+-270.6 ps, no overflow, 0 router violations), not to the ECO or a sign-off.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
@@ -126,7 +127,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from sign
 - Slew on 75 signal pins at SS: 26 on the enable and scan-enable pins of clock-gate copies in
   `plane[1]` and `plane[2]` (worst 717 ps), 11 on `eg_w_data` registers, 8 on wire buffers; and
   four output ports (`pl0_tready` to `pl3_tready`)
-  driven by logic with no buffer between. Placement now buffers every port (not yet routed).
+  driven by logic with no buffer between. Placement now buffers every port (routed in route-6,
+  not yet signed).
 - Clock slew at TT is over 60 ps on 5 pins (worst 73.1 ps at `delaybuf_394_clk_core/A`, and
   71.0 ps at one clock gate's clock pin).
 - One port register, `plane[2].ingress.port_register[0].user[61]`, the latest register of the
