@@ -3,7 +3,10 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 8
+# Placement, clock and final stages run at a pinned 3 threads, the count of the runs place-10, cts-10
+# and route-6 (the router and the ECO take ROUTE_THREADS, flow/pnr.mk): the placer and the tree's repairs
+# give the same result only at the same count.
+THREADS ?= 3
 export BUILD THREADS
 
 .PHONY: all help
