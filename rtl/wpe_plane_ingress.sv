@@ -259,6 +259,8 @@ module wpe_plane_ingress #(
     logic [1:0]              send_rdata;
     logic [1:0]              send_buffer;
     logic [31:0]             send_strobe;
+    logic [31:1]             eg_w_strb_upper;
+    logic [2:0]              eg_aw_slot;
     logic [7:0]              send_address_low;
     logic                    egress_load;
     logic                    egress_clk;
@@ -944,12 +946,17 @@ module wpe_plane_ingress #(
 
     always_ff @(posedge egress_clk) begin
         eg_w_data <= send_from_buffer ? buffer_data[send_parity][buffer_head[send_parity]] : sram_rdata[send_parity];
-        eg_w_strb <= send_strobe;
+        eg_w_strb_upper <= send_strobe[31:1];
         eg_w_last <= send_last;
         eg_aw_addr <= {increment_grouped(send_upper, send_upper_ones, send_address_low[7]), send_address_low[6:0], 5'd0};
         eg_aw_len <= 8'(send_length);
-        eg_aw_id <= {2'(PLANE), chunk_slot[send_chunk]};
+        eg_aw_slot <= chunk_slot[send_chunk];
     end
+
+    // The plane's number in the ID and the strobe of byte 0 (send_strobe[0] is always set: every beat
+    // writes from byte 0) are constants, so they are driven rather than held in registers.
+    assign eg_aw_id = {2'(PLANE), eg_aw_slot};
+    assign eg_w_strb = {eg_w_strb_upper, 1'b1};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
