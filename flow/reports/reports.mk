@@ -114,3 +114,9 @@ reports-fail: $(REPORT_SPEF)
 	  echo "reports-fail: the utilization report passed a 1% limit"; exit 1; fi
 	grep -q "^FAIL utilization" $(SPOILED)/utilization.txt
 	@echo "reports-fail: every report failed its spoiled case as expected"
+
+# The west strip beside the plane tiles (a report for the design review, outside `reports`)
+.PHONY: west-strip
+west-strip: $(REPORT_DB) flow/reports/west_strip.tcl
+	@mkdir -p $(REPORTS)
+	set -o pipefail; REPORT_DB=$(REPORT_DB) $(OPENROAD_RUN) flow/reports/west_strip.tcl 2>&1 | tee $(REPORTS)/west_strip.txt
