@@ -275,6 +275,7 @@ task automatic test_coverage();
     end
 
     address_carries();
+    slots_reopened();
     flags_every_id();
     error_backlog();
     final_checks();
@@ -322,6 +323,33 @@ task automatic address_carries();
         end
     end
     drain();
+endtask
+
+// Every ack slot of plane 0 busy with B responses held, then slots freed one at a time and
+// opened again by chunks of another message while the rest still wait
+task automatic slots_reopened();
+    int first;
+    int second;
+    b_hold = 1'b1;
+    first = open_message(pick_free_id(240), 4100, 8 * 4096, alloc_base(8 * 4096, 0), 1'b0);
+    second = open_message(pick_free_id(240), 4101, 2 * 4096, alloc_base(2 * 4096, 0), 1'b0);
+    for (int i = 0; i < 8; i++) begin
+        plane_q[0].push_back(make_chunk(first, i, CHUNK_GOOD));
+    end
+    for (int i = 0; i < 2; i++) begin
+        plane_q[0].push_back(make_chunk(second, i, CHUNK_GOOD));
+    end
+    wait_cycles(1500);
+    for (int i = 0; i < 2; i++) begin
+        release_b(gen_base[first] + 4096 * i, gen_base[first] + 4096 * (i + 1));
+        wait_cycles(400);
+    end
+    b_hold = 1'b0;
+    release_all_b();
+    drain();
+    if (gen_state[first] != GEN_CLOSED || gen_state[second] != GEN_CLOSED) begin
+        fail("a message on reopened ack slots of plane 0 did not complete");
+    end
 endtask
 
 // Every ID once with error responses and an immediate, and then again with neither
@@ -767,6 +795,39 @@ task automatic test_mode_reset();
     @(negedge clk_core);
     test_mode = 1'b0;
     check_counters();
+
+    // ring side in test mode: another node's answer streams through, and the output clears at the first edge
+    begin
+        bit ok;
+        @(negedge clk_ring);
+        test_mode = 1'b1;
+        ring_in_valid = 1'b1;
+        ring_in_data = {4'hA, 4'h0, 8'h55, 16'h0};
+        repeat (4) @(negedge clk_ring);
+        if (!ring_out_valid) begin
+            fail("ring words did not pass the node in test mode");
+        end
+        rst_ring_n = 1'b0;
+        @(negedge clk_ring);
+        if (ring_out_valid) begin
+            fail("ring_out_valid still high one ring edge into a ring reset in test mode");
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        #64;
+        rst_ring_n = 1'b1;
+        @(negedge clk_ring);
+        test_mode = 1'b0;
+        repeat (8) @(negedge clk_ring);
+        ring_strict = 1'b0;
+        ring_enumerate(ok);
+        ring_strict = 1'b1;
+        if (!ok) begin
+            ring_setup();
+        end
+        wait_ready();
+        check_counters();
+    end
 endtask
 
 task automatic test_reset();
