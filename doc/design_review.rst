@@ -110,7 +110,9 @@ Plan review
        before taps and clock buffers.
      - Serious
      - A west strip of about 16 um
-     - open
+     - ``make west-strip`` on signoff-7's final database: each plane's strip is 1,071.6 um2 and
+       its standard cells fill 17.5 to 58.3% of it, with 133 to 144 of each plane's port cells
+       inside (the rest lie in the channel between the plane's SRAMs)
    * - 13
      - If input pauses for longer than the B latency, sent equals acknowledged half way through a
        chunk and the ack tracker closes it early.
@@ -123,16 +125,15 @@ Plan review
        against 55 ps hold and 8 ps uncertainty on 2,892 macro inputs.
      - Minor
      - An advance of at least 45 ps at FF, about 85 ps at SS
-     - Our clock report in signoff-6: passes, every macro at least 64.5 ps ahead at FF
-       (``plane[1].ingress.staging_odd``), mean 74.0 ps. Hold at FF is open (-23.9 ps,
-       signoff-6); the ten worst paths in sign-off's hold report end at port and ring registers,
-       none at a macro input.
+     - Our clock report in signoff-7: passes, every macro at least 56.5 ps ahead at FF. Hold at FF
+       is open (-12.6 ps, signoff-7); the ten worst paths in sign-off's hold report end at port
+       and other registers, none at a macro input.
    * - 15
      - 37 fF of M7 on an SDFHx1 gives well over the 320 ps slew limit at SS (about 530 ps from
        the kit's table for a lumped load).
      - Minor
      - A strong flop for pass-through stage 1, or a repeater at mid-height
-     - Electrical check of signoff-6: no pass-through pin among the 75 pins over the slew limit
+     - Electrical check of signoff-7: no pass-through pin among the 210 pins over the slew limit
        at SS (the check fails on other nets)
    * - 16
      - A ring read of a core register waits for an acknowledge that a core in reset never gives, so

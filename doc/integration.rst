@@ -144,7 +144,7 @@ and time no path between them. In the ``shift`` mode both clocks run at 10 ns.
 The block's tree starts at its clock pins. The top must balance its own registers that talk to the
 block to the insertion delay of the block's registers (Figures, rows "insertion"). The timing
 models carry the same tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
-Note that the tree is about 475 ps deep at SS, so a top balanced to a different figure, for example
+Note that the tree is about 500 ps deep at SS, so a top balanced to a different figure, for example
 to an abstract written before routing, will miss hold at the ports.
 
 Every port budget in the SDCs is counted from the mean clock arrival at the block's registers, not
@@ -310,11 +310,10 @@ Each copy must be balanced to its own insertion delay, and a mirrored copy has t
 Figures
 =======
 
-Every figure names its run and database. signoff-6 is the sign-off run of vt-1, the stage of
-threshold-voltage swaps on eco-5 (the ECO stage's database of the flow of commit 1403de7 on
-route-5), in the flow of commit 474fe38, and handoff-4 is ``make handoff`` on signoff-6's final
-database. Figures that rest on the typical-only SRAM views or on estimated wires are marked as
-estimates.
+Every figure names its run and database. signoff-7 is the sign-off run of release 1.0, made by
+``make signoff`` from a clean clone of commit 944449b (vt-2, the stage of threshold-voltage swaps on
+eco-6, the ECO on route-7), and handoff-5 is ``make handoff`` on signoff-7's final database.
+Figures that rest on the typical-only SRAM views or on estimated wires are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -324,41 +323,39 @@ estimates.
      - Value
      - Run
    * - insertion, ``clk_core`` registers, mean (min to max)
-     - SS 484.0 ps (453.2 to 558.7), TT 368.1 (342.5 to 428.9), FF 302.2 (279.5 to 354.9)
-     - signoff-6, own clock report
+     - SS 498.3 ps (460.6 to 574.2), TT 380.0 (350.1 to 441.9), FF 312.7 (286.9 to 366.2)
+     - signoff-7, own clock report
    * - insertion, ``clk_ring`` registers, mean (min to max)
-     - SS 109.8 ps (107.0 to 112.0), TT 81.6 (79.3 to 83.7), FF 65.8 (63.9 to 67.9)
-     - signoff-6, own clock report
+     - SS 112.3 ps (110.1 to 114.8), TT 83.5 (81.8 to 85.8), FF 67.2 (65.8 to 69.5)
+     - signoff-7, own clock report
    * - model clock tree path, ``clk_core``, min and max
-     - SS 317.9 and 602.9 ps, TT 247.4 and 453.6, FF 206.3 and 370.5
-     - handoff-4, Liberty
+     - SS 345.4 and 617.3 ps, TT 269.6 and 465.0, FF 225.6 and 380.7
+     - handoff-5, Liberty
    * - model clock to output at the least load
-     - SS 193.3 to 764.3 ps, TT 140.3 to 563.6, FF 109.3 to 453.9
-     - handoff-4, Liberty
+     - SS 201.2 to 844.1 ps, TT 145.9 to 609.4, FF 114.3 to 491.5
+     - handoff-5, Liberty
    * - model hold at inputs, largest
-     - SS 425.6 ps, TT 326.9, FF 273.5 (``pl2_tdata[250]``)
-     - handoff-4, Liberty
+     - SS 423.5 ps, TT 326.0, FF 273.5 (``pl3_tdata[229]``)
+     - handoff-5, Liberty
    * - port skew, port registers against the mean arrival
-     - up to 74.6 ps at SS, 60.9 at TT, 52.7 at FF, against 47.2 ps (1 of 6,236 port registers
-       over at each, ``plane[2].ingress.port_register[0].user[61]``)
-     - signoff-6's database, our own session
+     - up to 75.8 ps at SS, 61.9 at TT, 53.5 at FF, against 47.2 ps (120, 117 and 68 of 6,235 port
+       registers over, worst ``context_lookup.write_word[97]``)
+     - signoff-7's clocks check, and our own session on its database
    * - setup and hold inside the block
-     - setup at SS -250.8 ps, hold at FF -23.9 ps and at SS -28.0 ps, on input-port paths
+     - setup at SS -245.0 ps and at TT -11.2 ps, hold at FF -12.6 ps and at SS -14.3 ps
        (estimate: typical-only SRAM views)
-     - signoff-6
+     - signoff-7
    * - IR drop, block alone
      - 1.37% VDD, 1.40% VSS on the grid described here, at the 258 source points per rail
        (estimate: SRAMs at 5 mW each)
-     - signoff-6
+     - signoff-7
    * - power at TT, sustained workload
-     - 200.3 mW (estimate: SRAMs at 5 mW each, typical-only views)
-     - signoff-6
+     - 200.1 mW (estimate: SRAMs at 5 mW each, typical-only views)
+     - signoff-7
    * - SRAM power assumed
      - 5 mW each, 14 macros
      - specification
 
-Note that the block is not signed off. Setup, hold, the signal and clock slew, four output ports
-without a buffer and the RTL proof miss at signoff-6, so every figure here will move with the
-closing run. Since the flow of commit 3058db0 each input port, and since 297409d each output
-port, has a BUFx4 beside its pin in the placed design; signoff-6's database has input buffers
-from its ECO only where an input reached logic directly (25 ports).
+Note that the block is not signed off. Setup, hold, the port-register window, and the signal and
+clock slew miss at signoff-7, so a later release will move these figures. Each port that reaches
+logic has a BUFx4 beside its pin.
