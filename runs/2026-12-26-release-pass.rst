@@ -175,6 +175,15 @@ mean 498.3 ps, skew 113.5 ps; SRAM advance at FF at least 56.5 ps). The slew rep
 level below the root). Every register clock pin is within 60 ps at TT (59.9 ps), and SS meets its
 87 ps (86.1 ps). Utilization is 55.9% with macros.
 
+Release checks
+--------------
+
+On 0267b68, which removes the rtl row and carries signoff-7's figures and the bench of 738988f,
+``signoff run signoff/wpe.toml --release`` read signoff-7's databases (87 minutes). It ends SIGNOFF
+FAIL with 26 checks passing, rtl, record (21 of 21 figures within 2%) and goals among them, and
+slack, clocks and electrical failing, since the release bars allow nothing open. The mutant check
+there leaves only survivors 19 and 94.
+
 Not done
 --------
 

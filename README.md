@@ -44,7 +44,7 @@ own checks ran inside it.
 | Hold at FF, 8 ps uncertainty | >= 0 | WNS -12.6 ps, TNS -0.42 ns on 160 endpoints (TT: -11.8 ps on 11; SS: -14.3 ps on 46); worst at every corner `plane[0].ingress.lk_imm[30]` to the scan input of `plane[0].ingress.port_data[383]` | signoff-7, 944449b |
 | Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-7 |
 | 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-7 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass; 5 survivors in signoff-7, of which the bench of 738988f catches 91, 98 and 102 (19 and 94 read as equivalent) | signoff-7; `signoff run --only design,bench,coverage,mutants` on 738988f |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass; 5 survivors in signoff-7, 2 (19 and 94, read as equivalent) with the bench of 738988f | signoff-7; the release-bar run on 0267b68 |
 | Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (with the bench of 738988f too) | signoff-7; `--only gatesim` on its netlists |
 | RTL proof | every register's next state equal to the RTL | every register paired; 61 of 96,620 compare points rest on 20,000 random cycles | signoff-7 |
 | Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-7 |
@@ -148,7 +148,7 @@ from that database under the three-attempt rule for setup, with the misses above
 | Step | What ran | Result |
 | --- | --- | --- |
 | Clean-clone sign-off | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 944449b, build folder empty (228 minutes) | SIGNOFF FAIL: 24 pass, rtl fails on its stale pending row alone, slack, clocks and electrical open; build, cells-all, xcheck and scan-sim pass, reports fails (clock slew) |
-| Release bars | `signoff run signoff/wpe.toml --release` on 0267b68 with signoff-7's databases | not finished when this table was written |
+| Release bars | `signoff run signoff/wpe.toml --release` on 0267b68 with signoff-7's databases (87 minutes) | SIGNOFF FAIL: 26 pass (rtl, record and goals among them), slack, clocks and electrical fail, as the release bars allow nothing open; mutant survivors 19 and 94 only |
 | Sign-off with the corrected pending list | `signoff run signoff/wpe.toml` on 0267b68 with signoff-7's databases | not finished when this table was written |
 
 The summary of the clean-clone run was compared with this README, and every figure above is taken
