@@ -182,7 +182,9 @@ On 0267b68, which removes the rtl row and carries signoff-7's figures and the be
 ``signoff run signoff/wpe.toml --release`` read signoff-7's databases (87 minutes). It ends SIGNOFF
 FAIL with 26 checks passing, rtl, record (21 of 21 figures within 2%) and goals among them, and
 slack, clocks and electrical failing, since the release bars allow nothing open. The mutant check
-there leaves only survivors 19 and 94.
+there leaves only survivors 19 and 94. The sign-off command without ``--release``, on the same commit and
+databases and beside it (91 minutes), ends SIGNOFF OPEN: 26 pass, and slack, clocks and electrical
+are open under their rows.
 
 Not done
 --------

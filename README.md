@@ -142,14 +142,16 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from sign
 ## Release 1.0
 
 Release 1.0 is the block of signoff-7, and its views are those of handoff-5 (`make handoff` on
-signoff-7's final database, in the same clean clone). The block is not signed off. It is released
+signoff-7's final database, in the same clean clone). The commit that carries this section, tagged
+`v1.0`, is the release; its design files and flow are those of 944449b, and the later commits
+change the bench, the pending list, a report script and the records. The block is not signed off. It is released
 from that database under the three-attempt rule for setup, with the misses above open.
 
 | Step | What ran | Result |
 | --- | --- | --- |
 | Clean-clone sign-off | `make signoff SIGNOFF_ARGS=--record` in a fresh clone of 944449b, build folder empty (228 minutes) | SIGNOFF FAIL: 24 pass, rtl fails on its stale pending row alone, slack, clocks and electrical open; build, cells-all, xcheck and scan-sim pass, reports fails (clock slew) |
 | Release bars | `signoff run signoff/wpe.toml --release` on 0267b68 with signoff-7's databases (87 minutes) | SIGNOFF FAIL: 26 pass (rtl, record and goals among them), slack, clocks and electrical fail, as the release bars allow nothing open; mutant survivors 19 and 94 only |
-| Sign-off with the corrected pending list | `signoff run signoff/wpe.toml` on 0267b68 with signoff-7's databases | not finished when this table was written |
+| Sign-off with the corrected pending list | `signoff run signoff/wpe.toml` on 0267b68 with signoff-7's databases (91 minutes, beside the release-bar run) | SIGNOFF OPEN: 26 pass (rtl and record among them), slack, clocks and electrical open under their pending rows |
 
 The summary of the clean-clone run was compared with this README, and every figure above is taken
 from it. handoff-5's views, in bytes:
