@@ -40,7 +40,7 @@ $(PNR)/3_pdn.sha256: flow/pdn/pdn.tcl flow/pdn/stacks.py flow/pdn/check.tcl $(PN
 $(PNR)/4_place.sha256: flow/place/place.tcl flow/common/ports.tcl flow/scan/stitch.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/3_pdn.sha256 FORCE
 	$(stamp)
 
-$(PNR)/5_1_tree.sha256: flow/cts/tree.tcl flow/cts/gate_trees.tcl flow/cts/clock_wires.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/4_place.sha256 FORCE
+$(PNR)/5_1_tree.sha256: flow/cts/tree.tcl flow/cts/gate_trees.tcl flow/cts/clock_wires.tcl flow/cts/lift_branches.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/4_place.sha256 FORCE
 	$(stamp)
 
 $(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/gate_trees.tcl flow/cts/sram_clock.tcl flow/cts/sram_stages.tcl flow/cts/clock_wires.tcl flow/scan/stitch.tcl flow/scan/reorder.tcl \

@@ -174,3 +174,58 @@ proc repeat_clock_wires {{pattern *}} {
   }
   puts "clock wires: $moved tree buffers moved to their loads, $count buffers on $nets nets"
 }
+
+# Trunk buffers to the middle of their loads
+#
+# The tree builder stacks its top buffers at the root: on cts-11 clkbuf_0_clk_core_regs stood
+# 0.4 um from its driver and drove the two level-1 buffers 46 um away each over one 108 um wire,
+# and signoff-7 read 82.5 ps of slew at TT on the far one (clkbuf_1_0_0_clk_core_regs/A), against
+# 60 ps. A tree buffer that drives buffers alone (two to four), sits alone on its input net and
+# stands more than clock_trunk_um from the middle of its loads goes to that middle: its input
+# net, driven by a BUFx16f, then carries the wire to one pin, and each of its loads gets half.
+set clock_trunk_um 15
+proc centre_trunk_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach item [clock_drivers $block *] {
+    lassign $item driver pin
+    if {$pin ne "Y" || [string match *_root_buffer* [$driver getName]]} {
+      continue
+    }
+    set net [[$driver findITerm Y] getNet]
+    set input [[$driver findITerm A] getNet]
+    if {$net eq "NULL" || $input eq "NULL" || [llength [clock_loads $input]] != 1} {
+      continue
+    }
+    set loads [clock_loads $net]
+    if {[llength $loads] < 2 || [llength $loads] > 4} {
+      continue
+    }
+    set buffers_only 1
+    set x_sum 0
+    set y_sum 0
+    foreach load $loads {
+      lassign $load iterm x y
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+      incr x_sum $x
+      incr y_sum $y
+    }
+    if {!$buffers_only} {
+      continue
+    }
+    set cx [expr {$x_sum / [llength $loads]}]
+    set cy [expr {$y_sum / [llength $loads]}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+    if {$distance <= $::clock_trunk_um} {
+      continue
+    }
+    $driver setLocation $cx $cy
+    puts [format "clock trunk: %s to the middle of its %d loads, %.1f um" [$driver getName] [llength $loads] $distance]
+    incr moved
+  }
+  puts "clock trunks: $moved buffers moved"
+}

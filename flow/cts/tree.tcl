@@ -102,9 +102,12 @@ foreach port {clk_core clk_ring} {
 }
 source flow/cts/clock_wires.tcl
 repeat_clock_wires
+centre_trunk_buffers
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/cts/lift_branches.tcl
+lift_late_branches clk_core_root_buffer*
 report_clock_skew -digits 1
 report_clock_min_period
 
