@@ -176,6 +176,49 @@ lassign [take_off_changed_wires] changed_count cleared_count
 puts "clock edits: $changed_count nets changed since the routed database, wires taken off $cleared_count"
 extract_routing $pnr/6_eco_clock.odb $pnr/6_eco_clock.spef
 file delete $pnr/6_eco_clock.odb
+set clock_edits [slack_figures]
+puts "after the clock edits: $clock_edits"
+
+# Guides of the nets that repair leaves alone
+# The wires have served their extractions: the SPEF values stay with the timer. Every wire comes
+# off, and a global route with the route stage's settings, on the route stage's placement but for
+# the clock edits above, gives the other nets the guides that the route stage gave them. The
+# global router then follows the repairs below (-start_incremental), and routes the nets that
+# they change against the demand of all the others (-end_incremental, ahead of the detailed
+# route). On eco-6 a full global route after the repairs had given untouched nets long detours:
+# on the worst path of signoff-7 (coverage.held_id[18] to completion.pending[99]) net _008590_
+# went from 39 guides over 119.7 um in route-7 to 149 over 355.1 um, and from 12.7 to 34.7 fF,
+# through the cells that repair had added near the context SRAM. A global route on a routed
+# database routes no net (our trial on route-7: 0 nets, 0 demand), so the wires come off first.
+set cleared 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "wires taken off ahead of the global route: $cleared"
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -verbose
+global_route -start_incremental
+# Taking the wires off marks every net's parasitics stale, and the next repair would then time
+# every net on placement estimates (our first trial of this stage on route-7: 10 setup endpoints
+# left for repair where the extraction had shown 383, hold at -76.0 ps at SS). An estimate
+# clears the marks, and the extraction of the clock edits then takes the place of the estimates
+# again, so that repair sees extracted values on every net that it has not changed.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $pnr/6_eco_clock.spef
+}
+set reread [slack_figures]
+puts "after the global route, on the extraction of the clock edits: $reread"
+# (a check on the three figures, with 2 ps and 0.5% of room for the order of the timer's sums)
+foreach key {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps} {
+  if {abs([dict get $reread $key] - [dict get $clock_edits $key]) > 2.0 + 0.005 * abs([dict get $clock_edits $key])} {
+    puts "ERROR eco: $key is [dict get $reread $key] after the global route, [dict get $clock_edits $key] on the extraction before it"
+    exit 1
+  }
+}
 
 # a buffer at each port (flow/common/ports.tcl), for a database placed without them
 source flow/common/ports.tcl
@@ -245,33 +288,29 @@ foreach inst $changed {
 }
 puts "cells added: $new_cells, resized or moved: [expr {[llength $changed] - $new_cells}]"
 
-# global and detailed route of every net
-# Every wire comes off, and a full global route gives every net new guides, as on eco-2 to
-# eco-4. eco-5 kept the route stage's guides and gave new ones to the changed nets alone, from
-# an incremental global route that saw none of the other nets (its demand was the 7,464 nets it
-# routed, 5.26% of the resources): setup came out at -290.1 ps and -45.2 ns at SS, against
-# -250.6 ps and -19.3 ns on eco-4's full global route, the completion unit's check flags worst.
+# global route of the changed nets, detailed route of every net
+# The changed nets get guides from the incremental global route that began above. eco-5 had
+# kept the route stage's guides as well, but gave the changed nets guides from an incremental
+# global route that saw none of the other nets (its demand was the 7,464 nets it routed, 5.26%
+# of the resources): setup came out at -290.1 ps and -45.2 ns at SS. eco-6 gave every net new
+# guides from a full global route after the repairs: -294.3 ps and -80.8 ns. A timing-driven full
+# global route (-critical_nets_percentage 5) of cts-11's database, the route stage's, read
+# -340.9 ps and -121.1 ns at SS on its guides, against -140.8 ps and -48.2 ns without (our
+# trial, one thread), so it is not used.
 #
-# A route of the changed nets alone on the kept wires did not end in our two trials on route-5
-# (8 threads, the wires of 668 nets taken off): the router stopped with DRT-1231 at 40% of its
-# first iteration on an untouched scan-enable pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE),
-# and, with the 258 scan-enable nets' wires taken off as well, in its third iteration on an
-# untouched scan input (plane[3].ingress.buffer_data[607]$_DFF_P_/SI) after 3,738 and 169
-# violations. Both pins are on nets that kept their wires; why the router had no access point
-# for them was not read. (eco-1 had found 2.6 million violations on the kept wires: that stage
-# had extracted in its own session first, which took the patches off every wire.)
-lassign [take_off_changed_wires] changed_count changed_cleared
-set cleared $changed_cleared
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
+# The detailed route then routes every net along its guides. A route of the changed nets alone
+# on the kept wires did not end in our trials: on route-5 (8 threads, the wires of 668 nets taken
+# off) the router stopped with DRT-1231 at 40% of its first iteration on an untouched scan-enable
+# pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE), and, with the 258 scan-enable nets' wires
+# taken off as well, in its third iteration on an untouched scan input
+# (plane[3].ingress.buffer_data[607]$_DFF_P_/SI) after 3,738 and 169 violations. A detailed route
+# of route-7's own database, unchanged, stopped the same way in its first iteration, with and
+# without -no_pin_access (plane[1].ingress.chunk_next[3][4]$_DFFE_PP_/SE at 70%, 8 threads).
+# (eco-1 had found 2.6 million violations on the kept wires: that stage had extracted in its
+# own session first, which took the patches off every wire.)
+set changed_count [dict size [changed_nets]]
+global_route -end_incremental
 puts "nets changed: $changed_count, wires taken off: $cleared"
-# the route stage's layer adjustment, which eco-2 routed without
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 100 -verbose -congestion_report_file $pnr/6_eco_congestion.rpt
 
 set drt_start [clock seconds]
 detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
