@@ -10,12 +10,22 @@
 #
 # Each chain's first buffer takes its input from a net higher in the tree instead, the one whose
 # trial gives the chain's registers the mean arrival closest to the mean of all registers of the
-# clock before the lift. Every trial is timed on placement estimates, and the chain stays where
-# it was unless a trial brings its registers nearer that mean. The clock's spread (latest minus
-# earliest register) is printed before and after.
+# clock before the lift, through a repeater halfway where the higher net's driver is far. Every
+# trial is timed on placement estimates and then undone; the chain stays where it was unless a
+# trial brings its registers nearer that mean within the slew bound below, and then goes to the
+# best one. The clock's spread (latest minus earliest register) is printed before and after.
 
 set lift_late_ps 20
 set lift_levels 4
+# A lift hangs a long wire on the higher net. On cts-12, without this bound, five chains went to
+# clknet_3_4_0_clk_core_regs, whose loads then read 91 to 109 ps of slew at SS on the tree stage's
+# estimate, and 148.6 ps on route-8's extraction. A trial whose net has more slew than this at
+# any load, on the estimate at SS, is not taken.
+set lift_slew_ps 55
+# A chain's first buffer farther than this from the higher net's driver is fed through a
+# repeater halfway (a BUFx12, as the clock-wire chains), so that the long wire is split in two.
+set lift_wire_um 40
+set lift_repeaters 0
 
 proc lift_register_pins {net} {
   # clock pins of registers and gates below a net, through buffers and clock gates
@@ -67,6 +77,54 @@ proc lift_spread {pins} {
     set sum [expr {$sum + $arrival}]
   }
   return [list [expr {$sum / [llength $pins]}] [expr {$high - $low}] $low $high]
+}
+
+proc lift_net_slew {net} {
+  # worst slew at the net's loads
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc lift_connect {head_input net} {
+  # The chain's first buffer goes on net, through a repeater halfway when it stands more than
+  # lift_wire_um from the net's driver. Returns the repeater, or NULL.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  $head_input disconnect
+  $head_input connect $net
+  lassign [[lift_driver $net] getLocation] dx dy
+  lassign [[$head_input getInst] getLocation] hx hy
+  if {abs($hx - $dx) + abs($hy - $dy) <= $::lift_wire_um * $dbu} {
+    return NULL
+  }
+  # made in the database, as split_clock.tcl does, since insert_buffer after an estimate stops
+  # with EST-0104 (inconsistent parasitics state)
+  set name lift_repeater_[incr ::lift_repeaters]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_wire_buffer] $name]
+  set repeater_net [odb::dbNet_create $block ${name}_net]
+  $repeater_net setSigType CLOCK
+  $head_input disconnect
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeater_net
+  $head_input connect $repeater_net
+  $repeater setLocation [expr {($dx + $hx) / 2}] [expr {($dy + $hy) / 2}]
+  $repeater setPlacementStatus PLACED
+  return $repeater
+}
+
+proc lift_undo {head_input original repeater} {
+  $head_input disconnect
+  if {$repeater ne "NULL"} {
+    set repeater_net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $repeater_net
+  }
+  $head_input connect $original
 }
 
 proc lift_driver {net} {
@@ -140,13 +198,18 @@ proc lift_late_branches {root_buffer_pattern} {
       if {$net eq "NULL" || [$net getName] eq $root_net_name} {
         break
       }
-      $head_input disconnect
-      $head_input connect $net
+      set repeater [lift_connect $head_input $net]
       estimate_parasitics -placement
       set trial_late [expr {[lift_mean_arrival $pins] - $mean}]
-      puts [format "lift: %s (%d registers, %.1f ps late) from %s: %.1f ps" [$head getName] \
-        [llength $pins] $late [$net getName] $trial_late]
-      if {abs($trial_late) < abs($best_late)} {
+      set trial_slew [lift_net_slew $net]
+      if {$repeater ne "NULL"} {
+        set trial_slew [expr {max($trial_slew, [lift_net_slew [[$repeater findITerm Y] getNet]])}]
+      }
+      puts [format "lift: %s (%d registers, %.1f ps late) from %s%s: %.1f ps, slew %.1f ps" [$head getName] \
+        [llength $pins] $late [$net getName] [expr {$repeater eq "NULL" ? "" : " through a repeater"}] \
+        $trial_late $trial_slew]
+      lift_undo $head_input $original $repeater
+      if {abs($trial_late) < abs($best_late) && $trial_slew <= $::lift_slew_ps} {
         set best_net $net
         set best_late $trial_late
       }
@@ -155,11 +218,11 @@ proc lift_late_branches {root_buffer_pattern} {
         break
       }
     }
-    $head_input disconnect
-    $head_input connect $best_net
     if {$best_net ne $original} {
+      set repeater [lift_connect $head_input $best_net]
       incr lifted
-      puts [format "lift: %s now on %s, %.1f ps late" [$head getName] [$best_net getName] $best_late]
+      puts [format "lift: %s now on %s%s, %.1f ps late" [$head getName] [$best_net getName] \
+        [expr {$repeater eq "NULL" ? "" : " through [$repeater getName]"}] $best_late]
     }
   }
   estimate_parasitics -placement
