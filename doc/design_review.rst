@@ -125,16 +125,16 @@ Plan review
        against 55 ps hold and 8 ps uncertainty on 2,892 macro inputs.
      - Minor
      - An advance of at least 45 ps at FF, about 85 ps at SS
-     - Our clock report in signoff-7: passes, every macro at least 56.5 ps ahead at FF. Hold at FF
-       is open (-12.6 ps, signoff-7); the ten worst paths in sign-off's hold report end at port
-       and other registers, none at a macro input.
+     - Our clock report in signoff-8: passes, every macro at least 54.6 ps ahead at FF. Hold at FF
+       is open (-11.1 ps on 32 endpoints, signoff-8); the five failing paths in sign-off's hold
+       reports at FF and the five at SS end at registers, none at a macro input.
    * - 15
      - 37 fF of M7 on an SDFHx1 gives well over the 320 ps slew limit at SS (about 530 ps from
        the kit's table for a lumped load).
      - Minor
      - A strong flop for pass-through stage 1, or a repeater at mid-height
-     - Electrical check of signoff-7: no pass-through pin among the 210 pins over the slew limit
-       at SS (the check fails on other nets)
+     - Electrical check of signoff-8: no pass-through pin among the 100 pins over the slew limit
+       at SS (its slew report at SS, read in full; the check fails on other nets)
    * - 16
      - A ring read of a core register waits for an acknowledge that a core in reset never gives, so
        a core reset alone stalls the ring.

@@ -9,19 +9,18 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** Release 1.0 is this block as built by signoff-7: `make signoff
-SIGNOFF_ARGS=--record` run once from a clean clone of commit 944449b with an empty build folder
-(synth-6, place-11, cts-11, route-7, eco-6 and vt-2, then the sign-off command). Its verdict is
-SIGNOFF FAIL. 24 checks pass, DRC and LVS among them. The RTL proof pairs every register for the
-first time, so rtl failed only on its pending row, which the change had left standing and which
-commit 0267b68 removes. Slack, clocks and electrical are open under their pending rows. Setup at
-SS misses by 245.0 ps (TNS -49.94 ns on 383 endpoints) and at TT by 11.2 ps, hold misses by 14.3 ps
-at SS and 12.6 ps at FF, 120 port registers lie outside the 47.2 ps window, and 210 pins are over
-the slew limit at SS. Our own reports fail on clock slew at 5 tree pins at TT. Setup at SS has
-now been missed by five passes with different fixes (-314.2, -137.6, -250.6, -250.8 and -245.0 ps),
-and the best figure is still signoff-4's. The checks run on 0267b68 (the release bars, and the
-sign-off command again with the corrected pending list, both on signoff-7's databases) are in
-[Release 1.0](#release-10).
+**State: not signed off.** The latest pass is signoff-8: `make signoff SIGNOFF_ARGS=--record` on
+commit 9f0c028, in a build folder of its own seeded with the release pass's synthesis and placement
+(place-11), with the tree stage of 6c81cf5 (cts-12), route-8, the ECO of 9f0c028 (eco-7) and vt-3.
+Its verdict is SIGNOFF FAIL: 25 checks pass, DRC, LVS and the RTL proof among them; clocks passes
+every item (the port-register window at every corner for the first time: 45.7 ps at SS, 34.5 ps at
+TT, 30.4 ps at FF) and failed only on its pending row, which the commit after the run removes; slack
+and electrical are open under their rows. Setup at SS misses by 157.5 ps (TNS -19.06 ns on 638
+endpoints) and is met at TT; hold misses by 6.7 ps at SS and 11.1 ps at FF and is met at TT; 100
+pins are over the slew limit at SS. Our own reports fail on clock slew on 8 tree pins at TT. Setup
+at SS has now been missed by six passes with different fixes (-314.2, -137.6, -250.6, -250.8,
+-245.0 and -157.5 ps); the best figure is still signoff-4's. Release 1.0 remains the block of
+signoff-7 (clean clone of 944449b), see [Release 1.0](#release-10).
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
@@ -34,32 +33,32 @@ is 35,486 um2 since (synth-6).
 
 ## Targets and results
 
-Figures from the sign-off run signoff-7 (`make signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit 944449b: vt-2 on eco-6 on route-7, extracted parasitics) unless another run is named; our
-own checks ran inside it.
+Figures from the sign-off run signoff-8 (`make signoff SIGNOFF_ARGS=--record` on commit 9f0c028 in a
+build of its own from place-11: vt-3 on eco-7 on route-8, extracted parasitics) unless another run
+is named; our own checks ran inside it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -245.0 ps, TNS -49.94 ns on 383 endpoints (`coverage.held_id[18]` to `completion.pending[99]`); at TT -11.2 ps on 36; best so far -137.6 ps (signoff-4, TNS -45.6 ns) | signoff-7, 944449b |
-| Hold at FF, 8 ps uncertainty | >= 0 | WNS -12.6 ps, TNS -0.42 ns on 160 endpoints (TT: -11.8 ps on 11; SS: -14.3 ps on 46); worst at every corner `plane[0].ingress.lk_imm[30]` to the scan input of `plane[0].ingress.port_data[383]` | signoff-7, 944449b |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-7 |
-| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-7 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass; 5 survivors in signoff-7, 2 (19 and 94, read as equivalent) with the bench of 738988f | signoff-7; the release-bar run on 0267b68 |
-| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (with the bench of 738988f too) | signoff-7; `--only gatesim` on its netlists |
-| RTL proof | every register's next state equal to the RTL | every register paired; 61 of 96,620 compare points rest on 20,000 random cycles | signoff-7 |
-| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-7 |
-| SLVT share of standard cells | at most 32% | 11.0% synthesized, 11.5% final (the threshold-voltage stage swapped 720 cells) | `cells-all` in signoff-7 |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -157.5 ps, TNS -19.06 ns on 638 endpoints (`context_lookup.adm_imm_flag` to `completion.holder_check_epoch[1]`); met at TT (+72.0 ps); best so far -137.6 ps (signoff-4, TNS -45.6 ns) | signoff-8, 9f0c028 |
+| Hold at FF, 8 ps uncertainty | >= 0 | WNS -11.1 ps, TNS -0.07 ns on 32 endpoints (worst `ctx_data[7]` to `context_lookup.write_word[7]`); met at TT (+1.1 ps); SS -6.7 ps on 97 | signoff-8, 9f0c028 |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-8 |
+| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-8 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass; 2 survivors (19 and 94, read as equivalent) | signoff-8 |
+| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-8 |
+| RTL proof | every register's next state equal to the RTL | every register paired; 61 of 96,620 compare points rest on 20,000 random cycles | signoff-8 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-8 |
+| SLVT share of standard cells | at most 32% | 11.0% synthesized, 11.2% final (the threshold-voltage stage swapped 763 cells) | `cells-all` in signoff-8 |
 | Size | about 50,000 cells (estimate), ceiling 100,000 | 132,312 cells, `FENCE_ENTRIES` = 32 | synth-6, 944449b |
-| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 55.9% after the tree, repair and routing | `reports` in signoff-7 |
-| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-7 and eco-6 |
-| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-7 |
-| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS at the 258 Pad crossings per rail | signoff-7 |
-| Power at TT, sustained workload | (reported) | 200.1 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-7 |
-| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 59.9 ps at register clock pins at TT and 62.3 ps at SS; inside the tree 82.5 ps at TT (`clkbuf_1_0_0_clk_core_regs/A`), 5 tree pins over at TT and 9 at FF, 86.1 ps at SS | `reports` in signoff-7 |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | up to 75.8 ps at SS (120 of 6,235 port registers over, worst `context_lookup.write_word[97]`), 61.9 ps at TT (117), 53.5 ps at FF (68) | signoff-7's clocks check, and our port-window session on its database |
-| Clock insertion, `clk_core` registers at SS | (reported) | 460.6 to 574.2 ps, mean 498.3 ps, spread 113.5 ps | `reports` in signoff-7 |
-| SRAM clock advance at FF | at least 45 ps | at least 56.5 ps | `reports` in signoff-7 |
-| CI | 20 minutes | passed in 810 s at the landing of 33a5b3b (the machine's CI) | `.ci/run` |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 56.3% after the tree, repair and routing | `reports` in signoff-8 |
+| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-8 and eco-7 |
+| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-8 |
+| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS at the 258 Pad crossings per rail | signoff-8 |
+| Power at TT, sustained workload | (reported) | 200.2 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-8 |
+| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 59.6 ps at register clock pins at TT and 62.1 ps at SS; inside the tree 90.0 ps at TT (`clkbuf_4_9_0_clk_core_regs_split/A`), 8 tree pins over at TT, 12 at FF and 3 at SS (97.3 ps) | `reports` in signoff-8 |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | 45.7 ps at SS, 34.5 ps at TT, 30.4 ps at FF; none of 6,235 over | signoff-8's clocks check |
+| Clock insertion, `clk_core` registers at SS | (reported) | 456.0 to 548.7 ps, mean 489.3 ps, spread 92.7 ps | `reports` in signoff-8 |
+| SRAM clock advance at FF | at least 45 ps | at least 54.6 ps | `reports` in signoff-8 |
+| CI | 20 minutes | passed in 871 s at the landing of bfd4054 (the machine's CI) | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
 
@@ -110,26 +109,28 @@ inputs' content changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-7:
+Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-8:
 
-- Setup at SS is -245.0 ps (TNS -49.94 ns on 383 endpoints), and -11.2 ps at TT. The worst
-  endpoints are `completion.pending`, on a path from `coverage.held_id[18]` that the ECO did not
-  touch. Two of its nets grew from 13 to 35 fF when the ECO routed every net again, and the stage
-  ended 98 ps worse than it began (-196.8 ps on route-7's extraction, -294.3 ps after; the
-  threshold-voltage stage brought it to -245.0 ps). At the tree stage the worst path started at
-  `context_lookup.adm_valid`, a flop placed in the west and clocked 141 ps after its capture flop.
-  Five passes with different fixes have missed setup (-314.2, -137.6, -250.6, -250.8 and
-  -245.0 ps). The best is signoff-4's -137.6 ps, and what limits the ECO is that its new route
-  moves nets that it did not repair.
-- Hold misses by 14.3 ps at SS (46 endpoints), 11.8 ps at TT and 12.6 ps at FF (160 endpoints,
-  TNS -0.42 ns), worst on the scan input of `plane[0].ingress.port_data[383]`.
-- 120 of 6,235 port registers are outside the 47.2 ps window at SS (75.8 ps, 117 at TT and 68 at
-  FF). They are the `ctx_` port registers of `context_lookup` in the west-mid band, whose leaves
-  hang off a level-6 buffer in the centre through two long-wire buffers.
-- Slew on 210 signal pins at SS (worst 483.8 ps, at the scan input of
-  `completion.predecessor[1788]`), 77 at TT and 79 at FF.
-- Clock slew at TT is over 60 ps on 5 tree pins (worst 82.5 ps at `clkbuf_1_0_0_clk_core_regs/A`,
-  the first level below the root) and at FF on 9. Every register clock pin is within 60 ps at TT.
+- Setup at SS is -157.5 ps (TNS -19.06 ns on 638 endpoints); TT is met. The worst path runs from
+  `context_lookup.adm_imm_flag` to `completion.holder_check_epoch[1]` with 994 ps of data path at
+  SS, so even with the two flops clocked alike it would miss by about 81 ps. Part of it is a net
+  across the context SRAM that the ECO's global route detoured (74.9 um routed in route-8, 164.6 um
+  after the ECO, 13.6 to 34.2 fF), although its pins did not change: the incremental global route
+  reroutes nets on the edges that the new cells overflow. The completion unit's check logic from
+  the context unit's admission registers wants an RTL stage or those registers placed beside it.
+  Six passes with different fixes have missed setup (-314.2, -137.6, -250.6, -250.8, -245.0 and
+  -157.5 ps); the best is signoff-4's -137.6 ps.
+- Hold misses by 6.7 ps at SS (97 endpoints, worst an SRAM output into
+  `plane[0].ingress.buffer_data[81]`) and by 11.1 ps at FF (32 endpoints, TNS -0.07 ns, worst the
+  input `ctx_data[7]` into `context_lookup.write_word[7]`); TT is met.
+- Slew on 100 signal pins at SS (worst 427.6 ps, at the scan input of
+  `completion.predecessor[1788]`), 36 at TT and 43 at FF.
+- Clock slew is over 60 ps on 8 tree pins at TT (worst 90.0 ps at
+  `clkbuf_4_9_0_clk_core_regs_split/A`), 12 at FF and 3 over 87 ps at SS. They are the inputs of
+  buffers that the ECO's split added and of chains that cts-12 lifted onto a level-3 net without
+  repeaters. Commit 96d7026 lifts through repeaters and bounds the slew of a lift; its tree stage
+  (cts-13) reads 76.7 ps at worst at SS on estimates, and its global route -65.3 ps and -14.9 ns
+  (route-8: -124.8 ps, -21.5 ns), but it has not been carried to sign-off.
 - The block is 132,312 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
   the size check's margin of 1.5 times holds. The four plane ingress units are 58,692 of it (synth-6).
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
