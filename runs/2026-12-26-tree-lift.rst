@@ -233,17 +233,45 @@ signoff-7, is no longer among them. At FF one register clock pin is over 60 ps
 cts-13 through the route
 ------------------------
 
-cts-13's global route (route-9, the route stage's settings) reads -65.3 ps and -14.9 ns at SS, hold
--26.9 ps, against route-8's -124.8 ps and -21.5 ns. A first start of route-9 at 8 threads, beside
-signoff-8's last checks, was stopped by the kernel for lack of memory in its detailed route
-(26.6 GB resident); it was started again at the stage's 12 threads after sign-off. Its later stages
-are not part of this record.
+route-9 is the route stage (``make route``, 12 threads) on cts-13. A first start at 8 threads,
+beside signoff-8's last checks, was stopped by the kernel for lack of memory in its detailed route
+(26.6 GB resident); it was started again at the stage's 12 threads after sign-off, and ended with
+no overflow and 0 router violations (42 minutes). Our session then extracted it as the ECO does
+(the scan-enable nets renamed first, extraction in a session of its own) and timed it at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS unless named
+     - route-7 (cts-11)
+     - route-8 (cts-12)
+     - route-9 (cts-13)
+   * - global route, setup WNS and TNS
+     - -140.8 ps, -48.2 ns
+     - -124.8 ps, -21.5 ns
+     - -65.3 ps, -14.9 ns
+   * - global route, hold
+     - -18.8 ps
+     - -33.3 ps
+     - -26.9 ps
+   * - extracted, setup WNS and TNS
+     - -196.8 ps, -70.2 ns
+     - -180.8 ps, -46.2 ns
+     - -120.1 ps, -39.1 ns
+   * - extracted, hold at SS and FF
+     - -12.4 and -26.7 ps
+     - -37.2 and -34.9 ps
+     - -32.4 and -22.5 ps
+
+The route and ECO figures of route-7 and route-8 are the ECO's first read of each; route-9's is our
+session's. route-9's worst endpoints are ``completion.pending[116]`` and its neighbours (-120.1 ps).
+The ECO, the threshold-voltage stage and sign-off have not been run on route-9.
 
 Not done
 --------
 
-- cts-13 has not been carried through the ECO and sign-off; the clock slew of the lifted chains
-  and the ECO's split buffers is therefore still open in our report.
+- cts-13 has been routed (route-9) but not carried through the ECO and sign-off; the clock slew
+  of the lifted chains and the ECO's split buffers is therefore still open in our report.
 - The worst setup paths (the completion unit's checks from the context unit's admission registers)
   need an RTL stage or a placement of those registers beside the completion unit; neither was
   tried.

@@ -126,6 +126,10 @@ RUNS = [
      "132,298 synthesized (macros apart)", "40,095 (cells and macros)", "-157.5", "-19.06",
      "-11.1 ps at FF, met at TT, -6.7 ps at SS", "0", "pass (kit deck, 154 of 768 windows); LVS passes",
      "2026-12-26-tree-lift"),
+    ("route-9", "96d7026 (from cts-13, a build of its own)", "global and detailed route; extracted in our session",
+     "not counted", "39,671", "-65.3 (global route); -120.1 (extracted)", "-14.9; -39.1 (extracted)",
+     "-26.9 ps (global route); -32.4 ps at SS, -22.5 ps at FF (extracted)", "0", "0 router violations",
+     "2026-12-26-tree-lift"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

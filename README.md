@@ -129,8 +129,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones, from sign
   `clkbuf_4_9_0_clk_core_regs_split/A`), 12 at FF and 3 over 87 ps at SS. They are the inputs of
   buffers that the ECO's split added and of chains that cts-12 lifted onto a level-3 net without
   repeaters. Commit 96d7026 lifts through repeaters and bounds the slew of a lift; its tree stage
-  (cts-13) reads 76.7 ps at worst at SS on estimates, and its global route -65.3 ps and -14.9 ns
-  (route-8: -124.8 ps, -21.5 ns), but it has not been carried to sign-off.
+  (cts-13) reads 76.7 ps at worst at SS on estimates, and its route (route-9) -65.3 ps and
+  -14.9 ns at global route and -120.1 ps and -39.1 ns extracted (route-8: -124.8 and -180.8 ps),
+  but it has not been carried through the ECO to sign-off.
 - The block is 132,312 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
   the size check's margin of 1.5 times holds. The four plane ingress units are 58,692 of it (synth-6).
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
