@@ -220,6 +220,12 @@ the run removes; slack and electrical are open.
      - 55.9%
      - 56.3%
 
+On b038b88, which removes the row, ``signoff run signoff/wpe.toml --only clocks`` on signoff-8's
+databases (its own output folder, 69 minutes) gives ``PASS clocks 16 of 16 items passed``, and the
+command's verdict for that one check, SIGNOFF PARTIAL. The whole sign-off command was not run again
+on b038b88, so no verdict with the corrected pending list stands; the other checks' results are
+signoff-8's.
+
 The mutant check passes with survivors 19 and 94 only, both read as equivalent before. Our clock
 report passes at every corner (SRAM advance at FF at least 54.6 ps). The slew report fails: the
 tree pins over their limit are the inputs of the ECO's split buffers (``clkbuf_4_9_0_clk_core_regs_split``

@@ -14,8 +14,9 @@ commit 9f0c028, in a build folder of its own seeded with the release pass's synt
 (place-11), with the tree stage of 6c81cf5 (cts-12), route-8, the ECO of 9f0c028 (eco-7) and vt-3.
 Its verdict is SIGNOFF FAIL: 25 checks pass, DRC, LVS and the RTL proof among them; clocks passes
 every item (the port-register window at every corner for the first time: 45.7 ps at SS, 34.5 ps at
-TT, 30.4 ps at FF) and failed only on its pending row, which the commit after the run removes; slack
-and electrical are open under their rows. Setup at SS misses by 157.5 ps (TNS -19.06 ns on 638
+TT, 30.4 ps at FF) and failed only on its pending row; with the row removed (b038b88) the clocks
+check alone passes, 16 of 16, on the same databases (`signoff run --only clocks`, the whole command
+not run again). Slack and electrical are open under their rows. Setup at SS misses by 157.5 ps (TNS -19.06 ns on 638
 endpoints) and is met at TT; hold misses by 6.7 ps at SS and 11.1 ps at FF and is met at TT; 100
 pins are over the slew limit at SS. Our own reports fail on clock slew on 8 tree pins at TT. Setup
 at SS has now been missed by six passes with different fixes (-314.2, -137.6, -250.6, -250.8,
