@@ -579,15 +579,19 @@ tree, each gated group whose mean arrival at SS is more than 12 ps before the me
 ``clk_core`` registers gets a chain of BUFx4 ahead of its gate's clock pin, which also moves the
 gate's enable check later.
 
-A tree buffer left driving loads more than 60 um away moves to their centre, and loads that stay
-far get a chain of BUFx12 toward them. Those chains come after the builder's balancing, so the
-registers behind them are late by the chain's delay. Each chain's first buffer is then fed from a
-net higher in the tree, through a BUFx12 halfway where that net's driver is more than 40 um away:
-of up to four higher nets, the one that brings the chain's registers nearest the mean arrival of
-the clock at SS on placement estimates, provided that no load of the nets it touches reads more
-than 55 ps of slew there. A tree buffer that sits alone on its input net and drives two to four
-buffers more than 15 um from their middle moves to that middle, so that the wire from the tree's
-top buffers to the first level is split between two drivers.
+A tree buffer that sits alone on its input net and drives two to four buffers more than 15 um
+from their middle moves to that middle, so that the wire from the tree's top buffers to the first
+level is split between two drivers. A tree buffer that drives five or more buffers, with all its
+loads within a 40 um box, and stands more than 15 um from their middle moves there too: where the
+builder's branch point fell on a staging SRAM, such a buffer stood at the macro's edge with its
+leaf buffers on the far side. Then a tree buffer left driving loads more than 60 um away moves to
+their centre, and loads that stay far, or a single load more than 80 um away, get a chain of
+BUFx12 toward them. Those chains come after the builder's balancing, so the registers behind them
+are late by the chain's delay. Each chain's first buffer is then fed from a net higher in the
+tree, through a BUFx12 halfway where that net's driver is more than 40 um away: of up to four
+higher nets, the one that brings the chain's registers nearest the mean arrival of the clock at
+SS on placement estimates, provided that no load of the nets it touches reads more than 55 ps of
+slew there.
 
 Each SRAM then gets a BUFx4 of its own, fed from the ungated register tree at the latest net that
 still clocks it at least 55 ps, and at most 80 ps, ahead of its own registers at FF. Its own

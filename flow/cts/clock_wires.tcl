@@ -229,3 +229,71 @@ proc centre_trunk_buffers {} {
   }
   puts "clock trunks: $moved buffers moved"
 }
+
+# Drivers of leaf-buffer clusters to their clusters
+#
+# The builder puts a level-7 buffer of the register tree where its branch of the H-tree falls,
+# and where that is on a staging SRAM it stands at the macro's edge: on route-9, seven BUFx16f
+# stood at x = 53.5 um beside the staging_even macros with their 7 to 12 leaf buffers 30 to 50 um
+# away, west of or below the macro, and the leaf buffers' inputs read 62 to 67 ps at TT on the
+# extracted wires (clkbuf_leaf_2_clk_core_regs/A, 66.7 ps), against 60 ps; on signoff-8 the
+# ECO then split those nets and placed the copies at the far ends, 78 ps at their inputs. A
+# tree buffer that drives clock_leaf_min_loads buffers or more, with all its loads in a box of
+# at most clock_leaf_box_um on its longer side, and that stands more than clock_trunk_um from
+# their middle, goes to that middle: the long wire then carries its own input pin, on a net of
+# one or two loads, and not the cluster's pins. Registers on the same net count in the box and
+# the middle (in our trial on place-11, clkbuf_7_0__f_clk_core_regs drove twelve leaf buffers
+# and passthrough.pt_out[0] 23 um away, 63.7 ps at TT on placement estimates).
+set clock_leaf_min_loads 5
+set clock_leaf_box_um 40
+proc centre_leaf_drivers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach item [clock_drivers $block *] {
+    lassign $item driver pin
+    if {$pin ne "Y" || [string match *_root_buffer* [$driver getName]]
+        || [string match sram_clock_* [$driver getName]]} {
+      continue
+    }
+    set net [[$driver findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [clock_loads $net]
+    if {[llength $loads] < $::clock_leaf_min_loads} {
+      continue
+    }
+    set buffers 0
+    foreach load $loads {
+      if {[string match BUF* [[[[lindex $load 0] getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers < $::clock_leaf_min_loads} {
+      continue
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    if {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) > $::clock_leaf_box_um * $dbu} {
+      continue
+    }
+    set x_sum 0
+    set y_sum 0
+    foreach load $loads {
+      incr x_sum [lindex $load 1]
+      incr y_sum [lindex $load 2]
+    }
+    set cx [expr {$x_sum / [llength $loads]}]
+    set cy [expr {$y_sum / [llength $loads]}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+    if {$distance <= $::clock_trunk_um} {
+      continue
+    }
+    $driver setLocation $cx $cy
+    puts [format "clock leaf driver: %s to the middle of its %d loads, %.1f um" [$driver getName] [llength $loads] $distance]
+    incr moved
+  }
+  puts "clock leaf drivers: $moved buffers moved"
+}

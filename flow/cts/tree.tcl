@@ -101,8 +101,11 @@ foreach port {clk_core clk_ring} {
     -buffer_name ${port}_root_buffer -net_name ${port}_root
 }
 source flow/cts/clock_wires.tcl
-repeat_clock_wires
 centre_trunk_buffers
+centre_leaf_drivers
+# The wires that the moves above made long get their repeaters here: on route-9, centred after
+# the repeaters, clkbuf_0_clk_core stood 82 um from the last buffer of its chain from the root.
+repeat_clock_wires
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -9,8 +9,16 @@
 # only buffers, at least clock_split_min_loads of them, and whose worst input among them has more
 # than clock_split_slew_ps of slew on the parasitics in force (55 ps at SS, against 60 ps at TT,
 # where the tree's slew is about the same), gets a second driver of the same
-# cell on the same input net, placed at the centre of the half of its loads that lies farther
-# along the longer side of their box. Each half then carries about half the pin and wire load.
+# cell on the same input net, which takes the half of its loads that lies farther along the
+# longer side of their box. Each half then carries about half the pin and wire load.
+#
+# The copy stands midway between the driver and the centre of that half. Placed at the centre
+# itself (signoff-8), it put the whole distance on its input net, which already carried the
+# driver and its siblings: clkbuf_7_64__f_clk_core_regs_split stood at the west edge, 54 um from
+# the level-6 buffer that feeds it, with 78.2 ps at its input at TT, and the split of
+# clkbuf_4_9_0_clk_core_regs had 90.0 ps at its input, 73 um from its feed, both against 60 ps.
+# Midway, the input branch and the copy's own wire each carry half of that distance, and the
+# wire's delay and slew grow with the square of its length.
 set clock_split_slew_ps 55
 set clock_split_min_loads 4
 proc heavy_clock_nets {} {
@@ -83,7 +91,10 @@ proc split_clock_nets {heavy} {
       incr x_sum $x
       incr y_sum $y
     }
-    $copy setLocation [expr {$x_sum / [llength $moving]}] [expr {$y_sum / [llength $moving]}]
+    # midway between the driver and the centre of the half that moves (see the header)
+    set mx [expr {($dx + $x_sum / [llength $moving]) / 2}]
+    set my [expr {($dy + $y_sum / [llength $moving]) / 2}]
+    $copy setLocation $mx $my
     $copy setPlacementStatus PLACED
     puts [format "clock net split: %s drove %d buffers, worst input %.1f ps; %d moved to %s" [$net getName] \
       [llength $loads] $worst [llength $moving] [$copy getName]]
