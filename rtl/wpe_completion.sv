@@ -390,12 +390,32 @@ module wpe_completion (
     end
 
     // We decode the next check ID a cycle ahead and read the message's flags
-    // as they will stand in the check cycle, from their next-state values, so
-    // the check itself starts from flops.
+    // as they will stand in the check cycle, so the check itself starts from
+    // flops. The flags are read for the candidate and for the message already
+    // under check alike, from the flag flops, and the updates of the same
+    // cycle (the context write, a bank's error, the admit's immediate) are
+    // applied by comparing their IDs with that one message's ID, not through
+    // the 256 next-state values. The fetch then picks between the two last:
+    // it waits on the admit's immediate write, so it reaches the flag flops
+    // through one multiplexer, not through the decode and the reduction.
+    // check_onehot is always the decode of check_id, since both are loaded
+    // from next_check_id in every cycle.
     logic [ID_WIDTH-1:0]                        next_check_id;
     logic [15:0]                                next_high;
     logic [15:0]                                next_low;
     logic [MESSAGES-1:0]                        next_onehot;
+    logic [15:0]                                candidate_high;
+    logic [15:0]                                candidate_low;
+    logic [MESSAGES-1:0]                        candidate_onehot;
+    logic [1:0]                                 flag_context;
+    logic [1:0]                                 flag_error;
+    logic [1:0]                                 flag_immediate;
+    logic [1:0]                                 flag_epoch_next;
+    logic [1:0]                                 flag_error_next;
+    logic [1:0]                                 flag_imm_flag_next;
+    logic [1:0][ID_WIDTH-1:0]                   flag_id;
+    logic [1:0][MESSAGES-1:0]                   flag_onehot;
+    logic                                       next_epoch;
     logic                                       check_error;
     logic                                       check_imm_flag;
 
@@ -410,13 +430,61 @@ module wpe_completion (
         assign next_onehot[m] = next_high[m / 16] && next_low[m % 16];
     end
 
+    for (genvar i = 0; i < 16; i++) begin : candidate_nibble
+        assign candidate_high[i] = candidate_id[7:4] == 4'(i);
+        assign candidate_low[i] = candidate_id[3:0] == 4'(i);
+    end
+
+    for (genvar m = 0; m < MESSAGES; m++) begin : candidate_message
+        assign candidate_onehot[m] = candidate_high[m / 16] && candidate_low[m % 16];
+    end
+
+    // 0: the candidate, 1: the message under check
+    assign flag_id[0] = candidate_id;
+    assign flag_id[1] = check_id;
+    assign flag_onehot[0] = candidate_onehot;
+    assign flag_onehot[1] = check_onehot;
+
+    for (genvar f = 0; f < 2; f++) begin : flag_read
+        // the same terms as context_select, error_select and immediate_select
+        assign flag_context[f] = ctxw_valid && ctxw_id == flag_id[f];
+        assign flag_error[f] = cv_valid[flag_id[f][1:0]] && cv_error[flag_id[f][1:0]]
+                            && cv_id[flag_id[f][1:0]][ID_WIDTH-1:2] == flag_id[f][ID_WIDTH-1:2];
+        assign flag_immediate[f] = adm_valid && adm_imm_flag && adm_id == flag_id[f];
+        // the same as epoch_next, error_next and imm_flag_next at that message
+        assign flag_epoch_next[f] = flag_context[f] ? ctxw_epoch : |(flag_onehot[f] & epoch);
+        assign flag_error_next[f] = !flag_context[f] && (|(flag_onehot[f] & error) || flag_error[f]);
+        assign flag_imm_flag_next[f] = !flag_context[f] && (|(flag_onehot[f] & imm_flag) || flag_immediate[f]);
+    end
+
+    assign next_epoch = fetch ? flag_epoch_next[0] : flag_epoch_next[1];
+
+    // The reads must equal the next-state values of the message they read, in
+    // every cycle whose read the check keeps: the candidate's at a fetch, and
+    // that of the message under check while a check waits for its fields. The
+    // bench reaches few of the same-cycle updates that the compares stand for
+    // (with the context compare or the error compare left out, every bench
+    // run still passed), so this ties them to the next-state values.
+    always_ff @(posedge clk) begin
+        if (rst_n && fetch) begin
+            flag_read_candidate: assert (flag_epoch_next[0] == epoch_next[candidate_id]
+                && flag_error_next[0] == error_next[candidate_id]
+                && flag_imm_flag_next[0] == imm_flag_next[candidate_id]);
+        end
+        if (rst_n && !fetch && check_valid) begin
+            flag_read_check: assert (flag_epoch_next[1] == epoch_next[check_id]
+                && flag_error_next[1] == error_next[check_id]
+                && flag_imm_flag_next[1] == imm_flag_next[check_id]);
+        end
+    end
+
     (* keep *)
     always_ff @(posedge clk) begin
         check_id <= next_check_id;
         check_onehot <= next_onehot;
-        check_epoch <= |(next_onehot & epoch_next);
-        check_error <= |(next_onehot & error_next);
-        check_imm_flag <= |(next_onehot & imm_flag_next);
+        check_epoch <= next_epoch;
+        check_error <= fetch ? flag_error_next[0] : flag_error_next[1];
+        check_imm_flag <= fetch ? flag_imm_flag_next[0] : flag_imm_flag_next[1];
     end
 
     // Copies of the check ID and epoch for the tracker compares, one per two
@@ -429,7 +497,7 @@ module wpe_completion (
         (* keep *)
         always_ff @(posedge clk) begin
             holder_check_id[h] <= next_check_id;
-            holder_check_epoch[h] <= |(next_onehot & epoch_next);
+            holder_check_epoch[h] <= next_epoch;
         end
     end
 

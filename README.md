@@ -27,10 +27,16 @@ signoff-7 (clean clone of 944449b), see [Release 1.0](#release-10).
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
 and port buffers, and 15,492 um2 of macros). At 50% utilization and a height of 1.3 times the width,
 the core is 234.468 x 306.18 um and the die 238.788 x 310.5 um, a die area of 74,143.7 um2. Later
-RTL changes need a reason from a report, a review or a failing test. The one since is 944449b,
+RTL changes need a reason from a report, a review or a failing test. Two have come since. 944449b,
 from signoff-6's RTL proof: the egress register's constant bits (each plane's `eg_aw_id[4:3]` and
-`eg_w_strb[0]`) are driven by assignments instead of flops without a reset. The synthesized area
-is 35,486 um2 since (synth-6).
+`eg_w_strb[0]`) are driven by assignments instead of flops without a reset; the synthesized area
+was 35,486 um2 after it (synth-6). The second, from signoff-8's setup report (worst path
+`context_lookup.adm_imm_flag` to `completion.holder_check_epoch[1]`, -157.5 ps at SS): the
+completion unit reads its three check flags from the flag flops and lets the fetch choose last
+(see runs/2026-12-26-leaf-drivers.rst). Its cycles are unchanged, and it adds 818 cells to the
+completion unit (20,637 cells; 35,591 um2 synthesized, synth-7). It has been synthesized and
+placed (place-13, on the change before its simulation assertion was added, 20,584 cells in the
+unit), not yet carried through the tree stage, routing or sign-off.
 
 ## Targets and results
 
