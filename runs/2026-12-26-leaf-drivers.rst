@@ -194,13 +194,71 @@ equals the next-state value of the message it reads, in every cycle whose read t
 with one read inverted, three bench runs stop on that assertion. The four survivors stand as a
 weakness of the bench: they were read as unreachable by the protocol (an ID is admitted again only
 after its record has been accepted, and the context write comes before the message can be
-pending), not proved. The change has not been through the tree stage, routing or sign-off.
+pending), not proved. place-14 and cts-16 are 1d19508 itself (assertion in) in the same build folder: placement -0.4 ps,
+-1.0 ps; tree stage -38.9 ps, -2.33 ns at SS, hold -16.2 ps on one endpoint, 4,553 hold buffers.
+cts-15's worst endpoint was ``completion.check_imm_flag`` (-37.5 ps); cts-16's ten worst are the
+enables of ``plane[1].ingress.read_buffer[1].entry[0]``'s clock-gate copies (-38.9 ps) and none
+is in the completion unit. Our one-thread global route of cts-16 reads -74.1 ps, -20.2 ns, with the
+staging SRAMs' address pins worst (``plane[0].ingress.staging_odd.memory/addr_in[4]``); the same
+session on cts-15 read -76.6 ps, -17.2 ns with ``completion.check_imm_flag`` among the four worst
+(-68.9 ps). The change has not been through detailed routing, the ECO or sign-off.
+
+signoff-9
+---------
+
+``make signoff SIGNOFF_ARGS=--record`` in the fresh clone of 2f77c3e: build 154 minutes, sign-off
+93 minutes. Verdict SIGNOFF FAIL: 25 checks pass; clocks fails on the port-register window at SS;
+slack and electrical are open under their rows. make signoff's own targets: build, cells-all,
+xcheck and scan-sim pass, reports fails (clock slew on 2 tree pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff-9 unless named)
+     - Value
+   * - setup at SS
+     - -49.7 ps, TNS -1.38 ns on 110 endpoints (``context_lookup.adm_valid`` to
+       ``completion.holder_check_epoch[1]``); TT +77.7 ps, FF +132.6 ps
+   * - hold
+     - SS -2.4 ps on 1 endpoint; TT -3.4 ps on 2; FF -10.5 ps on 37 (TNS -0.13 ns)
+   * - stages
+     - eco-9: -244.7 ps before, -114.1 ps and -23.4 ns after, hold SS -2.4 ps and FF -9.6 ps, 4,037
+       cells added, 127 electrical misses (the ECO's count); vt-5: 759 swaps, -49.7 ps, -1.39 ns
+   * - port-register window
+     - 48.3 ps at SS (2 of 6,235 over 47.2 ps), 38.9 ps at TT, 33.3 ps at FF
+   * - ``clk_core`` registers (our report)
+     - SS 437.4 to 565.6 ps, mean 476.2, spread 128.1 ps; TT 334.6 to 433.0; FF 275.3 to 357.8
+   * - clock slew (our report)
+     - 2 tree pins over at every corner (``clkbuf_leaf_219_clk_core/A``, 112.5 ps at TT, 115.5 ps
+       at SS); register clock pins 47.2 ps at TT, 51.2 ps at SS, 45.8 ps at FF; sign-off's own
+       clock-pin slew at TT 31.7 ps
+   * - electrical
+     - 114 pins over 320 ps at SS (worst ``plane[2].ingress.at_close/D``, 559.7 ps), 24 at TT, 33 at
+       FF
+   * - DRC, LVS
+     - pass (kit deck on 154 of 768 windows), pass
+   * - IR drop, power
+     - 1.38% VDD, 1.40% VSS; 199.8 mW at TT (estimate)
+   * - cells
+     - banned 0 in every netlist; SLVT 11.0% synthesized, 11.5% final; utilization 55.9%
+   * - RTL proof, gate-level simulation, mutants
+     - pass (30,468 of 30,529 next states proved, 64 random runs without a difference); 22 of 22;
+       29 of 30 and 19 of 20 caught
+
+The two tree pins over the limit are the inputs of leaf buffers of ``delaynet_270_clk_core``: a
+gate-balancing BUFx16f at (116.3, 133.9) um, west of the context SRAM, drives them at x = 142 um,
+east of it. The port-register window passed at signoff-8 (45.7 ps) and misses here by 1.1 ps on two
+registers; the register spread at SS grew from 92.7 to 128.1 ps, with the latest register at
+565.6 ps. We have not traced which branch carries the late registers.
 
 Open after this pass
 --------------------
 
-- signoff-9's figures and verdict are in the runs table and the README.
-- The nets of the completion unit across the context SRAM: the setup figure follows the global
-  router's detours of them (above).
-- Clock slew after the ECO's route of every net: the leaf-cluster nets across a staging SRAM.
-- The check-flag change, to be carried through the flow.
+- Setup: 1d19508 (the check flags) through the rest of the flow; then the completion unit's pending
+  logic whose nets cross the context SRAM.
+- The port-register window at SS and the late registers behind it.
+- Clock nets across a macro: ``delaynet_270_clk_core`` across the context SRAM on signoff-9, and on
+  eco-8 the leaf-cluster net across a staging SRAM that the ECO's route of every net made slow.
+- Hold at SS, TT and FF (small), and the 114 slew pins at SS, among them the clock-gate SE pins on
+  one buffer.
+- The four probe mutants of the check-flag read that the bench does not kill (above).

@@ -9,19 +9,20 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The latest pass is signoff-8: `make signoff SIGNOFF_ARGS=--record` on
-commit 9f0c028, in a build folder of its own seeded with the release pass's synthesis and placement
-(place-11), with the tree stage of 6c81cf5 (cts-12), route-8, the ECO of 9f0c028 (eco-7) and vt-3.
-Its verdict is SIGNOFF FAIL: 25 checks pass, DRC, LVS and the RTL proof among them; clocks passes
-every item (the port-register window at every corner for the first time: 45.7 ps at SS, 34.5 ps at
-TT, 30.4 ps at FF) and failed only on its pending row; with the row removed (b038b88) the clocks
-check alone passes, 16 of 16, on the same databases (`signoff run --only clocks`, the whole command
-not run again). Slack and electrical are open under their rows. Setup at SS misses by 157.5 ps (TNS -19.06 ns on 638
-endpoints) and is met at TT; hold misses by 6.7 ps at SS and 11.1 ps at FF and is met at TT; 100
-pins are over the slew limit at SS. Our own reports fail on clock slew on 8 tree pins at TT. Setup
-at SS has now been missed by six passes with different fixes (-314.2, -137.6, -250.6, -250.8,
--245.0 and -157.5 ps); the best figure is still signoff-4's. Release 1.0 remains the block of
-signoff-7 (clean clone of 944449b), see [Release 1.0](#release-10).
+**State: not signed off.** The latest pass is signoff-9: `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit 2f77c3e with an empty build folder (place-12, cts-15, route-10, eco-9, vt-5;
+154 minutes of build and 93 of sign-off). Its verdict is SIGNOFF FAIL: 25 checks pass, DRC, LVS,
+the RTL proof, gate-level simulation, power and IR drop among them; slack and electrical are open
+under their rows; clocks fails on one item, the port-register window at SS (48.3 ps against
+47.2 ps on 2 of 6,235 registers), which signoff-8 had met and which now stands in the pending list.
+Setup at SS misses by 49.7 ps (TNS -1.38 ns on 110 endpoints), the best figure of any pass, and is
+met at TT; hold misses by 2.4 ps at SS, 3.4 ps at TT and 10.5 ps at FF; 114 pins are over the slew
+limit at SS. Our own reports fail on clock slew on 2 tree pins. Setup at SS has been missed by seven
+passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5 and -49.7 ps). The
+worst setup path of signoff-9 is the class that 1d19508 changes in the RTL; that change has been
+synthesized and placed and has been through the tree stage and a global route of our own, not
+yet through the rest of the flow. Release 1.0 remains the block of signoff-7 (clean clone of
+944449b), see [Release 1.0](#release-10).
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
@@ -40,32 +41,32 @@ unit), not yet carried through the tree stage, routing or sign-off.
 
 ## Targets and results
 
-Figures from the sign-off run signoff-8 (`make signoff SIGNOFF_ARGS=--record` on commit 9f0c028 in a
-build of its own from place-11: vt-3 on eco-7 on route-8, extracted parasitics) unless another run
-is named; our own checks ran inside it.
+Figures from the sign-off run signoff-9 (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+commit 2f77c3e, build folder empty: vt-5 on eco-9 on route-10, extracted parasitics) unless another
+run is named; our own checks ran inside it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -157.5 ps, TNS -19.06 ns on 638 endpoints (`context_lookup.adm_imm_flag` to `completion.holder_check_epoch[1]`); met at TT (+72.0 ps); best so far -137.6 ps (signoff-4, TNS -45.6 ns) | signoff-8, 9f0c028 |
-| Hold at FF, 8 ps uncertainty | >= 0 | WNS -11.1 ps, TNS -0.07 ns on 32 endpoints (worst `ctx_data[7]` to `context_lookup.write_word[7]`); met at TT (+1.1 ps); SS -6.7 ps on 97 | signoff-8, 9f0c028 |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-8 |
-| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-8 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench, coverage and mutants pass; 2 survivors (19 and 94, read as equivalent) | signoff-8 |
-| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-8 |
-| RTL proof | every register's next state equal to the RTL | every register paired; 61 of 96,620 compare points rest on 20,000 random cycles | signoff-8 |
-| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-8 |
-| SLVT share of standard cells | at most 32% | 11.0% synthesized, 11.2% final (the threshold-voltage stage swapped 763 cells) | `cells-all` in signoff-8 |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -49.7 ps, TNS -1.38 ns on 110 endpoints (`context_lookup.adm_valid` to `completion.holder_check_epoch[1]`); met at TT (+77.7 ps) and FF | signoff-9, 2f77c3e |
+| Hold at FF, 8 ps uncertainty | >= 0 | WNS -10.5 ps, TNS -0.13 ns on 37 endpoints (worst `scan_in[0]` to `plane[0].ingress.lk_offset[3]/SI`); TT -3.4 ps on 2, SS -2.4 ps on 1 | signoff-9, 2f77c3e |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-9 |
+| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-9 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench passes; 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught, survivors 19 and 94 (read as equivalent) | signoff-9 |
+| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-9 |
+| RTL proof | every register's next state equal to the RTL | 30,468 of 30,529 registers' next states proved, every output, clock, reset and macro input proved; 0 differences in 64 random runs of 20,000 cycles | signoff-9 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-9 |
+| SLVT share of standard cells | at most 32% | 11.0% synthesized, 11.5% final (the threshold-voltage stage swapped 759 cells) | `cells-all` in signoff-9 |
 | Size | about 50,000 cells (estimate), ceiling 100,000 | 132,312 cells, `FENCE_ENTRIES` = 32 | synth-6, 944449b |
-| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 56.3% after the tree, repair and routing | `reports` in signoff-8 |
-| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-8 and eco-7 |
-| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-8 |
-| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS at the 258 Pad crossings per rail | signoff-8 |
-| Power at TT, sustained workload | (reported) | 200.2 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-8 |
-| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 59.6 ps at register clock pins at TT and 62.1 ps at SS; inside the tree 90.0 ps at TT (`clkbuf_4_9_0_clk_core_regs_split/A`), 8 tree pins over at TT, 12 at FF and 3 at SS (97.3 ps) | `reports` in signoff-8 |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | 45.7 ps at SS, 34.5 ps at TT, 30.4 ps at FF; none of 6,235 over | signoff-8's clocks check |
-| Clock insertion, `clk_core` registers at SS | (reported) | 456.0 to 548.7 ps, mean 489.3 ps, spread 92.7 ps | `reports` in signoff-8 |
-| SRAM clock advance at FF | at least 45 ps | at least 54.6 ps | `reports` in signoff-8 |
-| CI | 20 minutes | passed in 871 s at the landing of bfd4054 (the machine's CI) | `.ci/run` |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 55.9% after the tree, repair and routing | `reports` in signoff-9 |
+| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-10 and eco-9 |
+| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-9 |
+| Static IR drop per rail | at most 3% | 1.38% VDD, 1.40% VSS | signoff-9 |
+| Power at TT, sustained workload | (reported) | 199.8 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-9 |
+| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 47.2 ps at register clock pins at TT, 51.2 ps at SS, 45.8 ps at FF; inside the tree 112.5 ps at TT on 2 pins (`clkbuf_leaf_219_clk_core/A`, `clkbuf_leaf_221_clk_core/A`), the same 2 at FF and SS (115.5 ps) | `reports` in signoff-9 |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | 48.3 ps at SS (2 of 6,235 over, worst `plane[2].ingress.port_register[0].user[55]`), 38.9 ps at TT, 33.3 ps at FF | signoff-9's clocks check |
+| Clock insertion, `clk_core` registers at SS | (reported) | 437.4 to 565.6 ps, mean 476.2 ps, spread 128.1 ps | `reports` in signoff-9 |
+| SRAM clock advance at FF | at least 45 ps | at least 57.4 ps | `reports` in signoff-9 |
+| CI | 20 minutes | passed in 837 s at the landing of 8e0d194 (the machine's CI) | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
 
@@ -116,29 +117,32 @@ inputs' content changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-8:
+Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-9:
 
-- Setup at SS is -157.5 ps (TNS -19.06 ns on 638 endpoints); TT is met. The worst path runs from
-  `context_lookup.adm_imm_flag` to `completion.holder_check_epoch[1]` with 994 ps of data path at
-  SS, so even with the two flops clocked alike it would miss by about 81 ps. Part of it is a net
-  across the context SRAM that the ECO's global route detoured (74.9 um routed in route-8, 164.6 um
-  after the ECO, 13.6 to 34.2 fF), although its pins did not change: the incremental global route
-  reroutes nets on the edges that the new cells overflow. The completion unit's check logic from
-  the context unit's admission registers wants an RTL stage or those registers placed beside it.
-  Six passes with different fixes have missed setup (-314.2, -137.6, -250.6, -250.8, -245.0 and
-  -157.5 ps); the best is signoff-4's -137.6 ps.
-- Hold misses by 6.7 ps at SS (97 endpoints, worst an SRAM output into
-  `plane[0].ingress.buffer_data[81]`) and by 11.1 ps at FF (32 endpoints, TNS -0.07 ns, worst the
-  input `ctx_data[7]` into `context_lookup.write_word[7]`); TT is met.
-- Slew on 100 signal pins at SS (worst 427.6 ps, at the scan input of
-  `completion.predecessor[1788]`), 36 at TT and 43 at FF.
-- Clock slew is over 60 ps on 8 tree pins at TT (worst 90.0 ps at
-  `clkbuf_4_9_0_clk_core_regs_split/A`), 12 at FF and 3 over 87 ps at SS. They are the inputs of
-  buffers that the ECO's split added and of chains that cts-12 lifted onto a level-3 net without
-  repeaters. Commit 96d7026 lifts through repeaters and bounds the slew of a lift; its tree stage
-  (cts-13) reads 76.7 ps at worst at SS on estimates, and its route (route-9) -65.3 ps and
-  -14.9 ns at global route and -120.1 ps and -39.1 ns extracted (route-8: -124.8 and -180.8 ps),
-  but it has not been carried through the ECO to sign-off.
+- Setup at SS is -49.7 ps (TNS -1.38 ns on 110 endpoints); TT and FF are met. The worst path runs
+  from `context_lookup.adm_valid` to `completion.holder_check_epoch[1]`, through the fetch, the
+  256-message decode and the reduction of the next-state flags. Commit 1d19508 reads those flags
+  from the flag flops and lets the fetch choose last; at placement the four flags gained 41 to 96
+  ps of slack, and on cts-16 no completion endpoint is among the ten worst. The next class runs
+  from `coverage.held_id` to `completion.pending` through nets that cross the context SRAM; the
+  global router detours them differently from one pass to the next (route-10: one such net over
+  358.5 um of guides against 74.7 um on route-9, and -244.7 ps against -120.1 ps extracted before
+  the ECO), so it wants the placement of the logic around that macro fixed, not a router setting.
+  Seven passes with different fixes have missed setup (-314.2, -137.6, -250.6, -250.8, -245.0,
+  -157.5 and -49.7 ps); the best is signoff-9's.
+- The port-register window is 48.3 ps at SS against 47.2 ps (2 of 6,235 registers, worst
+  `plane[2].ingress.port_register[0].user[55]` at 524.4 ps against a mean of 476.2 ps); TT and FF
+  are within. The `clk_core` registers spread 128.1 ps at SS (signoff-8: 92.7 ps).
+- Hold misses by 2.4 ps at SS (1 endpoint, an SRAM output into `plane[0].ingress.buffer_data[77]`),
+  by 3.4 ps at TT (2 endpoints, from the input `pl2_tdata[247]`) and by 10.5 ps at FF (37 endpoints,
+  TNS -0.13 ns, worst the input `scan_in[0]` into `plane[0].ingress.lk_offset[3]/SI`).
+- Slew on 114 signal pins at SS (worst 559.7 ps, at `plane[2].ingress.at_close/D`), 24 at TT and
+  33 at FF. Among them are the SE pins of clock-gate copies: one BUFx16f drives 47 of them over
+  about 50 x 40 um (`master[2].write_master`).
+- Clock slew is over the limit on 2 tree pins at every corner (112.5 ps at TT at
+  `clkbuf_leaf_219_clk_core/A`): their net runs from a gate-balancing BUFx16f west of the context
+  SRAM to leaf buffers east of it. Register clock pins are within 60 ps at every corner (47.2 ps
+  at TT).
 - The block is 132,312 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
   the size check's margin of 1.5 times holds. The four plane ingress units are 58,692 of it (synth-6).
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
