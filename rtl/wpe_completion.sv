@@ -409,6 +409,7 @@ module wpe_completion (
     logic [MESSAGES-1:0]                        candidate_onehot;
     logic [1:0]                                 flag_context;
     logic [1:0]                                 flag_error;
+    logic [1:0][3:0]                            flag_bank_error;
     logic [1:0]                                 flag_immediate;
     logic [1:0]                                 flag_epoch_next;
     logic [1:0]                                 flag_error_next;
@@ -448,8 +449,11 @@ module wpe_completion (
     for (genvar f = 0; f < 2; f++) begin : flag_read
         // the same terms as context_select, error_select and immediate_select
         assign flag_context[f] = ctxw_valid && ctxw_id == flag_id[f];
-        assign flag_error[f] = cv_valid[flag_id[f][1:0]] && cv_error[flag_id[f][1:0]]
-                            && cv_id[flag_id[f][1:0]][ID_WIDTH-1:2] == flag_id[f][ID_WIDTH-1:2];
+        for (genvar b = 0; b < 4; b++) begin : bank
+            assign flag_bank_error[f][b] = cv_valid[b] && cv_error[b] && flag_id[f][1:0] == 2'(b)
+                                        && cv_id[b][ID_WIDTH-1:2] == flag_id[f][ID_WIDTH-1:2];
+        end
+        assign flag_error[f] = |flag_bank_error[f];
         assign flag_immediate[f] = adm_valid && adm_imm_flag && adm_id == flag_id[f];
         // the same as epoch_next, error_next and imm_flag_next at that message
         assign flag_epoch_next[f] = flag_context[f] ? ctxw_epoch : |(flag_onehot[f] & epoch);

@@ -203,6 +203,14 @@ staging SRAMs' address pins worst (``plane[0].ingress.staging_odd.memory/addr_in
 session on cts-15 read -76.6 ps, -17.2 ns with ``completion.check_imm_flag`` among the four worst
 (-68.9 ps). The change has not been through detailed routing, the ECO or sign-off.
 
+``make xcheck`` (Icarus) could not elaborate 1d19508: it takes no variable index into the bank
+arrays followed by a part select (``cv_id[flag_id[f][1:0]][ID_WIDTH-1:2]``, six elaboration
+errors). The commit after it writes the bank error as a compare per bank, the form of
+``error_select``; with it ``make xcheck`` and ``make xcheck-selftest`` pass, ``signoff run --only
+lock,design,bench,coverage,mutants`` passes (survivors 19 and 94), and the completion unit
+synthesizes to 20,589 cells (synth-8; 35,599 um2 for the block). place-14 and cts-16 are of
+1d19508, not of that form.
+
 signoff-9
 ---------
 

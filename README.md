@@ -34,10 +34,11 @@ from signoff-6's RTL proof: the egress register's constant bits (each plane's `e
 was 35,486 um2 after it (synth-6). The second, from signoff-8's setup report (worst path
 `context_lookup.adm_imm_flag` to `completion.holder_check_epoch[1]`, -157.5 ps at SS): the
 completion unit reads its three check flags from the flag flops and lets the fetch choose last
-(see runs/2026-12-26-leaf-drivers.rst). Its cycles are unchanged, and it adds 818 cells to the
-completion unit (20,637 cells; 35,591 um2 synthesized, synth-7). It has been synthesized and
-placed (place-13, on the change before its simulation assertion was added, 20,584 cells in the
-unit), not yet carried through the tree stage, routing or sign-off.
+(see runs/2026-12-26-leaf-drivers.rst; commit 1d19508, with the bank compare written per bank in
+the commit after it, which Icarus can elaborate). Its cycles are unchanged, and it adds 770 cells
+to the completion unit (20,589 cells; 35,599 um2 synthesized, synth-8). 1d19508 has been
+synthesized, placed and built to the tree stage (place-14, cts-16), not yet carried through
+routing or sign-off.
 
 ## Targets and results
 
