@@ -67,7 +67,7 @@ run is named; our own checks ran inside it.
 | Port registers near the mean clock arrival | within 47.2 ps at every corner | 48.3 ps at SS (2 of 6,235 over, worst `plane[2].ingress.port_register[0].user[55]`), 38.9 ps at TT, 33.3 ps at FF | signoff-9's clocks check |
 | Clock insertion, `clk_core` registers at SS | (reported) | 437.4 to 565.6 ps, mean 476.2 ps, spread 128.1 ps | `reports` in signoff-9 |
 | SRAM clock advance at FF | at least 45 ps | at least 57.4 ps | `reports` in signoff-9 |
-| CI | 20 minutes | passed in 837 s at the landing of 8e0d194 (the machine's CI) | `.ci/run` |
+| CI | 20 minutes | passed in 837 s at the landing of 8e0d194 (the machine's CI); `bash .ci/run` in a fresh clone of 5755fd0: 12 of 12 steps, 793 s | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
 
