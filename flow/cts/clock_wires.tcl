@@ -186,7 +186,6 @@ proc repeat_clock_wires {{pattern *}} {
 set clock_trunk_um 15
 proc centre_trunk_buffers {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set moved 0
   foreach item [clock_drivers $block *] {
     lassign $item driver pin
@@ -203,31 +202,39 @@ proc centre_trunk_buffers {} {
       continue
     }
     set buffers_only 1
-    set x_sum 0
-    set y_sum 0
     foreach load $loads {
-      lassign $load iterm x y
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {![string match BUF* [[[[lindex $load 0] getInst] getMaster] getName]]} {
         set buffers_only 0
       }
-      incr x_sum $x
-      incr y_sum $y
     }
     if {!$buffers_only} {
       continue
     }
-    set cx [expr {$x_sum / [llength $loads]}]
-    set cy [expr {$y_sum / [llength $loads]}]
-    lassign [$driver getLocation] dx dy
-    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
-    if {$distance <= $::clock_trunk_um} {
-      continue
-    }
-    $driver setLocation $cx $cy
-    puts [format "clock trunk: %s to the middle of its %d loads, %.1f um" [$driver getName] [llength $loads] $distance]
-    incr moved
+    incr moved [move_to_middle $driver $loads "clock trunk"]
   }
   puts "clock trunks: $moved buffers moved"
+}
+
+# Moves a driver to the middle of its loads ({iterm x y} from clock_loads) when it stands more
+# than clock_trunk_um from it, and says so under label; returns 1 for a move, 0 otherwise.
+proc move_to_middle {driver loads label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x_sum 0
+  set y_sum 0
+  foreach load $loads {
+    incr x_sum [lindex $load 1]
+    incr y_sum [lindex $load 2]
+  }
+  set cx [expr {$x_sum / [llength $loads]}]
+  set cy [expr {$y_sum / [llength $loads]}]
+  lassign [$driver getLocation] dx dy
+  set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+  if {$distance <= $::clock_trunk_um} {
+    return 0
+  }
+  $driver setLocation $cx $cy
+  puts [format "%s: %s to the middle of its %d loads, %.1f um" $label [$driver getName] [llength $loads] $distance]
+  return 1
 }
 
 # Drivers of leaf-buffer clusters to their clusters
@@ -278,22 +285,7 @@ proc centre_leaf_drivers {} {
     if {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) > $::clock_leaf_box_um * $dbu} {
       continue
     }
-    set x_sum 0
-    set y_sum 0
-    foreach load $loads {
-      incr x_sum [lindex $load 1]
-      incr y_sum [lindex $load 2]
-    }
-    set cx [expr {$x_sum / [llength $loads]}]
-    set cy [expr {$y_sum / [llength $loads]}]
-    lassign [$driver getLocation] dx dy
-    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
-    if {$distance <= $::clock_trunk_um} {
-      continue
-    }
-    $driver setLocation $cx $cy
-    puts [format "clock leaf driver: %s to the middle of its %d loads, %.1f um" [$driver getName] [llength $loads] $distance]
-    incr moved
+    incr moved [move_to_middle $driver $loads "clock leaf driver"]
   }
   puts "clock leaf drivers: $moved buffers moved"
 }
