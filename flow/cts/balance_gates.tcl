@@ -13,6 +13,14 @@ source flow/cts/gate_trees.tcl
 set gate_tolerance_ps 12
 set gate_step_ps 24
 set gate_buffer BUFx4_ASAP7_75t_L
+# a group later than this against the median is lifted; the window's bar is 47.2 ps (5% of the
+# period) at every corner, and extraction moved single registers by up to 8 ps from the tree
+# stage's estimate (signoff-9 against cts-15)
+set gate_lift_ps 30
+# the leaf buffer must stand this near the gate, so that its input net reaches one pin further
+set gate_lift_um 25
+# a lift is undone when its new net reads more slew than this at any load (as lift_branches.tcl)
+set gate_lift_slew_ps 55
 
 proc gate_sinks {gate} {
   # register clock pins behind a gate, through the buffers of its tree
@@ -22,6 +30,91 @@ proc gate_sinks {gate} {
 
 proc late_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc group_late {sinks reference} {
+  set sum 0.0
+  foreach pin $sinks {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $sinks] - $reference}]
+}
+
+proc gate_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc lift_late_gates {gates core_pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap pin $core_pins {late_arrival $pin}]]
+  set reference [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set lifted {}
+  foreach item $gates {
+    lassign $item gate sinks
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set late [group_late $sinks $reference]
+    if {$late <= $::gate_lift_ps} {
+      continue
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set net [$clock_iterm getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set higher [[$driver findITerm A] getNet]
+    lassign [$gate getLocation] gx gy
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($dbu)}]
+    if {$higher eq "NULL" || $distance > $::gate_lift_um} {
+      continue
+    }
+    # the gain is the buffer's delay and its output wire to the gate
+    set gain [expr {[late_arrival "[$gate getName]/CLK"] - [late_arrival "[$driver getName]/A"]}]
+    if {abs($late - $gain) >= $late} {
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $higher
+    lappend lifted [list $gate $sinks $net $higher $late $gain]
+  }
+  estimate_parasitics -placement
+  set undone 0
+  foreach item $lifted {
+    lassign $item gate sinks net higher late gain
+    set slew [gate_net_slew $higher]
+    if {$slew > $::gate_lift_slew_ps} {
+      set clock_iterm [$gate findITerm CLK]
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      incr undone
+      puts [format "gate lift: %s undone, %.1f ps of slew on %s" [$gate getName] $slew [$higher getName]]
+      continue
+    }
+    puts [format "gate lift: %s (%d registers, %+.1f ps) from %s to %s, %+.1f ps" [$gate getName] \
+      [llength $sinks] $late [$net getName] [$higher getName] [group_late $sinks $reference]]
+  }
+  if {$undone} {
+    estimate_parasitics -placement
+  }
+  puts [format "gate lift: %d of %d gates lifted against the registers' median %.1f ps" \
+    [expr {[llength $lifted] - $undone}] [llength $gates] $reference]
 }
 
 proc balance_gates {} {
@@ -41,6 +134,8 @@ proc balance_gates {} {
       lappend core_pins "[$inst getName]/CLK"
     }
   }
+
+  lift_late_gates $gates $core_pins
 
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement

@@ -71,6 +71,41 @@ proc clock_drivers {block pattern} {
   return $drivers
 }
 
+# A wire that a macro lies across is routed around it: on signoff-9, delaynet_270_clk_core ran
+# from delaybuf_270_clk_core at (116.3, 133.9), west of the context SRAM (x 119.7 to 136.4 um,
+# y 112 to 196 um), south round the macro's lower edge and up to two leaf buffers at x = 142 um,
+# where our slew report read 112.5 ps at TT (clkbuf_leaf_219_clk_core/A), against 87 ps. The
+# far-load test below counts such a detour: a macro that spans the driver-to-load interval in
+# one direction and covers it in the other adds twice the shorter way round its ends. The
+# number of repeaters still follows the straight distance, so that none is put on the macro.
+proc clock_macro_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc clock_route_length {x1 y1 x2 y2 boxes} {
+  set xlo [expr {min($x1, $x2)}]
+  set xhi [expr {max($x1, $x2)}]
+  set ylo [expr {min($y1, $y2)}]
+  set yhi [expr {max($y1, $y2)}]
+  set extra 0
+  foreach box $boxes {
+    lassign $box bxl byl bxh byh
+    if {$bxl > $xlo && $bxh < $xhi && $byl < $ylo && $byh > $yhi} {
+      set extra [expr {max($extra, 2 * min($ylo - $byl, $byh - $yhi))}]
+    } elseif {$byl > $ylo && $byh < $yhi && $bxl < $xlo && $bxh > $xhi} {
+      set extra [expr {max($extra, 2 * min($xlo - $bxl, $bxh - $xhi))}]
+    }
+  }
+  return [expr {$xhi - $xlo + $yhi - $ylo + $extra}]
+}
+
 proc repeat_clock_wires {{pattern *}} {
   # drivers whose names match pattern
   set block [ord::get_db_block]
@@ -109,6 +144,7 @@ proc repeat_clock_wires {{pattern *}} {
   }
 
   # far groups and long single wires
+  set macros [clock_macro_boxes $block]
   set count 0
   set nets 0
   foreach item [clock_drivers $block $pattern] {
@@ -121,7 +157,7 @@ proc repeat_clock_wires {{pattern *}} {
     set far {}
     foreach load [clock_loads $net] {
       lassign $load iterm x y
-      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set distance [clock_route_length $dx $dy $x $y $macros]
       if {$distance > $limit && ([llength [$net getITerms]] > 2 || $distance > $step_length)} {
         lappend far $load
       }

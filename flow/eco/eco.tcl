@@ -256,7 +256,10 @@ set_dont_use $hold_barred
 set hold_start [clock seconds]
 # The buffer cap ends repair with RSZ-0060, an error, and the stage goes on with what was
 # inserted by then. On signoff-1's tree it inserted about 2,800 buffers a minute.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose} message]} {
+# The margin covers the route of every net below: eco-9 repaired hold to a margin of 10 ps on
+# its estimates and came out of its route at -9.6 ps at FF on 37 endpoints (scan_in[0] to
+# plane[0].ingress.lk_offset[3]/SI through two BUFx2, -10.5 ps at sign-off), so it is 20 ps.
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 set hold_seconds [expr {[clock seconds] - $hold_start}]
