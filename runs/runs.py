@@ -160,6 +160,15 @@ RUNS = [
      "not run", "not run", "not run", "2026-12-26-leaf-drivers"),
     ("cts-16", "1d19508 (from place-14)", "clock tree", "not counted", "39,738", "-38.9; -74.1 (our global route, 1 thread)",
      "-2.3; -20.2", "-16.2 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-26-leaf-drivers"),
+    ("place-15", "2a2f51a (a build of its own)", "synthesis and placement", "not counted", "38,257", "+0.4", "0.0",
+     "not run", "not run", "not run", "2026-12-26-gate-lift"),
+    ("cts-17", "5dadd0a (from place-15)", "clock tree", "not counted", "39,818",
+     "-55.0; -80.2 (our global route, 1 thread)", "-3.1; -21.5", "-5.6 ps (SS and FF, estimated wires)", "not run",
+     "not run", "2026-12-26-gate-lift"),
+    ("cts-18", "2a2f51a (from place-15)", "clock tree", "not counted", "39,820", "-53.4", "-4.4",
+     "-5.6 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-26-gate-lift"),
+    ("cts-19", "5dadd0a with an SRAM advance target of 45 ps (trial)", "clock tree", "not counted", "39,810", "-34.4",
+     "-1.2", "-5.7 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-26-gate-lift"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
