@@ -100,3 +100,90 @@ and is captured by the macro clocked at 333.3 ps at SS (70.0 ps of advance at FF
 
 Our global-route session on cts-17 (one thread) read -80.2 ps and -21.5 ns at SS, worst
 ``plane[1].ingress.staging_even.memory/addr_in[0]``; the net ``_008576_`` had 6 guides over 8.0 um.
+
+signoff-10
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 5dadd0a with an empty build folder:
+154 minutes of build, 108 of sign-off. place-16 read the same figures as place-15 (+0.4 ps, 0.0 ps,
+38,257 um2); cts-20 lifted 58 gates (cts-17: 59) and read -55.0 ps and -3.08 ns, -5.6 ps of hold and
+5,094 hold buffers; our window script on cts-20 read -25.4 to +28.8 ps at SS, -13.2 to +22.9 ps at
+FF and -17.5 to +23.7 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS unless named
+     - signoff-9 (2f77c3e)
+     - signoff-10 (5dadd0a)
+   * - global route (route stage, 12 threads)
+     - -178.4 ps, -51.0 ns
+     - -131.7 ps, -20.6 ns
+   * - extracted before the ECO; hold at FF, TNS
+     - -244.7 ps, -72.5 ns; -35.8 ps, -1.88 ns
+     - -188.6 ps, -43.2 ns; -27.5 ps, -12.2 ns
+   * - ECO: after setup repair (its estimates); hold buffers
+     - -47.1 ps; 1,568
+     - -26.4 ps; 16,551, when the cap of 10% of the instances stopped repair (RSZ-0060)
+   * - after the ECO's route (extracted); hold at SS and FF; the ECO's electrical count
+     - -114.1 ps, -23.4 ns; -2.4 ps, -9.6 ps; 127
+     - -107.3 ps, -15.2 ns; +2.4 ps, -4.8 ps; 79
+   * - after the threshold-voltage stage; swaps
+     - -49.7 ps, -1.39 ns; 759
+     - -51.1 ps, -0.64 ns; 380
+   * - sign-off setup at SS (mode func)
+     - -49.7 ps, -1.38 ns on 110 endpoints
+     - -51.1 ps, -1.07 ns on 157 endpoints (``plane[2].ingress.send_plan`` to ``send_final``)
+   * - sign-off hold at FF, TT, SS
+     - -10.5 ps (37), -3.4 ps (2), -2.4 ps (1)
+     - -4.8 ps (5, TNS -0.011 ns), +4.9 ps, +2.4 ps
+   * - port-register window at SS, TT, FF (limit 47.2 ps)
+     - 48.3, 38.9, 33.3 ps
+     - 41.7, 35.5, 33.0 ps (0 of 6,235 over at each)
+   * - ``clk_core`` registers at SS (our report): range, mean, spread
+     - 437.4 to 565.6 ps, 476.2, 128.1 ps
+     - 468.2 to 555.7 ps, 504.7, 87.5 ps
+   * - clock-tree slew (our report): worst tree pin at TT, SS; register clock pins at TT
+     - 112.5 ps, 115.5 ps (2 pins over); 47.2 ps
+     - 49.9 ps, 61.2 ps (none over); 42.0 ps (sign-off's figure: 29.9 ps)
+   * - slew pins over 320 ps at SS, TT, FF
+     - 114, 24, 33
+     - 66, 9, 12
+   * - utilization; cell area
+     - 55.9%; 24,315 um2
+     - 58.1%; 25,934 um2
+   * - power at TT; static IR drop VDD, VSS
+     - 199.8 mW; 1.38%, 1.40%
+     - 201.3 mW; 1.37%, 1.40%
+
+The verdict is SIGNOFF FAIL: 25 checks pass, slack and electrical are open under their rows, and
+clocks fails on one item alone, that nothing fails under the pending row ``wpe:clocks`` any more
+(all 16 of its other items pass). The row is removed in the commit that records this run. Our own
+checks all pass: cells-all (0 banned instances in every netlist, SLVT 11.4% synthesized and 10.1%
+final), xcheck, scan-sim, and the clock, slew and utilization reports.
+
+The window came out wider at sign-off than on the tree stage's estimate (41.7 ps against 28.8 ps at
+SS, ``master[2].write_master.wdata[189]``), so 5.5 ps of margin is left at SS. The SS spread fell
+from 128.1 to 87.5 ps.
+
+The ECO's margin of 20 ps asked for far more hold buffers than the 10 ps of eco-9 (16,551, where
+repair stopped at its cap, against 1,568), since route-11's extraction read many more paths within
+20 ps at FF (hold TNS -12.2 ns before the ECO against -1.88 ns on route-10). The hold misses fell
+to 5 endpoints at FF and none at SS and TT, and the ECO's route lost 81 ps of setup against its
+repair (eco-9: 67 ps); utilization rose by 2.2 points. A margin between the two, or a cap that
+repair does not reach, is the next step for hold.
+
+What limits setup: the worst endpoints are ``plane[2].ingress.send_final`` (-51.1 ps), the enables
+of ``master[1].write_master.w_hold_gate``'s copies, whose path starts at the input ``wm1_wready``
+with its 500 ps input budget and reaches the gate's clock pin, clocked at 420 ps at SS, 85 ps
+before the registers' mean (our session on vt-6's database and the ECO's extraction: -52.8 ps at
+SS alone), and the address pins of ``plane[1].ingress.staging_even``, behind 70 ps of SRAM
+advance at FF. The ECO's route of every net costs 67 to 81 ps of setup against its own repair
+on both passes.
+
+Electrical: among the pins over the limit at FF are the SE pins of clock-gate copies. On
+signoff-9, ``net7990`` (our session on its final database and our extraction, FF): a BUFx16f at
+(211, 124) um drove the SE pins of 47 gate copies of ``master[2].write_master``, up to 62 um away,
+35.3 fF of wire, 343.6 ps at the far pins with 104.3 ps at its own input. signoff-10's worst at FF
+is the same kind, ``plane[0].ingress.read_buffer[1].entry[0].entry_gate.gate_copy13/SE``
+(334.6 ps).

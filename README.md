@@ -9,19 +9,19 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The latest pass is signoff-9: `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of commit 2f77c3e with an empty build folder (place-12, cts-15, route-10, eco-9, vt-5;
-154 minutes of build and 93 of sign-off). Its verdict is SIGNOFF FAIL: 25 checks pass, DRC, LVS,
+**State: not signed off.** The latest pass is signoff-10: `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of commit 5dadd0a with an empty build folder (place-16, cts-20, route-11, eco-10, vt-6;
+154 minutes of build and 108 of sign-off). Its verdict is SIGNOFF FAIL: 25 checks pass, DRC, LVS,
 the RTL proof, gate-level simulation, power and IR drop among them; slack and electrical are open
-under their rows; clocks fails on one item, the port-register window at SS (48.3 ps against
-47.2 ps on 2 of 6,235 registers), which signoff-8 had met and which now stands in the pending list.
-Setup at SS misses by 49.7 ps (TNS -1.38 ns on 110 endpoints), the best figure of any pass, and is
-met at TT; hold misses by 2.4 ps at SS, 3.4 ps at TT and 10.5 ps at FF; 114 pins are over the slew
-limit at SS. Our own reports fail on clock slew on 2 tree pins. Setup at SS has been missed by seven
-passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5 and -49.7 ps). The
-worst setup path of signoff-9 is the class that 1d19508 changes in the RTL; that change has been
-synthesized and placed and has been through the tree stage and a global route of our own, not
-yet through the rest of the flow. Release 1.0 remains the block of signoff-7 (clean clone of
+under their rows; clocks fails on one item alone, that nothing failed under its pending row any
+more (the port-register window is 41.7 ps at SS against 47.2 ps, and every other clocks item
+passes). That row is removed from `signoff/pending` in the commit that records the run, so the
+same databases would now meet only open rows; that has not been run. Setup at SS misses by
+51.1 ps (TNS -1.07 ns on 157 endpoints) and is met at TT and FF; hold misses by 4.8 ps at FF on 5
+endpoints and is met at TT and SS; 66 pins are over the slew limit at SS. Our own checks all pass
+(cells-all, xcheck, scan-sim, and the clock, slew and utilization reports). Setup at SS has been
+missed by eight passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7
+and -51.1 ps); the best is signoff-9's. Release 1.0 remains the block of signoff-7 (clean clone of
 944449b), see [Release 1.0](#release-10).
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
@@ -36,37 +36,36 @@ was 35,486 um2 after it (synth-6). The second, from signoff-8's setup report (wo
 completion unit reads its three check flags from the flag flops and lets the fetch choose last
 (see runs/2026-12-26-leaf-drivers.rst; commit 1d19508, with the bank compare written per bank in
 the commit after it, which Icarus can elaborate). Its cycles are unchanged, and it adds 770 cells
-to the completion unit (20,589 cells; 35,599 um2 synthesized, synth-8). 1d19508 has been
-synthesized, placed and built to the tree stage (place-14, cts-16), not yet carried through
-routing or sign-off.
+to the completion unit (20,589 cells; 35,599 um2 synthesized, synth-8). signoff-10 is the first
+pass with it; its worst setup endpoints are no longer in the completion unit.
 
 ## Targets and results
 
-Figures from the sign-off run signoff-9 (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-commit 2f77c3e, build folder empty: vt-5 on eco-9 on route-10, extracted parasitics) unless another
+Figures from the sign-off run signoff-10 (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+commit 5dadd0a, build folder empty: vt-6 on eco-10 on route-11, extracted parasitics) unless another
 run is named; our own checks ran inside it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -49.7 ps, TNS -1.38 ns on 110 endpoints (`context_lookup.adm_valid` to `completion.holder_check_epoch[1]`); met at TT (+77.7 ps) and FF | signoff-9, 2f77c3e |
-| Hold at FF, 8 ps uncertainty | >= 0 | WNS -10.5 ps, TNS -0.13 ns on 37 endpoints (worst `scan_in[0]` to `plane[0].ingress.lk_offset[3]/SI`); TT -3.4 ps on 2, SS -2.4 ps on 1 | signoff-9, 2f77c3e |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-9 |
-| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-9 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench passes; 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught, survivors 19 and 94 (read as equivalent) | signoff-9 |
-| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-9 |
-| RTL proof | every register's next state equal to the RTL | 30,468 of 30,529 registers' next states proved, every output, clock, reset and macro input proved; 0 differences in 64 random runs of 20,000 cycles | signoff-9 |
-| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-9 |
-| SLVT share of standard cells | at most 32% | 11.0% synthesized, 11.5% final (the threshold-voltage stage swapped 759 cells) | `cells-all` in signoff-9 |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 132,312 cells, `FENCE_ENTRIES` = 32 | synth-6, 944449b |
-| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 55.9% after the tree, repair and routing | `reports` in signoff-9 |
-| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-10 and eco-9 |
-| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-9 |
-| Static IR drop per rail | at most 3% | 1.38% VDD, 1.40% VSS | signoff-9 |
-| Power at TT, sustained workload | (reported) | 199.8 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-9 |
-| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 47.2 ps at register clock pins at TT, 51.2 ps at SS, 45.8 ps at FF; inside the tree 112.5 ps at TT on 2 pins (`clkbuf_leaf_219_clk_core/A`, `clkbuf_leaf_221_clk_core/A`), the same 2 at FF and SS (115.5 ps) | `reports` in signoff-9 |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | 48.3 ps at SS (2 of 6,235 over, worst `plane[2].ingress.port_register[0].user[55]`), 38.9 ps at TT, 33.3 ps at FF | signoff-9's clocks check |
-| Clock insertion, `clk_core` registers at SS | (reported) | 437.4 to 565.6 ps, mean 476.2 ps, spread 128.1 ps | `reports` in signoff-9 |
-| SRAM clock advance at FF | at least 45 ps | at least 57.4 ps | `reports` in signoff-9 |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -51.1 ps, TNS -1.07 ns on 157 endpoints (`plane[2].ingress.send_plan` to `plane[2].ingress.send_final`); met at TT (+60.4 ps) and FF (+116.9 ps) | signoff-10, 5dadd0a |
+| Hold at FF, 8 ps uncertainty | >= 0 | WNS -4.8 ps, TNS -0.011 ns on 5 endpoints (worst `master[3].write_master.awlen[2]` to `master[3].write_master.w_spare_strb[6]/SI`); met at TT (+4.9 ps) and SS (+2.4 ps) | signoff-10, 5dadd0a |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-10 |
+| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-10 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench passes; 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught, survivors 19 and 94 (read as equivalent) | signoff-10 |
+| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-10 |
+| RTL proof | every register's next state equal to the RTL | 30,468 of 30,529 registers' next states proved, every output, clock, reset and macro input proved; 0 differences in 64 random runs of 20,000 cycles | signoff-10 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-10 |
+| SLVT share of standard cells | at most 32% | 11.4% synthesized, 10.1% final (the threshold-voltage stage swapped 380 cells) | `cells-all` in signoff-10 |
+| Size | about 50,000 cells (estimate), ceiling 100,000 | 133,653 cells, `FENCE_ENTRIES` = 32 | synthesis in signoff-10, 5dadd0a |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 58.1% after the tree, repair and routing | `reports` in signoff-10 |
+| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-11 and eco-10 |
+| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-10 |
+| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS | signoff-10 |
+| Power at TT, sustained workload | (reported) | 201.3 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-10 |
+| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 42.0 ps at register clock pins at TT, 49.0 ps at SS, 39.5 ps at FF; inside the tree 49.9 ps at TT, 61.2 ps at SS, 48.4 ps at FF, no pin over (sign-off's clocks check: 29.9 ps at TT) | `reports` in signoff-10 |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | 41.7 ps at SS (worst `master[2].write_master.wdata[189]`), 35.5 ps at TT, 33.0 ps at FF; 0 of 6,235 over at each | signoff-10's clocks check |
+| Clock insertion, `clk_core` registers at SS | (reported) | 468.2 to 555.7 ps, mean 504.7 ps, spread 87.5 ps | `reports` in signoff-10 |
+| SRAM clock advance at FF | at least 45 ps | at least 68.3 ps | `reports` in signoff-10 |
 | CI | 20 minutes | passed in 837 s at the landing of 8e0d194 (the machine's CI); `bash .ci/run` in a fresh clone of 5755fd0: 12 of 12 steps, 793 s | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
@@ -118,34 +117,29 @@ inputs' content changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-9:
+Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-10:
 
-- Setup at SS is -49.7 ps (TNS -1.38 ns on 110 endpoints); TT and FF are met. The worst path runs
-  from `context_lookup.adm_valid` to `completion.holder_check_epoch[1]`, through the fetch, the
-  256-message decode and the reduction of the next-state flags. Commit 1d19508 reads those flags
-  from the flag flops and lets the fetch choose last; at placement the four flags gained 41 to 96
-  ps of slack, and on cts-16 no completion endpoint is among the ten worst. The next class runs
-  from `coverage.held_id` to `completion.pending` through nets that cross the context SRAM; the
-  global router detours them differently from one pass to the next (route-10: one such net over
-  358.5 um of guides against 74.7 um on route-9, and -244.7 ps against -120.1 ps extracted before
-  the ECO), so it wants the placement of the logic around that macro fixed, not a router setting.
-  Seven passes with different fixes have missed setup (-314.2, -137.6, -250.6, -250.8, -245.0,
-  -157.5 and -49.7 ps); the best is signoff-9's.
-- The port-register window is 48.3 ps at SS against 47.2 ps (2 of 6,235 registers, worst
-  `plane[2].ingress.port_register[0].user[55]` at 524.4 ps against a mean of 476.2 ps); TT and FF
-  are within. The `clk_core` registers spread 128.1 ps at SS (signoff-8: 92.7 ps).
-- Hold misses by 2.4 ps at SS (1 endpoint, an SRAM output into `plane[0].ingress.buffer_data[77]`),
-  by 3.4 ps at TT (2 endpoints, from the input `pl2_tdata[247]`) and by 10.5 ps at FF (37 endpoints,
-  TNS -0.13 ns, worst the input `scan_in[0]` into `plane[0].ingress.lk_offset[3]/SI`).
-- Slew on 114 signal pins at SS (worst 559.7 ps, at `plane[2].ingress.at_close/D`), 24 at TT and
-  33 at FF. Among them are the SE pins of clock-gate copies: one BUFx16f drives 47 of them over
-  about 50 x 40 um (`master[2].write_master`).
-- Clock slew is over the limit on 2 tree pins at every corner (112.5 ps at TT at
-  `clkbuf_leaf_219_clk_core/A`): their net runs from a gate-balancing BUFx16f west of the context
-  SRAM to leaf buffers east of it. Register clock pins are within 60 ps at every corner (47.2 ps
-  at TT).
-- The block is 132,312 cells against the 50,000 estimate and the 100,000 ceiling of the limits;
-  the size check's margin of 1.5 times holds. The four plane ingress units are 58,692 of it (synth-6).
+- Setup at SS is -51.1 ps (TNS -1.07 ns on 157 endpoints); TT and FF are met. The worst endpoints
+  are `plane[2].ingress.send_final`, the enables of `master[1].write_master.w_hold_gate`'s
+  copies (from the input `wm1_wready`, with its 500 ps input budget, to a gate clocked 85 ps
+  before the registers' mean) and the address pins of `plane[1].ingress.staging_even`, behind
+  70 ps of SRAM advance at FF. The ECO's repair reached -26.4 ps on its estimates and its route of
+  every net gave -107.3 ps, which the threshold-voltage swaps took back to -51.1 ps; nets across
+  the context SRAM are detoured differently from pass to pass. Eight passes with different fixes
+  have missed setup (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7 and -51.1 ps); the best
+  is signoff-9's. A trial tree stage with the SRAM advance target at 45 ps (cts-19) read -34.4 ps
+  against -55.0 ps, with 45.3 ps of least advance at FF, and was not taken.
+- Hold misses by 4.8 ps at FF on 5 endpoints (TNS -0.011 ns, a scan hop into
+  `master[3].write_master.w_spare_strb[6]/SI`). The ECO's hold margin of 20 ps needed 16,551
+  buffers and stopped at its cap (RSZ-0060).
+- Slew on 66 signal pins at SS (worst 381.3 ps, at `_135531_/A`), 9 at TT and 12 at FF. Among them
+  are the SE pins of clock-gate copies, on scan-enable nets that one BUFx16f drives to tens of
+  gates (`plane[0].ingress.read_buffer[1].entry[0].entry_gate.gate_copy13/SE`, 334.6 ps at FF).
+- The port-register window passes with 5.5 ps to spare at SS (41.7 ps, where the tree stage's
+  estimate read 28.8 ps).
+- The block is 133,653 cells against the 50,000 estimate and the 100,000 ceiling of the limits
+  (signoff-10's synthesis); the size check's margin of 1.5 times holds. The four plane ingress
+  units are 58,692 of synth-6's 132,312.
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
   bench test yet.
 - Two mutants survive the bench: 94 (`plane[2].ingress.answer_valid` inverted, which loads the
