@@ -66,7 +66,7 @@ run is named; our own checks ran inside it.
 | Port registers near the mean clock arrival | within 47.2 ps at every corner | 41.7 ps at SS (worst `master[2].write_master.wdata[189]`), 35.5 ps at TT, 33.0 ps at FF; 0 of 6,235 over at each | signoff-10's clocks check |
 | Clock insertion, `clk_core` registers at SS | (reported) | 468.2 to 555.7 ps, mean 504.7 ps, spread 87.5 ps | `reports` in signoff-10 |
 | SRAM clock advance at FF | at least 45 ps | at least 68.3 ps | `reports` in signoff-10 |
-| CI | 20 minutes | passed in 837 s at the landing of 8e0d194 (the machine's CI); `bash .ci/run` in a fresh clone of 5755fd0: 12 of 12 steps, 793 s | `.ci/run` |
+| CI | 20 minutes | passed in 762 s at the landing of 2a2f51a (the machine's CI); `bash .ci/run` with an empty HOME in a fresh clone of 7abe474: 12 of 12 steps, 769 s | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
 
