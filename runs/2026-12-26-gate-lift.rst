@@ -187,3 +187,14 @@ signoff-9, ``net7990`` (our session on its final database and our extraction, FF
 35.3 fF of wire, 343.6 ps at the far pins with 104.3 ps at its own input. signoff-10's worst at FF
 is the same kind, ``plane[0].ingress.read_buffer[1].entry[0].entry_gate.gate_copy13/SE``
 (334.6 ps).
+
+The SRAM advance target after signoff-10
+----------------------------------------
+
+cts-21 is cts-17 (5dadd0a, from the same tree database on place-15) with ``sram_target_ps`` at
+50 ps: setup -33.0 ps and -1.28 ns at SS, hold -5.6 ps, 5,051 hold buffers, least SRAM advance
+54.2 ps at FF on the estimates (cts-20: 57.3 ps there, and 68.3 ps on signoff-10's extraction).
+The staging SRAMs' address pins leave the worst endpoints, which are now the enables of
+``plane[1].ingress.read_buffer[0].entry[0]``'s clock-gate copies (-33.0 ps). The flow takes 50 ps
+in the commit after 40398f4; that change has been through the tree stage only, not through routing
+or sign-off.

@@ -185,6 +185,8 @@ RUNS = [
      "133,639 synthesized (macros apart)", "cell area 25,934", "-51.1", "-1.07",
      "-4.8 ps at FF; met at TT (+4.9) and SS (+2.4)", "0", "pass (kit deck, 154 of 768 windows); LVS passes",
      "2026-12-26-gate-lift"),
+    ("cts-21", "5dadd0a with an SRAM advance target of 50 ps (the change after 40398f4)", "clock tree", "not counted",
+     "39,816", "-33.0", "-1.3", "-5.6 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-26-gate-lift"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -13,7 +13,14 @@
 # that net was launched 72 ps late (239 ps of slew at SS at the next buffer's input).
 
 set sram_advance_ps 45
-set sram_target_ps 55
+# The target is the advance at FF that each macro is hung for. At 55 ps, cts-17's worst setup
+# endpoints were the address pins of plane[1].ingress.staging_even (-55.0 ps at SS, launched at
+# 536.1 ps and captured by the macro at 333.3 ps, 70.0 ps of advance at FF). At 50 ps (cts-21,
+# a build of our own on place-15) the tree stage read -33.0 ps and -1.28 ns against -55.0 ps
+# and -3.08 ns, with the least advance 54.2 ps at FF on the estimates (cts-20: 57.3 ps there and
+# 68.3 ps on signoff-10's extraction); at 45 ps (cts-19) the least was 45.3 ps, too near the
+# 45 ps bar.
+set sram_target_ps 50
 set sram_window_ps 25
 set sram_radius_um 60
 set sram_buffer BUFx16f_ASAP7_75t_L

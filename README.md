@@ -22,7 +22,9 @@ endpoints and is met at TT and SS; 66 pins are over the slew limit at SS. Our ow
 (cells-all, xcheck, scan-sim, and the clock, slew and utilization reports). Setup at SS has been
 missed by eight passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7
 and -51.1 ps); the best is signoff-9's. Release 1.0 remains the block of signoff-7 (clean clone of
-944449b), see [Release 1.0](#release-10).
+944449b), see [Release 1.0](#release-10). HEAD differs from signoff-10's commit in one setting of
+the tree stage, the SRAM advance target (50 ps for 55), which has been through the tree stage
+only (cts-21: -33.0 ps at SS against cts-17's -55.0 ps), and in the records.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
