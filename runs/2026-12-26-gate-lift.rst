@@ -158,7 +158,10 @@ FF and -17.5 to +23.7 ps at TT.
 
 The verdict is SIGNOFF FAIL: 25 checks pass, slack and electrical are open under their rows, and
 clocks fails on one item alone, that nothing fails under the pending row ``wpe:clocks`` any more
-(all 16 of its other items pass). The row is removed in the commit that records this run. Our own
+(all 16 of its other items pass). The row is removed in the commit that records this run
+(7abe474). ``signoff run signoff/wpe.toml`` of 7abe474 on signoff-10's databases, in the same clone
+with an output folder of its own (103 minutes), gives SIGNOFF OPEN: 27 checks pass (clocks 16 of 16,
+record 21 of 21), and slack and electrical are open under their rows, with the same figures. Our own
 checks all pass: cells-all (0 banned instances in every netlist, SLVT 11.4% synthesized and 10.1%
 final), xcheck, scan-sim, and the clock, slew and utilization reports.
 

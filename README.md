@@ -15,8 +15,10 @@ a fresh clone of commit 5dadd0a with an empty build folder (place-16, cts-20, ro
 the RTL proof, gate-level simulation, power and IR drop among them; slack and electrical are open
 under their rows; clocks fails on one item alone, that nothing failed under its pending row any
 more (the port-register window is 41.7 ps at SS against 47.2 ps, and every other clocks item
-passes). That row is removed from `signoff/pending` in the commit that records the run, so the
-same databases would now meet only open rows; that has not been run. Setup at SS misses by
+passes). That row is removed from `signoff/pending` in the commit that records the run (7abe474).
+`signoff run signoff/wpe.toml` of 7abe474 on signoff-10's databases, in the same clone with an
+output folder of its own (103 minutes), gives SIGNOFF OPEN: 27 checks pass, clocks and record
+among them, and slack and electrical are open under their rows. Setup at SS misses by
 51.1 ps (TNS -1.07 ns on 157 endpoints) and is met at TT and FF; hold misses by 4.8 ps at FF on 5
 endpoints and is met at TT and SS; 66 pins are over the slew limit at SS. Our own checks all pass
 (cells-all, xcheck, scan-sim, and the clock, slew and utilization reports). Setup at SS has been
