@@ -95,7 +95,7 @@ $(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb
 
 # Setup repair by threshold-voltage swaps alone on the ECO's routed database: no cell moves or
 # changes its footprint, so no net is routed again.
-$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_apply.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
+$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_fix.tcl flow/eco/vt_apply.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_vt.odb: $(PNR)/6_vt.sha256 | $(PNR)/6_eco.odb

@@ -1,4 +1,4 @@
-# Setup repair by threshold-voltage swaps alone, on the ECO's routed database
+# Setup, slew and hold repair by threshold-voltage swaps alone, on the ECO's routed database
 #
 # The ECO's repairs are judged on estimated wires for the nets that they change, and its new
 # route moves those nets again: eco-5 came out of its route at -290.1 ps (TNS -45.2 ns) at SS
@@ -49,6 +49,25 @@ set before [slack_figures]
 puts "before: $before"
 
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 0 -max_iterations 200 -verbose
+set after_setup [slack_figures]
+puts "after the setup swaps: $after_setup"
+
+# slew, then hold, by swaps as well (flow/eco/vt_fix.tcl)
+# signoff-10 came out of this stage with 66 pins over the slew limit at SS (worst _135531_/A,
+# 381.3 ps, on a net driven by context_lookup.ctxw_epoch, a flop at L) and hold at FF -4.8 ps on
+# 5 endpoints (master[3].write_master.awlen[2] to master[3].write_master.w_spare_strb[6]/SI
+# through one BUFx2 at R, a hop across clock branches). The hold target of 2 ps leaves room for
+# sign-off's own extraction; the setup floor of 20 ps keeps a slowed cell off the paths near the
+# limit at SS.
+source flow/eco/vt_fix.tcl
+set vt_hold_target 2.0
+set vt_setup_floor 20.0
+set slew_misses_before [llength [vt_slew_violators]]
+lassign [vt_repair_slew $vt_hold_target] slew_swaps slew_undone slew_kept
+set slew_misses_after [llength [vt_slew_violators]]
+puts "slew: $slew_misses_before pins over before, $slew_swaps drivers swapped, $slew_undone swaps undone, $slew_misses_after pins over after"
+lassign [vt_repair_hold $vt_hold_target $vt_setup_floor] hold_swaps hold_missed
+puts "hold: $hold_swaps swaps, [llength $hold_missed] endpoints left under $vt_hold_target ps: [lrange $hold_missed 0 19]"
 
 # every change must be a swap in place: same cell size, same pins, no cell added or removed
 set swapped 0
@@ -74,6 +93,11 @@ if {[dict size $masters] != [llength [$block getInsts]]} {
   puts "ERROR vt: cells were removed"
   exit 1
 }
+# After replace_cell the timer's store of worst slacks can be stale: on signoff-10's database it
+# read -1196.4 ps at SS after the hold swaps, where report_checks in the same session and a new
+# session on the written database both read -51.1 ps. Delays are therefore computed again in full
+# for the closing figures.
+sta::delays_invalid
 set after [slack_figures]
 puts "after: $after, cells swapped: $swapped"
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
@@ -99,6 +123,11 @@ dict for {key value} $before {
 dict for {key value} $after {
   puts $figures "  \"after_$key\": $value,"
 }
+puts $figures "  \"slew_misses_before\": $slew_misses_before,"
+puts $figures "  \"slew_misses_after\": $slew_misses_after,"
+puts $figures "  \"slew_swaps\": $slew_swaps,"
+puts $figures "  \"hold_swaps\": $hold_swaps,"
+puts $figures "  \"hold_endpoints_left\": [llength $hold_missed],"
 puts $figures "  \"cells_swapped\": $swapped,"
 puts $figures "  \"seconds\": [expr {[clock seconds] - $start}]"
 puts $figures "}"
