@@ -162,7 +162,11 @@ proc vt_hold_path_cells {endpoint} {
 proc vt_hold_endpoints {target} {
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
-    lappend endpoints [get_full_name [[$path_end vertex] pin]]
+    set name [get_full_name [[$path_end vertex] pin]]
+    # an output port has no cell of its own to take a slower flavour
+    if {[llength [get_pins -quiet $name]] == 1} {
+      lappend endpoints $name
+    }
   }
   return $endpoints
 }
@@ -186,10 +190,11 @@ proc vt_repair_hold {target setup_floor} {
       while {[vt_endpoint_hold $endpoint] < $target} {
         set old [vt_master_of $inst]
         set flavour [vt_flavour $old]
-        set target_flavour [dict get {SL L L R R ""} $flavour]
-        if {$flavour eq "" || $target_flavour eq "" || [vt_cell_slack $inst max] < $setup_floor} {
+        # a macro or a cell at R has no slower flavour
+        if {![dict exists {SL L L R} $flavour] || [vt_cell_slack $inst max] < $setup_floor} {
           break
         }
+        set target_flavour [dict get {SL L L R} $flavour]
         set hold_before [vt_endpoint_hold $endpoint]
         if {![vt_swap_to $inst [vt_renamed $old $target_flavour]]} {
           break
