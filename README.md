@@ -9,24 +9,23 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The latest pass is signoff-10: `make signoff SIGNOFF_ARGS=--record` in
-a fresh clone of commit 5dadd0a with an empty build folder (place-16, cts-20, route-11, eco-10, vt-6;
-154 minutes of build and 108 of sign-off). Its verdict is SIGNOFF FAIL: 25 checks pass, DRC, LVS,
-the RTL proof, gate-level simulation, power and IR drop among them; slack and electrical are open
-under their rows; clocks fails on one item alone, that nothing failed under its pending row any
-more (the port-register window is 41.7 ps at SS against 47.2 ps, and every other clocks item
-passes). That row is removed from `signoff/pending` in the commit that records the run (7abe474).
-`signoff run signoff/wpe.toml` of 7abe474 on signoff-10's databases, in the same clone with an
-output folder of its own (103 minutes), gives SIGNOFF OPEN: 27 checks pass, clocks and record
-among them, and slack and electrical are open under their rows. Setup at SS misses by
-51.1 ps (TNS -1.07 ns on 157 endpoints) and is met at TT and FF; hold misses by 4.8 ps at FF on 5
-endpoints and is met at TT and SS; 66 pins are over the slew limit at SS. Our own checks all pass
-(cells-all, xcheck, scan-sim, and the clock, slew and utilization reports). Setup at SS has been
-missed by eight passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7
-and -51.1 ps); the best is signoff-9's. Release 1.0 remains the block of signoff-7 (clean clone of
-944449b), see [Release 1.0](#release-10). HEAD differs from signoff-10's commit in one setting of
-the tree stage, the SRAM advance target (50 ps for 55), which has been through the tree stage
-only (cts-21: -33.0 ps at SS against cts-17's -55.0 ps), and in the records.
+**State: not signed off.** The latest clean pass is signoff-11: `make signoff SIGNOFF_ARGS=--record`
+in a fresh clone of commit 1e9ff71 with an empty build folder (place-17, cts-22, route-12, eco-11,
+vt-7; 163 minutes of build and 120 of sign-off). Its verdict is SIGNOFF OPEN: 26 checks pass, DRC,
+LVS, clocks, the RTL proof, gate-level simulation, power and IR drop among them; slack and
+electrical are open under their rows. Setup at SS misses by 61.1 ps (TNS -1.57 ns on 84
+endpoints) and is met at TT and FF; hold misses by 16.8 ps at FF on 123 endpoints, 12.9 ps at TT
+and 6.9 ps at SS; 137 pins are over the slew limit at SS. Of our own checks cells-all, xcheck and
+scan-sim pass and **the reports fail**: the SRAM clock advance at FF is 43.7 ps against our floor of
+45 ps, and three pins inside the clock tree are over 60 ps at TT and FF (worst 81.3 ps at
+`clkbuf_1_0_0_clk_core/A`). The tree stage of this pass was the best so far (-30.6 ps at SS), and
+the ECO's route of every net, clock nets included, lost it: see
+runs/2026-12-27-vt-repair.rst. Setup at SS has been missed by nine passes with different fixes
+(-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7, -51.1 and -61.1 ps); the best is
+signoff-9's. Release 1.0 remains the block of signoff-7 (clean clone of 944449b), see
+[Release 1.0](#release-10). HEAD adds to 1e9ff71 the threshold-voltage stage's slew and hold
+swaps (8a77548, 7eb0379), which on signoff-10's databases took hold at FF from -4.8 to +1.4 ps and
+the slew misses from 66 to 43 without changing setup (vt-8), and the records.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
@@ -45,31 +44,31 @@ pass with it; its worst setup endpoints are no longer in the completion unit.
 
 ## Targets and results
 
-Figures from the sign-off run signoff-10 (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-commit 5dadd0a, build folder empty: vt-6 on eco-10 on route-11, extracted parasitics) unless another
+Figures from the sign-off run signoff-11 (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+commit 1e9ff71, build folder empty: vt-7 on eco-11 on route-12, extracted parasitics) unless another
 run is named; our own checks ran inside it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -51.1 ps, TNS -1.07 ns on 157 endpoints (`plane[2].ingress.send_plan` to `plane[2].ingress.send_final`); met at TT (+60.4 ps) and FF (+116.9 ps) | signoff-10, 5dadd0a |
-| Hold at FF, 8 ps uncertainty | >= 0 | WNS -4.8 ps, TNS -0.011 ns on 5 endpoints (worst `master[3].write_master.awlen[2]` to `master[3].write_master.w_spare_strb[6]/SI`); met at TT (+4.9 ps) and SS (+2.4 ps) | signoff-10, 5dadd0a |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-10 |
-| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-10 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench passes; 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught, survivors 19 and 94 (read as equivalent) | signoff-10 |
-| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-10 |
-| RTL proof | every register's next state equal to the RTL | 30,468 of 30,529 registers' next states proved, every output, clock, reset and macro input proved; 0 differences in 64 random runs of 20,000 cycles | signoff-10 |
-| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-10 |
-| SLVT share of standard cells | at most 32% | 11.4% synthesized, 10.1% final (the threshold-voltage stage swapped 380 cells) | `cells-all` in signoff-10 |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 133,653 cells, `FENCE_ENTRIES` = 32 | synthesis in signoff-10, 5dadd0a |
-| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 58.1% after the tree, repair and routing | `reports` in signoff-10 |
-| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-11 and eco-10 |
-| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-10 |
-| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS | signoff-10 |
-| Power at TT, sustained workload | (reported) | 201.3 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-10 |
-| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 42.0 ps at register clock pins at TT, 49.0 ps at SS, 39.5 ps at FF; inside the tree 49.9 ps at TT, 61.2 ps at SS, 48.4 ps at FF, no pin over (sign-off's clocks check: 29.9 ps at TT) | `reports` in signoff-10 |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | 41.7 ps at SS (worst `master[2].write_master.wdata[189]`), 35.5 ps at TT, 33.0 ps at FF; 0 of 6,235 over at each | signoff-10's clocks check |
-| Clock insertion, `clk_core` registers at SS | (reported) | 468.2 to 555.7 ps, mean 504.7 ps, spread 87.5 ps | `reports` in signoff-10 |
-| SRAM clock advance at FF | at least 45 ps | at least 68.3 ps | `reports` in signoff-10 |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -61.1 ps, TNS -1.57 ns on 84 endpoints (`plane[1].ingress.walk_first[16]` to the enable of `plane[1].ingress.read_buffer[0].entry[0].entry_gate.gate`); met at TT (+77.2 ps) and FF (+134.9 ps); best of all passes -49.7 ps (signoff-9) | signoff-11, 1e9ff71 |
+| Hold at FF, 8 ps uncertainty | >= 0 | WNS -16.8 ps, TNS -0.55 ns on 123 endpoints (worst `plane[2].ingress.response_low[3]` to `plane[2].ingress.chunk_addr[128]/D`); -12.9 ps on 18 at TT, -6.9 ps on 13 at SS | signoff-11, 1e9ff71 |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-11 |
+| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-11 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench passes; 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught, survivors 19 and 94 (read as equivalent) | signoff-11 |
+| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-11 |
+| RTL proof | every register's next state equal to the RTL | 30,468 of 30,529 registers' next states proved, every output, clock, reset and macro input proved; 0 differences in 64 random runs of 20,000 cycles | signoff-11 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-11 |
+| SLVT share of standard cells | at most 32% | 11.4% synthesized, 10.4% final (the threshold-voltage stage swapped 346 cells) | `cells-all` in signoff-11 |
+| Size | about 50,000 cells (estimate), ceiling 100,000 | 133,653 cells, `FENCE_ENTRIES` = 32 | synthesis in signoff-11, 1e9ff71 |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 57.5% after the tree, repair and routing | `reports` in signoff-11 |
+| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-12 and eco-11 |
+| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-11 |
+| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS | signoff-11 |
+| Power at TT, sustained workload | (reported) | 201.2 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-11 |
+| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 35.1 ps at register clock pins at TT, 40.4 ps at SS, 34.2 ps at FF; inside the tree 84.6 ps at SS (passes), **81.3 ps at TT and 80.8 ps at FF on 3 pins, worst `clkbuf_1_0_0_clk_core/A` (fails)** (sign-off's clocks check: 35.1 ps at TT, passes) | `reports` in signoff-11 |
+| Port registers near the mean clock arrival | within 47.2 ps at every corner | 45.4 ps at SS (worst `master[2].write_master.wdata[189]`), 37.7 ps at TT, 33.2 ps at FF; 0 of 6,235 over at each | signoff-11's clocks check |
+| Clock insertion, `clk_core` registers at SS | (reported) | 474.8 to 576.9 ps, mean 512.2 ps, spread 102.1 ps | `reports` in signoff-11 |
+| SRAM clock advance at FF | at least 45 ps | **43.7 ps at `plane[2].ingress.staging_odd.memory` (fails)** | `reports` in signoff-11 |
 | CI | 20 minutes | passed in 762 s at the landing of 2a2f51a (the machine's CI); `bash .ci/run` with an empty HOME in a fresh clone of 7abe474: 12 of 12 steps, 769 s | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
@@ -93,7 +92,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
-| `make cts`, `make route`, `make eco`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt before repair, an incremental global route of the nets that repair changed, and a detailed route of every net; setup repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`FINAL_FROM=6_eco` or `FINAL_FROM=6_route` signs an earlier database instead) |
+| `make cts`, `make route`, `make eco`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt before repair, an incremental global route of the nets that repair changed, and a detailed route of every net; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`FINAL_FROM=6_eco` or `FINAL_FROM=6_route` signs an earlier database instead) |
 | `make tree-picture` | the clock-tree picture `runs/wpe_clock_tree.png`, each register coloured by its arrival at SS |
 | `make scan-sim`, `make scan-sim-fail` | the scan-shift simulation through all eight chains of the final netlist, and its failing copy |
 | `make reports`, `make reports-fail` | our clock (insertion delay, skew, SRAM advance), clock-slew and utilization reports on the final layout, and their failing copies |
@@ -121,28 +120,28 @@ inputs' content changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-10:
+Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-11:
 
-- Setup at SS is -51.1 ps (TNS -1.07 ns on 157 endpoints); TT and FF are met. The worst endpoints
-  are `plane[2].ingress.send_final`, the enables of `master[1].write_master.w_hold_gate`'s
-  copies (from the input `wm1_wready`, with its 500 ps input budget, to a gate clocked 85 ps
-  before the registers' mean) and the address pins of `plane[1].ingress.staging_even`, behind
-  70 ps of SRAM advance at FF. The ECO's repair reached -26.4 ps on its estimates and its route of
-  every net gave -107.3 ps, which the threshold-voltage swaps took back to -51.1 ps; nets across
-  the context SRAM are detoured differently from pass to pass. Eight passes with different fixes
-  have missed setup (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7 and -51.1 ps); the best
-  is signoff-9's. A trial tree stage with the SRAM advance target at 45 ps (cts-19) read -34.4 ps
-  against -55.0 ps, with 45.3 ps of least advance at FF, and was not taken.
-- Hold misses by 4.8 ps at FF on 5 endpoints (TNS -0.011 ns, a scan hop into
-  `master[3].write_master.w_spare_strb[6]/SI`). The ECO's hold margin of 20 ps needed 16,551
-  buffers and stopped at its cap (RSZ-0060).
-- Slew on 66 signal pins at SS (worst 381.3 ps, at `_135531_/A`), 9 at TT and 12 at FF. Among them
-  are the SE pins of clock-gate copies, on scan-enable nets that one BUFx16f drives to tens of
-  gates (`plane[0].ingress.read_buffer[1].entry[0].entry_gate.gate_copy13/SE`, 334.6 ps at FF).
-- The port-register window passes with 5.5 ps to spare at SS (41.7 ps, where the tree stage's
-  estimate read 28.8 ps).
+- Our reports fail (`make reports`, inside `make signoff`): the SRAM clock advance at FF is
+  43.7 ps at `plane[2].ingress.staging_odd.memory`, below our floor of 45 ps (the ECO read 55.8 ps
+  on the route stage's wires, and the tree stage's target is 50 ps since ae96d3c), and three pins
+  inside the clock tree are over 60 ps at TT and FF (worst 81.3 ps at `clkbuf_1_0_0_clk_core/A`).
+  Both come with the ECO's route of every net, which routes the clock nets again.
+- Setup at SS is -61.1 ps (TNS -1.57 ns on 84 endpoints); TT and FF are met. The worst endpoints
+  are the enables of `plane[1].ingress.read_buffer[0].entry[0].entry_gate`'s copies. The ECO's
+  repair reached -18.5 ps on its estimates and its route of every net gave -130.7 ps: 471 nets read
+  more than 5 fF above their route-stage extraction with the same pins, most of them across a
+  macro (the context SRAM's among them). Nine passes with different fixes have missed setup
+  (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7, -51.1 and -61.1 ps); the best is
+  signoff-9's.
+- Hold misses by 16.8 ps at FF on 123 endpoints (TNS -0.55 ns), 12.9 ps at TT and 6.9 ps at SS. The
+  ECO's hold margin of 20 ps stopped at its cap of buffers (16,543, RSZ-0060) with -12.5 ps left on
+  its estimates; with 10 ps (eco-13, not routed) it needed 2,467 buffers and met its margin.
+- Slew on 137 signal pins at SS (worst 442.0 ps, at `_120805_/A`), 36 at TT and 42 at FF, most on
+  long nets driven by x1 flops at L and on the scan-enable nets of clock-gate copies.
+- The port-register window passes with 1.8 ps to spare at SS (45.4 ps against 47.2 ps).
 - The block is 133,653 cells against the 50,000 estimate and the 100,000 ceiling of the limits
-  (signoff-10's synthesis); the size check's margin of 1.5 times holds. The four plane ingress
+  (signoff-11's synthesis); the size check's margin of 1.5 times holds. The four plane ingress
   units are 58,692 of synth-6's 132,312.
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
   bench test yet.
