@@ -166,4 +166,10 @@ eco-13 on route-12 (a margin of 10 ps) needed 2,467 hold buffers, reached +10.0 
 estimates without the cap, and left 13 electrical misses after hold repair, which a second
 ``repair_design`` cleared with 11 buffers; setup stayed at -18.5 ps. It was not routed.
 
-SIGNOFF_12_SECTION
+signoff-12
+----------
+
+signoff-12 runs the vt stage of 7eb0379 on eco-11. Its threshold-voltage stage (vt-9) read, in its
+own session: setup at SS -61.1 ps unchanged, slew misses 146 to 114 (20 drivers swapped), hold at
+FF -16.8 to -16.2 ps and its TNS -313.9 to -98.9 ps (72 swaps; 48 endpoints left under 2 ps, where
+the path's cells were at R already or the setup slack through them was under 20 ps).
