@@ -173,3 +173,10 @@ signoff-12 runs the vt stage of 7eb0379 on eco-11. Its threshold-voltage stage (
 own session: setup at SS -61.1 ps unchanged, slew misses 146 to 114 (20 drivers swapped), hold at
 FF -16.8 to -16.2 ps and its TNS -313.9 to -98.9 ps (72 swaps; 48 endpoints left under 2 ps, where
 the path's cells were at R already or the setup slack through them was under 20 ps).
+
+Verdict of signoff-12: SIGNOFF OPEN, 26 checks pass, slack and electrical open under their rows;
+``make signoff`` summary as signoff-11's (reports FAIL on the same two figures, which the vt stage
+does not touch). Against signoff-11: setup unchanged (-61.1 ps, -1.57 ns); hold at FF -16.2 ps on
+90 endpoints (TNS -0.34 ns) for -16.8 ps on 123 (-0.55 ns), at TT -8.3 ps on 9 for -12.9 ps on 18,
+at SS -4.1 ps on 10 for -6.9 ps on 13; slew pins 106, 36 and 41 at SS, TT and FF for 137, 36 and
+42; SLVT 10.4% final.

@@ -212,6 +212,12 @@ RUNS = [
      "133,639 synthesized (macros apart)", "cell area 25,480", "-61.1", "-1.57",
      "-16.8 ps at FF, -12.9 ps at TT, -6.9 ps at SS", "0", "pass (kit deck, 154 of 768 windows); LVS passes",
      "2026-12-27-vt-repair"),
+    ("vt-9", "7eb0379 (on eco-11, in signoff-12)", "threshold-voltage stage with slew and hold swaps", "428 swapped",
+     "not written", "-61.1 (eco-11's SPEF)", "-1.70", "-16.2 ps at FF, -4.1 ps at SS", "-", "-", "2026-12-27-vt-repair"),
+    ("signoff-12", "7eb0379 (build folder copied from signoff-11 up to eco-11)",
+     "vt stage, fill, GDS, make signoff in func and shift (vt-9 on eco-11)", "133,639 synthesized (macros apart)",
+     "cell area 25,480", "-61.1", "-1.57", "-16.2 ps at FF, -8.3 ps at TT, -4.1 ps at SS", "0",
+     "pass (kit deck, 154 of 768 windows); LVS passes", "2026-12-27-vt-repair"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

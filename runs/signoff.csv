@@ -10,10 +10,10 @@ wpe,core_area_um2,71789.4
 wpe,die_area_um2,74143.7
 wpe,excepted_endpoints,5594
 wpe,exceptions,16
-wpe,hold_slack_ns,-0.01681
+wpe,hold_slack_ns,-0.016173
 wpe,max_delays_ns,10.943
 wpe,period_ns,0.943
-wpe,power_mw,201.198
+wpe,power_mw,201.197
 wpe,setup_slack_ns,-0.061122
 wpe,synth_cells,133639
 wpe,timed_endpoints,134912

@@ -25,7 +25,13 @@ runs/2026-12-27-vt-repair.rst. Setup at SS has been missed by nine passes with d
 signoff-9's. Release 1.0 remains the block of signoff-7 (clean clone of 944449b), see
 [Release 1.0](#release-10). HEAD adds to 1e9ff71 the threshold-voltage stage's slew and hold
 swaps (8a77548, 7eb0379), which on signoff-10's databases took hold at FF from -4.8 to +1.4 ps and
-the slew misses from 66 to 43 without changing setup (vt-8), and the records.
+the slew misses from 66 to 43 without changing setup (vt-8). signoff-12 is `make signoff
+SIGNOFF_ARGS=--record` of 7eb0379 in a fresh clone whose build folder is a copy of signoff-11's up
+to the ECO (every stamp up to it equal by content, so make built the vt stage and all after it):
+SIGNOFF OPEN, the same 26 checks pass, setup unchanged, hold at FF -16.2 ps on 90 endpoints (TNS
+-0.34 ns), at TT -8.3 ps, at SS -4.1 ps, and 106 pins over the slew limit at SS; our reports fail
+as in signoff-11. It is not a clean-checkout pass. `signoff/pending` and runs/signoff.csv carry
+signoff-12's figures, the README's table signoff-11's.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
