@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place cts route eco vt tree-picture congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route eco fix vt tree-picture congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
@@ -18,6 +18,7 @@ place: $(PNR)/4_place.odb
 cts: $(PNR)/5_cts.odb
 route: $(PNR)/6_route.odb
 eco: $(PNR)/6_eco.odb
+fix: $(PNR)/6_fix.odb
 vt: $(PNR)/6_vt.odb
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
@@ -86,20 +87,30 @@ $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 # Electrical and hold repair on the extracted routing, then an incremental route of the touched
 # nets. It routes with the same pinned thread count as the route stage, and extracts in sessions
 # of its own (flow/eco/extract.tcl).
-$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/extract.tcl flow/common/ports.tcl flow/eco/split_clock.tcl flow/cts/sram_stages.tcl \
+$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/common.tcl flow/eco/extract.tcl flow/common/ports.tcl flow/eco/split_clock.tcl flow/cts/sram_stages.tcl \
                      flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb
 	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/eco.tcl 2>&1 | tee $(PNR)/6_eco.log
 
-# Setup repair by threshold-voltage swaps alone on the ECO's routed database: no cell moves or
-# changes its footprint, so no net is routed again.
-$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_fix.tcl flow/eco/vt_apply.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
+# Setup, hold and slew repair on the ECO's extraction, and a route of the nets that it changes
+# on the kept wires of the others (flow/eco/fix.tcl), with the route stage's thread count.
+$(PNR)/6_fix.sha256: flow/eco/fix.tcl flow/eco/common.tcl flow/eco/extract.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
 	$(stamp)
 
-$(PNR)/6_vt.odb: $(PNR)/6_vt.sha256 | $(PNR)/6_eco.odb
-	set -o pipefail; $(PNR_ENV) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/vt_swap.tcl 2>&1 | tee $(PNR)/6_vt.log
+$(PNR)/6_fix.odb: $(PNR)/6_fix.sha256 | $(PNR)/6_eco.odb
+	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/fix.tcl 2>&1 | tee $(PNR)/6_fix.log
+
+# Setup repair by threshold-voltage swaps alone on the repair stage's routed database: no cell
+# moves or changes its footprint, so no net is routed again. VT_FROM=6_eco runs it on the ECO's
+# database and extraction instead, without the repair stage, as a run of its own.
+VT_FROM ?= 6_fix
+$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_fix.tcl flow/eco/vt_apply.tcl flow/eco/common.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/$(VT_FROM).sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_vt.odb: $(PNR)/6_vt.sha256 | $(PNR)/$(VT_FROM).odb
+	set -o pipefail; $(PNR_ENV) VT_FROM=$(VT_FROM) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/vt_swap.tcl 2>&1 | tee $(PNR)/6_vt.log
 
 # Clock-tree picture for runs/ (committed as runs/wpe_clock_tree.png), drawn with KLayout's Python module
 PYTHON_EXE ?= python3

@@ -22,103 +22,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The kit's extraction rules hold one process corner, so both corners read the same SPEF. The
-# database is written and extracted in a session of its own (flow/eco/extract.tcl), since an
-# extraction in this session would take the router's patch shapes off every wire.
-proc extract_routing {odb spef} {
-  write_db $odb
-  set ::env(EXTRACT_DB) $odb
-  set ::env(EXTRACT_SPEF) $spef
-  exec $::env(OPENROAD) -no_init -exit flow/eco/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc slack_figures {} {
-  set figures {}
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach {check min_max} {setup max hold min} {
-      dict set figures ${check}_wns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
-      dict set figures ${check}_tns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
-    }
-  }
-  return $figures
-}
-
-proc electrical_misses {} {
-  tee -variable log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  return [regexp -all -line {\(VIOLATED\)} $log]
-}
-
-# snapshot of cells and connections
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set net_pin_sets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pin_sets [$net getName] [net_pins $net]
-  }
-}
-
-# nets changed since the snapshot: new nets, nets whose pins differ, and the nets of new,
-# resized or moved cells
-proc changed_nets {} {
-  set block [ord::get_db_block]
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::masters $name] && [dict get $::masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $::net_pin_sets $name] || [dict get $::net_pin_sets $name] ne [net_pins $net]} {
-      dict set changed $name 1
-    }
-  }
-  return $changed
-}
-
-# Extraction writes a net whose driver has moved off its wires with an empty *CONN section,
-# which the SPEF reader rejects, and a net whose pins have changed does not match its old
-# wires, so changed nets lose their wires ahead of each extraction and are timed without them
-# until the next.
-proc take_off_changed_wires {} {
-  set block [ord::get_db_block]
-  set changed [changed_nets]
-  set cleared 0
-  dict for {name flag} $changed {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return [list [dict size $changed] $cleared]
-}
+source flow/eco/common.tcl
+take_snapshot
 
 # SRAM clock buffers
 # At the tree stage of cts-4 the SRAM clock pins were the worst of the tree: 241 ps at SS on the
@@ -190,14 +95,27 @@ puts "after the clock edits: $clock_edits"
 # went from 39 guides over 119.7 um in route-7 to 149 over 355.1 um, and from 12.7 to 34.7 fF,
 # through the cells that repair had added near the context SRAM. A global route on a routed
 # database routes no net (our trial on route-7: 0 nets, 0 demand), so the wires come off first.
+#
+# Clock nets that the clock edits above left alone keep their wires and their guides: they are
+# not routed again. On signoff-11 the route of every net, clock nets included, took the least
+# SRAM clock advance at FF from 53.0 ps on route-12's extraction to 43.7 ps (plane[2].ingress.
+# staging_odd, below the 45 ps floor), and the worst slew inside the clk_core tree at TT from
+# 58.3 to 81.3 ps (clkbuf_1_0_0_clk_core/A, over the 60 ps limit); our clock and slew reports
+# on route-12's database and its own extraction read every corner within the limits.
 set cleared 0
+set clock_kept 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-puts "wires taken off ahead of the global route: $cleared"
+puts "wires taken off ahead of the global route: $cleared, clock nets that keep their wires: $clock_kept"
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 100 -verbose
 global_route -start_incremental
@@ -246,52 +164,33 @@ set repaired [slack_figures]
 puts "after setup repair: $repaired"
 
 # hold at both corners, with BUFx2 alone as at the tree stage
-set hold_barred {}
-foreach cell [get_lib_cells -quiet {*/BUF* */INV* */HB*}] {
-  if {![string match BUFx2_ASAP7_75t_R [get_name $cell]] && ![get_property $cell dont_use]} {
-    lappend hold_barred $cell
-  }
-}
-set_dont_use $hold_barred
+bar_hold_buffers
 set hold_start [clock seconds]
 # The buffer cap ends repair with RSZ-0060, an error, and the stage goes on with what was
 # inserted by then. On signoff-1's tree it inserted about 2,800 buffers a minute.
-# The margin covers the route of every net below: eco-9 repaired hold to a margin of 10 ps on
-# its estimates and came out of its route at -9.6 ps at FF on 37 endpoints (scan_in[0] to
-# plane[0].ingress.lk_offset[3]/SI through two BUFx2, -10.5 ps at sign-off), so it is 20 ps.
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose} message]} {
+# The margin is 10 ps. At 20 ps (signoff-11, on route-12) repair stopped at the cap, 16,543
+# buffers, at -12.5 ps on its estimates; at 10 ps (eco-13, the same database, our trial up to
+# legalization) it inserted 2,467 and reached +10.0 ps at FF. What the route then leaves goes to
+# the repair stage on the extracted wires (flow/eco/fix.tcl): eco-9 had come out of its route
+# at -9.6 ps at FF on 37 endpoints from the same margin.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 set hold_seconds [expr {[clock seconds] - $hold_start}]
-unset_dont_use $hold_barred
+free_hold_buffers
+set after_hold [slack_figures]
+puts "after hold repair: $after_hold, electrical misses [electrical_misses]"
+
+# Hold buffers load the nets that they are inserted on, and the first repair_design did not see
+# them: on eco-13 13 pins were over their limits after hold repair, and a second repair_design
+# with the same margins cleared them with 11 buffers.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # legalize new, resized and moved cells only
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_connect
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set new_cells 0
-foreach inst $changed {
-  if {![dict exists $masters [$inst getName]]} {
-    incr new_cells
-  }
-}
-puts "cells added: $new_cells, resized or moved: [expr {[llength $changed] - $new_cells}]"
+lassign [legalize_changed] new_cells moved_cells
+puts "cells added: $new_cells, resized or moved: $moved_cells"
 
-# global route of the changed nets, detailed route of every net
+# global route of the changed nets, detailed route of every signal net
 # The changed nets get guides from the incremental global route that began above. eco-5 had
 # kept the route stage's guides as well, but gave the changed nets guides from an incremental
 # global route that saw none of the other nets (its demand was the 7,464 nets it routed, 5.26%
@@ -301,14 +200,14 @@ puts "cells added: $new_cells, resized or moved: [expr {[llength $changed] - $ne
 # -340.9 ps and -121.1 ns at SS on its guides, against -140.8 ps and -48.2 ns without (our
 # trial, one thread), so it is not used.
 #
-# The detailed route then routes every net along its guides. A route of the changed nets alone
-# on the kept wires did not end in our trials: on route-5 (8 threads, the wires of 668 nets taken
-# off) the router stopped with DRT-1231 at 40% of its first iteration on an untouched scan-enable
-# pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE), and, with the 258 scan-enable nets' wires
-# taken off as well, in its third iteration on an untouched scan input
-# (plane[3].ingress.buffer_data[607]$_DFF_P_/SI) after 3,738 and 169 violations. A detailed route
-# of route-7's own database, unchanged, stopped the same way in its first iteration, with and
-# without -no_pin_access (plane[1].ingress.chunk_next[3][4]$_DFFE_PP_/SE at 70%, 8 threads).
+# The detailed route then routes every signal net along its guides, on the kept clock wires. A
+# route of the changed nets alone on the kept wires of every net did not end in our trials: on
+# route-5 (8 threads, the wires of 668 nets taken off) the router stopped with DRT-1231 at 40% of
+# its first iteration on an untouched scan-enable pin (plane[2].ingress.buffer_data[604]$_DFF_P_/SE),
+# and, with the 258 scan-enable nets' wires taken off as well, in its third iteration on an
+# untouched scan input (plane[3].ingress.buffer_data[607]$_DFF_P_/SI) after 3,738 and 169
+# violations. route_on_kept_wires (flow/eco/common.tcl) takes the wire off the net of such a pin
+# and routes again.
 # (eco-1 had found 2.6 million violations on the kept wires: that stage had extracted in its
 # own session first, which took the patches off every wire.)
 set changed_count [dict size [changed_nets]]
@@ -316,19 +215,11 @@ global_route -end_incremental
 puts "nets changed: $changed_count, wires taken off: $cleared"
 
 set drt_start [clock seconds]
-detailed_route -output_drc $pnr/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+lassign [route_on_kept_wires $pnr/6_eco_drc.rpt 12] route_attempts access_nets
 set drt_seconds [expr {[clock seconds] - $drt_start}]
-set handle [open $pnr/6_eco_drc.rpt]
-set router_violations [regexp -all {violation type:} [read $handle]]
-close $handle
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "unrouted signal nets: $unrouted, router violations: $router_violations"
+set router_violations [router_violations $pnr/6_eco_drc.rpt]
+set unrouted [unrouted_nets]
+puts "unrouted signal nets: $unrouted, router violations: $router_violations, route attempts: $route_attempts, nets taken off for pin access: $access_nets"
 
 # timing on the new wires
 extract_routing $pnr/6_eco_routed.odb $pnr/6_eco.spef
@@ -338,29 +229,23 @@ puts "after: $after, electrical misses $electrical_after"
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
-set figures [open $pnr/6_eco.json w]
-puts $figures "{"
+set pairs {}
 dict for {key value} $before {
-  puts $figures "  \"before_$key\": $value,"
+  lappend pairs before_$key $value
+}
+dict for {key value} $after_hold {
+  lappend pairs repair_$key $value
 }
 dict for {key value} $after {
-  puts $figures "  \"after_$key\": $value,"
+  lappend pairs after_$key $value
 }
-puts $figures "  \"electrical_misses_before\": $electrical_before,"
-puts $figures "  \"electrical_misses_after\": $electrical_after,"
-puts $figures "  \"cells_added\": $new_cells,"
-puts $figures "  \"cells_resized\": [expr {[llength $changed] - $new_cells}],"
-puts $figures "  \"nets_changed\": $changed_count,"
-puts $figures "  \"nets_rerouted\": $cleared,"
-puts $figures "  \"router_violations\": $router_violations,"
-puts $figures "  \"unrouted_nets\": $unrouted,"
-puts $figures "  \"setup_repair_seconds\": $setup_seconds,"
-puts $figures "  \"hold_repair_seconds\": $hold_seconds,"
-puts $figures "  \"detailed_route_seconds\": $drt_seconds,"
-puts $figures "  \"seconds\": [expr {[clock seconds] - $start}],"
-puts $figures "  \"peak_memory_mb\": [peak_memory_mb]"
-puts $figures "}"
-close $figures
+lappend pairs electrical_misses_before $electrical_before electrical_misses_after $electrical_after \
+  cells_added $new_cells cells_resized $moved_cells nets_changed $changed_count nets_rerouted $cleared \
+  clock_nets_kept $clock_kept route_attempts $route_attempts nets_off_for_pin_access [llength $access_nets] \
+  router_violations $router_violations unrouted_nets $unrouted setup_repair_seconds $setup_seconds \
+  hold_repair_seconds $hold_seconds detailed_route_seconds $drt_seconds \
+  seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]
+write_figures $pnr/6_eco.json $pairs
 
 # The routed database was written ahead of its extraction.
 if {$unrouted > 0 || $router_violations > 0} {

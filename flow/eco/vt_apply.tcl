@@ -1,21 +1,13 @@
-# The threshold-voltage swaps of flow/eco/vt_swap.tcl, applied on the ECO's database by odb alone
+# The threshold-voltage swaps of flow/eco/vt_swap.tcl, applied on the repair stage's database by odb alone
 #
 # Environment: PNR_DIR, VT_SWAPS (lines of an instance name and its new master).
 set pnr $::env(PNR_DIR)
-read_db $pnr/6_eco.odb
+read_db $pnr/$::env(VT_FROM).odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc unrouted_nets {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-set unrouted_before [unrouted_nets $block]
+source flow/eco/common.tcl
+set unrouted_before [unrouted_nets]
 
 set swapped 0
 set handle [open $::env(VT_SWAPS)]
@@ -47,7 +39,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-set unrouted_after [unrouted_nets $block]
+set unrouted_after [unrouted_nets]
 puts "vt: $swapped cells swapped, nets without routing $unrouted_before before and $unrouted_after after"
 if {$unrouted_after != $unrouted_before} {
   puts "ERROR vt: the swaps left nets without routing"

@@ -10,7 +10,7 @@
 set start [clock seconds]
 set pnr $::env(PNR_DIR)
 source flow/common/corners.tcl
-read_db $pnr/6_eco.odb
+read_db $pnr/$::env(VT_FROM).odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
@@ -22,24 +22,14 @@ load_dont_use
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 foreach corner {ss ff} {
-  read_spef -corner $corner $pnr/6_eco.spef
+  read_spef -corner $corner $pnr/$::env(VT_FROM).spef
 }
 # Without a global router in the session, its callbacks stopped the swap with a crash
 # (grt::GRouteDbCbk::instItermsDirty from odb::dbInst::swapMaster, our first trial).
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
-proc slack_figures {} {
-  set figures {}
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach {check min_max} {setup max hold min} {
-      dict set figures ${check}_wns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
-      dict set figures ${check}_tns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
-    }
-  }
-  return $figures
-}
+source flow/eco/common.tcl
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -93,11 +83,7 @@ if {[dict size $masters] != [llength [$block getInsts]]} {
   puts "ERROR vt: cells were removed"
   exit 1
 }
-# After replace_cell the timer's store of worst slacks can be stale: on signoff-10's database it
-# read -1196.4 ps at SS after the hold swaps, where report_checks in the same session and a new
-# session on the written database both read -51.1 ps. Delays are therefore computed again in full
-# for the closing figures.
-sta::delays_invalid
+# (slack_figures computes every delay again first: see flow/eco/common.tcl)
 set after [slack_figures]
 puts "after: $after, cells swapped: $swapped"
 report_checks -path_delay max -group_path_count 10 -format end -digits 1

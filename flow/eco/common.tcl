@@ -1,0 +1,228 @@
+# Procedures shared by the ECO stages on the routed database (flow/eco/eco.tcl, flow/eco/fix.tcl)
+# and the threshold-voltage stage (flow/eco/vt_swap.tcl)
+
+# The kit's extraction rules hold one process corner, so both corners read the same SPEF. The
+# database is written and extracted in a session of its own (flow/eco/extract.tcl), since an
+# extraction in this session would take the router's patch shapes off every wire.
+proc extract_routing {odb spef} {
+  write_db $odb
+  set ::env(EXTRACT_DB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD) -no_init -exit flow/eco/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# WNS and TNS of setup and hold at SS and FF. After replace_cell the timer's store of worst
+# slacks can be stale (on signoff-10's database it read -1196.4 ps at SS after the vt stage's
+# hold swaps, where report_checks in the same session read -51.1 ps), so delays are computed
+# again in full first.
+proc slack_figures {} {
+  sta::delays_invalid
+  set figures {}
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      dict set figures ${check}_wns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
+      dict set figures ${check}_tns_${corner}_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+    }
+  }
+  return $figures
+}
+
+proc electrical_misses {} {
+  tee -quiet -variable log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all -line {\(VIOLATED\)} $log]
+}
+
+# snapshot of cells (master and location) and of each net's pins, against which changed_nets
+# finds what the repairs changed
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc take_snapshot {} {
+  set block [ord::get_db_block]
+  set ::masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set ::net_pin_sets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::net_pin_sets [$net getName] [net_pins $net]
+    }
+  }
+}
+
+proc inst_changed {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::masters $name]
+                || [dict get $::masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+# nets changed since the snapshot: new nets, nets whose pins differ, and the nets of new,
+# resized or moved cells
+proc changed_nets {} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    if {![inst_changed $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::net_pin_sets $name] || [dict get $::net_pin_sets $name] ne [net_pins $net]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Extraction writes a net whose driver has moved off its wires with an empty *CONN section,
+# which the SPEF reader rejects, and a net whose pins have changed does not match its old
+# wires, so changed nets lose their wires ahead of each extraction and route.
+proc take_off_changed_wires {} {
+  set block [ord::get_db_block]
+  set changed [changed_nets]
+  set cleared 0
+  dict for {name flag} $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return [list [dict size $changed] $cleared]
+}
+
+# Hold repair inserts BUFx2 alone, as at the tree stage: every other buffer, inverter and delay
+# cell is barred while it runs.
+proc bar_hold_buffers {} {
+  set ::hold_barred {}
+  foreach cell [get_lib_cells -quiet {*/BUF* */INV* */HB*}] {
+    if {![string match BUFx2_ASAP7_75t_R [get_name $cell]] && ![get_property $cell dont_use]} {
+      lappend ::hold_barred $cell
+    }
+  }
+  set_dont_use $::hold_barred
+}
+
+proc free_hold_buffers {} {
+  unset_dont_use $::hold_barred
+}
+
+# Legalization of new, resized and moved cells only: every other placed cell is locked around
+# the detailed placement. Returns the number of cells added and of cells resized or moved.
+proc legalize_changed {} {
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[inst_changed $inst]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set added 0
+  foreach inst $changed {
+    if {![dict exists $::masters [$inst getName]]} {
+      incr added
+    }
+  }
+  return [list $added [expr {[llength $changed] - $added}]]
+}
+
+# Detailed route on kept wires
+# A detailed route of a database whose untouched nets keep their wires can stop with DRT-1231,
+# a pin without an access point, on a net that nothing touched: on route-7's own database,
+# unchanged, it stopped at 70% of its first iteration on plane[1].ingress.chunk_next[3][4]$_DFFE_PP_/SE
+# (8 threads), with and without -no_pin_access. The net of that pin then loses its wire, keeps
+# its guides, and the route runs again, up to max_attempts times; a stop for any other reason,
+# or the last attempt's, ends the stage. Returns the attempts and the nets so taken off.
+proc route_on_kept_wires {drc_report max_attempts} {
+  set block [ord::get_db_block]
+  set attempts 0
+  set nets {}
+  while 1 {
+    incr attempts
+    set started [clock seconds]
+    set failed [catch {tee -variable route_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]
+    puts "detailed route, attempt $attempts: [expr {$failed ? "stopped ($message)" : "done"}], [expr {[clock seconds] - $started}] s"
+    if {!$failed} {
+      return [list $attempts $nets]
+    }
+    # threads that run side by side can each report a pin before the router stops
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $route_log]]
+    if {$attempts >= $max_attempts || [llength $pins] == 0} {
+      error "detailed route stopped in attempt $attempts: $message"
+    }
+    foreach line $pins {
+      regexp {Pin (\S+) does not} $line -> pin
+      # the router prints the database's own name, escapes and all
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route stopped on $pin, which is not a connected pin of the database"
+      }
+      set net [$iterm getNet]
+      puts "DRT-1231 on $pin: the wire of [$net getName] comes off ([llength [$net getGuides]] guides kept)"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend nets [$net getName]
+    }
+  }
+}
+
+proc router_violations {drc_report} {
+  set handle [open $drc_report]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# a stage's figures as JSON: pairs of key and value, the values numbers
+proc write_figures {file pairs} {
+  set handle [open $file w]
+  set lines {}
+  foreach {key value} $pairs {
+    lappend lines "  \"$key\": $value"
+  }
+  puts $handle "{\n[join $lines ",\n"]\n}"
+  close $handle
+}
