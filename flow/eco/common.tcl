@@ -1,5 +1,18 @@
 # Procedures shared by the ECO stages on the routed database (flow/eco/eco.tcl, flow/eco/fix.tcl)
-# and the threshold-voltage stage (flow/eco/vt_swap.tcl)
+# and the threshold-voltage stage (flow/eco/vt_swap.tcl); flow/common/corners.tcl comes first.
+
+# SS and FF with the flow's SDC and propagated clocks, the approved list's bars, the kit's layer
+# values with the clock estimated on M5, and the route stage's layers
+proc load_routed_timing {stage} {
+  load_corners {SS FF}
+  set ::clock_tree_built 1
+  read_constraints_clean $stage
+  set_propagated_clock [all_clocks]
+  load_dont_use
+  uplevel #0 [list source $::env(PLATFORM_DIR)/setRC.tcl]
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
 
 # The kit's extraction rules hold one process corner, so both corners read the same SPEF. The
 # database is written and extracted in a session of its own (flow/eco/extract.tcl), since an
@@ -129,6 +142,25 @@ proc free_hold_buffers {} {
   unset_dont_use $::hold_barred
 }
 
+# Setup repair by sizing, buffering and cloning, and hold repair by BUFx2 alone; each returns its
+# seconds. The buffer cap ends hold repair with RSZ-0060, an error, and the stage goes on with
+# what was inserted by then.
+proc repair_setup {margin iterations} {
+  set started [clock seconds]
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $margin -max_iterations $iterations -verbose
+  return [expr {[clock seconds] - $started}]
+}
+
+proc repair_hold {margin buffer_percent} {
+  bar_hold_buffers
+  set started [clock seconds]
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -verbose} message]} {
+    puts "hold repair stopped: $message"
+  }
+  free_hold_buffers
+  return [expr {[clock seconds] - $started}]
+}
+
 # Legalization of new, resized and moved cells only: every other placed cell is locked around
 # the detailed placement. Returns the number of cells added and of cells resized or moved.
 proc legalize_changed {} {
@@ -201,6 +233,52 @@ proc route_on_kept_wires {drc_report max_attempts} {
       lappend nets [$net getName]
     }
   }
+}
+
+# The detailed route of a stage on kept wires, its checks and the timing on its extraction:
+# returns a dict of figures (route_attempts, access_nets, detailed_route_seconds,
+# router_violations, unrouted_nets, after, electrical_misses_after). The routed database stays
+# as <pnr>/<stage>_routed.odb until keep_routed_database.
+proc route_and_extract {pnr stage} {
+  set started [clock seconds]
+  lassign [route_on_kept_wires $pnr/${stage}_drc.rpt 12] attempts access_nets
+  set result [dict create route_attempts $attempts access_nets $access_nets \
+    detailed_route_seconds [expr {[clock seconds] - $started}] \
+    router_violations [router_violations $pnr/${stage}_drc.rpt] unrouted_nets [unrouted_nets]]
+  puts "unrouted signal nets: [dict get $result unrouted_nets], router violations: [dict get $result router_violations],\
+    route attempts: $attempts, nets taken off for pin access: $access_nets"
+  extract_routing $pnr/${stage}_routed.odb $pnr/${stage}.spef
+  dict set result after [slack_figures]
+  dict set result electrical_misses_after [electrical_misses]
+  puts "after: [dict get $result after], electrical misses [dict get $result electrical_misses_after]"
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -group_path_count 10 -format end -digits 1
+  return $result
+}
+
+# the route's figures for the stage's JSON
+proc routed_pairs {routed} {
+  set pairs {}
+  foreach key {route_attempts router_violations unrouted_nets detailed_route_seconds electrical_misses_after} {
+    lappend pairs $key [dict get $routed $key]
+  }
+  lappend pairs nets_off_for_pin_access [llength [dict get $routed access_nets]]
+  dict for {key value} [dict get $routed after] {
+    lappend pairs after_$key $value
+  }
+  return $pairs
+}
+
+# The routed database was written ahead of its extraction: it becomes the stage's database, or,
+# with a net unrouted or a router marker left, <stage>_failed.odb and the stage fails.
+proc keep_routed_database {pnr stage routed} {
+  set name [string range $stage 2 end]
+  if {[dict get $routed unrouted_nets] > 0 || [dict get $routed router_violations] > 0} {
+    file rename -force $pnr/${stage}_routed.odb $pnr/${stage}_failed.odb
+    puts "ERROR $name: [dict get $routed unrouted_nets] nets without wires, [dict get $routed router_violations] router violations"
+    exit 1
+  }
+  file rename -force $pnr/${stage}_routed.odb $pnr/${stage}.odb
 }
 
 proc router_violations {drc_report} {

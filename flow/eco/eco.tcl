@@ -13,16 +13,8 @@ foreach net [$block getNets] {
   }
 }
 
-load_corners {SS FF}
-set ::clock_tree_built 1
-read_constraints_clean eco
-set_propagated_clock [all_clocks]
-load_dont_use
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
-
 source flow/eco/common.tcl
+load_routed_timing eco
 take_snapshot
 
 # SRAM clock buffers
@@ -155,29 +147,20 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # on route-4, most of it on long data wires that only the routed database shows. Repair here
 # resizes and buffers with those wires in force; hold repair follows, since setup repair can
 # shorten paths.
-set setup_start [clock seconds]
 # The margin of 10 ps covers the same change of wires on the paths that repair leaves nearest
 # the limit.
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 10 -max_iterations 200 -verbose
-set setup_seconds [expr {[clock seconds] - $setup_start}]
+set setup_seconds [repair_setup 10 200]
 set repaired [slack_figures]
 puts "after setup repair: $repaired"
 
 # hold at both corners, with BUFx2 alone as at the tree stage
-bar_hold_buffers
-set hold_start [clock seconds]
-# The buffer cap ends repair with RSZ-0060, an error, and the stage goes on with what was
-# inserted by then. On signoff-1's tree it inserted about 2,800 buffers a minute.
+# On signoff-1's tree hold repair inserted about 2,800 buffers a minute.
 # The margin is 10 ps. At 20 ps (signoff-11, on route-12) repair stopped at the cap, 16,543
 # buffers, at -12.5 ps on its estimates; at 10 ps (eco-13, the same database, our trial up to
 # legalization) it inserted 2,467 and reached +10.0 ps at FF. What the route then leaves goes to
 # the repair stage on the extracted wires (flow/eco/fix.tcl): eco-9 had come out of its route
 # at -9.6 ps at FF on 37 endpoints from the same margin.
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose} message]} {
-  puts "hold repair stopped: $message"
-}
-set hold_seconds [expr {[clock seconds] - $hold_start}]
-free_hold_buffers
+set hold_seconds [repair_hold 10 10]
 set after_hold [slack_figures]
 puts "after hold repair: $after_hold, electrical misses [electrical_misses]"
 
@@ -214,20 +197,7 @@ set changed_count [dict size [changed_nets]]
 global_route -end_incremental
 puts "nets changed: $changed_count, wires taken off: $cleared"
 
-set drt_start [clock seconds]
-lassign [route_on_kept_wires $pnr/6_eco_drc.rpt 12] route_attempts access_nets
-set drt_seconds [expr {[clock seconds] - $drt_start}]
-set router_violations [router_violations $pnr/6_eco_drc.rpt]
-set unrouted [unrouted_nets]
-puts "unrouted signal nets: $unrouted, router violations: $router_violations, route attempts: $route_attempts, nets taken off for pin access: $access_nets"
-
-# timing on the new wires
-extract_routing $pnr/6_eco_routed.odb $pnr/6_eco.spef
-set after [slack_figures]
-set electrical_after [electrical_misses]
-puts "after: $after, electrical misses $electrical_after"
-report_checks -path_delay min -group_path_count 10 -format end -digits 1
-report_checks -path_delay max -group_path_count 10 -format end -digits 1
+set routed [route_and_extract $pnr 6_eco]
 
 set pairs {}
 dict for {key value} $before {
@@ -236,22 +206,11 @@ dict for {key value} $before {
 dict for {key value} $after_hold {
   lappend pairs repair_$key $value
 }
-dict for {key value} $after {
-  lappend pairs after_$key $value
-}
-lappend pairs electrical_misses_before $electrical_before electrical_misses_after $electrical_after \
+lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before \
   cells_added $new_cells cells_resized $moved_cells nets_changed $changed_count nets_rerouted $cleared \
-  clock_nets_kept $clock_kept route_attempts $route_attempts nets_off_for_pin_access [llength $access_nets] \
-  router_violations $router_violations unrouted_nets $unrouted setup_repair_seconds $setup_seconds \
-  hold_repair_seconds $hold_seconds detailed_route_seconds $drt_seconds \
+  clock_nets_kept $clock_kept setup_repair_seconds $setup_seconds hold_repair_seconds $hold_seconds \
   seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]
 write_figures $pnr/6_eco.json $pairs
 
-# The routed database was written ahead of its extraction.
-if {$unrouted > 0 || $router_violations > 0} {
-  file rename -force $pnr/6_eco_routed.odb $pnr/6_eco_failed.odb
-  puts "ERROR eco: $unrouted nets without wires, $router_violations router violations"
-  exit 1
-}
-file rename -force $pnr/6_eco_routed.odb $pnr/6_eco.odb
+keep_routed_database $pnr 6_eco $routed
 puts "eco stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"

@@ -14,22 +14,14 @@ read_db $pnr/$::env(VT_FROM).odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
-load_corners {SS FF}
-set ::clock_tree_built 1
-read_constraints_clean vt
-set_propagated_clock [all_clocks]
-load_dont_use
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source flow/eco/common.tcl
+load_routed_timing vt
 foreach corner {ss ff} {
   read_spef -corner $corner $pnr/$::env(VT_FROM).spef
 }
 # Without a global router in the session, its callbacks stopped the swap with a crash
 # (grt::GRouteDbCbk::instItermsDirty from odb::dbInst::swapMaster, our first trial).
-set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-
-source flow/eco/common.tcl
 
 set masters [dict create]
 foreach inst [$block getInsts] {
