@@ -208,7 +208,8 @@ proc route_on_kept_wires {drc_report max_attempts} {
     # the first one wrote to the database (-no_pin_access): in our trial of the repair stage on
     # signoff-11's database, pin access took 12 of the 18 minutes up to the first stop.
     set access [expr {$attempts > 1 ? "-no_pin_access" : ""}]
-    set failed [catch {tee -variable route_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}$access}} message]
+    # tee takes its command as a list, without substitution
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1 {*}$access]} message]
     puts "detailed route, attempt $attempts: [expr {$failed ? "stopped ($message)" : "done"}], [expr {[clock seconds] - $started}] s"
     if {!$failed} {
       return [list $attempts $nets]
