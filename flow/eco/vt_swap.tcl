@@ -34,6 +34,25 @@ repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 0 -ma
 set after_setup [slack_figures]
 puts "after the setup swaps: $after_setup"
 
+# The swap move takes a cell to any cell of its Liberty footprint, and the flop sizes share one:
+# on fix-2's database it took coverage.held_id[19]$_DFFE_PP_ from SDFHx3_ASAP7_75t_L to
+# SDFHx4_ASAP7_75t_R, a wider cell, and the stage stopped on its footprint check below. A swap
+# to a cell of another size is undone here (vt_restore in flow/eco/vt_fix.tcl), ahead of the
+# slew and hold swaps.
+source flow/eco/vt_fix.tcl
+set resized_back 0
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  set new [$inst getMaster]
+  if {$old ne $new && ([$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight])} {
+    puts "vt: [$inst getName] went from [$old getName] to [$new getName], another size, and goes back"
+    vt_restore [$inst getName] [$old getName]
+    incr resized_back
+  }
+}
+set after_setup [slack_figures]
+puts "after the setup swaps, $resized_back swaps to another size undone: $after_setup"
+
 # slew, then hold, by swaps as well (flow/eco/vt_fix.tcl)
 # signoff-10 came out of this stage with 66 pins over the slew limit at SS (worst _135531_/A,
 # 381.3 ps, on a net driven by context_lookup.ctxw_epoch, a flop at L) and hold at FF -4.8 ps on
@@ -41,7 +60,6 @@ puts "after the setup swaps: $after_setup"
 # through one BUFx2 at R, a hop across clock branches). The hold target of 2 ps leaves room for
 # sign-off's own extraction; the setup floor of 20 ps keeps a slowed cell off the paths near the
 # limit at SS.
-source flow/eco/vt_fix.tcl
 set vt_hold_target 2.0
 set vt_setup_floor 20.0
 set slew_misses_before [llength [vt_slew_violators]]
@@ -104,6 +122,7 @@ dict for {key value} $after {
 puts $figures "  \"slew_misses_before\": $slew_misses_before,"
 puts $figures "  \"slew_misses_after\": $slew_misses_after,"
 puts $figures "  \"slew_swaps\": $slew_swaps,"
+puts $figures "  \"setup_swaps_to_another_size_undone\": $resized_back,"
 puts $figures "  \"hold_swaps\": $hold_swaps,"
 puts $figures "  \"hold_endpoints_left\": [llength $hold_missed],"
 puts $figures "  \"cells_swapped\": $swapped,"
