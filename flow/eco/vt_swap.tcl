@@ -30,28 +30,45 @@ foreach inst [$block getInsts] {
 set before [slack_figures]
 puts "before: $before"
 
-repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 0 -max_iterations 200 -verbose
-set after_setup [slack_figures]
-puts "after the setup swaps: $after_setup"
-
 # The swap move takes a cell to any cell of its Liberty footprint, and the flop sizes share one:
 # on fix-2's database it took coverage.held_id[19]$_DFFE_PP_ from SDFHx3_ASAP7_75t_L to
 # SDFHx4_ASAP7_75t_R, a wider cell, and the stage stopped on its footprint check below. A swap
-# to a cell of another size is undone here (vt_restore in flow/eco/vt_fix.tcl), ahead of the
-# slew and hold swaps.
+# to a cell of another size is undone (vt_restore in flow/eco/vt_fix.tcl), the cells of that size
+# are barred, and the swaps run again, up to three rounds, ahead of the slew and hold swaps. (With
+# the swap undone and no second round, vt-11 read -1.1 ps at SS on one endpoint after +0.5 ps.)
 source flow/eco/vt_fix.tcl
 set resized_back 0
-foreach inst [$block getInsts] {
-  set old [dict get $masters [$inst getName]]
-  set new [$inst getMaster]
-  if {$old ne $new && ([$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight])} {
-    puts "vt: [$inst getName] went from [$old getName] to [$new getName], another size, and goes back"
-    vt_restore [$inst getName] [$old getName]
-    incr resized_back
+set size_barred {}
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 0 -max_iterations 200 -verbose
+  set undone 0
+  foreach inst [$block getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [$inst getMaster]
+    if {$old ne $new && ([$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight])} {
+      puts "vt: [$inst getName] went from [$old getName] to [$new getName], another size, and goes back"
+      vt_restore [$inst getName] [$old getName]
+      # every flavour of the wider cell
+      regsub {_(R|L|SL)$} [$new getName] {_*} pattern
+      foreach cell [get_lib_cells -quiet */$pattern] {
+        if {![get_property $cell dont_use]} {
+          lappend size_barred $cell
+          set_dont_use $cell
+        }
+      }
+      incr undone
+    }
+  }
+  incr resized_back $undone
+  set after_setup [slack_figures]
+  puts "after the setup swaps, round $round, $undone swaps to another size undone: $after_setup"
+  if {$undone == 0} {
+    break
   }
 }
-set after_setup [slack_figures]
-puts "after the setup swaps, $resized_back swaps to another size undone: $after_setup"
+if {[llength $size_barred] > 0} {
+  unset_dont_use $size_barred
+}
 
 # slew, then hold, by swaps as well (flow/eco/vt_fix.tcl)
 # signoff-10 came out of this stage with 66 pins over the slew limit at SS (worst _135531_/A,
