@@ -1,0 +1,116 @@
+Clock wires kept through the ECO, and repair on the extracted routing
+====================================================================
+
+This record covers the thirteenth pass and the trials ahead of it. We ran:
+
+- reports on route-12: our clock and slew reports (``flow/reports/clock.tcl``, ``slew.tcl``) on
+  signoff-11's routed database ``6_route.odb`` with an extraction of its own, at SS, TT and FF;
+- fix-1: a session of our own on signoff-11's vt-7 database and eco-11's extraction that runs
+  ``repair_design`` (margins 10%), setup repair (margin 5 ps) and hold repair (BUFx2 alone, margin
+  5 ps) on the extracted wires, legalizes the changed cells, takes the wires off the changed nets
+  alone and routes them on the kept wires of all others (8 threads);
+- eco-14, fix-2, vt-10 and signoff-13: ``make signoff SIGNOFF_ARGS=--record`` of abbd04b in a
+  fresh clone whose build folder is a copy of signoff-11's up to route-12 (every stamp up to the
+  route equal by content, so make built the ECO and everything after it). A first attempt of the
+  same run (6be191f) lost its ECO after a clean route: the route's report path had reached the
+  router unsubstituted, and the stage stopped on the missing report (fixed in abbd04b).
+
+What the ECO's route of the clock nets cost
+-------------------------------------------
+
+On route-12's own extraction our reports pass at every corner: the least SRAM clock advance at FF
+is 53.0 ps (floor 45 ps), the worst slew inside the ``clk_core`` tree 58.3 ps at TT and 58.2 ps
+at FF (limit 60 ps), 65.3 ps at SS (limit 87 ps). On signoff-11's final database, after eco-11's
+route of every net with the clock nets among them, the same reports read 43.7 ps of advance at FF
+and 81.3 ps of slew at TT (``clkbuf_1_0_0_clk_core/A``), and failed. The ECO changes no clock net
+but the 15 that its clock edits touch (five split tree nets, the SRAM clock nets), so the other
+6,101 clock nets now keep their wires and guides, and only signal nets are routed again.
+
+eco-14 (the ECO of abbd04b on route-12), on the ECO's own extraction, against eco-11 (1e9ff71, the
+same route-12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-11
+     - eco-14
+   * - hold margin, hold buffers
+     - 20 ps, 16,543 (stopped at the cap)
+     - 10 ps, 2,467
+   * - setup at SS after repair, on estimates
+     - -18.5 ps
+     - -18.5 ps
+   * - setup at SS after the route
+     - -130.7 ps, TNS -30.3 ns
+     - -59.7 ps, TNS -6.23 ns
+   * - hold after the route
+     - -16.8 ps at FF (-0.31 ns), -6.9 ps at SS
+     - -7.3 ps at FF (-0.08 ns), -9.6 ps at SS
+   * - pins over electrical limits after the route
+     - 152
+     - 56
+   * - detailed route
+     - 2,721 s, 0 violations
+     - 3,080 s, 1 attempt, 0 violations
+   * - least SRAM clock advance at FF (our report)
+     - 43.7 ps (on signoff-11's final database)
+     - 51.3 ps (``plane[2].ingress.staging_odd``)
+   * - worst tree slew at TT and FF (our report)
+     - 81.3 and 80.8 ps
+     - 58.4 and 56.4 ps
+   * - clk_core registers at FF, min/mean/max
+     - 294.4/319.0/363.2 ps (skew 68.8)
+     - 279.1/304.4/336.1 ps (skew 57.0)
+
+The detailed route on the kept clock wires ran to the end in its first attempt: no pin stopped it
+(DRT-1231), where a route on the kept wires of every net had stopped in each of our earlier
+trials.
+
+Repair on the extracted routing
+-------------------------------
+
+The ECO repairs setup, hold and slew with the nets that it changes on placement estimates, and its
+route moves them. The new stage ``flow/eco/fix.tcl`` (6_fix) repairs the same three on the ECO's
+own extraction, where every unchanged net has its routed wire, legalizes what changed, takes the
+wires off the changed nets alone and routes them on the kept wires of the others. It reads the
+ECO's database and extraction; the vt stage reads its own.
+
+fix-1 on signoff-11's database (vt-7, eco-11's extraction), up to the route: ``repair_design``
+took the pins over their limits from 146 to 48 with 111 buffers; setup repair took setup at SS
+from -61.1 to -31.7 ps (TNS -1.70 to -0.34 ns) by sizing, stopping on
+``master[1].write_master.w_hold_gate.gate_copy2/ENA``; hold repair took FF from -16.8 to +5.0 ps
+with 198 buffers. (That session read no placement estimate ahead of the SPEF, so the new nets were
+timed by wire-load models, EST-0027; the stage now estimates first.) Its detailed route of the
+681 changed nets stopped after 1,105 s, 12 minutes of them in pin access, on two untouched
+scan-enable pins (DRT-1231: ``plane[1].ingress.port_data[203]$_DFF_P_/SE`` and
+``completion.group_first[41]$_SDFF_PP0_/SE``); the session then stopped on its own escape of the
+pin name. The stage's route (``route_on_kept_wires`` in ``flow/eco/common.tcl``) therefore takes
+the wire off the net of each pin that such a stop names and routes again, up to 12 attempts, with
+the access points of the first attempt (``-no_pin_access``) after the first.
+
+fix-2 on eco-14 (figures on the ECO's extraction, changed nets on estimates):
+
+- ``repair_design``: electrical misses 56 -> 25; setup at SS -59.7 -> -42.1 ps;
+- setup repair: -42.1 -> -13.8 ps, TNS -4.16 -> -0.05 ns;
+- hold repair: FF -7.3 -> +5.0 ps, SS -9.6 -> +5.1 ps;
+- 257 cells added, 254 resized or moved, 1,110 nets changed, 853 wires taken off.
+
+Its detailed route of the changed nets on the kept wires ran to the end in its first attempt (1,413
+s, 0 violations, no pin stopped it), and on its own extraction fix-2 read setup -25.7 ps at SS (TNS
+-0.97 ns), hold +0.2 ps at FF and +5.1 ps at SS, and 25 pins over their electrical limits. The
+stage took 2,024 s and 32.5 GB at 12 threads.
+
+Threshold-voltage swaps on fix-2
+--------------------------------
+
+vt-10 (abbd04b) reached +0.5 ps at SS with its setup swaps and then stopped on its own footprint
+check: the swap move had taken ``coverage.held_id[19]$_DFFE_PP_`` from SDFHx3_ASAP7_75t_L to
+SDFHx4_ASAP7_75t_R, a wider cell with the same Liberty footprint. 88d571b undoes such a swap;
+vt-11 then read -1.1 ps on that one endpoint (we stopped the run). 8c84dd2 bars every flavour of
+the wider cell after the undo and runs the swaps again, up to three rounds: vt-12 read +0.5 ps at
+SS (TNS 0) after the second round, hold +0.2 ps at FF and +5.1 ps at SS (no hold swap; two
+endpoints under the 2 ps target, ``plane[0].ingress.lk_offset[3]$_DFFE_PP_/SI`` at 0.2 ps and
+``plane[1].ingress.port_data[236]$_DFF_P_/D`` at 1.6 ps), 24 pins over the slew limit after two
+slew swaps; 27 cells swapped in all. These are the stage's figures on fix-2's extraction;
+sign-off extracts on its own.
