@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place cts route eco fix vt tree-picture congestion ir-estimate checks checks-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route eco fix vt tree-picture congestion ir-estimate checks checks-fail route-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
@@ -151,6 +151,14 @@ checks-fail: $(PNR)/4_place.odb
 	grep -q "FAIL pin sides" $(PNR)/checks_fail.log
 	grep -q "FAIL scan chains" $(PNR)/checks_fail.log
 	@echo "checks-fail: the spoiled layout was rejected as expected"
+
+# The ECO stages' route on kept wires and its checks, with a stand-in router that stops once on
+# a pin of an untouched net and routes nothing (flow/eco/route_fail.tcl): the route must take that
+# net off and run again, and the stage's check must reject the unrouted net.
+route-fail: $(PNR)/6_route.odb
+	@mkdir -p $(PNR)/route_fail
+	$(PNR_ENV) OUT_DIR=$(PNR)/route_fail $(OPENROAD) -no_init -exit flow/eco/route_fail.tcl 2>&1 | tee $(PNR)/route_fail/route_fail.log
+	grep -q "^route-fail: the route took the wire off" $(PNR)/route_fail/route_fail.log
 
 signoff-early: $(PNR)/4_place.odb
 	signoff run signoff/wpe.toml --early $(PNR)/4_place.odb
