@@ -33,11 +33,11 @@ puts "before: $before, electrical misses $electrical_before"
 global_route -start_incremental
 
 # slew, capacitance and fanout, with a margin for the difference between estimate and route of
-# the nets that the repair adds. At 10% (fix-2) repair took the misses from 56 to 25, and after
-# its route two scan-enable nets of clock-gate copies were left, each behind a BUFx16f that this
-# repair had added (load_slew7853, 39 pins and 35.5 fF of wire: 339.3 ps at SS against 320 ps;
-# wire15914 at FF), so the margin is 20%, as in the ECO.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# the nets that the repair adds. On fix-2 it took the misses from 56 to 25; the 24 pins left after
+# the route and the vt stage (8 at SS, 24 at FF) are all on two scan-enable nets of clock-gate
+# copies whose drivers are BUFx16f at SL already and which this repair left as they were
+# (load_slew7853, 39 pins and 35.5 fF of wire, 339.3 ps at SS against 320 ps; wire15914).
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 set after_design [slack_figures]
 set electrical_design [electrical_misses]
 puts "after repair_design: $after_design, electrical misses $electrical_design"
