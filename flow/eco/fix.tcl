@@ -32,11 +32,21 @@ puts "before: $before, electrical misses $electrical_before"
 # net), so those guides are short and the detailed router makes room among the kept wires.
 global_route -start_incremental
 
+# nets over the slew limit on the routed wires that repair_design does not see (split_slew.tcl);
+# their wires come off and the database is extracted again, with the split nets on estimates
+source flow/eco/vt_fix.tcl
+source flow/eco/split_slew.tcl
+set slew_split [split_slew_nets [slew_violator_nets]]
+if {$slew_split > 0} {
+  take_off_changed_wires
+  estimate_parasitics -placement
+  extract_routing $pnr/6_fix_split.odb $pnr/6_fix_split.spef
+  file delete $pnr/6_fix_split.odb
+  puts "after the slew split: [slack_figures], electrical misses [electrical_misses]"
+}
+
 # slew, capacitance and fanout, with a margin for the difference between estimate and route of
-# the nets that the repair adds. On fix-2 it took the misses from 56 to 25; the 24 pins left after
-# the route and the vt stage (8 at SS, 24 at FF) are all on two scan-enable nets of clock-gate
-# copies whose drivers are BUFx16f at SL already and which this repair left as they were
-# (load_slew7853, 39 pins and 35.5 fF of wire, 339.3 ps at SS against 320 ps; wire15914).
+# the nets that the repair adds (on fix-2: 56 misses to 25)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set after_design [slack_figures]
 set electrical_design [electrical_misses]
@@ -68,7 +78,7 @@ foreach {prefix figures} [list before $before repair $after_hold] {
     lappend pairs ${prefix}_$key $value
   }
 }
-lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before \
+lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before slew_nets_split $slew_split \
   electrical_misses_repair $electrical_hold cells_added $new_cells cells_resized $moved_cells \
   nets_changed $changed_count setup_repair_seconds $setup_seconds hold_repair_seconds $hold_seconds \
   seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]
