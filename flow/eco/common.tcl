@@ -126,6 +126,46 @@ proc take_off_changed_wires {} {
   return [list [dict size $changed] $cleared]
 }
 
+# A second driver of the same cell on the driver's input net takes the half of the loads that
+# lies farther along the longer side of their box, and stands midway between the driver and the
+# centre of that half (flow/eco/split_clock.tcl gives the reason). loads: {iterm x y} triples.
+# Returns the new instance and the number of loads moved.
+proc split_loads {driver loads copy_name copy_net_name} {
+  set block [ord::get_db_block]
+  set input [[$driver findITerm A] getNet]
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  # the half farther from the driver moves
+  lassign [$driver getLocation] dx dy
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set d_low [expr {abs([lindex $low 0 $axis] - ($axis == 1 ? $dx : $dy))}]
+  set d_high [expr {abs([lindex $high end $axis] - ($axis == 1 ? $dx : $dy))}]
+  set moving [expr {$d_high >= $d_low ? $high : $low}]
+  set copy [odb::dbInst_create $block [$driver getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block $copy_net_name]
+  $copy_net setSigType [[[$driver findITerm Y] getNet] getSigType]
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  set x_sum 0
+  set y_sum 0
+  foreach load $moving {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set mx [expr {($dx + $x_sum / [llength $moving]) / 2}]
+  set my [expr {($dy + $y_sum / [llength $moving]) / 2}]
+  $copy setLocation $mx $my
+  $copy setPlacementStatus PLACED
+  return [list $copy [llength $moving]]
+}
+
 # Hold repair inserts BUFx2 alone, as at the tree stage: every other buffer, inverter and delay
 # cell is barred while it runs.
 proc bar_hold_buffers {} {

@@ -1,6 +1,7 @@
 # Heavy clock-tree nets, split in the ECO
 #
-# Uses sta_pin and clock_loads from flow/cts/clock_wires.tcl, which the ECO sources first.
+# Uses sta_pin and clock_loads from flow/cts/clock_wires.tcl, which the ECO sources first, and
+# split_loads from flow/eco/common.tcl.
 #
 # The tree builder can hang up to eleven leaf buffers on one BUFx16f at level 7 of the register
 # tree: on signoff-4 the eight leaf-buffer inputs of clknet_7_64__leaf_clk_core_regs had 104.1
@@ -63,41 +64,10 @@ proc split_clock_nets {heavy} {
     lassign $item driver worst
     set name [$driver getName]
     set net [[$driver findITerm Y] getNet]
-    set input [[$driver findITerm A] getNet]
     set loads [clock_loads $net]
-    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    # the half farther from the driver moves
-    lassign [$driver getLocation] dx dy
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set d_low [expr {abs([lindex $low 0 $axis] - ($axis == 1 ? $dx : $dy))}]
-    set d_high [expr {abs([lindex $high end $axis] - ($axis == 1 ? $dx : $dy))}]
-    set moving [expr {$d_high >= $d_low ? $high : $low}]
-    set copy [odb::dbInst_create $block [$driver getMaster] "${name}_split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    set x_sum 0
-    set y_sum 0
-    foreach load $moving {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $copy_net
-      incr x_sum $x
-      incr y_sum $y
-    }
-    # midway between the driver and the centre of the half that moves (see the header)
-    set mx [expr {($dx + $x_sum / [llength $moving]) / 2}]
-    set my [expr {($dy + $y_sum / [llength $moving]) / 2}]
-    $copy setLocation $mx $my
-    $copy setPlacementStatus PLACED
+    lassign [split_loads $driver $loads "${name}_split" "[$net getName]_split"] copy moved
     puts [format "clock net split: %s drove %d buffers, worst input %.1f ps; %d moved to %s" [$net getName] \
-      [llength $loads] $worst [llength $moving] [$copy getName]]
+      [llength $loads] $worst $moved [$copy getName]]
     incr split
   }
   puts "clock nets split: $split"

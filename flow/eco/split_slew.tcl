@@ -11,8 +11,8 @@
 # least slew_split_min_loads loads, gets a second buffer of the same cell on the driver's input
 # net, which takes the half of the loads that lies farther along the longer side of their box,
 # placed midway between the driver and the centre of that half (as split_clock_nets does for
-# the clock tree, flow/eco/split_clock.tcl). Each half then carries about half the pin and wire
-# load.
+# the clock tree, flow/eco/split_clock.tcl; split_loads in flow/eco/common.tcl). Each half then
+# carries about half the pin and wire load.
 set slew_split_min_loads 4
 
 # nets with a pin over the slew limit, from the violator report (the report's lines as
@@ -53,38 +53,10 @@ proc split_slew_nets {nets} {
       lappend kept [$net getName]
       continue
     }
-    set input [[$driver findITerm A] getNet]
-    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    lassign [$driver getLocation] dx dy
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set d_low [expr {abs([lindex $low 0 $axis] - ($axis == 1 ? $dx : $dy))}]
-    set d_high [expr {abs([lindex $high end $axis] - ($axis == 1 ? $dx : $dy))}]
-    set moving [expr {$d_high >= $d_low ? $high : $low}]
     set name "[$driver getName]_slew_split"
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set copy_net [odb::dbNet_create $block "[$net getName]_slew_split"]
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    set x_sum 0
-    set y_sum 0
-    foreach load $moving {
-      lassign $load iterm x y
-      $iterm disconnect
-      $iterm connect $copy_net
-      incr x_sum $x
-      incr y_sum $y
-    }
-    set mx [expr {($dx + $x_sum / [llength $moving]) / 2}]
-    set my [expr {($dy + $y_sum / [llength $moving]) / 2}]
-    $copy setLocation $mx $my
-    $copy setPlacementStatus PLACED
+    lassign [split_loads $driver $loads $name "[$net getName]_slew_split"] copy moved
     puts [format "slew split: %s (%s, %d loads): %d loads moved to %s" [$net getName] \
-      [[$driver getMaster] getName] [llength $loads] [llength $moving] $name]
+      [[$driver getMaster] getName] [llength $loads] $moved $name]
     incr split
   }
   puts "slew split: $split nets split, [llength $kept] kept: $kept"
