@@ -114,3 +114,23 @@ endpoints under the 2 ps target, ``plane[0].ingress.lk_offset[3]$_DFFE_PP_/SI`` 
 ``plane[1].ingress.port_data[236]$_DFF_P_/D`` at 1.6 ps), 24 pins over the slew limit after two
 slew swaps; 27 cells swapped in all. These are the stage's figures on fix-2's extraction;
 sign-off extracts on its own.
+
+Slew on the routed wires
+------------------------
+
+After vt-12, 8 pins at SS and 24 at FF were over the slew limit on fix-2's extraction (our session
+with the violator report, SS and FF apart), all on two scan-enable nets of clock-gate copies whose
+drivers are BUFx16f at SL already: ``net7853`` (``load_slew7853``, an earlier stage's buffer, 38
+loads: the SE pins of ``master[1].write_master``'s ``w_hold_gate`` and ``w_spare_gate`` copies and
+ten flops; 35.5 fF of wire; 339.3 ps at SS against 320 ps) and ``net15914`` (``wire15914``, from
+the ECO's repair, 88 loads, among them the SE pins of the ``fence.entry[*].entry_gate`` gates).
+``repair_design`` run on the same database and extraction in our own session found 4 slew
+violations elsewhere, inserted one buffer and left both nets as they were: it judges a net's slew
+on its own estimate of the wire. The repair stage (125cc08) therefore splits, ahead of
+``repair_design``, each net that has a pin over the limit on the extraction and is driven by a
+buffer: a second buffer of the same cell on the driver's input net takes the farther half of the
+loads (``flow/eco/split_slew.tcl``, the procedure of the ECO's clock-net split), the split nets lose
+their wires and the database is extracted again. In our session of the stage up to
+``repair_design`` on eco-14's database, the split took 3 nets (``net7853``, ``net15914`` and one
+BUFx2 net of 10 loads) and the misses from 56 to 28, and ``repair_design`` then to 0 on its
+estimates. It has not yet been routed.
