@@ -2,16 +2,34 @@
 # and the threshold-voltage stage (flow/eco/vt_swap.tcl); flow/common/corners.tcl comes first.
 
 # SS and FF with the flow's SDC and propagated clocks, the approved list's bars, the kit's layer
-# values with the clock estimated on M5, and the route stage's layers
-proc load_routed_timing {stage} {
+# values with the clock estimated on M5, and the route stage's layers. With an extraction (spef),
+# every net is estimated from placement, the extraction replaces the estimate on every net that
+# it holds, and the SDC is read after it and the extraction once more, as sign-off does: the
+# SDC's port budgets take their reference register from the clock arrivals in force when it is
+# read (at_mean_arrival), and on signoff-13 sign-off's worst setup path was an input port's
+# (wm1_wready to the enable of master[1].write_master.w_hold_gate.gate_copy2, -17.1 ps at SS,
+# reference plane[1].ingress.buffer_data[944] at 532.7 ps), where the vt stage, which had read
+# its SDC ahead of the extraction, saw +0.5 ps at its worst endpoint.
+proc load_routed_timing {stage {spef ""}} {
   load_corners {SS FF}
+  uplevel #0 [list source $::env(PLATFORM_DIR)/setRC.tcl]
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  if {$spef ne ""} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+  }
   set ::clock_tree_built 1
   read_constraints_clean $stage
   set_propagated_clock [all_clocks]
   load_dont_use
-  uplevel #0 [list source $::env(PLATFORM_DIR)/setRC.tcl]
-  set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  if {$spef ne ""} {
+    foreach corner {ss ff} {
+      read_spef -corner $corner $spef
+    }
+  }
 }
 
 # The kit's extraction rules hold one process corner, so both corners read the same SPEF. The

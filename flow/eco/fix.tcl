@@ -13,15 +13,11 @@ source flow/eco/common.tcl
 read_db $pnr/6_eco.odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
-load_routed_timing fix
-# Nets that repair changes are timed on placement estimates until the extraction at the end: an
-# estimate of every net comes first and the ECO's extraction then replaces it on every net that
-# it holds. (Without the estimate, our trial on signoff-11's database timed repair's new nets by
+# Nets that repair changes are timed on placement estimates until the extraction at the end:
+# the ECO's extraction replaces the estimate on every net that it holds (load_routed_timing).
+# (Without the estimate, our trial on signoff-11's database timed repair's new nets by
 # wire-load models, EST-0027.)
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $pnr/6_eco.spef
-}
+load_routed_timing fix $pnr/6_eco.spef
 take_snapshot
 set before [slack_figures]
 set electrical_before [electrical_misses]

@@ -15,10 +15,7 @@ set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
 source flow/eco/common.tcl
-load_routed_timing vt
-foreach corner {ss ff} {
-  read_spef -corner $corner $pnr/$::env(VT_FROM).spef
-}
+load_routed_timing vt $pnr/$::env(VT_FROM).spef
 # Without a global router in the session, its callbacks stopped the swap with a crash
 # (grt::GRouteDbCbk::instItermsDirty from odb::dbInst::swapMaster, our first trial).
 global_route -start_incremental
