@@ -134,3 +134,55 @@ their wires and the database is extracted again. In our session of the stage up 
 ``repair_design`` on eco-14's database, the split took 3 nets (``net7853``, ``net15914`` and one
 BUFx2 net of 10 loads) and the misses from 56 to 28, and ``repair_design`` then to 0 on its
 estimates. It has not yet been routed.
+
+signoff-13
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` of 8c84dd2 in the same clone, after vt-12 (the ECO and the
+repair stage as built by abbd04b; 128 minutes of sign-off). Not a clean checkout: the build folder
+up to route-12 is signoff-11's. Verdict SIGNOFF OPEN: 26 checks pass (clocks 16 of 16, DRC, LVS,
+the RTL proof, gate-level simulation, power and IR drop among them), slack and electrical open
+under their rows. ``make signoff``'s table: build, cells-all, xcheck, scan-sim and reports PASS;
+signoff-run FAIL (it passes on SIGNOFF PASS alone).
+
+- Setup at SS -17.1 ps, TNS -0.09 ns on 14 endpoints, all ``wm1_wready`` (an input port, 500 ps
+  of input delay) to the enables of ``master[1].write_master.w_hold_gate``'s copies, through
+  cells at SL already; met at TT (+87.7 ps) and FF (+146.3 ps). Hold met at every corner: +1.9 ps
+  at FF, +9.8 ps at TT, +5.1 ps at SS, in both modes.
+- Our clock report: ``clk_core`` registers at SS 453.0 to 545.9 ps (mean 495.9, spread 92.9 ps),
+  TT 341.8 to 412.2, FF 279.0 to 336.4 (spread 57.3 ps); least SRAM clock advance at FF 51.9 ps;
+  tree slew at most 63.4 ps at SS (limit 87), 58.4 ps at TT and 56.4 ps at FF (limit 60), clock
+  pins 40.4, 30.4 and 27.5 ps. All pass. Sign-off's clocks check: clock-pin slew 29.0 ps at TT;
+  port registers within 41.3 ps of the mean at SS, 32.6 at TT and 27.7 at FF (0 of 6,235 over,
+  against 47.2 ps).
+- Electrical: 8 pins over the slew limit at SS and TT and 24 at FF, on the two scan-enable nets
+  named above; no capacitance miss.
+- DRC (kit deck, 154 of 768 windows) and LVS pass; static IR drop 1.37% VDD, 1.40% VSS; power at
+  TT 200.5 mW; cell area 24,467 um2, utilization 56.1%; SLVT 11.4% synthesized, 11.3% final; 0
+  banned instances in every netlist.
+
+Why the flow read +0.5 ps where sign-off read -17.1 ps
+------------------------------------------------------
+
+The port budgets of the SDC count from the register nearest the mean clock arrival of the port
+registers (``at_mean_arrival`` of the sign-off helper), which is chosen from the arrivals in
+force when the SDC is read. Sign-off reads its extraction first and picked
+``plane[1].ingress.buffer_data[944]`` (532.7 ps at SS). The ECO, repair and vt stages read the
+SDC before any parasitics, so their reference was another register, and every input and output
+budget moved with it. In our session on vt-12's database with the extraction read ahead of the
+SDC (71e0426's ``load_routed_timing``) the worst setup is -16.8 ps at SS on the same endpoints
+(TNS -87.2 ps), as sign-off reads it. The vt stage of 71e0426 on fix-2 (vt-13, our session) then
+reaches -1.0 ps (TNS -1.4 ps), hold +1.4 ps at FF. The repair stage now reads its extraction the
+same way, so its setup repair sees these paths too; it has not yet been run so.
+
+Open
+----
+
+- The ECO still reads its SDC before its first extraction, so its own repairs see the other
+  reference.
+- The repair stage's slew split and the order of SPEF and SDC are in HEAD and have not had a full
+  build; the next pass is a clean-clone ``make signoff`` of HEAD.
+- The hand-off SDC (``flow/final/handoff_sdc.tcl``) chooses its reference register on placement
+  wires: on signoff-13 it names ``master[1].write_master.w_hold_data[225]``, not the register that
+  sign-off chose. Sign-off reads the flow's own SDC, so its verdict does not depend on it, but a
+  parent that reads the hand-off SDC gets budgets from another register.

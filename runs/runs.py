@@ -238,6 +238,14 @@ RUNS = [
     ("vt-12", "8c84dd2 (on fix-2, in signoff-13)", "threshold-voltage stage, second round of setup swaps",
      "27 swapped", "not written", "+0.5 (fix-2's SPEF)", "0.0", "+0.2 ps at FF, +5.1 ps at SS", "-", "-",
      "2026-12-27-kept-wires"),
+    ("signoff-13", "8c84dd2 (build folder copied from signoff-11 up to route-12)",
+     "ECO, repair and vt stages, fill, GDS, make signoff in func and shift (vt-12 on fix-2 on eco-14)",
+     "133,639 synthesized (macros apart)", "cell area 24,467", "-17.1", "-0.09",
+     "+1.9 ps at FF, +9.8 ps at TT, +5.1 ps at SS (met)", "0", "pass (kit deck, 154 of 768 windows); LVS passes",
+     "2026-12-27-kept-wires"),
+    ("vt-13", "71e0426 (on fix-2, session of our own)", "threshold-voltage stage with the extraction read ahead of the SDC",
+     "27 swapped", "not written", "-1.0 (fix-2's SPEF)", "-0.001", "+1.4 ps at FF, +5.1 ps at SS", "-", "-",
+     "2026-12-27-kept-wires"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
