@@ -13,25 +13,31 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 in a fresh clone of commit 1e9ff71 with an empty build folder (place-17, cts-22, route-12, eco-11,
 vt-7; 163 minutes of build and 120 of sign-off). Its verdict is SIGNOFF OPEN: 26 checks pass, DRC,
 LVS, clocks, the RTL proof, gate-level simulation, power and IR drop among them; slack and
-electrical are open under their rows. Setup at SS misses by 61.1 ps (TNS -1.57 ns on 84
-endpoints) and is met at TT and FF; hold misses by 16.8 ps at FF on 123 endpoints, 12.9 ps at TT
-and 6.9 ps at SS; 137 pins are over the slew limit at SS. Of our own checks cells-all, xcheck and
-scan-sim pass and **the reports fail**: the SRAM clock advance at FF is 43.7 ps against our floor of
-45 ps, and three pins inside the clock tree are over 60 ps at TT and FF (worst 81.3 ps at
-`clkbuf_1_0_0_clk_core/A`). The tree stage of this pass was the best so far (-30.6 ps at SS), and
-the ECO's route of every net, clock nets included, lost it: see
-runs/2026-12-27-vt-repair.rst. Setup at SS has been missed by nine passes with different fixes
-(-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7, -51.1 and -61.1 ps); the best is
-signoff-9's. Release 1.0 remains the block of signoff-7 (clean clone of 944449b), see
-[Release 1.0](#release-10). HEAD adds to 1e9ff71 the threshold-voltage stage's slew and hold
-swaps (8a77548, 7eb0379), which on signoff-10's databases took hold at FF from -4.8 to +1.4 ps and
-the slew misses from 66 to 43 without changing setup (vt-8). signoff-12 is `make signoff
-SIGNOFF_ARGS=--record` of 7eb0379 in a fresh clone whose build folder is a copy of signoff-11's up
-to the ECO (every stamp up to it equal by content, so make built the vt stage and all after it):
-SIGNOFF OPEN, the same 26 checks pass, setup unchanged, hold at FF -16.2 ps on 90 endpoints (TNS
--0.34 ns), at TT -8.3 ps, at SS -4.1 ps, and 106 pins over the slew limit at SS; our reports fail
-as in signoff-11. It is not a clean-checkout pass. `signoff/pending` and runs/signoff.csv carry
-signoff-12's figures, the README's table signoff-11's.
+electrical are open under their rows, and our reports fail (SRAM clock advance at FF 43.7 ps
+against our floor of 45 ps; three pins inside the clock tree over 60 ps at TT and FF). The table
+below carries signoff-11's figures. Release 1.0 remains the block of signoff-7 (clean clone of
+944449b), see [Release 1.0](#release-10).
+
+Since then the ECO keeps the clock nets' wires and routes only the signal nets again, with a hold
+margin of 10 ps; a repair stage (`make fix`) repairs slew, setup and hold on the ECO's extraction
+and routes the nets that it changes on the kept wires of all others; and the vt stage undoes a
+swap to another cell size. signoff-13 is `make signoff SIGNOFF_ARGS=--record` of 8c84dd2 in a
+fresh clone whose build folder is a copy of signoff-11's up to route-12 (every stamp up to the
+route equal by content, so make built the ECO, the repair stage and all after them; not a clean
+checkout): SIGNOFF OPEN, 26 checks pass, slack and electrical open; build, cells-all, xcheck,
+scan-sim and **our reports pass** (SRAM advance at FF 51.9 ps, tree slew at most 58.4 ps at TT
+and 56.4 ps at FF). Setup at SS misses by 17.1 ps on 14 endpoints (TNS -0.09 ns), all from the
+input port `wm1_wready` to the enables of `master[1].write_master.w_hold_gate`'s copies; **hold is
+met at every corner** (+1.9 ps at FF, +9.8 at TT, +5.1 at SS); 8 pins at SS and TT and 24 at FF
+are over the slew limit, all on two scan-enable nets of clock-gate copies. See
+runs/2026-12-27-kept-wires.rst. HEAD adds what signoff-13 showed: the repair and vt stages read the
+extraction ahead of the SDC, as sign-off does, so that the port budgets count from the same kind
+of reference register (the vt stage on signoff-13's database then reads -1.0 ps at SS, vt-13, our
+session); and the repair stage splits nets over the slew limit on the routed wires, which
+repair_design judges on its own estimate. Neither has had a full build. Setup at SS has been
+missed by ten passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7,
+-51.1, -61.1 and -17.1 ps); the best is signoff-13's. `signoff/pending` and runs/signoff.csv carry
+signoff-13's figures.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
