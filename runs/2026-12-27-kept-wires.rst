@@ -186,3 +186,16 @@ Open
   wires: on signoff-13 it names ``master[1].write_master.w_hold_data[225]``, not the register that
   sign-off chose. Sign-off reads the flow's own SDC, so its verdict does not depend on it, but a
   parent that reads the hand-off SDC gets budgets from another register.
+
+fix-3: the repair stage of 71e0426 on eco-14
+--------------------------------------------
+
+After signoff-13 we ran the repair stage of 71e0426 (the slew split, and the extraction read ahead
+of the SDC) by hand on eco-14's database, in a folder of its own (12 threads, 2,712 s, 34.4 GB).
+On the ECO's extraction with the new order it read setup -59.7 ps at SS and hold -6.9 ps at FF
+to start. The slew split took 3 nets and the misses from 56 to 28, ``repair_design`` to 0; setup
+repair reached -19.4 ps (TNS -0.11 ns; fix-2, which did not see the port paths as sign-off does,
+had reached -13.8 ps); hold repair +5.1 ps at SS and FF. Its route of the 1,122 changed nets on
+the kept wires ran to the end in one attempt (1,706 s, 0 violations), and on its own extraction
+it read setup -23.1 ps at SS (TNS -0.94 ns), hold +2.2 ps at FF and +5.1 ps at SS, and **no pin
+over an electrical limit** at SS or FF. No sign-off has run on it.

@@ -246,6 +246,10 @@ RUNS = [
     ("vt-13", "71e0426 (on fix-2, session of our own)", "threshold-voltage stage with the extraction read ahead of the SDC",
      "27 swapped", "not written", "-1.0 (fix-2's SPEF)", "-0.001", "+1.4 ps at FF, +5.1 ps at SS", "-", "-",
      "2026-12-27-kept-wires"),
+    ("fix-3", "71e0426 (on eco-14, stage script run by hand in a folder of its own)",
+     "repair stage with the slew split and the extraction ahead of the SDC", "255 added, 261 resized or moved",
+     "not written", "-23.1 (extracted, after; -19.4 after repair)", "-0.94", "+2.2 ps at FF, +5.1 ps at SS (after)",
+     "-", "0 router violations, 1 attempt; 0 electrical misses after", "2026-12-27-kept-wires"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
