@@ -199,3 +199,11 @@ had reached -13.8 ps); hold repair +5.1 ps at SS and FF. Its route of the 1,122 
 the kept wires ran to the end in one attempt (1,706 s, 0 violations), and on its own extraction
 it read setup -23.1 ps at SS (TNS -0.94 ns), hold +2.2 ps at FF and +5.1 ps at SS, and **no pin
 over an electrical limit** at SS or FF. No sign-off has run on it.
+
+vt-14, the vt stage of 71e0426 on fix-3 (our session, 3 threads, 503 s): setup -23.1 -> -1.1 ps
+after the first round of swaps (two swaps to another size undone), +0.1 ps (TNS 0) after the
+second; hold +1.4 ps at FF and +5.1 ps at SS (one endpoint under the 2 ps target,
+``plane[0].ingress.lk_offset[3]$_DFFE_PP_/SI`` at 1.4 ps); 0 pins over the slew limit; 25 cells
+swapped. These are the stage's figures on fix-3's extraction, read as sign-off reads its SDC;
+sign-off has not run on this database, and on signoff-13 its figure and ours (with the same order)
+were 0.3 ps apart at the worst endpoint (-17.1 against -16.8 ps).

@@ -250,6 +250,9 @@ RUNS = [
      "repair stage with the slew split and the extraction ahead of the SDC", "255 added, 261 resized or moved",
      "not written", "-23.1 (extracted, after; -19.4 after repair)", "-0.94", "+2.2 ps at FF, +5.1 ps at SS (after)",
      "-", "0 router violations, 1 attempt; 0 electrical misses after", "2026-12-27-kept-wires"),
+    ("vt-14", "71e0426 (on fix-3, session of our own)", "threshold-voltage stage with the extraction read ahead of the SDC",
+     "25 swapped", "not written", "+0.1 (fix-3's SPEF)", "0.0", "+1.4 ps at FF, +5.1 ps at SS", "-",
+     "0 pins over the slew limit", "2026-12-27-kept-wires"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -34,7 +34,9 @@ runs/2026-12-27-kept-wires.rst. HEAD adds what signoff-13 showed: the repair and
 extraction ahead of the SDC, as sign-off does, so that the port budgets count from the same kind
 of reference register (the vt stage on signoff-13's database then reads -1.0 ps at SS, vt-13, our
 session); and the repair stage splits nets over the slew limit on the routed wires, which
-repair_design judges on its own estimate. Neither has had a full build. Setup at SS has been
+repair_design judges on its own estimate. Run by hand on signoff-13's ECO database, HEAD's repair
+and vt stages read setup +0.1 ps at SS, hold +1.4 ps at FF and +5.1 ps at SS, and no pin over the
+slew limit on their own extraction (fix-3 and vt-14); no sign-off and no full build has run them. Setup at SS has been
 missed by ten passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7,
 -51.1, -61.1 and -17.1 ps); the best is signoff-13's. `signoff/pending` and runs/signoff.csv carry
 signoff-13's figures.
