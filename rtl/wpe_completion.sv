@@ -480,6 +480,14 @@ module wpe_completion (
                 && flag_error_next[1] == error_next[check_id]
                 && flag_imm_flag_next[1] == imm_flag_next[check_id]);
         end
+        // Of the updates of the check cycle itself, the record merges a bank
+        // error (bit 81). A context write or an admit's immediate for the
+        // message taken cannot come in that cycle: a context word is taken
+        // only after the ID's record is accepted, and an admit comes at most
+        // one cycle after the full bit, the check at least two.
+        if (rst_n && take) begin
+            take_no_late_update: assert (!flag_context[1] && !flag_immediate[1]);
+        end
     end
 
     (* keep *)
@@ -563,7 +571,9 @@ module wpe_completion (
         record[47:29] = rec_rd_length;
         record[79:48] = check_imm_flag ? memory_immediate : 32'd0;
         record[80] = check_imm_flag;
-        record[81] = check_error;
+        // a bank result for the message in the check cycle itself is not in
+        // check_error, which was read a cycle earlier
+        record[81] = check_error || flag_error[1];
     end
 
     // Output register with a skid register behind it, so that cmpl_ready only

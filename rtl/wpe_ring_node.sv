@@ -2,7 +2,8 @@
 // frame we do not consume leaves exactly three clk_ring cycles after it came in. We act on a
 // header when it sits in the middle stage with its data word right behind it, which lets us
 // take a READ or WRITE off the ring in one step or renumber an ENUMERATE in flight. The answer
-// goes out once both inner stages are empty, so it never displaces or splits a passing frame.
+// goes out once both inner stages are empty and the output stage holds no header, so it never
+// displaces or splits a passing frame, and is never read as a lone header's data word.
 module wpe_ring_node
     import wpe_pkg::*;
 (
@@ -58,6 +59,7 @@ module wpe_ring_node
     logic        request_here;
     logic        consume;
     logic        insert_answer;
+    logic        out_header;
     logic [31:0] answer_header;
     logic [31:0] enumerated_header;
 
@@ -69,7 +71,7 @@ module wpe_ring_node
     assign enumerate_here = frame_complete & (middle_command == CMD_ENUMERATE) & ~id_valid;
     assign request_here = (middle_command == CMD_READ) | (middle_command == CMD_WRITE);
     assign consume = frame_complete & request_here & id_valid & (middle_id == node_id) & (state == NODE_IDLE);
-    assign insert_answer = (state == NODE_ANSWER) & ~port_valid & ~middle_valid;
+    assign insert_answer = (state == NODE_ANSWER) & ~port_valid & ~middle_valid & ~out_header;
 
     assign enumerated_header = {middle_data[31:24], middle_id + 8'd1, middle_data[15:0]};
     assign answer_header = {request_command | ANSWER_FLAG, 2'b00, answer_status, node_id, access_addr};
@@ -93,23 +95,29 @@ module wpe_ring_node
         end
     end
 
-    // Output stage
+    // Output stage. out_header is set while ring_out holds a header: a passing one, our answer
+    // header or a renumbered ENUMERATE header.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ring_out_valid <= 1'b0;
             ring_out_data <= '0;
+            out_header <= 1'b0;
         end else if (insert_answer) begin
             ring_out_valid <= 1'b1;
             ring_out_data <= answer_header;
+            out_header <= 1'b1;
         end else if (state == NODE_SEND_DATA) begin
             ring_out_valid <= 1'b1;
             ring_out_data <= answer_data;
+            out_header <= 1'b0;
         end else if (enumerate_here) begin
             ring_out_valid <= 1'b1;
             ring_out_data <= enumerated_header;
+            out_header <= 1'b1;
         end else begin
             ring_out_valid <= middle_valid & ~consume;
             ring_out_data <= middle_data;
+            out_header <= middle_valid & middle_header & ~consume;
         end
     end
 

@@ -8,15 +8,9 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # clock slew
-# Sign-off holds clock pins to 60 ps at the typical corner, and the tree is built to that. At the
-# slow corner the limit follows from the library: the output transition of BUFx12 at SS is 1.45
-# times that at TT for the same load and input slew (LVT INVBUF tables, 46 to 92 fF, 10 to 40 ps
-# in), so 60 ps at TT is 87 ps at SS. The flow loads SS and FF together and keeps 60.
-set clock_slew_ps 60
-if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) eq "SS"} {
-    set clock_slew_ps 87
-}
-set_max_transition -clock_path $clock_slew_ps [all_clocks]
+# One limit at every corner and mode, in the flow, the checks and the hand-off. The tree is built
+# to meet it at the slow corner, where its slews are the largest.
+set_max_transition -clock_path 60 [all_clocks]
 
 # shift mode: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
