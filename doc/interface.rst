@@ -195,10 +195,10 @@ The receive queue engine owns the queue-pair state and the message IDs, and so i
 ``ctx_ready`` is high whenever the core is out of reset and the coverage clear is done, so the
 context port never holds off a word. A context word for an ID is taken as new if it is accepted on
 ``ctx_`` in the cycle after the ID's record was accepted or later. A context word whose ID is still
-outstanding, or whose ID has another context word less than ``CTX_WRITE_LATENCY`` (4) cycles ahead
-of it, is accepted at the port, ignored and counted in ``CTX_REJECTS``. So is a malformed word, with
-a length of 0 or above 262,144, a chunk count that does not equal ceil(length / 4096), or a base
-with bits 4:0 set.
+outstanding, or whose ID has another taken context word less than ``CTX_WRITE_LATENCY`` (4) cycles
+ahead of it, is accepted at the port, ignored and counted in ``CTX_REJECTS``. So is a malformed
+word, with a length of 0 or above 262,144, a chunk count that does not equal ceil(length / 4096), or
+a base with bits 4:0 set.
 
 Write masters
 =============
@@ -349,7 +349,10 @@ The ID is free for a new context once its record has been accepted.
 Counting the cycle in which the coverage update of the message's last chunk is granted as cycle 1,
 ``cmpl_valid`` is high in cycle 7, six cycles later, when nothing contends and the output register
 is free or its record is accepted in the cycle before. A record that has to wait for its
-predecessor is found again by a search and leaves a few cycles after the predecessor's accept.
+predecessor is found again by a search over the pending messages and leaves about 7 cycles after the
+predecessor's accept. The search finds one record at a time, so when many records are pending they
+leave about one every five to six cycles. For example, waiting records of 8, 32 and 100 queue pairs
+that were released together took up to 27, 140 and 582 cycles to leave.
 
 Fence ports
 ===========
@@ -407,7 +410,7 @@ Fence ports
      -
 
 A fence holds one operation of one queue pair until the named message and epoch has completed. The
-tracker has ``FENCE_ENTRIES`` (64) entries, one per fenced queue pair. The request scheduler holds a
+tracker has ``FENCE_ENTRIES`` (32) entries, one per fenced queue pair. The request scheduler holds a
 queue pair's later work behind its fence, so a queue pair has at most one fence outstanding.
 
 A request is judged ``FENCE_JUDGE_DELAY`` (4) cycles after the cycle in which it is first offered,
@@ -418,8 +421,10 @@ only in a cycle after the one in which its message's context write was accepted 
 
 ``fence_req_ready`` is high for one cycle per request, at the earliest ``FENCE_JUDGE_DELAY`` + 3
 cycles after the request is first offered. A request also waits while the tracker is full, and while
-its queue pair holds an entry whose release has not yet been accepted on ``fence_rel_``. Releases
-leave one per cycle, and the order of releases that become due together is free.
+its queue pair has a fence whose release has not yet been accepted on ``fence_rel_``. An entry is
+freed when its release moves into the two release output registers, and the queue-pair check also
+covers those registers, so with ``fence_rel_ready`` low the block holds up to ``FENCE_ENTRIES`` + 2
+fences. Releases leave one per cycle, and the order of releases that become due together is free.
 
 Pass-through
 ============
@@ -525,11 +530,12 @@ that comes back to the controller was not served, because the ID was wrong, the 
 the ring was not enumerated. The controller should keep at most one request outstanding per node.
 
 The answer is a two-word frame, a header {0xA or 0xB, status, the node's ID, the request's address}
-and then the data word. The node inserts it only into two consecutive free slots, when both of its
-inner stages are empty, so a passing frame is never delayed or split. Under continuous traffic with
-no gap of two idle words the answer waits, so the controller must leave gaps. The data word of a
-READ answer is the register value. The data word of a WRITE answer is the register value read back
-after the write.
+and then the data word. The node inserts it only into two consecutive free slots that do not
+follow a header, when both of its inner stages are empty, so a passing frame is never delayed or
+split and the answer header is never read as the data word of a lone header. Under continuous
+traffic with no gap of two idle words the answer waits, so the controller must leave gaps. The data
+word of a READ answer is the register value. The data word of a WRITE answer is the register value
+read back after the write.
 
 .. list-table:: Answer status
    :header-rows: 1
@@ -589,7 +595,7 @@ ones, count at most one per event per ``clk_core`` cycle, are read-only and are 
      - ``FENCE_ENTRIES``
      - RO
      - 32
-     - 64
+     - 32
      - Number of fence tracker entries
    * - 0x00C
      - ``RECORDS``
@@ -627,7 +633,7 @@ ones, count at most one per event per ``clk_core`` cycle, are read-only and are 
      - 16
      - 0
      - Error responses for plane p (by the plane field of ``bid``), counted one per cycle. Several
-       in one cycle wait their turn, up to a backlog of 15.
+       in one cycle wait their turn, up to a backlog of 15, and further ones are not counted.
    * - 0x120 + 0x40 p + 4 c
      - ``DROPS_p_c``
      - RO
@@ -689,12 +695,15 @@ then
 
 X grows with the frames that a chunk waits for. Its granules leave in frames of their own masters,
 8 cycles apart, and the sends are planned one frame ahead. The plane plans from a queue of four
-chunks, so a chunk can also miss the frame of its master and wait a whole rotation of 32 cycles. The
-``short`` run of the testbench (L = 64 cycles, four planes, every message a single chunk) measured
-the rates below, with about 0.08, 0.25 and 0.62 lost rotations per chunk at 128, 256 and 512 bytes.
-The last column is the X that the rates imply.
+chunks, so a chunk can also miss the frame of its master and wait a whole rotation of 32 cycles.
 
-.. list-table::
+The table below is one measurement, taken from the ``short`` run of the testbench, and not a floor
+of the block. In that run L is 64 cycles and every message is a single chunk, sent on a random one
+of the four planes. The messages are spread at random over 8 queue pairs, each base is a random
+multiple of 32 bytes, and up to 200 messages are outstanding. The run lost about 0.08, 0.25 and
+0.62 rotations per chunk at 128, 256 and 512 bytes. The last column is the X that the rates imply.
+
+.. list-table:: Rates of one ``short`` run
    :header-rows: 1
 
    * - Message
@@ -717,6 +726,13 @@ The last column is the X that the rates imply.
      - 3,029
      - 0.76
      - 89
+
+The rate also depends on how many queue pairs the messages share, because a record that waits for
+its predecessor leaves only through the pending search (see Completion records) and keeps its
+message outstanding meanwhile. It depends as well on the bases and on the number of messages
+outstanding. Single-chunk 128-byte messages ran at about 950 beats per 1000 cycles in another run
+on 8 queue pairs and at 1,165 with one queue pair per message, and other seeds of the ``short`` run
+gave 1,015 to 1,058 at 128 bytes.
 
 By the formula, a plane reaches full rate once 7 n >= L + X. With X below 160 cycles, which these runs
 suggest, that holds for messages of 1 KB and more at L = 64, but no run has measured that size.
@@ -793,8 +809,9 @@ Where requests meet
        message state and the record accept of that cycle. If the predecessor has been accepted by
        then, the new record does not wait. Either way the new record never leaves before its
        predecessor's.
-   * - A second fence request on a queue pair that holds an entry
-     - Waits at ``fence_req_ready`` until the entry's release has been accepted on ``fence_rel_``
+   * - A second fence request on a queue pair that has a fence
+     - Waits at ``fence_req_ready`` until the first fence's release has been accepted on
+       ``fence_rel_``
    * - A fence request while the tracker is full
      - Waits at ``fence_req_ready`` and is judged from its first offered cycle, so a record accepted
        meanwhile still releases it
@@ -813,12 +830,16 @@ Where requests meet
    * - A context word for an ID in the cycle after the ID's record is accepted
      - Taken as a new message
    * - Two context words for one ID less than ``CTX_WRITE_LATENCY`` cycles apart
-     - The first is taken and the second is ignored and counted in ``CTX_REJECTS``
+     - If the first is taken, the second is ignored and counted in ``CTX_REJECTS``. If the first
+       is ignored, the second is judged as if it came alone.
    * - A late chunk of an earlier message on an ID that is back at the same epoch
      - Admitted as a chunk of the new message. The sender must prevent this (see Message IDs and
        epochs).
    * - Several records ready in one cycle
-     - One leaves per cycle. The order between queue pairs is free.
+     - One is taken at once, and each of the others is found later by the pending search, so they
+       do not leave back to back. A second record on another bank leaves 5 cycles after the first,
+       and many pending records leave about one every five to six cycles (see Completion records).
+       The order between queue pairs is free.
    * - A register read and a counter event close together
      - Events reach the counters through one register stage, so a read counts the events up to about
        two ``clk_core`` cycles before it. Which of two events that close to a read is counted is
