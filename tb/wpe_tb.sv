@@ -260,6 +260,7 @@ module wpe_tb;
     longint gen_last_ack_cycle [MAX_GENS];
     bit gen_has_record [MAX_GENS];
     logic [127:0] gen_record [MAX_GENS];
+    bit gen_error_seen [MAX_GENS];
 
     int live_gen [256];
     bit id_busy [256];
@@ -301,6 +302,7 @@ module wpe_tb;
         gen_ctx_cycle[g] = -1;
         gen_close_cycle[g] = -1;
         gen_has_record[g] = 1'b0;
+        gen_error_seen[g] = 1'b0;
         return g;
     endfunction
 
@@ -448,6 +450,7 @@ module wpe_tb;
         longint ready_at;
         bit held;
         logic [1:0] resp;
+        int mark;
     } b_item_t;
 
     typedef struct {
@@ -470,6 +473,7 @@ module wpe_tb;
     bit b_hold = 1'b0;
     error_range_t error_ranges [$];
     int aw_starts [longint];
+    longint mark_cycle [int];
     logic [3:0] aw_stall_last = 4'h0;
     logic [3:0] w_stall_last = 4'h0;
     logic [63:0] awaddr_last [4];
@@ -612,6 +616,7 @@ module wpe_tb;
             fail($sformatf("record of ID %0d left before its predecessor ID %0d on queue pair %0d", id,
                            gen_id[gen_pred[g]], gen_qp[g]));
         end
+        gen_error_seen[g] = data[81];
         gen_state[g] = GEN_CLOSED;
         gen_close_cycle[g] = cycle;
         live_gen[id] = -1;
@@ -852,6 +857,9 @@ module wpe_tb;
                 if (wm_bvalid[m] && wm_bready[m]) begin
                     activity = 1'b1;
                     acknowledge_burst(b_cur[m].addr, b_cur[m].len, b_cur[m].id, b_cur[m].resp);
+                    if (b_cur[m].mark != 0) begin
+                        mark_cycle[b_cur[m].mark] = cycle;
+                    end
                     if (b_cur[m].resp != 2'b00) begin
                         bresp_error_counts[b_cur[m].id[4:3]] += 1;
                     end
@@ -932,6 +940,7 @@ module wpe_tb;
                         b.id = aw.id;
                         b.held = b_hold;
                         b.resp = pick_bresp(aw.addr);
+                        b.mark = 0;
                         ready = cycle + longint'(urange(b_latency_min, b_latency_max));
                         if (ready < b_order[m][aw.id]) begin
                             ready = b_order[m][aw.id];

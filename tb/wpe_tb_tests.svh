@@ -278,7 +278,132 @@ task automatic test_coverage();
     slots_reopened();
     flags_every_id();
     error_backlog();
+    for (int spacing = -8; spacing <= 12; spacing++) begin
+        error_after_full(spacing, 1'b0);
+        error_after_full(spacing, 1'b1);
+    end
     final_checks();
+endtask
+
+// Marks the last held B of one copy of a chunk, found by its plane, on a master other than `avoid`.
+// Responses of one AXI ID leave in order, so the last one on its master is the one that can be
+// held while the others go.
+int next_mark = 1;
+
+function automatic int mark_last_b(int g, int index, int plane, int avoid, output int mark);
+    longint start;
+    start = gen_base[g] + 4096 * index;
+    mark = 0;
+    for (int k = 0; k < 4; k++) begin
+        if (k == avoid) begin
+            continue;
+        end
+        for (int i = b_q[k].size() - 1; i >= 0; i--) begin
+            if (b_q[k][i].held && b_q[k][i].id[4:3] == 2'(plane) && b_q[k][i].addr >= start
+                && b_q[k][i].addr < start + 4096) begin
+                mark = next_mark;
+                next_mark++;
+                b_q[k][i].mark = mark;
+                return k;
+            end
+        end
+    end
+    return -1;
+endfunction
+
+function automatic void release_unmarked(int g);
+    for (int m = 0; m < 4; m++) begin
+        for (int i = 0; i < b_q[m].size(); i++) begin
+            if (b_q[m][i].held && b_q[m][i].mark == 0 && b_q[m][i].addr >= gen_base[g]
+                && b_q[m][i].addr < gen_base[g] + gen_length[g]) begin
+                b_q[m][i].held = 1'b0;
+                b_q[m][i].ready_at = cycle;
+            end
+        end
+    end
+endfunction
+
+function automatic void release_mark(int mark, logic [1:0] resp);
+    for (int m = 0; m < 4; m++) begin
+        for (int i = 0; i < b_q[m].size(); i++) begin
+            if (b_q[m][i].mark == mark) begin
+                b_q[m][i].held = 1'b0;
+                b_q[m][i].ready_at = cycle;
+                b_q[m][i].resp = resp;
+            end
+        end
+    end
+endfunction
+
+// Error response near the completion check
+// Chunk 1 of a two-chunk message is answered OKAY. A second copy of chunk 1 (a duplicate, or a
+// short copy with a beat-count error) and chunk 0 are then written with their last responses
+// held. Chunk 0's last one is answered OKAY and the copy's last one SLVERR `spacing` cycles later
+// (negative: earlier). Every spacing must give a record with the error flag.
+task automatic error_after_full(int spacing, bit short_copy);
+    int g;
+    int id;
+    int master;
+    int full_mark;
+    int copy_mark;
+    string what;
+    chunk_item_t copy;
+    if (short_copy) begin
+        what = "short copy";
+    end else begin
+        what = "duplicate";
+    end
+    what = $sformatf("%s of chunk 1 answered SLVERR %0d cycles after chunk 0's last OKAY", what, spacing);
+    id = pick_free_id(240);
+    g = open_message(id, 7400, 2 * 4096, alloc_base(2 * 4096, 0), 1'b0);
+    b_hold = 1'b0;
+    plane_q[0].push_back(make_chunk(g, 1, CHUNK_GOOD));
+    drain();
+
+    // copy and chunk 0 with every response held
+    b_hold = 1'b1;
+    copy = make_chunk(g, 1, short_copy ? CHUNK_SHORT : CHUNK_GOOD);
+    if (short_copy) begin
+        copy.beats = 40;
+        count_beat_errors[1]++;
+    end
+    plane_q[1].push_back(copy);
+    plane_q[2].push_back(make_chunk(g, 0, CHUNK_GOOD));
+    drain();
+    master = mark_last_b(g, 0, 2, -1, full_mark);
+    void'(mark_last_b(g, 1, 1, master, copy_mark));
+    b_hold = 1'b0;
+    if (full_mark == 0 || copy_mark == 0) begin
+        fail($sformatf("ID %0d, %s: held responses of chunk 0 and the copy not found", id, what));
+        release_all_b();
+        drain();
+        return;
+    end
+    release_unmarked(g);
+    drain();
+    if (gen_state[g] != GEN_LIVE) begin
+        fail($sformatf("ID %0d, %s: record sent before the last responses", id, what));
+    end
+
+    // the two last responses
+    if (spacing < 0) begin
+        release_mark(copy_mark, 2'b10);
+        wait_cycles(-spacing);
+        release_mark(full_mark, 2'b00);
+    end else begin
+        release_mark(full_mark, 2'b00);
+        wait_cycles(spacing);
+        release_mark(copy_mark, 2'b10);
+    end
+    drain();
+    if (!mark_cycle.exists(full_mark) || !mark_cycle.exists(copy_mark)
+        || mark_cycle[copy_mark] - mark_cycle[full_mark] != spacing) begin
+        fail($sformatf("ID %0d, %s: the responses were not handshaken at that spacing", id, what));
+    end else if (gen_state[g] != GEN_CLOSED) begin
+        fail($sformatf("ID %0d, %s: no record", id, what));
+    end else if (!gen_error_seen[g]) begin
+        fail($sformatf("ID %0d, %s: record without the error flag (bit 81)", id, what));
+    end
 endtask
 
 // Error responses of one plane on all four masters in the same cycles, more than the status
@@ -951,6 +1076,7 @@ task automatic test_ring_reset();
         drain();
     end
     ring_answer_waits();
+    lone_headers();
     ring_write(REG_RECORDS, 32'h55, status);
     if (status != 4'h2) begin
         fail($sformatf("write to RECORDS answered status %0d, expected 2", status));
@@ -1009,6 +1135,197 @@ task automatic ring_answer_waits();
         fail("no answer to a READ followed by back-to-back frames");
     end
     repeat (8) @(posedge clk_ring);
+endtask
+
+// Ring cycles from a READ header at ring_in to its answer header at ring_out, on an idle ring
+task automatic ring_read_latency(output longint latency);
+    longint sent;
+    latency = -1;
+    ring_rx.delete();
+    @(negedge clk_ring);
+    sent = ring_cycle;
+    ring_in_valid = 1'b1;
+    ring_in_data = {4'h2, 4'h0, ring_node_id, REG_ID_VERSION};
+    @(negedge clk_ring);
+    ring_in_data = 32'h0;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (40) @(posedge clk_ring);
+    while (ring_rx.size() > 0) begin
+        frame_t frame;
+        frame = ring_rx.pop_front();
+        if (frame.complete && frame.header == {4'hA, 4'h0, ring_node_id, REG_ID_VERSION} && latency < 0) begin
+            latency = frame.ring_cycle - 1 - sent;
+        end else begin
+            fail($sformatf("ring frame %h %h on an idle ring after a READ", frame.header, frame.data));
+        end
+    end
+    if (latency < 0) begin
+        fail("no answer to a READ on an idle ring");
+    end
+endtask
+
+function automatic bit same_frame(frame_t seen, frame_t sent);
+    return seen.header == sent.header && seen.complete == sent.complete && (!seen.complete || seen.data == sent.data);
+endfunction
+
+function automatic string frame_text(frame_t frame);
+    if (frame.complete) begin
+        return $sformatf("header %h with data word %h", frame.header, frame.data);
+    end
+    return $sformatf("header %h alone", frame.header);
+endfunction
+
+// A READ, then `frames` frames for the next node (back to back or one idle slot apart), a header
+// alone, four idle slots and one more frame. The lone header must leave alone, and the answer
+// must follow it as a whole frame, never in the slot right behind it. Returns whether the answer
+// was already waiting when the lone header passed, judged from the idle-ring latency.
+task automatic lone_header(int frames, bit spaced, longint latency, output bit waited);
+    logic [7:0] other;
+    logic [31:0] answer;
+    logic [31:0] lone;
+    longint sent;
+    longint lone_sent;
+    frame_t expected [$];
+    frame_t passing;
+    bit answered;
+    bit lone_seen;
+    string what;
+    other = ring_node_id + 8'd1;
+    answer = {4'hA, 4'h0, ring_node_id, REG_ID_VERSION};
+    lone = {frames % 2 == 0 ? 4'h2 : 4'h3, 4'h0, other, 16'h0100 + 16'(4 * frames)};
+    if (spaced) begin
+        what = $sformatf("lone header after %0d frames one idle slot apart", frames);
+    end else begin
+        what = $sformatf("lone header after %0d frames back to back", frames);
+    end
+    ring_rx.delete();
+
+    // READ for this node
+    @(negedge clk_ring);
+    sent = ring_cycle;
+    ring_in_valid = 1'b1;
+    ring_in_data = {4'h2, 4'h0, ring_node_id, REG_ID_VERSION};
+    @(negedge clk_ring);
+    ring_in_data = 32'h0;
+
+    // frames for the next node
+    for (int k = 0; k < frames; k++) begin
+        if (spaced) begin
+            @(negedge clk_ring);
+            ring_in_valid = 1'b0;
+            ring_in_data = '0;
+        end
+        passing.header = {4'h3, 4'h0, other, 16'(4 * k)};
+        passing.data = 32'hD00D_0000 + 32'(k);
+        passing.complete = 1'b1;
+        expected.push_back(passing);
+        @(negedge clk_ring);
+        ring_in_valid = 1'b1;
+        ring_in_data = passing.header;
+        @(negedge clk_ring);
+        ring_in_data = passing.data;
+    end
+    if (spaced) begin
+        @(negedge clk_ring);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+    end
+
+    // lone header, four idle slots, one more frame
+    @(negedge clk_ring);
+    lone_sent = ring_cycle;
+    ring_in_valid = 1'b1;
+    ring_in_data = lone;
+    passing.header = lone;
+    passing.data = '0;
+    passing.complete = 1'b0;
+    expected.push_back(passing);
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (4) @(negedge clk_ring);
+    passing.header = {4'h2, 4'h0, other, 16'h0200};
+    passing.data = 32'hD00D_FFFF;
+    passing.complete = 1'b1;
+    expected.push_back(passing);
+    ring_in_valid = 1'b1;
+    ring_in_data = passing.header;
+    @(negedge clk_ring);
+    ring_in_data = passing.data;
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (40) @(posedge clk_ring);
+
+    // frames as the next node splits them
+    waited = sent + latency <= lone_sent + 4;
+    answered = 1'b0;
+    lone_seen = 1'b0;
+    while (ring_rx.size() > 0) begin
+        frame_t frame;
+        frame = ring_rx.pop_front();
+        if (frame.complete && frame.header == answer && !answered) begin
+            answered = 1'b1;
+            if (frame.data != 32'h5750_0100) begin
+                fail($sformatf("%s: ID_VERSION answered %h", what, frame.data));
+            end
+            if (!lone_seen) begin
+                fail($sformatf("%s: answer inserted before the lone header", what));
+            end
+        end else if (expected.size() == 0 || !same_frame(frame, expected[0])) begin
+            fail($sformatf("%s: ring_out gave %s, expected %s", what, frame_text(frame),
+                           expected.size() > 0 ? frame_text(expected[0]) : "nothing"));
+            return;
+        end else begin
+            if (frame.header == lone) begin
+                lone_seen = 1'b1;
+                if (frame.ring_cycle - 1 - lone_sent != 3) begin
+                    fail($sformatf("%s: the lone header passed in %0d ring cycles, expected 3", what,
+                                   frame.ring_cycle - 1 - lone_sent));
+                end
+            end
+            void'(expected.pop_front());
+        end
+    end
+    if (expected.size() > 0) begin
+        fail($sformatf("%s: %0d passing frames missing", what, expected.size()));
+    end
+    if (!answered) begin
+        fail($sformatf("%s: no answer", what));
+    end
+endtask
+
+// A sweep that never puts the lone header behind a waiting answer cannot see that hazard, so the
+// run fails when fewer than half of its cases do.
+task automatic lone_headers();
+    longint latency;
+    longint slowest;
+    int cases;
+    int waiting;
+    slowest = 0;
+    for (int k = 0; k < 8; k++) begin
+        ring_read_latency(latency);
+        if (latency > slowest) begin
+            slowest = latency;
+        end
+    end
+    cases = 0;
+    waiting = 0;
+    for (int spaced = 0; spaced < 2; spaced++) begin
+        for (int frames = 0; frames < 8; frames++) begin
+            bit waited;
+            lone_header(frames, spaced, slowest, waited);
+            cases++;
+            waiting += int'(waited);
+        end
+    end
+    $display("lone headers: %0d of %0d cases behind a waiting answer (READ answered within %0d ring cycles when idle)",
+             waiting, cases, slowest);
+    if (2 * waiting < cases) begin
+        fail($sformatf("only %0d of %0d lone headers passed while an answer waited", waiting, cases));
+    end
 endtask
 
 // Case files from the reference model
