@@ -606,12 +606,14 @@ branches needs hold buffers for the skew between them.
 Buffers are BUFx16f at the root and BUFx12 elsewhere, in LVT, and clock wires are estimated on M5.
 Hold is repaired before setup, at both corners, with BUFx2 alone.
 
-Both SDCs limit clock-path slew to 60 ps, the clock-pin limit that sign-off applies at the typical
-corner, and the tree is built to it. At the slow corner the same tree is slower, so the limit
-there is taken from the library rather than from a measurement. For a BUFx12 in LVT, the output
-transition at SS is 1.45 times that at TT over the loads and input slews of a leaf (46 to 92 fF,
-10 to 40 ps), so 60 ps at TT corresponds to 87 ps at SS. The SDCs apply 87 ps when sign-off
-loads them at SS and 60 ps otherwise. The flow loads SS and FF together and keeps 60 ps.
+Both SDCs limit clock-path slew to 60 ps at every corner and mode, the clock-pin limit that
+sign-off applies at the typical corner. The flow loads SS and FF together, so the tree is built and
+repaired to the limit at SS, where its slews are the largest. On the routed wires, the ECO splits a
+tree net of four or more buffers whose inputs read more than 55 ps at SS on the route stage's
+extraction. The split puts a second driver on the same input net, which takes the farther half of
+the loads. The repair stage then takes every clock net with a load over 55 ps at SS on the ECO's
+extraction: a buffer with two or more loads is split the same way, and any other driver, most
+often a clock gate with a long wire to its gated tree, goes up in size.
 
 Resets
 ------

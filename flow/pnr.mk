@@ -96,7 +96,7 @@ $(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb
 
 # Setup, hold and slew repair on the ECO's extraction, and a route of the nets that it changes
 # on the kept wires of the others (flow/eco/fix.tcl), with the route stage's thread count.
-$(PNR)/6_fix.sha256: flow/eco/fix.tcl flow/eco/common.tcl flow/eco/split_slew.tcl flow/eco/vt_fix.tcl flow/eco/extract.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
+$(PNR)/6_fix.sha256: flow/eco/fix.tcl flow/eco/common.tcl flow/eco/split_slew.tcl flow/eco/split_clock.tcl flow/cts/clock_wires.tcl flow/eco/vt_fix.tcl flow/eco/extract.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_fix.odb: $(PNR)/6_fix.sha256 | $(PNR)/6_eco.odb

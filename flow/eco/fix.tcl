@@ -28,12 +28,24 @@ puts "before: $before, electrical misses $electrical_before"
 # net), so those guides are short and the detailed router makes room among the kept wires.
 global_route -start_incremental
 
-# nets over the slew limit on the routed wires that repair_design does not see (split_slew.tcl);
-# their wires come off and the database is extracted again, with the split nets on estimates
+# tree nets over the clock split's margin, and nets over the slew limit on the routed wires that
+# repair_design does not see (split_slew.tcl); their wires come off and the database is extracted
+# again, with the changed nets on estimates
 source flow/eco/vt_fix.tcl
+source flow/cts/clock_wires.tcl
+source flow/eco/split_clock.tcl
 source flow/eco/split_slew.tcl
-set slew_split [split_slew_nets [slew_violator_nets]]
-if {$slew_split > 0} {
+set tree_items [tree_slew_nets]
+set tree_nets [lmap item $tree_items {lindex $item 1}]
+set slew_nets {}
+foreach net [slew_violator_nets] {
+  if {$net ni $tree_nets} {
+    lappend slew_nets $net
+  }
+}
+set tree_split [repair_tree_slew $tree_items]
+set slew_split [split_slew_nets $slew_nets]
+if {$slew_split + $tree_split > 0} {
   take_off_changed_wires
   estimate_parasitics -placement
   extract_routing $pnr/6_fix_split.odb $pnr/6_fix_split.spef
@@ -74,7 +86,7 @@ foreach {prefix figures} [list before $before repair $after_hold] {
     lappend pairs ${prefix}_$key $value
   }
 }
-lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before slew_nets_split $slew_split \
+lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before tree_nets_split $tree_split slew_nets_split $slew_split \
   electrical_misses_repair $electrical_hold cells_added $new_cells cells_resized $moved_cells \
   nets_changed $changed_count setup_repair_seconds $setup_seconds hold_repair_seconds $hold_seconds \
   seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]

@@ -62,3 +62,94 @@ proc split_slew_nets {nets} {
   puts "slew split: $split nets split, [llength $kept] kept: $kept"
   return $split
 }
+
+# Clock-tree nets over the margin on the ECO's wires
+# The tree is built to the clock-path limit at SS on estimated wires, and the ECO splits tree nets
+# of four or more buffer loads on the route stage's extraction (heavy_clock_nets,
+# flow/eco/split_clock.tcl). On route-13's extraction 23 tree pins were over 60 ps at SS, worst
+# 96.7 ps at clkbuf_0_plane[0].ingress.egress_clk/A, the single load of a clock gate's output
+# (an ICGx1 with a long wire to its gated tree), and others on nets of two buffers. Here every
+# clock net with a load over clock_split_slew_ps on the ECO's extraction is mended: a buffer with
+# two or more loads gets a second driver for the farther half (split_loads), and any other driver
+# goes up in size, to the drive that scales its strength by the slew's excess, within its flavour
+# and the approved list.
+proc tree_slew_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getBTermCount] > 0} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$driver ne "" && $worst > $::clock_split_slew_ps} {
+      lappend found [list $driver $net $loads $worst]
+    }
+  }
+  return $found
+}
+
+proc stronger_master {master ratio} {
+  # same family and flavour: the smallest drive at least ratio times the present one, else the largest
+  if {![regexp {^(BUF|ICG)x([0-9]+)f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> family drive flavour]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {[regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_${flavour}\$" $name -> size] && $size > $drive
+        && ![get_property $cell dont_use]} {
+      lappend sizes [list $size $name]
+    }
+  }
+  if {[llength $sizes] == 0} {
+    return ""
+  }
+  set sizes [lsort -integer -index 0 -unique $sizes]
+  set choice [lindex $sizes end 1]
+  foreach item $sizes {
+    if {[lindex $item 0] >= $drive * $ratio} {
+      set choice [lindex $item 1]
+      break
+    }
+  }
+  return [[ord::get_db] findMaster $choice]
+}
+
+proc repair_tree_slew {items} {
+  set split 0
+  set sized 0
+  set kept {}
+  foreach item $items {
+    lassign $item driver net loads worst
+    set name [$driver getName]
+    set master [$driver getMaster]
+    if {[string match BUF* [$master getName]] && $loads >= 2 && [[$driver findITerm A] getNet] ne "NULL"} {
+      lassign [split_loads $driver [clock_loads $net] "${name}_tree_split" "[$net getName]_tree_split"] copy moved
+      puts [format "tree split: %s (%s, %d loads, worst %.1f ps): %d moved to %s" [$net getName] \
+        [$master getName] $loads $worst $moved [$copy getName]]
+      incr split
+      continue
+    }
+    set stronger [stronger_master $master [expr {$worst / double($::clock_split_slew_ps)}]]
+    if {$stronger eq ""} {
+      lappend kept $name
+      puts [format "tree slew: %s (%s, %d loads, worst %.1f ps) has no stronger cell" [$net getName] [$master getName] $loads $worst]
+      continue
+    }
+    $driver swapMaster $stronger
+    puts [format "tree size: %s from %s to %s (%d loads, worst %.1f ps)" $name [$master getName] [$stronger getName] $loads $worst]
+    incr sized
+  }
+  puts "tree nets: $split split, $sized drivers sized up, [llength $kept] kept: $kept"
+  return [expr {$split + $sized}]
+}

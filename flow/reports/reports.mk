@@ -68,14 +68,14 @@ $(PARASITICS_NOTE): $(REPORT_SPEF)
 
 $(REPORTS)/clock_%.txt: $(REPORT_SPEF) flow/reports/clock.tcl flow/reports/session.tcl $(SDC_func) $(SDC_shift)
 	@rm -f $@.new
-	-$(REPORT_ENV) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	-$(REPORT_ENV) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  REPORT_SDC=$(SDC_$(word 1,$(subst _, ,$*))) REPORT_FILE=$@.new \
 	  $(OPENROAD_RUN) flow/reports/clock.tcl > $(REPORTS)/clock_$*.log 2>&1
 	@grep -q ': \(PASS\|FAIL\), ' $@.new && mv $@.new $@ || { echo "clock $*: no verdict, see $(REPORTS)/clock_$*.log"; exit 1; }
 
 $(REPORTS)/slew_%.txt: $(REPORT_SPEF) flow/reports/slew.tcl flow/reports/session.tcl $(SDC_func) $(SDC_shift)
 	@rm -f $@.new
-	-$(REPORT_ENV) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	-$(REPORT_ENV) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  REPORT_SDC=$(SDC_$(word 1,$(subst _, ,$*))) REPORT_FILE=$@.new \
 	  $(OPENROAD_RUN) flow/reports/slew.tcl > $(REPORTS)/slew_$*.log 2>&1
 	@grep -q ': \(PASS\|FAIL\), ' $@.new && mv $@.new $@ || { echo "slew $*: no verdict, see $(REPORTS)/slew_$*.log"; exit 1; }
