@@ -253,6 +253,14 @@ RUNS = [
     ("vt-14", "71e0426 (on fix-3, session of our own)", "threshold-voltage stage with the extraction read ahead of the SDC",
      "25 swapped", "not written", "+0.1 (fix-3's SPEF)", "0.0", "+1.4 ps at FF, +5.1 ps at SS", "-",
      "0 pins over the slew limit", "2026-12-27-kept-wires"),
+    ("synth-9", "5d4ea5e (clean clone)", "synthesis", "133,053", "35,559", "-", "-", "-", "-", "-", "2026-12-28-ring-record-slew"),
+    ("place-18", "5d4ea5e (clean clone)", "placement", "not counted", "38,272", "-0.2", "-0.0002", "not run",
+     "not run", "not run", "2026-12-28-ring-record-slew"),
+    ("cts-23", "5d4ea5e (clean clone)", "clock tree", "not counted", "39,787", "-34.3", "-1.39",
+     "+0.7 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-28-ring-record-slew"),
+    ("route-13", "5d4ea5e (clean clone)", "global and detailed route", "not counted", "39,787",
+     "-252.0 (global route); -322.1 (extracted, at the ECO's start)", "-71.2 (global route); -111.5 (extracted)",
+     "-21.7 ps (global route); -42.5 ps at FF (extracted)", "0", "0 router violations (124 minutes)", "2026-12-28-ring-record-slew"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -1,0 +1,92 @@
+Ring answer, record error flag and clock-path slew at SS: a new pass from RTL
+===========================================================================
+
+Two RTL faults were mended in 5d4ea5e, and the 87 ps clock-path slew limit that the SDCs applied
+at SS was replaced by the 60 ps of every other corner. Since the RTL changed, the layout pass is a
+new build from synthesis, not a patch of signoff-13's database.
+
+We ran:
+
+- the testbench (``make bench``, and ``signoff run signoff/wpe.toml --only lock,design,bench``) on
+  5d4ea5e and on a23fdd6, which adds the two runs below;
+- synth-9, place-18, cts-23 and route-13: ``make route`` in a fresh clone of 5d4ea5e with an empty
+  build folder, then ``make eco`` there (eco-15);
+- our slew report at SS (``flow/reports/slew.tcl``) on route-13's database with an extraction of
+  its own, and a dry run of the repair stage's clock-net mend (c9936b1) on the same database and
+  extraction, in a session of our own;
+- then, once eco-15 is built, in the same clone pulled to c9936b1 (which changes no input of any
+  stage up to the ECO), ``make signoff SIGNOFF_ARGS=--record``: the repair stage (fix-4), the vt
+  stage, the final stage and the sign-off. When this record was written, eco-15 was routing.
+
+The route stage took 124 minutes (route-12: 47), with 57,107 router violations after the first
+iteration and 0 at the end. eco-15 started from -322.1 ps of setup at SS and -42.5 ps of hold at
+FF on route-13's extraction (1,642 pins over an electrical limit); its repairs reached -39.2 ps of
+setup at SS on estimates, with hold met at both corners (+10.2 ps at SS, +10.0 ps at FF) and 15
+electrical misses, and 4,596 cells added.
+
+RTL faults
+----------
+
+The ring node inserted its answer as soon as both inner stages were empty, without looking at the
+word then on ``ring_out``. A lone header that had just passed was followed by the answer header,
+which the next node took as that header's data word. A flop beside the output stage now records
+whether ``ring_out`` holds a header (a passing one, the answer header or a renumbered ENUMERATE
+header), and the answer waits while it does.
+
+The completion record took bit 81 (error) from the flags read in the cycle before the check. An
+error response whose bank result reached the unit in the check cycle itself, which happens when the
+last response of a duplicate comes two cycles after the filling update, was lost. The record now
+merges that result. An assertion states that no context write or immediate admit of the taken
+message comes in the same cycle.
+
+The testbench runs for both, on the RTL before and after the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 8d8c048 (before)
+     - 5d4ea5e (after)
+   * - ``ring_reset``: a lone header behind a waiting answer, 16 cases
+     - fails, 13 errors (every case that reaches a waiting answer)
+     - passes
+   * - ``coverage``: a duplicate's SLVERR from 8 cycles before to 12 after the filling OKAY, 42 messages
+     - fails, 4 errors (spacing +2 only, duplicate and short copy)
+     - passes
+
+::
+
+    BENCH FAIL cycle 18138: lone header after 2 frames back to back: ring_out gave header 20020108
+      with data word a0010000, expected header 20020108 alone
+    BENCH FAIL cycle 51180: ID 147, duplicate of chunk 1 answered SLVERR 2 cycles after chunk 0's
+      last OKAY: record without the error flag (bit 81)
+
+Not covered: in the ring run, 3 of the 16 cases come before the answer is ready and cannot fail;
+the phase of ``clk_ring`` against ``clk_core`` is not swept; the lone header is always a READ or
+WRITE for the next node. In the record run, ``cmpl_ready`` stays high, so a record taken into the
+skid register is never met by a late error; one arrangement of planes and masters is used; no bench
+stimulus aims at the new assertion.
+
+Clock-path slew at SS
+---------------------
+
+With one limit of 60 ps, our slew report on route-13's database and its own extraction fails at
+SS:
+
+::
+
+    clk_core: 42425 pins, 32107 clock pins, worst slew 96.7 ps at clkbuf_0_plane[0].ingress.egress_clk/A,
+      worst at a clock pin 41.3 ps
+    FAIL clk_core: 23 clock tree pins over their slew limit, worst 96.7 ps > 60.0 ps at
+      clkbuf_0_plane[0].ingress.egress_clk/A
+
+The pins over the limit are of three kinds: the outputs of clock gates (ICGx1) that drive the one
+buffer of their gated tree over a long wire, with that buffer's input (96.7 ps at
+``plane[0].ingress.egress_gate.gate``, 76.9 ps at ``master[3].write_master.w_port_gate.gate_copy14``);
+the inputs of leaf buffers on level-6 nets that drive four to six buffers (81.1 ps on
+``clknet_6_5_0_clk_core``); and the two inputs on ``clknet_1_1_0_clk_core_regs``, a net of two
+buffers (76.3 ps). The ECO splits nets of four or more buffers over 55 ps (five here), so the
+other two kinds stayed. From c9936b1 the repair stage takes every clock net with a load over 55 ps
+at SS on the ECO's extraction: a buffer net of two or more loads is split, and any other driver
+goes up in size by the slew's excess. The dry run on route-13 split 8 nets and sized 13 drivers
+(12 clock gates from ICGx1 to ICGx2, one repeater from BUFx12 to BUFx16f).

@@ -9,43 +9,38 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The latest clean pass is signoff-11: `make signoff SIGNOFF_ARGS=--record`
-in a fresh clone of commit 1e9ff71 with an empty build folder (place-17, cts-22, route-12, eco-11,
-vt-7; 163 minutes of build and 120 of sign-off). Its verdict is SIGNOFF OPEN: 26 checks pass, DRC,
-LVS, clocks, the RTL proof, gate-level simulation, power and IR drop among them; slack and
-electrical are open under their rows, and our reports fail (SRAM clock advance at FF 43.7 ps
-against our floor of 45 ps; three pins inside the clock tree over 60 ps at TT and FF). The table
-below carries signoff-11's figures. Release 1.0 remains the block of signoff-7 (clean clone of
+**State: not signed off.** The newest sign-off verdict is signoff-13's: SIGNOFF OPEN, 26 checks
+pass, setup at SS -17.1 ps on 14 endpoints and 8 to 24 pins over the slew limit on two scan-enable
+nets (8c84dd2, on a copy of signoff-11's build up to route-12; not a clean checkout; see
+runs/2026-12-27-kept-wires.rst). The table below carries signoff-11's figures, the last clean
+checkout that reached a verdict. Release 1.0 remains the block of signoff-7 (clean clone of
 944449b), see [Release 1.0](#release-10).
 
-Since then the ECO keeps the clock nets' wires and routes only the signal nets again, with a hold
-margin of 10 ps; a repair stage (`make fix`) repairs slew, setup and hold on the ECO's extraction
-and routes the nets that it changes on the kept wires of all others; and the vt stage undoes a
-swap to another cell size. signoff-13 is `make signoff SIGNOFF_ARGS=--record` of 8c84dd2 in a
-fresh clone whose build folder is a copy of signoff-11's up to route-12 (every stamp up to the
-route equal by content, so make built the ECO, the repair stage and all after them; not a clean
-checkout): SIGNOFF OPEN, 26 checks pass, slack and electrical open; build, cells-all, xcheck,
-scan-sim and **our reports pass** (SRAM advance at FF 51.9 ps, tree slew at most 58.4 ps at TT
-and 56.4 ps at FF). Setup at SS misses by 17.1 ps on 14 endpoints (TNS -0.09 ns), all from the
-input port `wm1_wready` to the enables of `master[1].write_master.w_hold_gate`'s copies; **hold is
-met at every corner** (+1.9 ps at FF, +9.8 at TT, +5.1 at SS); 8 pins at SS and TT and 24 at FF
-are over the slew limit, all on two scan-enable nets of clock-gate copies. See
-runs/2026-12-27-kept-wires.rst. HEAD adds what signoff-13 showed: the repair and vt stages read the
-extraction ahead of the SDC, as sign-off does, so that the port budgets count from the same kind
-of reference register (the vt stage on signoff-13's database then reads -1.0 ps at SS, vt-13, our
-session); and the repair stage splits nets over the slew limit on the routed wires, which
-repair_design judges on its own estimate. Run by hand on signoff-13's ECO database, HEAD's repair
-and vt stages read setup +0.1 ps at SS, hold +1.4 ps at FF and +5.1 ps at SS, and no pin over the
-slew limit on their own extraction (fix-3 and vt-14); no sign-off and no full build has run them. Setup at SS has been
-missed by ten passes with different fixes (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7,
--51.1, -61.1 and -17.1 ps); the best is signoff-13's. `signoff/pending` and runs/signoff.csv carry
-signoff-13's figures.
+Since signoff-13 the RTL has two mends (5d4ea5e): the ring node no longer inserts its answer header
+in the slot right after a lone header, and the completion record keeps its error flag (bit 81) for
+an error response whose bank result arrives in the check cycle. The testbench has a run for each
+that fails on the RTL before the mend (a23fdd6). Both SDCs now limit clock-path slew to 60 ps at
+every corner; the 87 ps that the checks applied at SS is gone, and the SS corner misses it on the
+route stage's wires (route-13: 23 tree pins over 60 ps, worst 96.7 ps at
+`clkbuf_0_plane[0].ingress.egress_clk/A`). The repair stage now mends every clock net with a load
+over 55 ps at SS on the ECO's extraction (c9936b1). See runs/2026-12-28-ring-record-slew.rst.
+
+The layout pass for these changes is a new build from RTL, in a fresh clone with an empty build
+folder: synth-9, place-18, cts-23 and route-13 at 5d4ea5e, eco-15 after them, then the clone pulled
+to c9936b1 (which changes no input of a stage up to the ECO) and `make signoff
+SIGNOFF_ARGS=--record`. That pass has no verdict yet: the route of route-13 took 124 minutes
+(57,107 router violations after the first iteration, 0 at the end), and eco-15's repair reached
+-39.2 ps of setup at SS on its estimates with hold met at both corners before its route of every
+signal net.
+
+The stages eco, fix and vt are stages of the flow, run by `make` at every commit; no ECO script or
+patch of an earlier layout is left outside the build.
 
 **RTL freeze.** The RTL as of commit ca23b5e (that of de958d8 with one state renamed) is
 frozen. Its synthesized area is 35,888 um2 (20,396 um2 of standard cells after scan replacement
 and port buffers, and 15,492 um2 of macros). At 50% utilization and a height of 1.3 times the width,
 the core is 234.468 x 306.18 um and the die 238.788 x 310.5 um, a die area of 74,143.7 um2. Later
-RTL changes need a reason from a report, a review or a failing test. Two have come since. 944449b,
+RTL changes need a reason from a report, a review or a failing test. Three have come since. 944449b,
 from signoff-6's RTL proof: the egress register's constant bits (each plane's `eg_aw_id[4:3]` and
 `eg_w_strb[0]`) are driven by assignments instead of flops without a reset; the synthesized area
 was 35,486 um2 after it (synth-6). The second, from signoff-8's setup report (worst path
@@ -54,7 +49,10 @@ completion unit reads its three check flags from the flag flops and lets the fet
 (see runs/2026-12-26-leaf-drivers.rst; commit 1d19508, with the bank compare written per bank in
 the commit after it, which Icarus can elaborate). Its cycles are unchanged, and it adds 770 cells
 to the completion unit (20,589 cells; 35,599 um2 synthesized, synth-8). signoff-10 is the first
-pass with it; its worst setup endpoints are no longer in the completion unit.
+pass with it; its worst setup endpoints are no longer in the completion unit. The third, from
+two failing tests, is 5d4ea5e: the ring node's answer waits while `ring_out` holds a header, and the
+completion record merges a bank error of the check cycle into bit 81 (133,053 cells and 35,559 um2
+synthesized, synth-9).
 
 ## Targets and results
 
@@ -79,7 +77,7 @@ run is named; our own checks ran inside it.
 | DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-11 |
 | Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS | signoff-11 |
 | Power at TT, sustained workload | (reported) | 201.2 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-11 |
-| Clock-pin slew | 60 ps at TT; 87 ps at SS from the library (SDC) | 35.1 ps at register clock pins at TT, 40.4 ps at SS, 34.2 ps at FF; inside the tree 84.6 ps at SS (passes), **81.3 ps at TT and 80.8 ps at FF on 3 pins, worst `clkbuf_1_0_0_clk_core/A` (fails)** (sign-off's clocks check: 35.1 ps at TT, passes) | `reports` in signoff-11 |
+| Clock-pin slew | 60 ps on every clock-path pin at every corner (SDC); sign-off's own 60 ps at TT on clock pins | 35.1 ps at register clock pins at TT, 40.4 ps at SS, 34.2 ps at FF; **inside the tree 84.6 ps at SS, 81.3 ps at TT and 80.8 ps at FF, worst `clkbuf_1_0_0_clk_core/A` (fails at each corner against 60 ps)**; on route-13, 96.7 ps at SS (23 pins over, worst `clkbuf_0_plane[0].ingress.egress_clk/A`) (sign-off's clocks check: 35.1 ps at TT, passes) | `reports` in signoff-11; our slew report on route-13 |
 | Port registers near the mean clock arrival | within 47.2 ps at every corner | 45.4 ps at SS (worst `master[2].write_master.wdata[189]`), 37.7 ps at TT, 33.2 ps at FF; 0 of 6,235 over at each | signoff-11's clocks check |
 | Clock insertion, `clk_core` registers at SS | (reported) | 474.8 to 576.9 ps, mean 512.2 ps, spread 102.1 ps | `reports` in signoff-11 |
 | SRAM clock advance at FF | at least 45 ps | **43.7 ps at `plane[2].ingress.staging_odd.memory` (fails)** | `reports` in signoff-11 |
@@ -135,34 +133,35 @@ inputs' content changes.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones, from signoff-11:
+Every miss stands in `signoff/pending` with its figure, keyed by the item that fails.
 
-- Our reports fail (`make reports`, inside `make signoff`): the SRAM clock advance at FF is
-  43.7 ps at `plane[2].ingress.staging_odd.memory`, below our floor of 45 ps (the ECO read 55.8 ps
-  on the route stage's wires, and the tree stage's target is 50 ps since ae96d3c), and three pins
-  inside the clock tree are over 60 ps at TT and FF (worst 81.3 ps at `clkbuf_1_0_0_clk_core/A`).
-  Both come with the ECO's route of every net, which routes the clock nets again.
-- Setup at SS is -61.1 ps (TNS -1.57 ns on 84 endpoints); TT and FF are met. The worst endpoints
-  are the enables of `plane[1].ingress.read_buffer[0].entry[0].entry_gate`'s copies. The ECO's
-  repair reached -18.5 ps on its estimates and its route of every net gave -130.7 ps: 471 nets read
-  more than 5 fF above their route-stage extraction with the same pins, most of them across a
-  macro (the context SRAM's among them). Nine passes with different fixes have missed setup
-  (-314.2, -137.6, -250.6, -250.8, -245.0, -157.5, -49.7, -51.1 and -61.1 ps); the best is
-  signoff-9's.
-- Hold misses by 16.8 ps at FF on 123 endpoints (TNS -0.55 ns), 12.9 ps at TT and 6.9 ps at SS. The
-  ECO's hold margin of 20 ps stopped at its cap of buffers (16,543, RSZ-0060) with -12.5 ps left on
-  its estimates; with 10 ps (eco-13, not routed) it needed 2,467 buffers and met its margin.
-- Slew on 137 signal pins at SS (worst 442.0 ps, at `_120805_/A`), 36 at TT and 42 at FF, most on
-  long nets driven by x1 flops at L and on the scan-enable nets of clock-gate copies.
-- The port-register window passes with 1.8 ps to spare at SS (45.4 ps against 47.2 ps).
-- The block is 133,653 cells against the 50,000 estimate and the 100,000 ceiling of the limits
-  (signoff-11's synthesis); the size check's margin of 1.5 times holds. The four plane ingress
-  units are 58,692 of synth-6's 132,312.
+- The pass from RTL of 5d4ea5e and c9936b1 has no sign-off verdict yet (see the state above).
+  Until it has one, the rows of `signoff/pending` carry signoff-13's figures.
+- Clock-path slew at SS against the single 60 ps limit: route-13's tree had 23 pins over (worst
+  96.7 ps at `clkbuf_0_plane[0].ingress.egress_clk/A`, an ICGx1 driving a long wire). The repair
+  stage's mend of clock nets (c9936b1) is the first attempt at it.
+- Setup at SS has been missed by ten passes with different fixes (-314.2, -137.6, -250.6, -250.8,
+  -245.0, -157.5, -49.7, -51.1, -61.1 and -17.1 ps); the best is signoff-13's.
+- The block is 133,053 cells at synthesis (synth-9) against the specification's estimate of about
+  50,000 and the 100,000 ceiling of the limits; the size check's margin of 1.5 times holds.
+- The ECO still reads its SDC ahead of its first extraction, so its port budgets take their
+  reference register from the route stage's arrivals; the repair and vt stages and sign-off read
+  the extraction first. The hand-off SDC chooses its reference register on placement wires
+  (sign-off reads the flow's SDC, so its verdict does not depend on it).
+- The ring run of the testbench: 3 of its 16 cases come before the answer is ready and cannot fail,
+  the phase of `clk_ring` against `clk_core` is not swept, and the lone header is always a READ or
+  WRITE for the next node. The record run keeps `cmpl_ready` high, so a record in the skid
+  register never meets a late error, and uses one arrangement of planes and masters. No bench
+  stimulus aims at the completion unit's assertion that no context write or immediate admit of a
+  taken message comes in its check cycle.
 - The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
   bench test yet.
 - Two mutants survive the bench: 94 (`plane[2].ingress.answer_valid` inverted, which loads the
   entry one cycle later with the same value) and 19 (a register file's write clock inverted, whose
   writes the coverage pipeline forwards anyway). Both were read as equivalent, not proved.
+- The interface document's short-message rates are one measurement of the `short` run; another
+  run on 8 queue pairs read about 950 beats per 1000 cycles at 128 bytes, and what differed from
+  the table's run was not found.
 - The block is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Release 1.0
