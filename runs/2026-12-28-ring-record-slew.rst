@@ -90,3 +90,30 @@ other two kinds stayed. From c9936b1 the repair stage takes every clock net with
 at SS on the ECO's extraction: a buffer net of two or more loads is split, and any other driver
 goes up in size by the slew's excess. The dry run on route-13 split 8 nets and sized 13 drivers
 (12 clock gates from ICGx1 to ICGx2, one repeater from BUFx12 to BUFx16f).
+
+Routing time
+------------
+
+route-13's detailed route took 6,698 s (route-12: about 47 minutes for the whole stage) on a
+global route with no overflow (M2 36% used, M3 46%). Most of the 57,107 violations after its first
+iteration were on M2, near the pins:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4
+    EOL                  0   3124      0    899      0    302
+    Metal Spacing      162   1350      0   3523      0    378
+    Recheck             36   8119      0   5612      0   1659
+    Short                0   4967    207   1778     47    528
+    eolKeepOut           0  18045      0   2964      0   1533
+
+eco-15's route of every signal net on the kept clock wires went the same way (75,905 violations
+after its first iteration, 9,501 after its second). We have not yet found what made this placement
+harder to route than place-17's; the netlist differs by the two RTL mends alone.
+
+Not yet run
+-----------
+
+When this record was last written, fix-4, the vt and final stages and the sign-off of this pass had
+not run, and nothing above has a sign-off verdict. The clock-path slew at SS after the repair
+stage's mend is not yet measured.
