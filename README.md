@@ -104,7 +104,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
-| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; electrical, setup and hold repair on the ECO's extraction and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
+| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; clock nets with a load over 55 ps at SS split or sized up, nets over the slew limit split, then electrical, setup and hold repair on the ECO's extraction and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
 | `make route-fail` | the ECO stages' route on kept wires with a stand-in router that stops once on a pin (DRT-1231) and routes nothing: the route must take that net's wire off and run again, and the stage's check must reject the unrouted net |
 | `make tree-picture` | the clock-tree picture `runs/wpe_clock_tree.png`, each register coloured by its arrival at SS |
 | `make scan-sim`, `make scan-sim-fail` | the scan-shift simulation through all eight chains of the final netlist, and its failing copy |
