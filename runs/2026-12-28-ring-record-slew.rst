@@ -111,9 +111,36 @@ eco-15's route of every signal net on the kept clock wires went the same way (75
 after its first iteration, 9,501 after its second). We have not yet found what made this placement
 harder to route than place-17's; the netlist differs by the two RTL mends alone.
 
-Not yet run
------------
+eco-15 stopped on its own check: after one route attempt of 6,318 s, one violation was left.
 
-When this record was last written, fix-4, the vt and final stages and the sign-off of this pass had
-not run, and nothing above has a sign-off verdict. The clock-path slew at SS after the repair
-stage's mend is not yet measured.
+::
+
+    violation type: Metal Spacing
+        srcs: inst:context_lookup.context_memory.memory net:net7560
+        bbox = (136.3840, 190.2600) - (136.3990, 190.2780) on Layer M2
+    ERROR eco: 0 nets without wires, 1 router violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (eco-15's own extraction)
+     - eco-14 (signoff-13)
+     - eco-15
+   * - setup at SS after the route
+     - -59.7 ps, TNS -6.23 ns
+     - -125.7 ps, TNS -17.89 ns (worst ``completion.waiting[148]``)
+   * - hold after the route
+     - -7.3 ps at FF, -9.6 ps at SS
+     - -23.5 ps at FF, +3.6 ps at SS
+   * - pins over electrical limits after the route
+     - 56
+     - 117
+   * - detailed route
+     - 3,080 s, 0 violations
+     - 6,318 s, 1 violation
+
+Not run
+-------
+
+fix-4, the vt and final stages and the sign-off of this pass did not run, and nothing above has a
+sign-off verdict. The clock-path slew at SS after the repair stage's mend is not measured.

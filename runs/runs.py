@@ -261,6 +261,10 @@ RUNS = [
     ("route-13", "5d4ea5e (clean clone)", "global and detailed route", "not counted", "39,787",
      "-252.0 (global route); -322.1 (extracted, at the ECO's start)", "-71.2 (global route); -111.5 (extracted)",
      "-21.7 ps (global route); -42.5 ps at FF (extracted)", "0", "0 router violations (124 minutes)", "2026-12-28-ring-record-slew"),
+    ("eco-15", "5d4ea5e (clean clone)", "ECO on route-13, clock nets kept, every signal net routed again; stopped on its check",
+     "4,596 added", "not written", "-125.7 (extracted, after; -39.2 after setup repair on estimates)", "-17.89",
+     "-23.5 ps at FF, +3.6 ps at SS (after)", "-", "1 router violation (M2 spacing at the context SRAM), 6,318 s",
+     "2026-12-28-ring-record-slew"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -28,10 +28,13 @@ over 55 ps at SS on the ECO's extraction (c9936b1). See runs/2026-12-28-ring-rec
 The layout pass for these changes is a new build from RTL, in a fresh clone with an empty build
 folder: synth-9, place-18, cts-23 and route-13 at 5d4ea5e, eco-15 after them, then the clone pulled
 to c9936b1 (which changes no input of a stage up to the ECO) and `make signoff
-SIGNOFF_ARGS=--record`. That pass has no verdict yet: the route of route-13 took 124 minutes
-(57,107 router violations after the first iteration, 0 at the end), and eco-15's repair reached
--39.2 ps of setup at SS on its estimates with hold met at both corners before its route of every
-signal net.
+SIGNOFF_ARGS=--record`. That pass has no verdict: the route of route-13 took 124 minutes
+(57,107 router violations after the first iteration, 0 at the end), and eco-15 stopped on its own
+check after a route of 6,318 s with one router violation left (M2 spacing between the context
+SRAM and `net7560`). On its extraction eco-15 read setup -125.7 ps at SS (TNS -17.9 ns), hold
+-23.5 ps at FF and +3.6 ps at SS, and 117 pins over an electrical limit; its repairs had reached
+-39.2 ps of setup on estimates. The repair and vt stages, the final stage and the sign-off did
+not run.
 
 The stages eco, fix and vt are stages of the flow, run by `make` at every commit; no ECO script or
 patch of an earlier layout is left outside the build.
@@ -135,8 +138,9 @@ inputs' content changes.
 
 Every miss stands in `signoff/pending` with its figure, keyed by the item that fails.
 
-- The pass from RTL of 5d4ea5e and c9936b1 has no sign-off verdict yet (see the state above).
-  Until it has one, the rows of `signoff/pending` carry signoff-13's figures.
+- The pass from RTL of 5d4ea5e and c9936b1 has no sign-off verdict: eco-15 stopped on one router
+  violation (see the state above). Until a pass has one, the rows of `signoff/pending` carry
+  signoff-13's figures.
 - Clock-path slew at SS against the single 60 ps limit: route-13's tree had 23 pins over (worst
   96.7 ps at `clkbuf_0_plane[0].ingress.egress_clk/A`, an ICGx1 driving a long wire). The repair
   stage's mend of clock nets (c9936b1) is the first attempt at it.
