@@ -139,8 +139,34 @@ eco-15 stopped on its own check: after one route attempt of 6,318 s, one violati
      - 3,080 s, 0 violations
      - 6,318 s, 1 violation
 
+fix-4 by hand
+-------------
+
+After eco-15 stopped, we ran the repair stage of c92c5b6 by hand on its database
+(``6_eco_failed.odb``) and extraction, in a folder of its own (12 threads). It takes the database
+as eco-15 left it, with the router violation at the context SRAM. On eco-15's extraction the
+clock-net mend sized 14 clock gates from ICGx1 to ICGx2 (worst load 83.4 ps at SS, at
+``plane[0].ingress.egress_gate.gate``) and split ``clknet_1_1_0_clk_core_regs`` (77.5 ps); the
+slew split took 3 signal nets. The larger gates clock their registers earlier, and hold at SS went
+from -0.4 to -27.0 ps (TNS -10.6 ns) on the estimates of the changed nets, which hold repair then
+met.
+
+::
+
+    before: setup_wns_ss_ps -125.7 ... hold_wns_ss_ps -0.4 ... hold_wns_ff_ps -23.5, electrical misses 117
+    after the slew split: setup_wns_ss_ps -103.0 ... hold_wns_ss_ps -27.0 ... hold_wns_ff_ps -25.3, electrical misses 99
+    after repair_design: ... electrical misses 1
+    after setup repair: setup_wns_ss_ps -22.2 setup_tns_ss_ps -187.9 ...
+    after hold repair: setup_wns_ss_ps -22.2 ... hold_wns_ss_ps 5.1 ... hold_wns_ff_ps 5.0, electrical misses 1
+
+Its route of 3,515 changed nets on the kept wires stopped after 1,832 s on a pin without access
+point (DRT-1231, the scan enable of ``registers.plane_counters[1].drop_counters[3].drops_counter.count[12]``),
+and the retry took that net's wire off and routed again.
+When this record was written the retry was still routing (20,325 violations after its first
+iteration), so fix-4 has no routed figures.
+
 Not run
 -------
 
-fix-4, the vt and final stages and the sign-off of this pass did not run, and nothing above has a
+The vt and final stages and the sign-off of this pass did not run, and nothing above has a
 sign-off verdict. The clock-path slew at SS after the repair stage's mend is not measured.
