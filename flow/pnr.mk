@@ -84,6 +84,26 @@ ROUTE_THREADS ?= 12
 $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route/route.tcl 2>&1 | tee $(PNR)/6_route.log
 
+# An ECO stage (1: stage, 2: script) whose route ends with router violations or unrouted nets
+# writes <stage>_failed.odb and fails; flow/eco/mend.tcl then routes the nets that the
+# violations name again on that database. A failed database newer than the stage's stamp was
+# routed from the stage's present inputs, so the stage goes on from it without routing
+# everything again (the stamp's date moves only when its inputs change).
+define eco_stage
+	@rm -f $(PNR)/$(1).odb
+	@if [ -f $(PNR)/$(1)_failed.odb ] && [ $(PNR)/$(1)_failed.odb -nt $(PNR)/$(1).sha256 ]; then \
+	  echo "$(1): $(1)_failed.odb was routed from the present inputs; its router violations are mended"; \
+	else \
+	  rm -f $(PNR)/$(1)_failed.odb; \
+	  set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit $(2) 2>&1 \
+	    | tee $(PNR)/$(1).log || test -f $(PNR)/$(1)_failed.odb; \
+	fi
+	@if [ ! -f $(PNR)/$(1).odb ]; then \
+	  set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) STAGE=$(1) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit \
+	    flow/eco/mend.tcl 2>&1 | tee $(PNR)/$(1)_mend.log; \
+	fi
+endef
+
 # Electrical and hold repair on the extracted routing, then an incremental route of the touched
 # nets. It routes with the same pinned thread count as the route stage, and extracts in sessions
 # of its own (flow/eco/extract.tcl).
@@ -91,22 +111,29 @@ $(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/common.tcl flow/eco/extract.tcl f
                      flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
 	$(stamp)
 
-$(PNR)/6_eco.odb: $(PNR)/6_eco.sha256 | $(PNR)/6_route.odb
-	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/eco.tcl 2>&1 | tee $(PNR)/6_eco.log
+# The mend's stamp follows the stage's, so that the stages after it see both.
+$(PNR)/6_eco_mend.sha256: flow/eco/mend.tcl $(PNR)/6_eco.sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_eco.odb: $(PNR)/6_eco_mend.sha256 | $(PNR)/6_route.odb
+	$(call eco_stage,6_eco,flow/eco/eco.tcl)
 
 # Setup, hold and slew repair on the ECO's extraction, and a route of the nets that it changes
 # on the kept wires of the others (flow/eco/fix.tcl), with the route stage's thread count.
-$(PNR)/6_fix.sha256: flow/eco/fix.tcl flow/eco/common.tcl flow/eco/split_slew.tcl flow/eco/split_clock.tcl flow/cts/clock_wires.tcl flow/eco/vt_fix.tcl flow/eco/extract.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco.sha256 FORCE
+$(PNR)/6_fix.sha256: flow/eco/fix.tcl flow/eco/common.tcl flow/eco/split_slew.tcl flow/eco/split_clock.tcl flow/cts/clock_wires.tcl flow/eco/vt_fix.tcl flow/eco/extract.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco_mend.sha256 FORCE
 	$(stamp)
 
-$(PNR)/6_fix.odb: $(PNR)/6_fix.sha256 | $(PNR)/6_eco.odb
-	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/fix.tcl 2>&1 | tee $(PNR)/6_fix.log
+$(PNR)/6_fix_mend.sha256: flow/eco/mend.tcl $(PNR)/6_fix.sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_fix.odb: $(PNR)/6_fix_mend.sha256 | $(PNR)/6_eco.odb
+	$(call eco_stage,6_fix,flow/eco/fix.tcl)
 
 # Setup repair by threshold-voltage swaps alone on the repair stage's routed database: no cell
 # moves or changes its footprint, so no net is routed again. VT_FROM=6_eco runs it on the ECO's
 # database and extraction instead, without the repair stage, as a run of its own.
 VT_FROM ?= 6_fix
-$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_fix.tcl flow/eco/vt_apply.tcl flow/eco/common.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/$(VT_FROM).sha256 FORCE
+$(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_fix.tcl flow/eco/vt_apply.tcl flow/eco/common.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/$(VT_FROM)_mend.sha256 FORCE
 	$(stamp)
 
 $(PNR)/6_vt.odb: $(PNR)/6_vt.sha256 | $(PNR)/$(VT_FROM).odb
