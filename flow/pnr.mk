@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place cts route eco fix vt tree-picture congestion ir-estimate checks checks-fail route-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route eco fix vt tree-picture congestion ir-estimate checks checks-fail route-fail mend-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
@@ -186,6 +186,28 @@ route-fail: $(PNR)/6_route.odb
 	@mkdir -p $(PNR)/route_fail
 	$(PNR_ENV) OUT_DIR=$(PNR)/route_fail $(OPENROAD) -no_init -exit flow/eco/route_fail.tcl 2>&1 | tee $(PNR)/route_fail/route_fail.log
 	grep -q "^route-fail: the route took the wire off" $(PNR)/route_fail/route_fail.log
+
+# The mend's own checks (flow/eco/mend.tcl) on a link to the route stage's database: a router
+# report whose violation names no net, and one that names a net the database does not hold, must
+# each stop the mend before any route.
+MEND_FAIL_DIR = $(PNR)/mend_fail
+define mend_fail_case
+	@printf 'violation type: Metal Spacing\n\tsrcs: %s\n\tbbox = (136.3840, 190.2600) - (136.3990, 190.2780) on Layer M2\n' '$(2)' \
+	  > $(MEND_FAIL_DIR)/6_$(1)_drc.rpt
+	@ln -f $(PNR)/6_route.odb $(MEND_FAIL_DIR)/6_$(1)_failed.odb
+	@if $(PNR_ENV) PNR_DIR=$(MEND_FAIL_DIR) STAGE=6_$(1) THREADS=1 OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/mend.tcl \
+	     > $(MEND_FAIL_DIR)/$(1).log 2>&1; then \
+	  echo "FAIL mend-fail: the mend passed a report with $(3)"; exit 1; \
+	fi
+	@grep -q "^ERROR mend: $(4)" $(MEND_FAIL_DIR)/$(1).log || { echo "FAIL mend-fail: no 'ERROR mend: $(4)' for $(3)"; exit 1; }
+	@echo "mend-fail: the mend stopped on a report with $(3)"
+endef
+
+mend-fail: $(PNR)/6_route.odb
+	@rm -rf $(MEND_FAIL_DIR); mkdir -p $(MEND_FAIL_DIR)
+	$(call mend_fail_case,no_net,inst:context_lookup.context_memory.memory,a violation that names no net,the 1 violations in 6_no_net_drc.rpt name no net)
+	$(call mend_fail_case,unknown_net,inst:context_lookup.context_memory.memory net:no_such_net,a net that the database does not hold,6_unknown_net_drc.rpt names net no_such_net)
+	@rm -f $(MEND_FAIL_DIR)/*.odb
 
 signoff-early: $(PNR)/4_place.odb
 	signoff run signoff/wpe.toml --early $(PNR)/4_place.odb
