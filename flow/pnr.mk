@@ -94,7 +94,7 @@ define eco_stage
 	@if [ -f $(PNR)/$(1)_failed.odb ] && [ $(PNR)/$(1)_failed.odb -nt $(PNR)/$(1).sha256 ]; then \
 	  echo "$(1): $(1)_failed.odb was routed from the present inputs; its router violations are mended"; \
 	else \
-	  rm -f $(PNR)/$(1)_failed.odb; \
+	  rm -f $(PNR)/$(1)_failed.odb $(PNR)/$(1)_mend_failed.odb; \
 	  set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit $(2) 2>&1 \
 	    | tee $(PNR)/$(1).log || test -f $(PNR)/$(1)_failed.odb; \
 	fi

@@ -2,16 +2,20 @@
 #
 # A stage of flow/eco whose detailed route ends with router violations writes its routed
 # database as <stage>_failed.odb and fails (keep_routed_database). This script reads that
-# database, takes the wires off the nets that the violations name (their guides stay), and routes
-# on the kept wires of all other nets again, up to MEND_ROUNDS times, each round taking the nets
-# that the last route's report names. It then extracts the result in a session of its own, as
-# the stage does, and keeps it as <stage>.odb with <stage>.spef, or as <stage>_failed.odb again.
-# A violation that names no net (a macro against its own blockage, say) cannot be mended so and
-# ends the script.
+# database, takes the wires off the nets that the violations name, widens their guides by two
+# global-route cells on every side, and routes on the kept wires of all other nets again, up to
+# MEND_ROUNDS times, each round taking the nets that the last route's report names. It then
+# extracts the result in a session of its own, as the stage does, and keeps it as <stage>.odb
+# with <stage>.spef, or as <stage>_mend_failed.odb; the stage's own failed database and report
+# stay as they are. A violation that names no net (a macro against its own blockage, say) cannot
+# be mended so and ends the script.
 #
 # eco-15 (route-13's database) ended after one route of 6,318 s with one violation: M2 metal
 # spacing between net7560 and the edge of context_lookup.context_memory.memory, where the net's
-# M3 guide runs down a column of global-route cells that the macro's edge cuts in two.
+# M3 guide runs down a column of global-route cells (x 136.23 to 136.80 um) that the macro's edge
+# (x 136.384 um) cuts. Routed again on the same guides (our first mend, stopped in its second
+# round), net7560 ended in that column with two M3 shorts, against context_lookup.stage_word[380]
+# and net8194, unchanged through all 64 iterations: the guides leave it no other way.
 #
 # Environment: PNR_DIR, STAGE (6_eco or 6_fix), THREADS, OPENROAD, PLATFORM_DIR and the others
 # of flow/pnr.mk. Figures go to <stage>_mend.json.
@@ -40,8 +44,29 @@ proc violation_nets {drc_report} {
   return [lsort -unique $nets]
 }
 
+# A net's guides, each grown by two global-route cells on every side within the die, in place of
+# the old ones; the router merges those that overlap.
+proc widen_guides {net} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set margin [expr {2 * ([lindex $xs 1] - [lindex $xs 0])}]
+  set die [$block getDieArea]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set rect [odb::Rect]
+    $rect init [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
+               [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]
+    set wide [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect [$guide isCongested]]
+    $wide setIsConnectedToTerm [$guide isConnectedToTerm]
+    $wide setIsJumper [$guide isJumper]
+    odb::dbGuide_destroy $guide
+  }
+}
+
+# the stage's report is read; the mend's routes write their own
+set violations [router_violations $pnr/${stage}_drc.rpt]
 set drc_report $pnr/${stage}_drc.rpt
-set violations [router_violations $drc_report]
 set unrouted [unrouted_nets]
 puts "$stage: $violations router violations and $unrouted unrouted signal nets in ${stage}_failed.odb"
 set rounds 0
@@ -64,14 +89,14 @@ while {$violations > 0 || $unrouted > 0} {
       puts "ERROR mend: [file tail $drc_report] names net $name, which the database does not hold"
       exit 1
     }
-    puts "round $rounds: the wire of $name comes off ([llength [$net getGuides]] guides kept)"
+    puts "round $rounds: the wire of $name comes off, its [llength [$net getGuides]] guides are widened"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    widen_guides $net
     lappend mended $name
   }
-  # route_on_kept_wires writes the round's report over the last one
-  file copy -force $drc_report $pnr/${stage}_drc_round[expr {$rounds - 1}].rpt
+  set drc_report $pnr/${stage}_mend_drc_round$rounds.rpt
   set started [clock seconds]
   lassign [route_on_kept_wires $drc_report 12] round_attempts access_nets
   incr attempts $round_attempts
@@ -103,5 +128,10 @@ dict for {key value} $after {
 lappend pairs seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]
 write_figures $pnr/${stage}_mend.json $pairs
 
-keep_routed_database $pnr $stage [dict create unrouted_nets $unrouted router_violations $violations]
+if {$violations > 0 || $unrouted > 0} {
+  file rename -force $pnr/${stage}_routed.odb $pnr/${stage}_mend_failed.odb
+  puts "ERROR mend: $unrouted nets without wires, $violations router violations after $rounds rounds"
+  exit 1
+}
+file rename -force $pnr/${stage}_routed.odb $pnr/${stage}.odb
 puts "mend of $stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"
