@@ -3,10 +3,10 @@
 # A stage of flow/eco whose detailed route ends with router violations writes its routed
 # database as <stage>_failed.odb and fails (keep_routed_database). This script reads that
 # database, takes the wires off the nets that the violations name, widens their guides by two
-# global-route cells on every side, and routes on the kept wires of all other nets again, up to
-# MEND_ROUNDS times, each round taking the nets that the last route's report names. It then
-# extracts the result in a session of its own, as the stage does, and keeps it as <stage>.odb
-# with <stage>.spef, or as <stage>_mend_failed.odb; the stage's own failed database and report
+# global-route cells on every side and two layers up, and routes on the kept wires of all other
+# nets again, up to MEND_ROUNDS times, each round taking the nets that the last route's report
+# names. It then extracts the result in a session of its own, as the stage does, and keeps it as
+# <stage>.odb with <stage>.spef, or as <stage>_mend_failed.odb; the stage's own failed database and report
 # stay as they are. A violation that names no net (a macro against its own blockage, say) cannot
 # be mended so and ends the script.
 #
@@ -15,7 +15,11 @@
 # M3 guide runs down a column of global-route cells (x 136.23 to 136.80 um) that the macro's edge
 # (x 136.384 um) cuts. Routed again on the same guides (our first mend, stopped in its second
 # round), net7560 ended in that column with two M3 shorts, against context_lookup.stage_word[380]
-# and net8194, unchanged through all 64 iterations: the guides leave it no other way.
+# and net8194, unchanged through all 64 iterations: the guides leave it no other way. With its
+# guides two cells wider on their own layers (our second mend, stopped in its second round) it
+# ended with 27 violations against 10 other nets, 21 of them shorts on M3 in the tracks beside
+# the macro, unchanged through 60 iterations: those M3 tracks are full, so the widened guides
+# now reach the layers above as well.
 #
 # Environment: PNR_DIR, STAGE (6_eco or 6_fix), THREADS, OPENROAD, PLATFORM_DIR and the others
 # of flow/pnr.mk. Figures go to <stage>_mend.json.
@@ -44,22 +48,31 @@ proc violation_nets {drc_report} {
   return [lsort -unique $nets]
 }
 
-# A net's guides, each grown by two global-route cells on every side within the die, in place of
-# the old ones; the router merges those that overlap.
+# A net's guides, each grown by two global-route cells on every side within the die and copied
+# to the two routing layers above its own (up to M7, the route stage's top signal layer), in
+# place of the old ones; the router merges those that overlap.
 proc widen_guides {net} {
   set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set top_level [[$tech findLayer M7] getRoutingLevel]
   set grid [$block getGCellGrid]
   set xs [$grid getGridX]
   set margin [expr {2 * ([lindex $xs 1] - [lindex $xs 0])}]
   set die [$block getDieArea]
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    set rect [odb::Rect]
-    $rect init [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
-               [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]
-    set wide [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect [$guide isCongested]]
-    $wide setIsConnectedToTerm [$guide isConnectedToTerm]
-    $wide setIsJumper [$guide isJumper]
+    set level [[$guide getLayer] getRoutingLevel]
+    for {set up 0} {$up <= 2 && $level + $up <= $top_level} {incr up} {
+      set rect [odb::Rect]
+      $rect init [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
+                 [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]
+      # a copy on a layer above is a guide of that layer alone
+      set layer [$tech findRoutingLayer [expr {$level + $up}]]
+      set wide [odb::dbGuide_create $net $layer [expr {$up == 0 ? [$guide getViaLayer] : $layer}] $rect 0]
+      if {$up == 0} {
+        $wide setIsConnectedToTerm [$guide isConnectedToTerm]
+      }
+    }
     odb::dbGuide_destroy $guide
   }
 }
