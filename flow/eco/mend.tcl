@@ -3,23 +3,24 @@
 # A stage of flow/eco whose detailed route ends with router violations writes its routed
 # database as <stage>_failed.odb and fails (keep_routed_database). This script reads that
 # database, takes the wires off the nets that the violations name, widens their guides by two
-# global-route cells on every side and two layers up, and routes on the kept wires of all other
-# nets again, up to MEND_ROUNDS times, each round taking the nets that the last route's report
-# names. It then extracts the result in a session of its own, as the stage does, and keeps it as
-# <stage>.odb with <stage>.spef, or as <stage>_mend_failed.odb; the stage's own failed database and report
-# stay as they are. A violation that names no net (a macro against its own blockage, say) cannot
-# be mended so and ends the script.
+# global-route cells on every side and lifts them two layers up between the net's pins
+# (lift_guides), and routes on the kept wires of all other nets again, up to MEND_ROUNDS times,
+# each round taking the nets that the last route's report names. It then extracts the result in
+# a session of its own, as the stage does, and keeps it as <stage>.odb with <stage>.spef, or as
+# <stage>_mend_failed.odb; the stage's own failed database and report stay as they are. A
+# violation that names no net (a macro against its own blockage, say) cannot be mended so and
+# ends the script.
 #
 # eco-15 (route-13's database) ended after one route of 6,318 s with one violation: M2 metal
-# spacing between net7560 and the edge of context_lookup.context_memory.memory, where the net's
-# M3 guide runs down a column of global-route cells (x 136.23 to 136.80 um) that the macro's edge
-# (x 136.384 um) cuts. Routed again on the same guides (our first mend, stopped in its second
-# round), net7560 ended in that column with two M3 shorts, against context_lookup.stage_word[380]
-# and net8194, unchanged through all 64 iterations: the guides leave it no other way. With its
-# guides two cells wider on their own layers (our second mend, stopped in its second round) it
-# ended with 27 violations against 10 other nets, 21 of them shorts on M3 in the tracks beside
-# the macro, unchanged through 60 iterations: those M3 tracks are full, so the widened guides
-# now reach the layers above as well.
+# spacing between net7560 and the edge of context_lookup.context_memory.memory. The net joins two
+# long-wire buffers, from above the SRAM (x 134.2, y 226.3 um) to its east (x 139.7, y 176.6 um),
+# and its global route runs down M3 along the SRAM's east edge (x 136.384 um). Three mends that
+# kept its layers failed, each on 12 threads (run record, Mending eco-15's router violation): its own guides (mend-1,
+# 3492642) left two M3 shorts against context_lookup.stage_word[380] and net8194; guides two
+# cells wider (mend-2, 5a67aae) left 27 violations, most of them M3 shorts above the SRAM at
+# x 135.864 um; wider guides copied to the two layers above (mend-3, 31af1be) left 32, and its
+# second round, with the ten nets of those violations taken off as well, gave the same 32
+# violations at the same places, as long as M3 stayed in the guides.
 #
 # Environment: PNR_DIR, STAGE (6_eco or 6_fix), THREADS, OPENROAD, PLATFORM_DIR and the others
 # of flow/pnr.mk. Figures go to <stage>_mend.json.
@@ -48,10 +49,12 @@ proc violation_nets {drc_report} {
   return [lsort -unique $nets]
 }
 
-# A net's guides, each grown by two global-route cells on every side within the die and copied
-# to the two routing layers above its own (up to M7, the route stage's top signal layer), in
-# place of the old ones; the router merges those that overlap.
-proc widen_guides {net} {
+# A net's guides, each grown by two global-route cells on every side within the die, in place of
+# the old ones. Each moves two layers up, to the layer of the same direction (M2 to M4, M3 to M5,
+# M4 to M6, M5 to M7; M6 and M7 stay), so that the net leaves the lower layers between its pins;
+# where a guide reaches a pin, its part within two cells of the pin also stays on its own layer
+# and the layer above, for the way down. The router merges guides that overlap.
+proc lift_guides {net} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set top_level [[$tech findLayer M7] getRoutingLevel]
@@ -59,18 +62,45 @@ proc widen_guides {net} {
   set xs [$grid getGridX]
   set margin [expr {2 * ([lindex $xs 1] - [lindex $xs 0])}]
   set die [$block getDieArea]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     set level [[$guide getLayer] getRoutingLevel]
-    for {set up 0} {$up <= 2 && $level + $up <= $top_level} {incr up} {
+    set wide [list [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
+                   [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]]
+    # {level box} pairs: the lifted guide, then the pin ends on their own layer and the next
+    set pieces [list [list [expr {$level + 2 <= $top_level ? $level + 2 : $level}] $wide]]
+    lassign $wide x0 y0 x1 y1
+    foreach pin $pins {
+      set near [list [expr {max($x0, [$pin xMin] - $margin)}] [expr {max($y0, [$pin yMin] - $margin)}] \
+                     [expr {min($x1, [$pin xMax] + $margin)}] [expr {min($y1, [$pin yMax] + $margin)}]]
+      lassign $near n0 m0 n1 m1
+      if {$n0 < $n1 && $m0 < $m1 && [$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin]
+          && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+        lappend pieces [list $level $near]
+        if {$level + 1 <= $top_level} {
+          lappend pieces [list [expr {$level + 1}] $near]
+        }
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece to corners
       set rect [odb::Rect]
-      $rect init [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
-                 [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]
-      # a copy on a layer above is a guide of that layer alone
-      set layer [$tech findRoutingLayer [expr {$level + $up}]]
-      set wide [odb::dbGuide_create $net $layer [expr {$up == 0 ? [$guide getViaLayer] : $layer}] $rect 0]
-      if {$up == 0} {
-        $wide setIsConnectedToTerm [$guide isConnectedToTerm]
+      $rect init {*}$corners
+      set layer [$tech findRoutingLayer $to]
+      # the guide on its own layer keeps its via layer and pin mark; the others are guides of
+      # their layer alone
+      if {$to == $level} {
+        set copy [odb::dbGuide_create $net $layer [$guide getViaLayer] $rect 0]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      } else {
+        odb::dbGuide_create $net $layer $layer $rect 0
       }
     }
     odb::dbGuide_destroy $guide
@@ -102,11 +132,11 @@ while {$violations > 0 || $unrouted > 0} {
       puts "ERROR mend: [file tail $drc_report] names net $name, which the database does not hold"
       exit 1
     }
-    puts "round $rounds: the wire of $name comes off, its [llength [$net getGuides]] guides are widened"
+    puts "round $rounds: the wire of $name comes off, its [llength [$net getGuides]] guides are widened and lifted"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    widen_guides $net
+    lift_guides $net
     lappend mended $name
   }
   set drc_report $pnr/${stage}_mend_drc_round$rounds.rpt
