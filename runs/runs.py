@@ -265,6 +265,14 @@ RUNS = [
      "4,596 added", "not written", "-125.7 (extracted, after; -39.2 after setup repair on estimates)", "-17.89",
      "-23.5 ps at FF, +3.6 ps at SS (after)", "-", "1 router violation (M2 spacing at the context SRAM), 6,318 s",
      "2026-12-28-ring-record-slew"),
+    ("mend-1", "3492642 (clone of 5d4ea5e, build kept)", "mend of eco-15's router violation: net7560 routed again on its own guides; stopped in round 2",
+     "-", "not written", "not extracted", "-", "-", "-", "2 router violations (M3 shorts) after round 1, 3,413 s", "2026-12-28-mend"),
+    ("mend-2", "5a67aae (same clone)", "mend with guides two cells wider; stopped in round 2",
+     "-", "not written", "not extracted", "-", "-", "-", "27 router violations after round 1, 3,297 s", "2026-12-28-mend"),
+    ("mend-3", "31af1be (same clone)", "mend with wider guides copied two layers up; stopped in round 3",
+     "-", "not written", "not extracted", "-", "-", "-", "32 router violations after rounds 1 and 2 (3,705 s, 2,803 s)", "2026-12-28-mend"),
+    ("mend-4", "4d86134 (same clone)", "mend with guides widened and lifted two layers up; round 2 unfinished at the landing",
+     "-", "not written", "not extracted", "-", "-", "-", "6 router violations (net7560 on M5/V4) after round 1, 3,300 s", "2026-12-28-mend"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -33,8 +33,15 @@ SIGNOFF_ARGS=--record`. That pass has no verdict: the route of route-13 took 124
 check after a route of 6,318 s with one router violation left (M2 spacing between the context
 SRAM and `net7560`). On its extraction eco-15 read setup -125.7 ps at SS (TNS -17.9 ns), hold
 -23.5 ps at FF and +3.6 ps at SS, and 117 pins over an electrical limit; its repairs had reached
--39.2 ps of setup on estimates. The repair and vt stages, the final stage and the sign-off did
-not run.
+-39.2 ps of setup on estimates.
+
+The ECO and repair stages now end in a mend of router violations (`flow/eco/mend.tcl`, from
+3492642), and `make` goes on from a stage's failed database when it is newer than the stage's
+stamp. In the same clone, pulled to each commit and with every stamp up to the ECO unchanged,
+three mends of eco-15 failed (mend-1 to mend-3: 2, 27 and 32 violations left around `net7560`,
+beside and above the context SRAM, at about an hour a round on 12 threads); a fourth, which lifts the guides of those nets two layers up between their pins (mend-4, 4d86134), left 6 violations of `net7560` on M5 and V4 after its first round, and its second round was still routing at this landing. The
+repair and vt stages, the final stage and the sign-off of this pass did not run. See
+runs/2026-12-28-mend.rst.
 
 The stages eco, fix and vt are stages of the flow, run by `make` at every commit; no ECO script or
 patch of an earlier layout is left outside the build.
@@ -107,7 +114,8 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
-| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; clock nets with a load over 55 ps at SS split or sized up, nets over the slew limit split, then electrical, setup and hold repair on the ECO's extraction and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
+| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; a stage whose route leaves router violations goes on to the mend (`flow/eco/mend.tcl`: the nets that the violations name lose their wires, their guides are widened by two cells and lifted two layers up between their pins, and they are routed again, up to three rounds); clock nets with a load over 55 ps at SS split or sized up, nets over the slew limit split, then electrical, setup and hold repair on the ECO's extraction and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
+| `make mend-fail` | the mend of an ECO stage's router violations (`flow/eco/mend.tcl`) on a link to the route stage's database, given a router report whose violation names no net and one that names a net the database does not hold: it must stop on each before any route |
 | `make route-fail` | the ECO stages' route on kept wires with a stand-in router that stops once on a pin (DRT-1231) and routes nothing: the route must take that net's wire off and run again, and the stage's check must reject the unrouted net |
 | `make tree-picture` | the clock-tree picture `runs/wpe_clock_tree.png`, each register coloured by its arrival at SS |
 | `make scan-sim`, `make scan-sim-fail` | the scan-shift simulation through all eight chains of the final netlist, and its failing copy |
@@ -138,9 +146,12 @@ inputs' content changes.
 
 Every miss stands in `signoff/pending` with its figure, keyed by the item that fails.
 
-- The pass from RTL of 5d4ea5e and c9936b1 has no sign-off verdict: eco-15 stopped on one router
-  violation (see the state above). Until a pass has one, the rows of `signoff/pending` carry
-  signoff-13's figures.
+- The pass from RTL of 5d4ea5e has no sign-off verdict: eco-15 stopped on one router violation,
+  four mends of it have not cleared it (mend-4: 6 violations after round 1, round 2 unfinished). Until a pass has a verdict, the rows of `signoff/pending` carry signoff-13's
+  figures.
+- Each route on kept wires begins with pin access and stops once with DRT-1231 on the scan enable
+  of `registers.plane_counters[1].drop_counters[3].drops_counter.count[12]` (eco-15's mends and
+  fix-4), which costs about 25 minutes a stage; the cause was not found.
 - Clock-path slew at SS against the single 60 ps limit: route-13's tree had 23 pins over (worst
   96.7 ps at `clkbuf_0_plane[0].ingress.egress_clk/A`, an ICGx1 driving a long wire). The repair
   stage's mend of clock nets (c9936b1) is the first attempt at it.
