@@ -67,8 +67,8 @@ fix-4's route had, and went on after that net's wire came off.
      - 3,300 s; 6 violations, all of ``net7560`` on M5 and V4 at x 137.568 um (y 183.5, 187.5
        and 191.5 um): 3 shorts against ``net8230`` and ``net6827`` and 3 cut-spacing markers; the
        M3 shorts of mend-2 and mend-3 are gone
-     - round 2 (those three nets taken off, widened and lifted) was routing, at 13 violations
-       after its first iteration, when this record was written; no outcome
+     - round 2 (those three nets taken off, widened and lifted again), 2,313 s: 6 violations
+       again; round 3 was routing at this landing, no outcome
 
 Our reading of them, not checked further: the router does not leave a layer that its guides
 allow. With M3 in ``net7560``'s guides it ran the net down M3, either above the SRAM's east end,

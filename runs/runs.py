@@ -271,8 +271,8 @@ RUNS = [
      "-", "not written", "not extracted", "-", "-", "-", "27 router violations after round 1, 3,297 s", "2026-12-28-mend"),
     ("mend-3", "31af1be (same clone)", "mend with wider guides copied two layers up; stopped in round 3",
      "-", "not written", "not extracted", "-", "-", "-", "32 router violations after rounds 1 and 2 (3,705 s, 2,803 s)", "2026-12-28-mend"),
-    ("mend-4", "4d86134 (same clone)", "mend with guides widened and lifted two layers up; round 2 unfinished at the landing",
-     "-", "not written", "not extracted", "-", "-", "-", "6 router violations (net7560 on M5/V4) after round 1, 3,300 s", "2026-12-28-mend"),
+    ("mend-4", "4d86134 (same clone)", "mend with guides widened and lifted two layers up; round 3 unfinished at the landing",
+     "-", "not written", "not extracted", "-", "-", "-", "6 router violations (net7560 on M5/V4) after rounds 1 and 2 (3,300 s, 2,313 s)", "2026-12-28-mend"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -39,7 +39,7 @@ The ECO and repair stages now end in a mend of router violations (`flow/eco/mend
 3492642), and `make` goes on from a stage's failed database when it is newer than the stage's
 stamp. In the same clone, pulled to each commit and with every stamp up to the ECO unchanged,
 three mends of eco-15 failed (mend-1 to mend-3: 2, 27 and 32 violations left around `net7560`,
-beside and above the context SRAM, at about an hour a round on 12 threads); a fourth, which lifts the guides of those nets two layers up between their pins (mend-4, 4d86134), left 6 violations of `net7560` on M5 and V4 after its first round, and its second round was still routing at this landing. The
+beside and above the context SRAM, at about an hour a round on 12 threads); a fourth, which lifts the guides of those nets two layers up between their pins (mend-4, 4d86134), left 6 violations of `net7560` on M5 and V4 after each of its first two rounds, and its third was still routing at this landing. The
 repair and vt stages, the final stage and the sign-off of this pass did not run. See
 runs/2026-12-28-mend.rst.
 
@@ -147,7 +147,7 @@ inputs' content changes.
 Every miss stands in `signoff/pending` with its figure, keyed by the item that fails.
 
 - The pass from RTL of 5d4ea5e has no sign-off verdict: eco-15 stopped on one router violation,
-  four mends of it have not cleared it (mend-4: 6 violations after round 1, round 2 unfinished). Until a pass has a verdict, the rows of `signoff/pending` carry signoff-13's
+  four mends of it have not cleared it (mend-4: 6 violations after rounds 1 and 2, round 3 unfinished). Until a pass has a verdict, the rows of `signoff/pending` carry signoff-13's
   figures.
 - Each route on kept wires begins with pin access and stops once with DRT-1231 on the scan enable
   of `registers.plane_counters[1].drop_counters[3].drops_counter.count[12]` (eco-15's mends and
