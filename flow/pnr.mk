@@ -86,7 +86,10 @@ $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 
 # An ECO stage (1: stage, 2: script) whose route ends with router violations or unrouted nets
 # writes <stage>_failed.odb and fails; flow/eco/mend.tcl then routes the nets that the
-# violations name again on that database. A failed database newer than the stage's stamp was
+# violations name again on that database and keeps the one with the fewest violations as the
+# stage's database, the open ones listed in <stage>_open_violations.rpt for the sign-off's
+# routing check to judge (MEND_ROUNDS, 3 by default, bounds the rounds; 0 keeps the stage's own
+# database without a route). A failed database newer than the stage's stamp was
 # routed from the stage's present inputs, so the stage goes on from it without routing
 # everything again (the stamp's date moves only when its inputs change).
 define eco_stage

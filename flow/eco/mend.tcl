@@ -6,10 +6,18 @@
 # global-route cells on every side and lifts them two layers up between the net's pins
 # (lift_guides), and routes on the kept wires of all other nets again, up to MEND_ROUNDS times,
 # each round taking the nets that the last route's report names. It then extracts the result in
-# a session of its own, as the stage does, and keeps it as <stage>.odb with <stage>.spef, or as
-# <stage>_mend_failed.odb; the stage's own failed database and report stay as they are. A
+# a session of its own, as the stage does, and keeps it as <stage>.odb with <stage>.spef; the
+# stage's own failed database and report stay as they are. A
 # violation that names no net (a macro against its own blockage, say) cannot be mended so and
-# ends the script.
+# ends the script. A round whose report equals the last one's ends the rounds, since the router
+# repeats itself on the same database (mend-3 and mend-4 did, line for line).
+#
+# Violations that the rounds leave do not stop the flow: the database with the fewest of them
+# (the stage's own, or the last round's) becomes <stage>.odb, its report is copied to
+# <stage>_open_violations.rpt, and the script ends with a WARNING line that names the count. The
+# stages after it go on, and the sign-off's routing check judges the layout; the README lists the
+# open violations with their run. MEND_ROUNDS=0 keeps the stage's own database and extraction
+# without a route.
 #
 # eco-15 (route-13's database) ended after one route of 6,318 s with one violation: M2 metal
 # spacing between net7560 and the edge of context_lookup.context_memory.memory. The net joins two
@@ -47,6 +55,13 @@ proc violation_nets {drc_report} {
     }
   }
   return [lsort -unique $nets]
+}
+
+proc report_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
 }
 
 # A net's guides, each grown by two global-route cells on every side within the die, in place of
@@ -112,6 +127,9 @@ set violations [router_violations $pnr/${stage}_drc.rpt]
 set drc_report $pnr/${stage}_drc.rpt
 set unrouted [unrouted_nets]
 puts "$stage: $violations router violations and $unrouted unrouted signal nets in ${stage}_failed.odb"
+set stage_violations $violations
+set stage_unrouted $unrouted
+set stage_report $drc_report
 set rounds 0
 set mended {}
 set attempts 0
@@ -148,13 +166,27 @@ while {$violations > 0 || $unrouted > 0} {
   set violations [router_violations $drc_report]
   set unrouted [unrouted_nets]
   puts "round $rounds: $violations router violations, $unrouted unrouted signal nets, [expr {[clock seconds] - $started}] s"
+  if {$rounds > 1 && [report_text $drc_report] eq [report_text $pnr/${stage}_mend_drc_round[expr {$rounds - 1}].rpt]} {
+    puts "round $rounds: the report equals round [expr {$rounds - 1}]'s; no further round"
+    break
+  }
 }
 
-# the stage's own extraction and figures, with the SDC read between two reads of the SPEF
-write_db $pnr/${stage}_routed.odb
-set ::env(EXTRACT_DB) $pnr/${stage}_routed.odb
-set ::env(EXTRACT_SPEF) $pnr/${stage}.spef
-exec $::env(OPENROAD) -no_init -exit flow/eco/extract.tcl >@ stdout 2>@ stderr
+# the stage's own extraction and figures, with the SDC read between two reads of the SPEF; with
+# no round routed, or the rounds left no fewer violations and unrouted nets than the stage, the
+# stage's own database and extraction stand
+if {$rounds == 0 || $violations + $unrouted >= $stage_violations + $stage_unrouted} {
+  puts "the stage's own database stands: $stage_violations router violations, $stage_unrouted unrouted signal nets"
+  set violations $stage_violations
+  set unrouted $stage_unrouted
+  set drc_report $stage_report
+  file copy -force $pnr/${stage}_failed.odb $pnr/${stage}_routed.odb
+} else {
+  write_db $pnr/${stage}_routed.odb
+  set ::env(EXTRACT_DB) $pnr/${stage}_routed.odb
+  set ::env(EXTRACT_SPEF) $pnr/${stage}.spef
+  exec $::env(OPENROAD) -no_init -exit flow/eco/extract.tcl >@ stdout 2>@ stderr
+}
 load_routed_timing [string range $stage 2 end] $pnr/${stage}.spef
 set after [slack_figures]
 set electrical [electrical_misses]
@@ -171,10 +203,11 @@ dict for {key value} $after {
 lappend pairs seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]
 write_figures $pnr/${stage}_mend.json $pairs
 
-if {$violations > 0 || $unrouted > 0} {
-  file rename -force $pnr/${stage}_routed.odb $pnr/${stage}_mend_failed.odb
-  puts "ERROR mend: $unrouted nets without wires, $violations router violations after $rounds rounds"
-  exit 1
-}
 file rename -force $pnr/${stage}_routed.odb $pnr/${stage}.odb
+file delete $pnr/${stage}_open_violations.rpt
+if {$violations > 0 || $unrouted > 0} {
+  file copy -force $drc_report $pnr/${stage}_open_violations.rpt
+  puts "WARNING mend: $violations router violations and $unrouted nets without wires stay open after $rounds rounds\
+    (${stage}_open_violations.rpt); ${stage}.odb goes on with them"
+}
 puts "mend of $stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"
