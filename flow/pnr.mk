@@ -91,7 +91,8 @@ $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 # routing check to judge (MEND_ROUNDS, 3 by default, bounds the rounds; 0 keeps the stage's own
 # database without a route). A failed database newer than the stage's stamp was
 # routed from the stage's present inputs, so the stage goes on from it without routing
-# everything again (the stamp's date moves only when its inputs change).
+# everything again (the stamp's date moves only when its inputs change). A database that the
+# mend keeps from the stage's own copy has that copy's date, so the stage's database is touched.
 define eco_stage
 	@rm -f $(PNR)/$(1).odb
 	@if [ -f $(PNR)/$(1)_failed.odb ] && [ $(PNR)/$(1)_failed.odb -nt $(PNR)/$(1).sha256 ]; then \
@@ -105,6 +106,7 @@ define eco_stage
 	  set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) STAGE=$(1) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit \
 	    flow/eco/mend.tcl 2>&1 | tee $(PNR)/$(1)_mend.log; \
 	fi
+	@touch $(PNR)/$(1).odb
 endef
 
 # Electrical and hold repair on the extracted routing, then an incremental route of the touched
