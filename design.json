@@ -73,7 +73,8 @@
       "+test=backpressure +seed=1",
       "+test=random +seed=2",
       "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=ring_reset +seed=4"
+      "+test=ring_reset +seed=4",
+      "+test=record +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

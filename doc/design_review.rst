@@ -44,9 +44,9 @@ Plan review
      - Serious
      - A message completes only when none of its admitted chunks is in flight, a full message drops
        further chunks at lookup, and stale-epoch updates are discarded.
-     - Bench ``cases`` (duplicates), message model (``HOLDER_SEARCH``, ``ADMIT_SETTLE``,
-       ``EPOCH_CHECK``), pipeline model (``HOLDER_SEARCH``, ``ADMIT_HOLDER``,
-       ``TAKE_CLEARS_PENDING``)
+     - Bench ``cases`` (duplicates) and ``record`` (duplicates around the full flag), message model
+       (``HOLDER_SEARCH``, ``ADMIT_SETTLE``, ``EPOCH_CHECK``), pipeline model (``HOLDER_SEARCH``,
+       ``ADMIT_HOLDER``, ``TAKE_CLEARS_PENDING``)
    * - 4
      - A fence on message 12 arrives in the cycle in which 12's record is accepted. The valid bit
        clears two cycles later, so the fence waits for ever. A context that names 12 as its

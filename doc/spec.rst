@@ -852,8 +852,8 @@ cycle 1.
 The runs were made on two threads while other jobs loaded the machine (load average about 10),
 and the pipeline model took a little over five minutes there. ``make model`` uses four threads.
 A fault copy stops at its first error, and its state count varies from run to run. The design
-runs give the same counts every time. The counterexamples of ``ADMIT_HOLDER`` and
-``TAKE_CLEARS_PENDING`` have no bench run of their own yet. The others are bench scenarios.
+runs give the same counts every time. Every counterexample is a bench scenario, and those of
+``ADMIT_HOLDER`` and ``TAKE_CLEARS_PENDING`` are in the ``record`` run.
 
 Rules the models settled
 ------------------------
@@ -935,7 +935,7 @@ Verification
 The top-level testbench (``tb/wpe_tb.sv``) is self-checking and was written from this specification
 and the interface document by someone other than the RTL's authors. It drives every port with
 random backpressure, keeps a scoreboard of host memory, records, releases and counters, and selects
-one run with ``+test=NAME``. ``make bench`` builds it with Verilator and runs the eleven runs that
+one run with ``+test=NAME``. ``make bench`` builds it with Verilator and runs the twelve runs that
 ``design.json`` lists, each with a fixed seed, and a run passes only if its log ends in
 ``BENCH PASS``. The reference model (``model/wpe_model.py``) writes
 the case files, and the bench fails first if a case file is stale.
@@ -978,7 +978,15 @@ the case files, and the bench fails first if a case file is stale.
      - Both resets at the minimum length from a random start state, then each reset alone and both
        together, idle and in mid-traffic, with an access in the first cycle after each reset
    * - ``ring_reset``
-     - Resets in each ring cycle of a register write that crosses into the core
+     - Resets in each ring cycle of a register write that crosses into the core, then lone headers
+       of every kind (requests for this node and the next, ENUMERATE, answers, unused commands)
+       behind a waiting answer, at five phases of ``clk_ring`` against ``clk_core``, lone requests
+       with this node's ID on an idle node, and a lone ENUMERATE on a node without an ID
+   * - ``record``
+     - An error response in the cycles around the completion check, with ``cmpl_ready`` high, low,
+       low behind one or two waiting records and at random, on three arrangements of planes and
+       masters, and a duplicate of the final chunk with a context word for its ID in each cycle
+       around the full flag
    * - ``cases``
      - Case files in ``tests/cases`` written by the reference model (drops, duplicates, ID reuse,
        beat counts, error responses and queue-pair order), checked against the model's results

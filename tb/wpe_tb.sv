@@ -25,12 +25,29 @@ module wpe_tb;
         end
     end
 
+    // A run may stretch one low phase of clk_ring to set its phase against clk_core
+    real ring_stretch_ns = 0.0;
+
     initial begin
         #0.3;
         forever begin
             #(ring_period_ns / 2.0);
-            clk_ring = ~clk_ring;
+            clk_ring = 1'b1;
+            #(ring_period_ns / 2.0);
+            clk_ring = 1'b0;
+            if (ring_stretch_ns > 0.0) begin
+                #(ring_stretch_ns);
+                ring_stretch_ns = 0.0;
+            end
         end
+    end
+
+    realtime core_rise_time = 0.0;
+    realtime core_rise_before = 0.0;
+
+    always @(posedge clk_core) begin
+        core_rise_before = core_rise_time;
+        core_rise_time = $realtime;
     end
 
     // Ports
@@ -261,6 +278,8 @@ module wpe_tb;
     bit gen_has_record [MAX_GENS];
     logic [127:0] gen_record [MAX_GENS];
     bit gen_error_seen [MAX_GENS];
+    bit gen_offered [MAX_GENS];
+    bit gen_late [MAX_GENS];
 
     int live_gen [256];
     bit id_busy [256];
@@ -303,6 +322,8 @@ module wpe_tb;
         gen_close_cycle[g] = -1;
         gen_has_record[g] = 1'b0;
         gen_error_seen[g] = 1'b0;
+        gen_offered[g] = 1'b0;
+        gen_late[g] = 1'b0;
         return g;
     endfunction
 
@@ -543,6 +564,10 @@ module wpe_tb;
                            gen_length[g], gen_id[g]));
             return;
         end
+        if (gen_offered[g] && !gen_late[g]) begin
+            fail($sformatf("master %0d wrote 0x%h of ID %0d after its record was offered", m, addr, gen_id[g]));
+            gen_late[g] = 1'b1;
+        end
         offset = addr - gen_base[g];
         expected_strb = strobe_at(offset, gen_length[g]);
         if (strb !== expected_strb) begin
@@ -566,6 +591,10 @@ module wpe_tb;
         page = addr >> 12;
         if (page_owner.exists(page)) begin
             g = page_owner[page];
+        end
+        if (g >= 0 && gen_state[g] == GEN_LIVE && gen_offered[g] && !gen_late[g]) begin
+            fail($sformatf("B response for 0x%h of ID %0d after its record was offered", addr, gen_id[g]));
+            gen_late[g] = 1'b1;
         end
         for (int k = 0; k <= len; k++) begin
             longint beat;
@@ -622,6 +651,15 @@ module wpe_tb;
         live_gen[id] = -1;
         id_busy[id] = 1'b0;
         count_records++;
+    endfunction
+
+    // Every write of a message is answered before its record is offered
+    function automatic void record_offered(logic [127:0] data);
+        int g;
+        g = live_gen[int'(data[7:0])];
+        if (g >= 0 && gen_state[g] == GEN_LIVE && gen_epoch[g] == data[8]) begin
+            gen_offered[g] = 1'b1;
+        end
     endfunction
 
     function automatic void check_release(logic [43:0] data);
@@ -957,6 +995,9 @@ module wpe_tb;
             // records
             if (cmpl_valid_last && !cmpl_ready_last && (!cmpl_valid || cmpl_data !== cmpl_data_last)) begin
                 fail("cmpl_valid fell or cmpl_data changed before cmpl_ready");
+            end
+            if (cmpl_valid) begin
+                record_offered(cmpl_data);
             end
             if (cmpl_valid && cmpl_ready) begin
                 activity = 1'b1;

@@ -278,132 +278,7 @@ task automatic test_coverage();
     slots_reopened();
     flags_every_id();
     error_backlog();
-    for (int spacing = -8; spacing <= 12; spacing++) begin
-        error_after_full(spacing, 1'b0);
-        error_after_full(spacing, 1'b1);
-    end
     final_checks();
-endtask
-
-// Marks the last held B of one copy of a chunk, found by its plane, on a master other than `avoid`.
-// Responses of one AXI ID leave in order, so the last one on its master is the one that can be
-// held while the others go.
-int next_mark = 1;
-
-function automatic int mark_last_b(int g, int index, int plane, int avoid, output int mark);
-    longint start;
-    start = gen_base[g] + 4096 * index;
-    mark = 0;
-    for (int k = 0; k < 4; k++) begin
-        if (k == avoid) begin
-            continue;
-        end
-        for (int i = b_q[k].size() - 1; i >= 0; i--) begin
-            if (b_q[k][i].held && b_q[k][i].id[4:3] == 2'(plane) && b_q[k][i].addr >= start
-                && b_q[k][i].addr < start + 4096) begin
-                mark = next_mark;
-                next_mark++;
-                b_q[k][i].mark = mark;
-                return k;
-            end
-        end
-    end
-    return -1;
-endfunction
-
-function automatic void release_unmarked(int g);
-    for (int m = 0; m < 4; m++) begin
-        for (int i = 0; i < b_q[m].size(); i++) begin
-            if (b_q[m][i].held && b_q[m][i].mark == 0 && b_q[m][i].addr >= gen_base[g]
-                && b_q[m][i].addr < gen_base[g] + gen_length[g]) begin
-                b_q[m][i].held = 1'b0;
-                b_q[m][i].ready_at = cycle;
-            end
-        end
-    end
-endfunction
-
-function automatic void release_mark(int mark, logic [1:0] resp);
-    for (int m = 0; m < 4; m++) begin
-        for (int i = 0; i < b_q[m].size(); i++) begin
-            if (b_q[m][i].mark == mark) begin
-                b_q[m][i].held = 1'b0;
-                b_q[m][i].ready_at = cycle;
-                b_q[m][i].resp = resp;
-            end
-        end
-    end
-endfunction
-
-// Error response near the completion check
-// Chunk 1 of a two-chunk message is answered OKAY. A second copy of chunk 1 (a duplicate, or a
-// short copy with a beat-count error) and chunk 0 are then written with their last responses
-// held. Chunk 0's last one is answered OKAY and the copy's last one SLVERR `spacing` cycles later
-// (negative: earlier). Every spacing must give a record with the error flag.
-task automatic error_after_full(int spacing, bit short_copy);
-    int g;
-    int id;
-    int master;
-    int full_mark;
-    int copy_mark;
-    string what;
-    chunk_item_t copy;
-    if (short_copy) begin
-        what = "short copy";
-    end else begin
-        what = "duplicate";
-    end
-    what = $sformatf("%s of chunk 1 answered SLVERR %0d cycles after chunk 0's last OKAY", what, spacing);
-    id = pick_free_id(240);
-    g = open_message(id, 7400, 2 * 4096, alloc_base(2 * 4096, 0), 1'b0);
-    b_hold = 1'b0;
-    plane_q[0].push_back(make_chunk(g, 1, CHUNK_GOOD));
-    drain();
-
-    // copy and chunk 0 with every response held
-    b_hold = 1'b1;
-    copy = make_chunk(g, 1, short_copy ? CHUNK_SHORT : CHUNK_GOOD);
-    if (short_copy) begin
-        copy.beats = 40;
-        count_beat_errors[1]++;
-    end
-    plane_q[1].push_back(copy);
-    plane_q[2].push_back(make_chunk(g, 0, CHUNK_GOOD));
-    drain();
-    master = mark_last_b(g, 0, 2, -1, full_mark);
-    void'(mark_last_b(g, 1, 1, master, copy_mark));
-    b_hold = 1'b0;
-    if (full_mark == 0 || copy_mark == 0) begin
-        fail($sformatf("ID %0d, %s: held responses of chunk 0 and the copy not found", id, what));
-        release_all_b();
-        drain();
-        return;
-    end
-    release_unmarked(g);
-    drain();
-    if (gen_state[g] != GEN_LIVE) begin
-        fail($sformatf("ID %0d, %s: record sent before the last responses", id, what));
-    end
-
-    // the two last responses
-    if (spacing < 0) begin
-        release_mark(copy_mark, 2'b10);
-        wait_cycles(-spacing);
-        release_mark(full_mark, 2'b00);
-    end else begin
-        release_mark(full_mark, 2'b00);
-        wait_cycles(spacing);
-        release_mark(copy_mark, 2'b10);
-    end
-    drain();
-    if (!mark_cycle.exists(full_mark) || !mark_cycle.exists(copy_mark)
-        || mark_cycle[copy_mark] - mark_cycle[full_mark] != spacing) begin
-        fail($sformatf("ID %0d, %s: the responses were not handshaken at that spacing", id, what));
-    end else if (gen_state[g] != GEN_CLOSED) begin
-        fail($sformatf("ID %0d, %s: no record", id, what));
-    end else if (!gen_error_seen[g]) begin
-        fail($sformatf("ID %0d, %s: record without the error flag (bit 81)", id, what));
-    end
 endtask
 
 // Error responses of one plane on all four masters in the same cycles, more than the status
@@ -505,6 +380,292 @@ task automatic flags_every_id();
             fail($sformatf("ID %0d did not complete after its reuse", id));
         end
     end
+endtask
+
+// Record run
+
+// Marks the last held B of one copy of a chunk, found by its plane, on a master other than `avoid`,
+// searching the masters from `first`. Responses of one AXI ID leave in order, so the last one on
+// its master is the one that can be held while the others go.
+int next_mark = 1;
+
+function automatic int mark_last_b(int g, int index, int plane, int avoid, int first, output int mark);
+    longint start;
+    start = gen_base[g] + 4096 * index;
+    mark = 0;
+    for (int j = 0; j < 4; j++) begin
+        int k;
+        k = (first + j) % 4;
+        if (k == avoid) begin
+            continue;
+        end
+        for (int i = b_q[k].size() - 1; i >= 0; i--) begin
+            if (b_q[k][i].held && b_q[k][i].id[4:3] == 2'(plane) && b_q[k][i].addr >= start
+                && b_q[k][i].addr < start + 4096) begin
+                mark = next_mark;
+                next_mark++;
+                b_q[k][i].mark = mark;
+                return k;
+            end
+        end
+    end
+    return -1;
+endfunction
+
+function automatic void release_unmarked(int g);
+    for (int m = 0; m < 4; m++) begin
+        for (int i = 0; i < b_q[m].size(); i++) begin
+            if (b_q[m][i].held && b_q[m][i].mark == 0 && b_q[m][i].addr >= gen_base[g]
+                && b_q[m][i].addr < gen_base[g] + gen_length[g]) begin
+                b_q[m][i].held = 1'b0;
+                b_q[m][i].ready_at = cycle;
+            end
+        end
+    end
+endfunction
+
+function automatic void release_mark(int mark, logic [1:0] resp);
+    for (int m = 0; m < 4; m++) begin
+        for (int i = 0; i < b_q[m].size(); i++) begin
+            if (b_q[m][i].mark == mark) begin
+                b_q[m][i].held = 1'b0;
+                b_q[m][i].ready_at = cycle;
+                b_q[m][i].resp = resp;
+            end
+        end
+    end
+endfunction
+
+// Record port while the last responses arrive
+localparam int HOLD_NONE = 0;
+localparam int HOLD_EMPTY = 1;
+localparam int HOLD_OUTPUT = 2;
+localparam int HOLD_BOTH = 3;
+localparam int HOLD_RANDOM = 4;
+
+function automatic string hold_text(int hold);
+    case (hold)
+        HOLD_NONE: return "cmpl_ready high";
+        HOLD_EMPTY: return "cmpl_ready low";
+        HOLD_OUTPUT: return "cmpl_ready low behind one record";
+        HOLD_BOTH: return "cmpl_ready low behind two records";
+        default: return "cmpl_ready at random";
+    endcase
+endfunction
+
+// Plane of chunk 1, of its second copy and of chunk 0, and the first master searched for the
+// held responses, for each arrangement
+int arrangement_planes [3][3] = '{'{0, 1, 2}, '{2, 3, 3}, '{1, 0, 3}};
+int arrangement_master [3] = '{0, 2, 1};
+
+// Records of one-chunk messages that wait at cmpl_ready
+task automatic waiting_records(int count, int plane);
+    for (int k = 0; k < count; k++) begin
+        int g;
+        g = open_message(pick_free_id(240), 7500 + k, 64, alloc_base(64, 0), 1'b0);
+        send_all(g, plane);
+        drain();
+    end
+endtask
+
+// Error response near the completion check
+// Chunk 1 of a two-chunk message is answered OKAY. A second copy of chunk 1 (a duplicate, or a
+// short copy with a beat-count error) and chunk 0 are then written with their last responses
+// held. Chunk 0's last one is answered OKAY and the copy's last one SLVERR `spacing` cycles later
+// (negative: earlier). With cmpl_ready held low, the record is taken while the output register is
+// empty, or behind one record, or behind two, and is let go once both responses are in. Every
+// spacing must give exactly one record, with the error flag.
+task automatic error_after_full(int spacing, bit short_copy, int arrangement, int hold);
+    int g;
+    int id;
+    int master;
+    int full_mark;
+    int copy_mark;
+    int planes [3];
+    string what;
+    chunk_item_t copy;
+    planes = arrangement_planes[arrangement];
+    if (short_copy) begin
+        what = "short copy";
+    end else begin
+        what = "duplicate";
+    end
+    what = $sformatf("%s of chunk 1 answered SLVERR %0d cycles after chunk 0's last OKAY, planes %0d %0d %0d, %s",
+                     what, spacing, planes[0], planes[1], planes[2], hold_text(hold));
+    id = pick_free_id(240);
+    g = open_message(id, 7400, 2 * 4096, alloc_base(2 * 4096, 0), 1'b0);
+    b_hold = 1'b0;
+    plane_q[planes[0]].push_back(make_chunk(g, 1, CHUNK_GOOD));
+    drain();
+
+    // copy and chunk 0 with every response held
+    b_hold = 1'b1;
+    copy = make_chunk(g, 1, short_copy ? CHUNK_SHORT : CHUNK_GOOD);
+    if (short_copy) begin
+        copy.beats = 40;
+        count_beat_errors[planes[1]]++;
+    end
+    plane_q[planes[1]].push_back(copy);
+    plane_q[planes[2]].push_back(make_chunk(g, 0, CHUNK_GOOD));
+    drain();
+    master = mark_last_b(g, 0, planes[2], -1, arrangement_master[arrangement], full_mark);
+    void'(mark_last_b(g, 1, planes[1], master, arrangement_master[arrangement], copy_mark));
+    b_hold = 1'b0;
+    if (full_mark == 0 || copy_mark == 0) begin
+        fail($sformatf("ID %0d, %s: held responses of chunk 0 and the copy not found", id, what));
+        release_all_b();
+        drain();
+        return;
+    end
+    release_unmarked(g);
+    drain();
+    if (gen_state[g] != GEN_LIVE) begin
+        fail($sformatf("ID %0d, %s: record sent before the last responses", id, what));
+    end
+
+    // the record port
+    if (hold == HOLD_RANDOM) begin
+        cmpl_ready_pct = 50;
+    end else if (hold != HOLD_NONE) begin
+        cmpl_hold = 1'b1;
+        waiting_records(hold - HOLD_EMPTY, planes[0]);
+    end
+
+    // the two last responses
+    if (spacing < 0) begin
+        release_mark(copy_mark, 2'b10);
+        wait_cycles(-spacing);
+        release_mark(full_mark, 2'b00);
+    end else begin
+        release_mark(full_mark, 2'b00);
+        wait_cycles(spacing);
+        release_mark(copy_mark, 2'b10);
+    end
+    drain();
+    if (hold != HOLD_NONE && hold != HOLD_RANDOM) begin
+        if (gen_state[g] != GEN_LIVE) begin
+            fail($sformatf("ID %0d, %s: record accepted while cmpl_ready was low", id, what));
+        end
+        wait_cycles(urange(0, 8));
+        cmpl_hold = 1'b0;
+        wait_cycles(2);
+        drain();
+    end
+    cmpl_ready_pct = 100;
+    if (!mark_cycle.exists(full_mark) || !mark_cycle.exists(copy_mark)
+        || mark_cycle[copy_mark] - mark_cycle[full_mark] != spacing) begin
+        fail($sformatf("ID %0d, %s: the responses were not handshaken at that spacing", id, what));
+    end else if (gen_state[g] != GEN_CLOSED) begin
+        fail($sformatf("ID %0d, %s: no record", id, what));
+    end else if (!gen_error_seen[g]) begin
+        fail($sformatf("ID %0d, %s: record without the error flag (bit 81)", id, what));
+    end
+endtask
+
+// A duplicate of the final chunk whose first beat is offered `offset` cycles after the message's
+// last response (negative: before), and a context word for the same ID offered in the same cycle.
+// The record waits at cmpl_ready, so the ID stays outstanding and the context word is ignored and
+// counted. The duplicate is admitted and written before the record is offered, or it is dropped as
+// full (cause 6). Either way exactly one record leaves. With `immediate` set the final chunk and its
+// duplicate carry the immediate, and the admit's immediate write then holds off the record's read.
+int duplicates_admitted = 0;
+int duplicates_dropped = 0;
+
+task automatic duplicate_near_full(int offset, int plane, bit immediate);
+    int g;
+    int id;
+    int mark;
+    int planes [2];
+    chunk_item_t duplicate;
+    ctx_item_t again;
+    string what;
+    planes[0] = (plane + 1) % 4;
+    planes[1] = (plane + 2) % 4;
+    what = $sformatf("duplicate of the final chunk on plane %0d offered %0d cycles after the last response",
+                     plane, offset);
+    if (immediate) begin
+        what = {what, ", with an immediate"};
+    end
+    id = pick_free_id(240);
+    g = open_message(id, 7600 + plane, 2 * 4096 - 32 * urange(0, 3), alloc_base(2 * 4096, 0), immediate);
+    b_hold = 1'b0;
+    plane_q[planes[0]].push_back(make_chunk(g, 0, CHUNK_GOOD));
+    drain();
+    b_hold = 1'b1;
+    plane_q[planes[1]].push_back(make_chunk(g, 1, CHUNK_GOOD));
+    drain();
+    b_hold = 1'b0;
+    if (mark_last_b(g, 1, planes[1], -1, plane, mark) < 0) begin
+        fail($sformatf("ID %0d, %s: held response of the final chunk not found", id, what));
+        release_all_b();
+        drain();
+        return;
+    end
+    release_unmarked(g);
+    drain();
+    cmpl_hold = 1'b1;
+
+    duplicate = make_chunk(g, 1, CHUNK_GOOD);
+    again.word = make_ctx(8'(id), ~gen_epoch[g], alloc_base(4096, 0), 4096, 1, 7700, 8'h0, 1'b0);
+    again.g = -1;
+    again.accept = 1'b0;
+    again.gap = 0;
+    if (offset < 0) begin
+        plane_q[plane].push_back(duplicate);
+        ctx_q.push_back(again);
+        wait_cycles(-offset);
+        release_mark(mark, 2'b00);
+    end else begin
+        release_mark(mark, 2'b00);
+        wait_cycles(offset);
+        plane_q[plane].push_back(duplicate);
+        ctx_q.push_back(again);
+    end
+    drain();
+    wait_cycles(urange(0, 8));
+    cmpl_hold = 1'b0;
+    wait_cycles(2);
+    drain();
+    if (gen_state[g] != GEN_CLOSED) begin
+        fail($sformatf("ID %0d, %s: no record", id, what));
+    end
+    if (gen_late[g]) begin
+        fail($sformatf("ID %0d, %s: written after its record was offered", id, what));
+    end
+    case (aw_starts[gen_base[g] + 4096])
+        1: begin
+            count_drops[plane][CAUSE_FULL]++;
+            duplicates_dropped++;
+        end
+        2: duplicates_admitted++;
+        default: fail($sformatf("ID %0d, %s: %0d bursts at the start of the final chunk", id, what,
+                                aw_starts[gen_base[g] + 4096]));
+    endcase
+endtask
+
+// The late error at every spacing, first with cmpl_ready high and one arrangement of planes and
+// masters, then with each kind of backpressure and each arrangement. Then duplicates of the final
+// chunk in each cycle around the full flag, without and with an immediate.
+task automatic test_record();
+    start_up();
+    cmpl_ready_pct = 100;
+    for (int spacing = -8; spacing <= 12; spacing++) begin
+        error_after_full(spacing, 1'b0, 0, HOLD_NONE);
+        error_after_full(spacing, 1'b1, 0, HOLD_NONE);
+    end
+    for (int hold = HOLD_EMPTY; hold <= HOLD_RANDOM; hold++) begin
+        for (int spacing = -2; spacing <= 6; spacing++) begin
+            error_after_full(spacing, 1'b0, (spacing + hold + 3) % 3, hold);
+            error_after_full(spacing, 1'b1, (spacing + hold + 4) % 3, hold);
+        end
+    end
+    for (int offset = -6; offset <= 10; offset++) begin
+        duplicate_near_full(offset, (offset + 6) % 4, 1'b0);
+        duplicate_near_full(offset, (offset + 7) % 4, 1'b1);
+    end
+    $display("duplicates of the final chunk: %0d admitted, %0d dropped as full", duplicates_admitted,
+             duplicates_dropped);
+    final_checks();
 endtask
 
 // Fences
@@ -1137,11 +1298,38 @@ task automatic ring_answer_waits();
     repeat (8) @(posedge clk_ring);
 endtask
 
+// Phase of clk_ring against clk_core
+// The next rising edge of clk_ring is moved to `after` ns behind a rising edge of clk_core by
+// stretching one low phase. The two clocks are asynchronous, so a longer ring cycle is legal, and
+// the crossing of the next access then starts from that phase.
+function automatic realtime core_period();
+    return core_rise_time - core_rise_before;
+endfunction
+
+task automatic ring_phase(realtime after);
+    realtime natural;
+    realtime target;
+    realtime seen;
+    @(posedge clk_ring);
+    natural = $realtime + ring_period_ns;
+    target = core_rise_time + after;
+    while (target < natural) begin
+        target += core_period();
+    end
+    ring_stretch_ns = target - natural;
+    @(posedge clk_ring);
+    seen = $realtime - core_rise_time;
+    if (seen - after > 0.0015 || after - seen > 0.0015) begin
+        fail($sformatf("clk_ring rose %.3f ns after clk_core, expected %.3f ns", seen, after));
+    end
+endtask
+
 // Ring cycles from a READ header at ring_in to its answer header at ring_out, on an idle ring
-task automatic ring_read_latency(output longint latency);
+task automatic ring_read_latency(realtime after, output longint latency);
     longint sent;
     latency = -1;
     ring_rx.delete();
+    ring_phase(after);
     @(negedge clk_ring);
     sent = ring_cycle;
     ring_in_valid = 1'b1;
@@ -1177,110 +1365,126 @@ function automatic string frame_text(frame_t frame);
     return $sformatf("header %h alone", frame.header);
 endfunction
 
-// A READ, then `frames` frames for the next node (back to back or one idle slot apart), a header
-// alone, four idle slots and one more frame. The lone header must leave alone, and the answer
-// must follow it as a whole frame, never in the slot right behind it. Returns whether the answer
-// was already waiting when the lone header passed, judged from the idle-ring latency.
-task automatic lone_header(int frames, bit spaced, longint latency, output bit waited);
+// Lone headers of every kind: requests for the next node and for this node, ENUMERATE, answers
+// of this node and of another, and unused commands. None of them may be acted on.
+localparam int LONE_KINDS = 9;
+
+function automatic logic [31:0] lone_word(int kind, int serial);
     logic [7:0] other;
+    other = ring_node_id + 8'd1;
+    case (kind)
+        0: return {4'h2, 4'h0, other, 16'h0100 + 16'(4 * serial)};
+        1: return {4'h3, 4'h0, other, 16'h0200 + 16'(4 * serial)};
+        2: return {4'h2, 4'h0, ring_node_id, REG_CONFIG};
+        3: return {4'h3, 4'h0, ring_node_id, REG_CONFIG};
+        4: return {4'h1, 4'h0, 8'h40 + 8'(serial), 16'h0};
+        5: return {4'hA, 4'h0, ring_node_id, REG_RECORDS};
+        6: return {4'hB, 4'h1, 8'h77, 16'h0300 + 16'(4 * serial)};
+        7: return {4'hF, 4'h0, ring_node_id, REG_CONFIG};
+        default: return {4'h0, 4'h0, ring_node_id, 16'(4 * serial)};
+    endcase
+endfunction
+
+task automatic ring_word(bit valid, logic [31:0] data);
+    @(negedge clk_ring);
+    ring_in_valid = valid;
+    ring_in_data = valid ? data : 32'h0;
+endtask
+
+// One case. With `request` set, a READ for this node comes first, followed by frames for the next
+// node back to back until its answer is ready (`held` frames, from the idle-ring latency). Then
+// `frames` frames for the next node (back to back or one idle slot apart), the lone header, four
+// idle slots and one more frame. Passing words must leave unchanged, in order, and the lone header
+// alone, three ring cycles after it came in. The answer was waiting when the lone header passed,
+// so it takes the first two free slots that do not follow the lone header: its header leaves two
+// slots after the lone header. Without a request nothing else may leave the node.
+task automatic lone_header(realtime after, bit request, int held, int frames, bit spaced, int kind, int serial);
     logic [31:0] answer;
     logic [31:0] lone;
-    longint sent;
     longint lone_sent;
+    longint lone_seen;
     frame_t expected [$];
     frame_t passing;
     bit answered;
-    bit lone_seen;
     string what;
-    other = ring_node_id + 8'd1;
     answer = {4'hA, 4'h0, ring_node_id, REG_ID_VERSION};
-    lone = {frames % 2 == 0 ? 4'h2 : 4'h3, 4'h0, other, 16'h0100 + 16'(4 * frames)};
+    lone = lone_word(kind, serial);
+    what = $sformatf("lone header %h after %0d frames", lone, frames);
     if (spaced) begin
-        what = $sformatf("lone header after %0d frames one idle slot apart", frames);
+        what = {what, " one idle slot apart"};
     end else begin
-        what = $sformatf("lone header after %0d frames back to back", frames);
+        what = {what, " back to back"};
+    end
+    what = $sformatf("%s, clk_ring %.3f ns behind clk_core", what, after);
+    if (request) begin
+        what = {what, ", with an answer waiting"};
+    end else begin
+        what = {what, ", on an idle node"};
     end
     ring_rx.delete();
+    ring_phase(after);
 
-    // READ for this node
-    @(negedge clk_ring);
-    sent = ring_cycle;
-    ring_in_valid = 1'b1;
-    ring_in_data = {4'h2, 4'h0, ring_node_id, REG_ID_VERSION};
-    @(negedge clk_ring);
-    ring_in_data = 32'h0;
-
-    // frames for the next node
-    for (int k = 0; k < frames; k++) begin
-        if (spaced) begin
-            @(negedge clk_ring);
-            ring_in_valid = 1'b0;
-            ring_in_data = '0;
+    // READ for this node, and frames that hold its answer back
+    if (request) begin
+        ring_word(1'b1, {4'h2, 4'h0, ring_node_id, REG_ID_VERSION});
+        ring_word(1'b1, 32'h0);
+    end
+    for (int k = 0; k < held + frames; k++) begin
+        if (spaced && k >= held) begin
+            ring_word(1'b0, 32'h0);
         end
-        passing.header = {4'h3, 4'h0, other, 16'(4 * k)};
+        passing.header = {4'h3, 4'h0, ring_node_id + 8'd1, 16'(4 * k)};
         passing.data = 32'hD00D_0000 + 32'(k);
         passing.complete = 1'b1;
         expected.push_back(passing);
-        @(negedge clk_ring);
-        ring_in_valid = 1'b1;
-        ring_in_data = passing.header;
-        @(negedge clk_ring);
-        ring_in_data = passing.data;
+        ring_word(1'b1, passing.header);
+        ring_word(1'b1, passing.data);
     end
     if (spaced) begin
-        @(negedge clk_ring);
-        ring_in_valid = 1'b0;
-        ring_in_data = '0;
+        ring_word(1'b0, 32'h0);
     end
 
     // lone header, four idle slots, one more frame
-    @(negedge clk_ring);
+    ring_word(1'b1, lone);
     lone_sent = ring_cycle;
-    ring_in_valid = 1'b1;
-    ring_in_data = lone;
     passing.header = lone;
     passing.data = '0;
     passing.complete = 1'b0;
     expected.push_back(passing);
-    @(negedge clk_ring);
-    ring_in_valid = 1'b0;
-    ring_in_data = '0;
-    repeat (4) @(negedge clk_ring);
-    passing.header = {4'h2, 4'h0, other, 16'h0200};
+    repeat (4) ring_word(1'b0, 32'h0);
+    passing.header = {4'h2, 4'h0, ring_node_id + 8'd1, 16'h0400};
     passing.data = 32'hD00D_FFFF;
     passing.complete = 1'b1;
     expected.push_back(passing);
-    ring_in_valid = 1'b1;
-    ring_in_data = passing.header;
-    @(negedge clk_ring);
-    ring_in_data = passing.data;
-    @(negedge clk_ring);
-    ring_in_valid = 1'b0;
-    ring_in_data = '0;
-    repeat (40) @(posedge clk_ring);
+    ring_word(1'b1, passing.header);
+    ring_word(1'b1, passing.data);
+    ring_word(1'b0, 32'h0);
+    repeat (24) @(posedge clk_ring);
 
     // frames as the next node splits them
-    waited = sent + latency <= lone_sent + 4;
     answered = 1'b0;
-    lone_seen = 1'b0;
+    lone_seen = -1;
     while (ring_rx.size() > 0) begin
         frame_t frame;
         frame = ring_rx.pop_front();
-        if (frame.complete && frame.header == answer && !answered) begin
+        if (request && frame.complete && frame.header == answer && !answered) begin
             answered = 1'b1;
             if (frame.data != 32'h5750_0100) begin
                 fail($sformatf("%s: ID_VERSION answered %h", what, frame.data));
             end
-            if (!lone_seen) begin
+            if (lone_seen < 0) begin
                 fail($sformatf("%s: answer inserted before the lone header", what));
+            end else if (frame.ring_cycle - lone_seen != 2) begin
+                fail($sformatf("%s: answer header left %0d slots after the lone header, expected 2", what,
+                               frame.ring_cycle - lone_seen));
             end
         end else if (expected.size() == 0 || !same_frame(frame, expected[0])) begin
             fail($sformatf("%s: ring_out gave %s, expected %s", what, frame_text(frame),
                            expected.size() > 0 ? frame_text(expected[0]) : "nothing"));
             return;
         end else begin
-            if (frame.header == lone) begin
-                lone_seen = 1'b1;
+            if (!frame.complete && frame.header == lone) begin
+                lone_seen = frame.ring_cycle;
                 if (frame.ring_cycle - 1 - lone_sent != 3) begin
                     fail($sformatf("%s: the lone header passed in %0d ring cycles, expected 3", what,
                                    frame.ring_cycle - 1 - lone_sent));
@@ -1292,40 +1496,90 @@ task automatic lone_header(int frames, bit spaced, longint latency, output bit w
     if (expected.size() > 0) begin
         fail($sformatf("%s: %0d passing frames missing", what, expected.size()));
     end
-    if (!answered) begin
+    if (request && !answered) begin
         fail($sformatf("%s: no answer", what));
     end
 endtask
 
-// A sweep that never puts the lone header behind a waiting answer cannot see that hazard, so the
-// run fails when fewer than half of its cases do.
+// Lone headers at five phases of clk_ring, from 5 ps behind a rising edge of clk_core to 5 ps
+// ahead of the next. Each phase sends every pattern of 0 to 7 frames, back to back and one idle
+// slot apart, with an answer waiting, and the kind of lone header turns over from case to case, so
+// that each kind meets several phases and patterns. A lone READ or WRITE with this node's ID on an
+// idle node follows, and after a ring reset a lone ENUMERATE must leave the node without an ID.
 task automatic lone_headers();
-    longint latency;
-    longint slowest;
+    realtime period;
+    realtime phases [5];
     int cases;
     int waiting;
+    int serial;
+    longint slowest;
+    string latencies;
+    period = core_period();
+    phases[0] = 0.005;
+    phases[1] = period / 4.0;
+    phases[2] = period / 2.0;
+    phases[3] = 3.0 * period / 4.0;
+    phases[4] = period - 0.005;
     slowest = 0;
-    for (int k = 0; k < 8; k++) begin
-        ring_read_latency(latency);
+    latencies = "";
+    foreach (phases[k]) begin
+        longint latency;
+        ring_read_latency(phases[k], latency);
+        latencies = {latencies, $sformatf(" %0d", latency)};
         if (latency > slowest) begin
             slowest = latency;
         end
     end
+    $display("READ answered on an idle ring in%s ring cycles with clk_ring %.3f, %.3f, %.3f, %.3f and %.3f ns behind clk_core",
+             latencies, phases[0], phases[1], phases[2], phases[3], phases[4]);
+
+    // an answer waiting behind every case
     cases = 0;
     waiting = 0;
-    for (int spaced = 0; spaced < 2; spaced++) begin
-        for (int frames = 0; frames < 8; frames++) begin
-            bit waited;
-            lone_header(frames, spaced, slowest, waited);
-            cases++;
-            waiting += int'(waited);
+    serial = 0;
+    foreach (phases[phase]) begin
+        for (int spaced = 0; spaced < 2; spaced++) begin
+            for (int frames = 0; frames < 8; frames++) begin
+                int span;
+                int held;
+                span = spaced ? 3 * frames + 1 : 2 * frames;
+                held = (int'(slowest) - 2 - span + 1) / 2;
+                if (held < 0) begin
+                    held = 0;
+                end
+                lone_header(phases[phase], 1'b1, held, frames, spaced, (cases + phase) % LONE_KINDS, serial);
+                cases++;
+                waiting++;
+                serial = (serial + 1) % 16;
+            end
         end
     end
-    $display("lone headers: %0d of %0d cases behind a waiting answer (READ answered within %0d ring cycles when idle)",
-             waiting, cases, slowest);
-    if (2 * waiting < cases) begin
-        fail($sformatf("only %0d of %0d lone headers passed while an answer waited", waiting, cases));
+
+    // this node's own requests alone on an idle node
+    foreach (phases[phase]) begin
+        for (int spaced = 0; spaced < 2; spaced++) begin
+            lone_header(phases[phase], 1'b0, 0, 1, spaced, 2 + spaced, 0);
+            lone_header(phases[phase], 1'b0, 0, 2, spaced, 3 - spaced, 0);
+            cases += 2;
+        end
     end
+    expect_register(REG_CONFIG, 32'hF, "CONFIG after lone WRITE headers");
+
+    // a lone ENUMERATE on a node without an ID, then a whole one
+    pulse_reset(1'b0, 1'b1, 64.0);
+    repeat (4) @(negedge clk_ring);
+    lone_header(phases[0], 1'b0, 0, 0, 1'b0, 4, 0);
+    lone_header(phases[2], 1'b0, 0, 1, 1'b1, 4, 1);
+    cases += 2;
+    begin
+        bit ok;
+        ring_enumerate(ok);
+        if (!ok) begin
+            fail("the node took no ID from ENUMERATE after lone ENUMERATE headers");
+            ring_setup();
+        end
+    end
+    $display("lone headers: %0d cases, %0d of them with an answer waiting", cases, waiting);
 endtask
 
 // Case files from the reference model
@@ -1517,6 +1771,7 @@ task automatic run_test(string name);
         "random": test_random();
         "reset": test_reset();
         "ring_reset": test_ring_reset();
+        "record": test_record();
         default: fail({"unknown run ", name});
     endcase
 endtask
