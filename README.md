@@ -106,7 +106,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 
 | Command | What it does |
 | --- | --- |
-| `make bench` | builds the top-level testbench with Verilator and runs its eleven runs |
+| `make bench` | builds the top-level testbench with Verilator and runs its twelve runs |
 | `signoff run signoff/wpe.toml --only lock,design,bench` | the sign-off of the sources and the bench (the test command of CI) |
 | `make model` | the two Murphi models and their fault copies (outside CI, about 10 minutes on two threads) |
 | `make synth` | the approved cell list, synthesis with scan flops and clock gates, cells per unit and the list check |
@@ -163,14 +163,27 @@ Every miss stands in `signoff/pending` with its figure, keyed by the item that f
   reference register from the route stage's arrivals; the repair and vt stages and sign-off read
   the extraction first. The hand-off SDC chooses its reference register on placement wires
   (sign-off reads the flow's SDC, so its verdict does not depend on it).
-- The ring run of the testbench: 3 of its 16 cases come before the answer is ready and cannot fail,
-  the phase of `clk_ring` against `clk_core` is not swept, and the lone header is always a READ or
-  WRITE for the next node. The record run keeps `cmpl_ready` high, so a record in the skid
-  register never meets a late error, and uses one arrangement of planes and masters. No bench
-  stimulus aims at the completion unit's assertion that no context write or immediate admit of a
-  taken message comes in its check cycle.
-- The pipeline model's two newest counterexamples (`ADMIT_HOLDER`, `TAKE_CLEARS_PENDING`) have no
-  bench test yet.
+- Lone ring headers and late error responses are now covered by the bench as follows. In
+  `ring_reset`, all 80 lone-header cases put the header behind a waiting answer, at five phases of
+  `clk_ring` against `clk_core`, with nine kinds of lone header (requests for this node and the
+  next, ENUMERATE, answers, unused commands). Lone requests with the node's own ID go to an idle
+  node, and a lone ENUMERATE to a node without an ID. The new `record` run takes the late-error
+  sweep out of `coverage` and repeats it with `cmpl_ready` low (the record waits in the output
+  register, in the skid register, or pending behind both) and at random, on three arrangements of
+  planes and masters. It also offers a duplicate of the final chunk and a context word for its ID
+  in each cycle around the full flag, which gives the pipeline model's `ADMIT_HOLDER` and
+  `TAKE_CLEARS_PENDING` their bench tests. Each new check failed on a scratch copy of the RTL with
+  the fault that it aims at (commit f77efa9 lists them). At f77efa9, `make bench` passed its twelve
+  runs in 26 s, `signoff run signoff/wpe.toml --only lock,design,bench` passed, and `--only
+  mutants,coverage` caught 29 of 30 and 19 of 20 mutants with 100% of lines and branches (the
+  same survivors, 19 and 94).
+- Still not reached by the bench: at all five phases a READ on an idle ring was answered in 10 ring
+  cycles, so the phase sweep changes only which `clk_core` edge samples the crossing and never the
+  ring-side timing, and every run uses one period of each clock. The duplicates and context words
+  of the `record` run aim at the completion unit's assertion that no context write or immediate
+  admit of a taken message comes in its check cycle, but no run shows one of them landing in a
+  take cycle, and the two scratch copies that tried to make the assertion fire failed other checks
+  first.
 - Two mutants survive the bench: 94 (`plane[2].ingress.answer_valid` inverted, which loads the
   entry one cycle later with the same value) and 19 (a register file's write clock inverted, whose
   writes the coverage pipeline forwards anyway). Both were read as equivalent, not proved.
