@@ -163,8 +163,7 @@ Every miss stands in `signoff/pending` with its figure, keyed by the item that f
   reference register from the route stage's arrivals; the repair and vt stages and sign-off read
   the extraction first. The hand-off SDC chooses its reference register on placement wires
   (sign-off reads the flow's SDC, so its verdict does not depend on it).
-- Lone ring headers and late error responses are now covered by the bench as follows. In
-  `ring_reset`, all 80 lone-header cases put the header behind a waiting answer, at five phases of
+- In `ring_reset`, all 80 lone-header cases put the header behind a waiting answer, at five phases of
   `clk_ring` against `clk_core`, with nine kinds of lone header (requests for this node and the
   next, ENUMERATE, answers, unused commands). Lone requests with the node's own ID go to an idle
   node, and a lone ENUMERATE to a node without an ID. The new `record` run takes the late-error
