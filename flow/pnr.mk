@@ -89,7 +89,8 @@ $(PNR)/6_route.odb: $(PNR)/6_route.sha256 | $(PNR)/5_cts.odb
 # violations name again on that database and keeps the one with the fewest violations as the
 # stage's database, the open ones listed in <stage>_open_violations.rpt for the sign-off's
 # routing check to judge (MEND_ROUNDS, 3 by default, bounds the rounds; 0 keeps the stage's own
-# database without a route). A failed database newer than the stage's stamp was
+# database without a route). More than MEND_OPEN_LIMIT violations (10) or an unrouted net still
+# fail the stage. A failed database newer than the stage's stamp was
 # routed from the stage's present inputs, so the stage goes on from it without routing
 # everything again (the stamp's date moves only when its inputs change). A database that the
 # mend keeps from the stage's own copy has that copy's date, so the stage's database is touched.
@@ -194,13 +195,15 @@ route-fail: $(PNR)/6_route.odb
 
 # The mend's own checks (flow/eco/mend.tcl) on a link to the route stage's database: a router
 # report whose violation names no net, and one that names a net the database does not hold, must
-# each stop the mend before any route.
+# each stop the mend before any route, and a report with more violations than may go on
+# (MEND_OPEN_LIMIT=0, no round) must fail the stage.
 MEND_FAIL_DIR = $(PNR)/mend_fail
+COMMA := ,
 define mend_fail_case
 	@printf 'violation type: Metal Spacing\n\tsrcs: %s\n\tbbox = (136.3840, 190.2600) - (136.3990, 190.2780) on Layer M2\n' '$(2)' \
 	  > $(MEND_FAIL_DIR)/6_$(1)_drc.rpt
 	@ln -f $(PNR)/6_route.odb $(MEND_FAIL_DIR)/6_$(1)_failed.odb
-	@if $(PNR_ENV) PNR_DIR=$(MEND_FAIL_DIR) STAGE=6_$(1) THREADS=1 OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/mend.tcl \
+	@if $(PNR_ENV) PNR_DIR=$(MEND_FAIL_DIR) STAGE=6_$(1) THREADS=1 OPENROAD=$(OPENROAD) $(5) $(OPENROAD) -no_init -exit flow/eco/mend.tcl \
 	     > $(MEND_FAIL_DIR)/$(1).log 2>&1; then \
 	  echo "FAIL mend-fail: the mend passed a report with $(3)"; exit 1; \
 	fi
@@ -210,8 +213,9 @@ endef
 
 mend-fail: $(PNR)/6_route.odb
 	@rm -rf $(MEND_FAIL_DIR); mkdir -p $(MEND_FAIL_DIR)
-	$(call mend_fail_case,no_net,inst:context_lookup.context_memory.memory,a violation that names no net,the 1 violations in 6_no_net_drc.rpt name no net)
-	$(call mend_fail_case,unknown_net,inst:context_lookup.context_memory.memory net:no_such_net,a net that the database does not hold,6_unknown_net_drc.rpt names net no_such_net)
+	$(call mend_fail_case,no_net,inst:context_lookup.context_memory.memory,a violation that names no net,the 1 violations in 6_no_net_drc.rpt name no net,MEND_ROUNDS=1)
+	$(call mend_fail_case,unknown_net,inst:context_lookup.context_memory.memory net:no_such_net,a net that the database does not hold,6_unknown_net_drc.rpt names net no_such_net,MEND_ROUNDS=1)
+	$(call mend_fail_case,over_limit,net:cmpl_ready,more violations than may go on,0 nets without wires$(COMMA) 1 router violations after 0 rounds,MEND_ROUNDS=0 MEND_OPEN_LIMIT=0)
 	@rm -f $(MEND_FAIL_DIR)/*.odb
 
 signoff-early: $(PNR)/4_place.odb

@@ -273,6 +273,13 @@ RUNS = [
      "-", "not written", "not extracted", "-", "-", "-", "32 router violations after rounds 1 and 2 (3,705 s, 2,803 s)", "2026-12-28-mend"),
     ("mend-4", "4d86134 (same clone)", "mend with guides widened and lifted two layers up; round 3 unfinished at the landing",
      "-", "not written", "not extracted", "-", "-", "-", "6 router violations (net7560 on M5/V4) after rounds 1 and 2 (3,300 s, 2,313 s)", "2026-12-28-mend"),
+    ("mend-5", "8a7fad5 (same clone)", "ECO's mend with no round (MEND_ROUNDS=0): eco-15's database kept with its violation",
+     "-", "not written", "-125.7 (eco-15's extraction)", "-17.62", "-23.5 ps at FF, -0.4 ps at SS", "-",
+     "1 router violation carried on, 530 s", "2026-12-28-repair-pass"),
+    ("fix-5", "8a7fad5 (same clone)", "repair stage on eco-15 with the clock split; route did not converge, run stopped",
+     "1,164 added, 529 resized or moved", "not written", "-50.0 (extracted, with shorts; -22.2 after repair on estimates)",
+     "-2.38", "-3.1 ps at FF, +13.5 ps at SS (extracted, with shorts)", "-",
+     "9,720 router violations after 64 iterations, 4 attempts (3 stops on DRT-1231), 9,114 s", "2026-12-28-repair-pass"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -17,7 +17,9 @@
 # <stage>_open_violations.rpt, and the script ends with a WARNING line that names the count. The
 # stages after it go on, and the sign-off's routing check judges the layout; the README lists the
 # open violations with their run. MEND_ROUNDS=0 keeps the stage's own database and extraction
-# without a route.
+# without a route. More than MEND_OPEN_LIMIT violations (10 by default) or any unrouted net still
+# fail the stage, as <stage>_mend_failed.odb: the repair stage of fix-5 ended its route with 9,720
+# violations, a layout not worth signing.
 #
 # eco-15 (route-13's database) ended after one route of 6,318 s with one violation: M2 metal
 # spacing between net7560 and the edge of context_lookup.context_memory.memory. The net joins two
@@ -36,6 +38,7 @@ set start [clock seconds]
 set pnr $::env(PNR_DIR)
 set stage $::env(STAGE)
 set rounds_allowed [expr {[info exists ::env(MEND_ROUNDS)] ? $::env(MEND_ROUNDS) : 3}]
+set open_limit [expr {[info exists ::env(MEND_OPEN_LIMIT)] ? $::env(MEND_OPEN_LIMIT) : 10}]
 source flow/common/corners.tcl
 source flow/eco/common.tcl
 read_db $pnr/${stage}_failed.odb
@@ -172,14 +175,32 @@ while {$violations > 0 || $unrouted > 0} {
   }
 }
 
-# the stage's own extraction and figures, with the SDC read between two reads of the SPEF; with
-# no round routed, or the rounds left no fewer violations and unrouted nets than the stage, the
-# stage's own database and extraction stand
-if {$rounds == 0 || $violations + $unrouted >= $stage_violations + $stage_unrouted} {
+# The rounds' database, or the stage's own where no round routed or the rounds left no fewer
+# violations and unrouted nets
+set own [expr {$rounds == 0 || $violations + $unrouted >= $stage_violations + $stage_unrouted}]
+if {$own} {
   puts "the stage's own database stands: $stage_violations router violations, $stage_unrouted unrouted signal nets"
   set violations $stage_violations
   set unrouted $stage_unrouted
   set drc_report $stage_report
+}
+set pairs [list mend_rounds $rounds mend_nets [llength [lsort -unique $mended]] route_attempts $attempts \
+  detailed_route_seconds $route_seconds router_violations $violations unrouted_nets $unrouted]
+
+if {$violations > $open_limit || $unrouted > 0} {
+  if {!$own} {
+    write_db $pnr/${stage}_mend_failed.odb
+  }
+  lappend pairs seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]
+  write_figures $pnr/${stage}_mend.json $pairs
+  puts "ERROR mend: $unrouted nets without wires, $violations router violations after $rounds rounds\
+    (at most $open_limit violations go on)"
+  exit 1
+}
+
+# extraction in a session of its own, as the stage does, and the SDC read between two reads of
+# the SPEF
+if {$own} {
   file copy -force $pnr/${stage}_failed.odb $pnr/${stage}_routed.odb
 } else {
   write_db $pnr/${stage}_routed.odb
@@ -194,9 +215,7 @@ puts "after: $after, electrical misses $electrical"
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 
-set pairs [list mend_rounds $rounds mend_nets [llength [lsort -unique $mended]] route_attempts $attempts \
-  detailed_route_seconds $route_seconds router_violations $violations unrouted_nets $unrouted \
-  electrical_misses_after $electrical]
+lappend pairs electrical_misses_after $electrical
 dict for {key value} $after {
   lappend pairs after_$key $value
 }
@@ -205,9 +224,9 @@ write_figures $pnr/${stage}_mend.json $pairs
 
 file rename -force $pnr/${stage}_routed.odb $pnr/${stage}.odb
 file delete $pnr/${stage}_open_violations.rpt
-if {$violations > 0 || $unrouted > 0} {
+if {$violations > 0} {
   file copy -force $drc_report $pnr/${stage}_open_violations.rpt
-  puts "WARNING mend: $violations router violations and $unrouted nets without wires stay open after $rounds rounds\
+  puts "WARNING mend: $violations router violations stay open after $rounds rounds\
     (${stage}_open_violations.rpt); ${stage}.odb goes on with them"
 }
 puts "mend of $stage: [expr {[clock seconds] - $start}] s, [peak_memory_mb] MB"

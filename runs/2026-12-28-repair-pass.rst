@@ -1,0 +1,110 @@
+The repair stage on eco-15
+==========================
+
+eco-15's route left one router violation (M2 spacing between ``net7560`` and the context SRAM,
+see "Mending eco-15's router violation"), and four mends did not clear it. From 8a7fad5 a mend
+that leaves violations no longer stops the flow: the database with the fewest of them becomes
+the stage's database, its report is kept as ``<stage>_open_violations.rpt``, and the sign-off's
+routing check judges the layout. A round whose report equals the last one's ends the rounds.
+
+In the clone of 5d4ea5e (build folder kept up to eco-15, every stamp up to the ECO's unchanged),
+pulled to 8a7fad5, we ran ``MEND_ROUNDS=0 make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=14``. The ECO's mend ran no round and kept eco-15's database with its one
+violation (530 s). The repair stage (fix-5) then ran on it for 10,978 s on 12 threads (peak
+35,034 MB).
+
+Repairs
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of fix-5
+     - Setup WNS at SS
+     - Setup TNS at SS
+     - Hold WNS at SS
+     - Hold TNS at SS
+     - Hold WNS at FF
+     - Hold TNS at FF
+     - Electrical misses
+   * - before (eco-15's extraction)
+     - -125.7 ps
+     - -17.62 ns
+     - -0.4 ps
+     - -0.0004 ns
+     - -23.5 ps
+     - -2.62 ns
+     - 117
+   * - after the clock and slew splits
+     - -103.0 ps
+     - -26.95 ns
+     - -27.0 ps
+     - -10.61 ns
+     - -25.3 ps
+     - -1.86 ns
+     - 99
+   * - after repair_design
+     - -103.0 ps
+     - -26.80 ns
+     - -27.0 ps
+     - -10.61 ns
+     - -25.3 ps
+     - -1.86 ns
+     - 1
+   * - after setup and hold repair (estimates for changed nets)
+     - -22.2 ps
+     - -0.19 ns
+     - +5.1 ps
+     - 0.0
+     - +5.0 ps
+     - 0.0
+     - 1
+
+The clock split (c9936b1) sized up 14 clock-gate drivers from ICGx1 to ICGx2 and split one
+tree net, ``clknet_1_1_0_clk_core_regs`` (a BUFx12 driving two tree buffers, 77.5 ps at SS),
+by moving one of its two loads to a new buffer. The slew split took 3 signal nets. Hold at SS
+went from -0.4 ps on one endpoint to -27.0 ps and -10.61 ns across these splits. Hold repair then
+found 1,496 endpoints and inserted 778 hold buffers (1,164 cells added in the stage, 529 resized
+or moved, 3,515 nets changed and 2,295 wires taken off).
+
+Route
+-----
+
+The route of the changed nets on the kept wires of all others took four attempts:
+
+::
+
+    [ERROR DRT-1231] Pin registers.plane_counters\[1\].drop_counters\[3\].drops_counter.count\[12\]$_SDFFE_PN0P_/SE does not have access point
+    detailed route, attempt 1: stopped (DRT-1231), 1918 s
+    [ERROR DRT-1231] Pin plane\[1\].ingress.buffer_data\[806\]$_DFF_P_/SI does not have access point
+    detailed route, attempt 2: stopped (DRT-1231), 2341 s
+    [ERROR DRT-1231] Pin master\[2\].write_master.wdata\[171\]$_DFF_P_/D does not have access point
+    detailed route, attempt 3: stopped (DRT-1231), 2297 s
+    detailed route, attempt 4: done, 2558 s
+    unrouted signal nets: 0, router violations: 9720, route attempts: 4
+
+Attempts 2 to 4 began at about 21,000 violations and fell to about 10,000 after the first
+iteration. Attempt 4 reached 9,721 in its fourth iteration and stayed at 9,720 through the 64th.
+The violations are 4,695 shorts, 3,093 end-of-line keep-out, 726 metal spacing, 537 cut spacing,
+495 end-of-line spacing, 134 cut shorts and 40 rechecks, 2,862 of them on M2 and 3,131 on M3.
+They lie mostly in the west, between x 40 and 80 um and y 140 and 200 um, where the read data of
+plane 1's staging SRAMs leaves the macros, and between x 140 and 160 um beside the context SRAM.
+The first one in the report is typical: an M2 short at (48.98, 153.85) um between ``_092677_``,
+a new net driven by a repair buffer, and ``plane[1].ingress.staging_even.rdata[45]``, whose loads
+now include the hold buffer ``hold19168``.
+
+On its extraction fix-5 read setup -50.0 ps at SS (TNS -2.38 ns), hold +13.5 ps at SS and
+-3.1 ps at FF, and 3 electrical misses, figures of a layout with shorts that we do not count.
+
+Our reading, not checked further: the hold buffers of the 1,496 endpoints were placed among the
+kept wires in the two crowded regions, and the router could not make room without moving
+untouched nets that its guides pin down. The hold misses came with the tree changes, most likely
+from the split of ``clknet_1_1_0_clk_core_regs``, since the new buffer delays one half of the
+tree under it against the other. Splitting a net that drives tree buffers unbalances the tree. A
+net above the leaves should be sized up instead, or each of its halves buffered alike. That is
+the next change to the repair stage, and it means running the stage again (about three hours).
+
+fix-5's mend started with ``MEND_ROUNDS=0`` and would have kept the 9,720 violations. We stopped
+the run there. From the next commit a mend keeps at most 10 violations (``MEND_OPEN_LIMIT``) and
+fails the stage beyond that. ``make mend-fail`` has a case that shows it (23 s for all three
+cases on route-13's database).
