@@ -96,13 +96,58 @@ now include the hold buffer ``hold19168``.
 On its extraction fix-5 read setup -50.0 ps at SS (TNS -2.38 ns), hold +13.5 ps at SS and
 -3.1 ps at FF, and 3 electrical misses, figures of a layout with shorts that we do not count.
 
-Our reading, not checked further: the hold buffers of the 1,496 endpoints were placed among the
-kept wires in the two crowded regions, and the router could not make room without moving
-untouched nets that its guides pin down. The hold misses came with the tree changes, most likely
-from the split of ``clknet_1_1_0_clk_core_regs``, since the new buffer delays one half of the
-tree under it against the other. Splitting a net that drives tree buffers unbalances the tree. A
-net above the leaves should be sized up instead, or each of its halves buffered alike. That is
-the next change to the repair stage, and it means running the stage again (about three hours).
+Our reading of the route, not checked further: the 778 hold buffers went in among the kept
+wires of the two crowded regions, and the router could not make room there.
+
+Probe of the tree changes
+-------------------------
+
+To find which change moved hold, we ran the first steps of the repair stage on eco-15's database
+and extraction in sessions of our own (2 threads), each time with the changed nets' wires taken
+off and the database extracted again, as the stage does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree change on eco-15
+     - Nets changed
+     - Hold WNS at SS
+     - Hold TNS at SS
+     - Setup TNS at SS
+   * - none (eco-15's extraction)
+     - 0
+     - -0.4 ps
+     - -0.0004 ns
+     - -17.62 ns
+   * - the 14 clock gates sized up, ``clknet_1_1_0_clk_core_regs`` left alone
+     - 48
+     - -0.5 ps
+     - -0.0005 ns
+     - -17.61 ns
+   * - as above, then ``clknet_1_1_0_clk_core_regs`` split (the stage's own change)
+     - 51
+     - -27.0 ps
+     - -10.60 ns
+     - -27.09 ns
+   * - the 14 clock gates sized up and ``clkbuf_1_1_0_clk_core_regs`` sized from BUFx12 to
+       BUFx24 instead of split
+     - 50
+     - -25.5 ps
+     - -9.35 ns
+     - -25.76 ns
+
+The clock-gate sizing moves nothing. Any change to the level-1 tree net moves hold by about
+25 ps on thousands of endpoints, whether it splits the net (its half of the tree clocks later)
+or sizes its driver up. We did not separate the change itself from its side effect: the changed
+net and the level-0 net that feeds both halves lose their routed wires and are timed on
+placement estimates until the route. Either way, a change to a top-level tree net moves the
+latency of half of the registers against the other half, and hold repair then works against
+that skew with hundreds of buffers.
+
+The next attempt has to keep the two halves of the tree balanced. It can change both level-1
+buffers alike, or leave the top levels alone and accept their slew. Both mean running the repair
+stage again (about three hours). We did not commit a change to the tree mend in this session,
+because the sizing variant above is no better than the split.
 
 fix-5's mend started with ``MEND_ROUNDS=0`` and would have kept the 9,720 violations. We stopped
 the run there. From the next commit a mend keeps at most 10 violations (``MEND_OPEN_LIMIT``) and
