@@ -153,3 +153,39 @@ fix-5's mend started with ``MEND_ROUNDS=0`` and would have kept the 9,720 violat
 the run there. From the next commit a mend keeps at most 10 violations (``MEND_OPEN_LIMIT``) and
 fails the stage beyond that. ``make mend-fail`` has a case that shows it (23 s for all three
 cases on route-13's database).
+
+Sign-off without the repair stage
+---------------------------------
+
+With the repair stage out of reach, we signed the layout that the flow gives without it:
+``MEND_ROUNDS=0 make signoff VT_FROM=6_eco SIGNOFF_ARGS=--record SIGNOFF_CORES=14`` in the same
+clone, pulled to e071e93 (the bench of f77efa9 included; no stage input changed). The vt stage
+(vt-15) swapped 809 cells on eco-15's database in 959 s: setup at SS from -125.7 to -56.3 ps,
+hold at FF from -23.5 to -20.0 ps (272 hold swaps, 289 endpoints left under 2 ps) and pins over
+the slew limit from 109 to 81.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check in signoff-14
+     - Result
+   * - setup
+     - -56.3 ps at SS, TNS -1.83 ns on 177 endpoints (``context_lookup.ctxw_pred_id[1]`` to
+       ``completion.waiting[148]``); met at TT and FF
+   * - hold
+     - -20.1 ps at FF on 216 endpoints (TNS -1.71 ns), -7.0 ps at TT on 25, both from
+       ``ctx_data[106]`` to ``context_lookup.write_word[106]``; met at SS
+   * - slew
+     - 81 pins over at SS (worst ``_178502_/A``, 594.7 ps against 320 ps), 11 at TT, 8 at FF
+   * - our clock-slew report
+     - 12 tree pins over 60 ps at SS (worst 83.4 ps at ``clkbuf_0_plane[0].ingress.egress_clk/A``),
+       2 at TT and 2 at FF (72.1 and 70.2 ps at ``clkbuf_2_2_0_clk_core_regs/A``)
+   * - our clock report
+     - passes at every corner; skew 105.5 ps at SS, SRAM clock advance 56.8 ps at FF (at least 45)
+   * - drc, lvs, ir, power, bench, mutants, gatesim, rtl, equiv, parasitics
+     - pass
+
+At this landing the run had been going for 100 minutes: its timing audits at SS and its routing
+check (whose first pass found 56 markers, not yet judged) were still running, so signoff-14 has
+no verdict. ``signoff/pending`` carries its figures; eco-15's router violation is not in it,
+since the routing check had not reported.

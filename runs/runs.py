@@ -280,6 +280,12 @@ RUNS = [
      "1,164 added, 529 resized or moved", "not written", "-50.0 (extracted, with shorts; -22.2 after repair on estimates)",
      "-2.38", "-3.1 ps at FF, +13.5 ps at SS (extracted, with shorts)", "-",
      "9,720 router violations after 64 iterations, 4 attempts (3 stops on DRT-1231), 9,114 s", "2026-12-28-repair-pass"),
+    ("vt-15", "e071e93 (same clone, VT_FROM=6_eco, in signoff-14)", "threshold-voltage stage on eco-15, no repair stage",
+     "809 swapped", "not written", "-56.3 (eco-15's SPEF)", "-1.92", "-20.0 ps at FF, -0.4 ps at SS", "-",
+     "81 pins over the slew limit; eco-15's router violation carried on", "2026-12-28-repair-pass"),
+    ("signoff-14", "e071e93 (clone of 5d4ea5e, build kept from synth-9)", "fill, GDS, make signoff VT_FROM=6_eco in func and shift (vt-15 on eco-15)",
+     "133,053 synthesized", "not written", "-56.3", "-1.83", "-20.1 ps at FF, -7.0 ps at TT, met at SS", "-",
+     "drc passes (kit deck, 154 of 768 windows); routing and the SS timing audit still running at the landing, no verdict", "2026-12-28-repair-pass"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

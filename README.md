@@ -9,39 +9,33 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
-**State: not signed off.** The newest sign-off verdict is signoff-13's: SIGNOFF OPEN, 26 checks
-pass, setup at SS -17.1 ps on 14 endpoints and 8 to 24 pins over the slew limit on two scan-enable
-nets (8c84dd2, on a copy of signoff-11's build up to route-12; not a clean checkout; see
-runs/2026-12-27-kept-wires.rst). The table below carries signoff-11's figures, the last clean
-checkout that reached a verdict. Release 1.0 remains the block of signoff-7 (clean clone of
-944449b), see [Release 1.0](#release-10).
+**State: not signed off.** The RTL is that of 5d4ea5e. Its ring node holds its answer while
+`ring_out` carries a header, so a lone header passes unchanged, and the completion record keeps
+its error flag (bit 81) for an error response whose bank result comes in the check cycle. The
+testbench has runs that fail on the RTL before those mends (a23fdd6, f77efa9). Both SDCs limit
+clock-path slew to 60 ps at every corner.
 
-Since signoff-13 the RTL has two mends (5d4ea5e): the ring node no longer inserts its answer header
-in the slot right after a lone header, and the completion record keeps its error flag (bit 81) for
-an error response whose bank result arrives in the check cycle. The testbench has a run for each
-that fails on the RTL before the mend (a23fdd6). Both SDCs now limit clock-path slew to 60 ps at
-every corner; the 87 ps that the checks applied at SS is gone, and the SS corner misses it on the
-route stage's wires (route-13: 23 tree pins over 60 ps, worst 96.7 ps at
-`clkbuf_0_plane[0].ingress.egress_clk/A`). The repair stage now mends every clock net with a load
-over 55 ps at SS on the ECO's extraction (c9936b1). See runs/2026-12-28-ring-record-slew.rst.
+The layout of this RTL has one sign-off, signoff-14: `make signoff VT_FROM=6_eco
+SIGNOFF_ARGS=--record` (`MEND_ROUNDS=0`) in a clone of 5d4ea5e pulled to e071e93, its build
+folder kept from synth-9, place-18, cts-23, route-13 and eco-15 (not a clean checkout). It signs
+vt-15, the threshold-voltage stage on eco-15's database, without the repair stage. At this landing it had passed 20 checks
+(drc on 154 of 768 windows, lvs, ir, power, bench, mutants, gatesim, rtl and equiv among them)
+and failed slack (setup -56.3 ps at SS, hold -20.1 ps at FF and -7.0 ps at TT) and electrical
+(81 pins over the slew limit at SS); its timing audit at SS and its routing check were still
+running, so it has no verdict yet. `signoff/pending` carries its figures.
+See runs/2026-12-28-repair-pass.rst.
 
-The layout pass for these changes is a new build from RTL, in a fresh clone with an empty build
-folder: synth-9, place-18, cts-23 and route-13 at 5d4ea5e, eco-15 after them, then the clone pulled
-to c9936b1 (which changes no input of a stage up to the ECO) and `make signoff
-SIGNOFF_ARGS=--record`. That pass has no verdict: the route of route-13 took 124 minutes
-(57,107 router violations after the first iteration, 0 at the end), and eco-15 stopped on its own
-check after a route of 6,318 s with one router violation left (M2 spacing between the context
-SRAM and `net7560`). On its extraction eco-15 read setup -125.7 ps at SS (TNS -17.9 ns), hold
--23.5 ps at FF and +3.6 ps at SS, and 117 pins over an electrical limit; its repairs had reached
--39.2 ps of setup on estimates.
-
-The ECO and repair stages now end in a mend of router violations (`flow/eco/mend.tcl`, from
-3492642), and `make` goes on from a stage's failed database when it is newer than the stage's
-stamp. In the same clone, pulled to each commit and with every stamp up to the ECO unchanged,
-three mends of eco-15 failed (mend-1 to mend-3: 2, 27 and 32 violations left around `net7560`,
-beside and above the context SRAM, at about an hour a round on 12 threads); a fourth, which lifts the guides of those nets two layers up between their pins (mend-4, 4d86134), left 6 violations of `net7560` on M5 and V4 after each of its first two rounds, and its third was still routing at this landing. The
-repair and vt stages, the final stage and the sign-off of this pass did not run. See
-runs/2026-12-28-mend.rst.
+The repair stage did not give a database for this layout. eco-15's route left one router
+violation (M2 spacing between `net7560` and the context SRAM's east edge), which four mends did
+not clear (runs/2026-12-28-mend.rst). The mend now carries up to 10 violations on to the
+sign-off's routing check (8a7fad5, edeef98). fix-5, the repair stage on eco-15, then ended its
+route with 9,720 violations. Its clock mend had split the level-1 tree net
+`clknet_1_1_0_clk_core_regs`, which moved hold at SS from -0.4 to -27.0 ps on about 1,500
+endpoints, and its 778 hold buffers crowded the regions beside plane 1's staging SRAMs and the
+context SRAM. The best sign-off of an earlier RTL remains signoff-13 (8c84dd2, SIGNOFF OPEN,
+setup -17.1 ps at SS); the table below carries signoff-11's figures, the last clean checkout
+with a verdict. Release 1.0 remains the block of signoff-7 (clean clone of 944449b), see
+[Release 1.0](#release-10).
 
 The stages eco, fix and vt are stages of the flow, run by `make` at every commit; no ECO script or
 patch of an earlier layout is left outside the build.
@@ -114,8 +108,8 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
-| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; a stage whose route leaves router violations goes on to the mend (`flow/eco/mend.tcl`: the nets that the violations name lose their wires, their guides are widened by two cells and lifted two layers up between their pins, and they are routed again, up to three rounds); clock nets with a load over 55 ps at SS split or sized up, nets over the slew limit split, then electrical, setup and hold repair on the ECO's extraction and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
-| `make mend-fail` | the mend of an ECO stage's router violations (`flow/eco/mend.tcl`) on a link to the route stage's database, given a router report whose violation names no net and one that names a net the database does not hold: it must stop on each before any route |
+| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; a stage whose route leaves router violations goes on to the mend (`flow/eco/mend.tcl`: the nets that the violations name lose their wires, their guides are widened by two cells and lifted two layers up between their pins, and they are routed again, up to `MEND_ROUNDS` rounds (3), until a round repeats the last one's report; the database with the fewest violations goes on when it has at most `MEND_OPEN_LIMIT` (10), its report kept as `<stage>_open_violations.rpt` for the sign-off's routing check, and more fail the stage); clock nets with a load over 55 ps at SS split or sized up, nets over the slew limit split, then electrical, setup and hold repair on the ECO's extraction and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
+| `make mend-fail` | the mend of an ECO stage's router violations (`flow/eco/mend.tcl`) on a link to the route stage's database, given a router report whose violation names no net and one that names a net the database does not hold (it must stop on each before any route), and one violation with `MEND_OPEN_LIMIT=0` (it must fail the stage) |
 | `make route-fail` | the ECO stages' route on kept wires with a stand-in router that stops once on a pin (DRT-1231) and routes nothing: the route must take that net's wire off and run again, and the stage's check must reject the unrouted net |
 | `make tree-picture` | the clock-tree picture `runs/wpe_clock_tree.png`, each register coloured by its arrival at SS |
 | `make scan-sim`, `make scan-sim-fail` | the scan-shift simulation through all eight chains of the final netlist, and its failing copy |
@@ -146,17 +140,28 @@ inputs' content changes.
 
 Every miss stands in `signoff/pending` with its figure, keyed by the item that fails.
 
-- The pass from RTL of 5d4ea5e has no sign-off verdict: eco-15 stopped on one router violation,
-  four mends of it have not cleared it (mend-4: 6 violations after rounds 1 and 2, round 3 unfinished). Until a pass has a verdict, the rows of `signoff/pending` carry signoff-13's
-  figures.
-- Each route on kept wires begins with pin access and stops once with DRT-1231 on the scan enable
-  of `registers.plane_counters[1].drop_counters[3].drops_counter.count[12]` (eco-15's mends and
-  fix-4), which costs about 25 minutes a stage; the cause was not found.
+- The repair stage has no database for the layout of 5d4ea5e. fix-5 split the level-1 tree net
+  `clknet_1_1_0_clk_core_regs` (77.5 ps at SS), which moved hold at SS from -0.4 to -27.0 ps, and
+  its route stuck at 9,720 violations. Sizing that net's driver up instead moves hold as far
+  (-25.5 ps, our probe). The next attempt must change both halves of the tree alike or leave
+  the top levels alone (runs/2026-12-28-repair-pass.rst).
+- eco-15's one router violation (M2 spacing between `net7560` and the context SRAM) goes on in
+  the layout. Four mends did not clear it (best: the stage's own route).
+- Routes on kept wires stop with DRT-1231 on pins of untouched nets: once in each of eco-15's
+  mends, on the scan enable of `registers.plane_counters[1].drop_counters[3].drops_counter.count[12]`,
+  and three times in fix-5 (that pin, then `plane[1].ingress.buffer_data[806]` SI and
+  `master[2].write_master.wdata[171]` D), 6,556 s of fix-5's 9,114 s of routing. The cause was
+  not found.
 - Clock-path slew at SS against the single 60 ps limit: route-13's tree had 23 pins over (worst
-  96.7 ps at `clkbuf_0_plane[0].ingress.egress_clk/A`, an ICGx1 driving a long wire). The repair
-  stage's mend of clock nets (c9936b1) is the first attempt at it.
-- Setup at SS has been missed by ten passes with different fixes (-314.2, -137.6, -250.6, -250.8,
-  -245.0, -157.5, -49.7, -51.1, -61.1 and -17.1 ps); the best is signoff-13's.
+  96.7 ps at `clkbuf_0_plane[0].ingress.egress_clk/A`, an ICGx1 driving a long wire), and
+  signoff-14's layout, without the repair stage, has 12 over at SS (worst 83.4 ps at the same
+  pin) and 2 at TT and FF (72.1 and 70.2 ps at `clkbuf_2_2_0_clk_core_regs/A`) in our slew report.
+  The repair stage's clock mend (c9936b1) gave no routed database (fix-5).
+- Hold: signoff-14, without the repair stage, misses hold at FF (-20.1 ps, 216 endpoints) and TT
+  (-7.0 ps, 25 endpoints). The repair stage's hold repair is what met hold in signoff-13.
+- Setup at SS has been missed by eleven passes with different fixes (-314.2, -137.6, -250.6,
+  -250.8, -245.0, -157.5, -49.7, -51.1, -61.1, -17.1 and, without the repair stage, -56.3 ps);
+  the best is signoff-13's.
 - The block is 133,053 cells at synthesis (synth-9) against the specification's estimate of about
   50,000 and the 100,000 ceiling of the limits; the size check's margin of 1.5 times holds.
 - The ECO still reads its SDC ahead of its first extraction, so its port budgets take their
