@@ -185,7 +185,9 @@ the slew limit from 109 to 81.
    * - drc, lvs, ir, power, bench, mutants, gatesim, rtl, equiv, parasitics
      - pass
 
-At this landing the run had been going for 100 minutes: its timing audits at SS and its routing
-check (whose first pass found 56 markers, not yet judged) were still running, so signoff-14 has
-no verdict. ``signoff/pending`` carries its figures; eco-15's router violation is not in it,
-since the routing check had not reported.
+After 3 hours 10 minutes the run had also passed exceptions, constrained and sdc and failed
+clocks: 6 of 6,236 port registers lie more than 47.15 ps from the mean clock arrival at SS
+(worst ``plane[0].ingress.ev_beats_in``, 49.2 ps). Its routing check (whose first pass found 56
+markers, not yet judged) had not reported, so signoff-14 has no verdict. ``signoff/pending``
+carries its figures; eco-15's router violation is not in it, since the routing check had not
+reported.
