@@ -185,9 +185,10 @@ the slew limit from 109 to 81.
    * - drc, lvs, ir, power, bench, mutants, gatesim, rtl, equiv, parasitics
      - pass
 
-After 3 hours 10 minutes the run had also passed exceptions, constrained and sdc and failed
-clocks: 6 of 6,236 port registers lie more than 47.15 ps from the mean clock arrival at SS
-(worst ``plane[0].ingress.ev_beats_in``, 49.2 ps). Its routing check (whose first pass found 56
-markers, not yet judged) had not reported, so signoff-14 has no verdict. ``signoff/pending``
-carries its figures; eco-15's router violation is not in it, since the routing check had not
-reported.
+The run ended after 3 hours 37 minutes with SIGNOFF FAIL: 24 checks pass, and routing, slack,
+clocks and electrical fail. Clocks fails on port skew at SS: 6 of 6,236 port registers lie more
+than 47.15 ps from the mean clock arrival (worst ``plane[0].ingress.ev_beats_in``, 49.2 ps).
+Routing fails on one marker, eco-15's M2 spacing between ``net7560`` and the context SRAM at
+(136.392, 190.269) um. The verdict is FAIL rather than OPEN because the pending list that the run
+read still held signoff-13's rows; ``signoff/pending`` now carries a row for each miss. We did
+not run the sign-off again with it.

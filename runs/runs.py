@@ -285,7 +285,7 @@ RUNS = [
      "81 pins over the slew limit; eco-15's router violation carried on", "2026-12-28-repair-pass"),
     ("signoff-14", "e071e93 (clone of 5d4ea5e, build kept from synth-9)", "fill, GDS, make signoff VT_FROM=6_eco in func and shift (vt-15 on eco-15)",
      "133,053 synthesized", "not written", "-56.3", "-1.83", "-20.1 ps at FF, -7.0 ps at TT, met at SS", "-",
-     "drc passes (kit deck, 154 of 768 windows); routing and the SS timing audit still running at the landing, no verdict", "2026-12-28-repair-pass"),
+     "drc passes (kit deck, 154 of 768 windows); routing fails on eco-15's M2 spacing marker; SIGNOFF FAIL (routing, slack, clocks, electrical), 24 pass", "2026-12-28-repair-pass"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -18,12 +18,13 @@ clock-path slew to 60 ps at every corner.
 The layout of this RTL has one sign-off, signoff-14: `make signoff VT_FROM=6_eco
 SIGNOFF_ARGS=--record` (`MEND_ROUNDS=0`) in a clone of 5d4ea5e pulled to e071e93, its build
 folder kept from synth-9, place-18, cts-23, route-13 and eco-15 (not a clean checkout). It signs
-vt-15, the threshold-voltage stage on eco-15's database, without the repair stage. At this landing it had passed 20 checks
-(drc on 154 of 768 windows, lvs, ir, power, bench, mutants, gatesim, rtl and equiv among them)
-and failed slack (setup -56.3 ps at SS, hold -20.1 ps at FF and -7.0 ps at TT), electrical
-(81 pins over the slew limit at SS) and clocks (6 of 6,236 port registers up to 49.2 ps from
-the mean arrival at SS, against 47.15 ps). Its routing check had not reported after 3 hours 10
-minutes, so it has no verdict yet. `signoff/pending` carries its figures.
+vt-15, the threshold-voltage stage on eco-15's database, without the repair stage. Its verdict is SIGNOFF FAIL (3 h 37 min): 24 checks pass (drc on 154
+of 768 windows, lvs, ir, power, bench, mutants, gatesim, rtl and equiv among them), and four
+fail: slack (setup -56.3 ps at SS, hold -20.1 ps at FF and -7.0 ps at TT), electrical (81 pins
+over the slew limit at SS), clocks (6 of 6,236 port registers up to 49.2 ps from the mean
+arrival at SS, against 47.15 ps) and routing (eco-15's M2 spacing marker at the context SRAM).
+It is FAIL rather than OPEN because the pending list that it read still held signoff-13's rows;
+`signoff/pending` now carries a row for each of its misses.
 See runs/2026-12-28-repair-pass.rst.
 
 The repair stage did not give a database for this layout. eco-15's route left one router
