@@ -28,24 +28,23 @@ puts "before: $before, electrical misses $electrical_before"
 # net), so those guides are short and the detailed router makes room among the kept wires.
 global_route -start_incremental
 
-# tree nets over the clock split's margin, and nets over the slew limit on the routed wires that
-# repair_design does not see (split_slew.tcl); their wires come off and the database is extracted
-# again, with the changed nets on estimates
+# nets over the slew limit on the routed wires that repair_design does not see (split_slew.tcl);
+# their wires come off and the database is extracted again, with the changed nets on estimates.
+# Tree nets over the clock split's margin are left to the end, so that the tree keeps its routed
+# wires through the repairs (split_slew.tcl gives the reason).
 source flow/eco/vt_fix.tcl
 source flow/cts/clock_wires.tcl
 source flow/eco/split_clock.tcl
 source flow/eco/split_slew.tcl
-set tree_items [tree_slew_nets]
-set tree_nets [lmap item $tree_items {lindex $item 1}]
+set tree_nets [lmap item [tree_slew_nets] {lindex $item 1}]
 set slew_nets {}
 foreach net [slew_violator_nets] {
   if {$net ni $tree_nets} {
     lappend slew_nets $net
   }
 }
-set tree_split [repair_tree_slew $tree_items]
 set slew_split [split_slew_nets $slew_nets]
-if {$slew_split + $tree_split > 0} {
+if {$slew_split > 0} {
   take_off_changed_wires
   estimate_parasitics -placement
   extract_routing $pnr/6_fix_split.odb $pnr/6_fix_split.spef
@@ -71,6 +70,11 @@ set after_hold [slack_figures]
 set electrical_hold [electrical_misses]
 puts "after hold repair: $after_hold, electrical misses $electrical_hold"
 
+# tree drivers over the margin, sized on the tree's routed wires
+set tree_sized [repair_tree_slew [tree_slew_nets]]
+set after_tree [slack_figures]
+puts "after the tree mend: $after_tree"
+
 lassign [legalize_changed] new_cells moved_cells
 puts "cells added: $new_cells, resized or moved: $moved_cells"
 
@@ -81,12 +85,12 @@ global_route -end_incremental -verbose
 set routed [route_and_extract $pnr 6_fix]
 
 set pairs {}
-foreach {prefix figures} [list before $before repair $after_hold] {
+foreach {prefix figures} [list before $before repair $after_tree] {
   dict for {key value} $figures {
     lappend pairs ${prefix}_$key $value
   }
 }
-lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before tree_nets_split $tree_split slew_nets_split $slew_split \
+lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before tree_drivers_sized $tree_sized slew_nets_split $slew_split \
   electrical_misses_repair $electrical_hold cells_added $new_cells cells_resized $moved_cells \
   nets_changed $changed_count setup_repair_seconds $setup_seconds hold_repair_seconds $hold_seconds \
   seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]

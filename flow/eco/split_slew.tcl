@@ -69,10 +69,26 @@ proc split_slew_nets {nets} {
 # flow/eco/split_clock.tcl). On route-13's extraction 23 tree pins were over 60 ps at SS, worst
 # 96.7 ps at clkbuf_0_plane[0].ingress.egress_clk/A, the single load of a clock gate's output
 # (an ICGx1 with a long wire to its gated tree), and others on nets of two buffers. Here every
-# clock net with a load over clock_split_slew_ps on the ECO's extraction is mended: a buffer with
-# two or more loads gets a second driver for the farther half (split_loads), and any other driver
-# goes up in size, to the drive that scales its strength by the slew's excess, within its flavour
-# and the approved list.
+# clock net with a load over clock_split_slew_ps on the ECO's extraction gets a larger driver, the
+# drive that scales its strength by the slew's excess, within its family, flavour and the
+# approved list; the net keeps its loads, so that its routed wire stays a fair measure of it.
+#
+# Sizing, not a split: on eco-15's database the level-1 register-tree net
+# clknet_1_1_0_clk_core_regs is routed over 99 um (a detour on M4 to M7; its twin
+# clknet_1_0_0_clk_core_regs takes 49 um), 77.5 ps at the inputs of its two buffers at SS. Its
+# driver sized from BUFx12 to BUFx24 on that routed wire moved the late arrival at
+# clkbuf_2_2_0_clk_core_regs/Y by 2.9 ps (299.9 to 297.0 ps at SS). The same net with its wire
+# taken off and timed on the placement estimate, as this stage times every changed net until its
+# route, read 247.4 ps there, 52.5 ps earlier, while clkbuf_2_0_0_clk_core_regs/Y of the other
+# half moved 8.3 ps (tree probe of our session, not part of the flow). fix-5 split the net that
+# way ahead of its repairs, saw hold at SS move from -0.4 to -27.0 ps (TNS -10.6 ns), found 1,496
+# hold endpoints and inserted 778 hold buffers (1,164 cells in all), and its route stopped at
+# 9,720 router violations; its routed nets, extracted, read setup -50.0 ps at SS against the
+# -22.2 ps that repair had reached on the estimate. The repair stage therefore sizes the tree's
+# drivers after its setup and hold repairs (flow/eco/fix.tcl). The stage so ordered, run up to
+# its legalization on eco-15 in our session, repaired hold on 524 endpoints with 632 buffers,
+# and read setup -27.1 ps at SS, hold +12.4 ps at SS and +4.6 ps at FF after the tree mend (15
+# drivers sized), 772 cells added in all.
 proc tree_slew_nets {} {
   set block [ord::get_db_block]
   set found {}
@@ -126,20 +142,12 @@ proc stronger_master {master ratio} {
 }
 
 proc repair_tree_slew {items} {
-  set split 0
   set sized 0
   set kept {}
   foreach item $items {
     lassign $item driver net loads worst
     set name [$driver getName]
     set master [$driver getMaster]
-    if {[string match BUF* [$master getName]] && $loads >= 2 && [[$driver findITerm A] getNet] ne "NULL"} {
-      lassign [split_loads $driver [clock_loads $net] "${name}_tree_split" "[$net getName]_tree_split"] copy moved
-      puts [format "tree split: %s (%s, %d loads, worst %.1f ps): %d moved to %s" [$net getName] \
-        [$master getName] $loads $worst $moved [$copy getName]]
-      incr split
-      continue
-    }
     set stronger [stronger_master $master [expr {$worst / double($::clock_split_slew_ps)}]]
     if {$stronger eq ""} {
       lappend kept $name
@@ -150,6 +158,6 @@ proc repair_tree_slew {items} {
     puts [format "tree size: %s from %s to %s (%d loads, worst %.1f ps)" $name [$master getName] [$stronger getName] $loads $worst]
     incr sized
   }
-  puts "tree nets: $split split, $sized drivers sized up, [llength $kept] kept: $kept"
-  return [expr {$split + $sized}]
+  puts "tree nets: $sized drivers sized up, [llength $kept] kept: $kept"
+  return $sized
 }
