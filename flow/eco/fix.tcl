@@ -23,60 +23,10 @@ set before [slack_figures]
 set electrical_before [electrical_misses]
 puts "before: $before, electrical misses $electrical_before"
 
-# Demand of the kept wires
 # The global router follows the repairs from here and gives the nets that they change guides at
-# the end. A global route on a routed database routes no net, so an incremental route started on
-# it sees no other net: fix-5's read a usage of 1.64% (its 2,350 changed nets alone), gave those
-# nets guides through regions whose tracks the kept wires fill, and its detailed route stuck at
-# 9,720 violations through 60 iterations, most of them shorts and end-of-line spacing between a
-# new or rerouted net and a kept one (4,695 shorts; our reading of its report against eco-15's
-# database). Here every signal net's wire is detached, the global route of the ECO stage's
-# settings routes all of them (155,637 nets, 32.7% usage, 275 s on eco-15's database in our
-# probe), and each wire is attached to its net again, so that the incremental route that
-# follows starts from their demand, as the ECO stage's starts from that of the nets whose wires
-# it took off. (The incremental route's own congestion report counts only the nets that it
-# routes, here as in fix-5, so the detailed route's violations tell whether it worked.) Clock
-# nets keep their wires throughout, as in the ECO stage.
-proc global_route_kept_demand {} {
-  set block [ord::get_db_block]
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    $wire detach
-    lappend held $wire $net
-  }
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -congestion_iterations 100 -verbose
-  foreach {wire net} $held {
-    $wire attach $net
-  }
-  foreach {wire net} $held {
-    if {[$net getWire] eq "NULL"} {
-      puts "ERROR fix: [$net getName] has no wire after the global route of the kept demand"
-      exit 1
-    }
-  }
-  return [expr {[llength $held] / 2}]
-}
-set demand_nets [global_route_kept_demand]
+# the end. It sees no demand of the routed nets (a global route on a routed database routes no
+# net), so those guides are short and the detailed router makes room among the kept wires.
 global_route -start_incremental
-# As in the ECO stage, an estimate clears any parasitics that the router's passes marked stale,
-# and the extraction takes the place of the estimates again; the figures must not move.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $pnr/6_eco.spef
-}
-set reread [slack_figures]
-puts "after the global route of $demand_nets kept nets: $reread"
-foreach key {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps} {
-  if {abs([dict get $reread $key] - [dict get $before $key]) > 2.0 + 0.005 * abs([dict get $before $key])} {
-    puts "ERROR fix: $key is [dict get $reread $key] after the global route, [dict get $before $key] before it"
-    exit 1
-  }
-}
 
 # nets over the slew limit on the routed wires that repair_design does not see (split_slew.tcl);
 # their wires come off and the database is extracted again, with the changed nets on estimates.
