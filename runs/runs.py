@@ -286,6 +286,13 @@ RUNS = [
     ("signoff-14", "e071e93 (clone of 5d4ea5e, build kept from synth-9)", "fill, GDS, make signoff VT_FROM=6_eco in func and shift (vt-15 on eco-15)",
      "133,053 synthesized", "not written", "-56.3", "-1.83", "-20.1 ps at FF, -7.0 ps at TT, met at SS", "-",
      "drc passes (kit deck, 154 of 768 windows); routing fails on eco-15's M2 spacing marker; SIGNOFF FAIL (routing, slack, clocks, electrical), 24 pass", "2026-12-28-repair-pass"),
+    ("vt-16", "50a22ad (fresh clone, build kept up to eco-15, VT_FROM=6_eco, in signoff-15)",
+     "threshold-voltage stage on eco-15 again after the mend's script changed, no repair stage",
+     "809 swapped", "not written", "-56.3 (eco-15's SPEF)", "-1.92", "-20.0 ps at FF, -0.4 ps at SS", "-",
+     "81 pins over the slew limit; eco-15's router violation carried on (the same as vt-15)", "2026-12-29-tree-estimate"),
+    ("signoff-15", "50a22ad (fresh clone, build kept up to eco-15)", "fill, GDS, make signoff VT_FROM=6_eco in func and shift (vt-16 on eco-15)",
+     "133,053 synthesized", "not written", "-56.3", "-1.83", "-20.1 ps at FF, -7.0 ps at TT, met at SS", "-",
+     "drc passes (kit deck, 154 of 768 windows); routing open on eco-15's M2 spacing marker; SIGNOFF OPEN (routing, slack, clocks, electrical), 24 pass", "2026-12-29-tree-estimate"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

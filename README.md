@@ -15,29 +15,31 @@ its error flag (bit 81) for an error response whose bank result comes in the che
 testbench has runs that fail on the RTL before those mends (a23fdd6, f77efa9). Both SDCs limit
 clock-path slew to 60 ps at every corner.
 
-The layout of this RTL has one sign-off, signoff-14: `make signoff VT_FROM=6_eco
-SIGNOFF_ARGS=--record` (`MEND_ROUNDS=0`) in a clone of 5d4ea5e pulled to e071e93, its build
-folder kept from synth-9, place-18, cts-23, route-13 and eco-15 (not a clean checkout). It signs
-vt-15, the threshold-voltage stage on eco-15's database, without the repair stage. Its verdict is SIGNOFF FAIL (3 h 37 min): 24 checks pass (drc on 154
-of 768 windows, lvs, ir, power, bench, mutants, gatesim, rtl and equiv among them), and four
-fail: slack (setup -56.3 ps at SS, hold -20.1 ps at FF and -7.0 ps at TT), electrical (81 pins
-over the slew limit at SS), clocks (6 of 6,236 port registers up to 49.2 ps from the mean
-arrival at SS, against 47.15 ps) and routing (eco-15's M2 spacing marker at the context SRAM).
-It is FAIL rather than OPEN because the pending list that it read still held signoff-13's rows;
-`signoff/pending` now carries a row for each of its misses.
-See runs/2026-12-28-repair-pass.rst.
+The layout of this RTL has two sign-offs, both of vt-15/vt-16, the threshold-voltage stage on
+eco-15's database, without the repair stage. signoff-15: `make signoff VT_FROM=6_eco
+SIGNOFF_ARGS=--record` (`MEND_ROUNDS=0`) in a fresh clone of 50a22ad whose build folder was kept
+from synth-9, place-18, cts-23, route-13 and eco-15 (not a clean checkout). Its verdict is
+SIGNOFF OPEN (219 minutes): 24 checks pass (drc on 154 of 768 windows, lvs, ir, power, bench,
+mutants, gatesim, rtl and equiv among them), and four are open under their pending rows: slack
+(setup -56.3 ps at SS, hold -20.1 ps at FF and -7.0 ps at TT), electrical (81 pins over the slew
+limit at SS), clocks (6 of 6,236 port registers up to 49.2 ps from the mean arrival at SS,
+against 47.15 ps) and routing (eco-15's M2 spacing marker at the context SRAM). Our clock-slew
+report fails (12 tree pins over 60 ps at SS), so the reports row of `make signoff` fails too.
+signoff-14 (the same databases, in a clone of e071e93) had failed on the same figures only because
+it read the pending list of signoff-13. See runs/2026-12-29-tree-estimate.rst.
 
 The repair stage did not give a database for this layout. eco-15's route left one router
 violation (M2 spacing between `net7560` and the context SRAM's east edge), which four mends did
-not clear (runs/2026-12-28-mend.rst). The mend now carries up to 10 violations on to the
-sign-off's routing check (8a7fad5, edeef98). fix-5, the repair stage on eco-15, then ended its
-route with 9,720 violations. Its clock mend had split the level-1 tree net
-`clknet_1_1_0_clk_core_regs`, which moved hold at SS from -0.4 to -27.0 ps on about 1,500
-endpoints, and its 778 hold buffers crowded the regions beside plane 1's staging SRAMs and the
-context SRAM. The best sign-off of an earlier RTL remains signoff-13 (8c84dd2, SIGNOFF OPEN,
-setup -17.1 ps at SS); the table below carries signoff-11's figures, the last clean checkout
-with a verdict. Release 1.0 remains the block of signoff-7 (clean clone of 944449b), see
-[Release 1.0](#release-10).
+not clear (runs/2026-12-28-mend.rst); the mend carries up to 10 violations on to the sign-off's
+routing check (8a7fad5, edeef98). fix-5, the repair stage on eco-15, ended its route with 9,720
+violations. Its clock mend had split the level-1 tree net `clknet_1_1_0_clk_core_regs` and timed
+it on the placement estimate, which put half of the register tree about 50 ps early against its
+routed wire (2.9 ps for the same driver sized on that wire), and its hold repair inserted 778
+buffers against that skew. From ad39db4 the repair stage sizes tree drivers after its setup and
+hold repairs, on the routed wires; run to its legalization on eco-15 it needs 632 hold buffers
+and reads setup -27.1 ps at SS, but it has not been routed. The best sign-off of an earlier RTL
+remains signoff-13 (8c84dd2, SIGNOFF OPEN, setup -17.1 ps at SS). Release 1.0 remains the block
+of signoff-7 (clean clone of 944449b), see [Release 1.0](#release-10).
 
 The stages eco, fix and vt are stages of the flow, run by `make` at every commit; no ECO script or
 patch of an earlier layout is left outside the build.
@@ -62,32 +64,35 @@ synthesized, synth-9).
 
 ## Targets and results
 
-Figures from the sign-off run signoff-11 (`make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-commit 1e9ff71, build folder empty: vt-7 on eco-11 on route-12, extracted parasitics) unless another
-run is named; our own checks ran inside it.
+Figures from the sign-off run signoff-15 (`make signoff VT_FROM=6_eco SIGNOFF_ARGS=--record` with
+`MEND_ROUNDS=0` in a fresh clone of 50a22ad, build folder kept up to eco-15, not a clean checkout:
+vt-16 on eco-15 on route-13, extracted parasitics, no repair stage) unless another run is named;
+our own checks ran inside it. signoff-11 (clean clone of 1e9ff71) is the last run of an empty
+build folder; its figures are in the runs table.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | WNS -61.1 ps, TNS -1.57 ns on 84 endpoints (`plane[1].ingress.walk_first[16]` to the enable of `plane[1].ingress.read_buffer[0].entry[0].entry_gate.gate`); met at TT (+77.2 ps) and FF (+134.9 ps); best of all passes -49.7 ps (signoff-9) | signoff-11, 1e9ff71 |
-| Hold at FF, 8 ps uncertainty | >= 0 | WNS -16.8 ps, TNS -0.55 ns on 123 endpoints (worst `plane[2].ingress.response_low[3]` to `plane[2].ingress.chunk_addr[128]/D`); -12.9 ps on 18 at TT, -6.9 ps on 13 at SS | signoff-11, 1e9ff71 |
-| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-11 |
-| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-11 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench passes; 100% of lines and branches; 29 of 30 and 19 of 20 mutants caught, survivors 19 and 94 (read as equivalent) | signoff-11 |
-| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (22 of 22) | signoff-11 |
-| RTL proof | every register's next state equal to the RTL | 30,468 of 30,529 registers' next states proved, every output, clock, reset and macro input proved; 0 differences in 64 random runs of 20,000 cycles | signoff-11 |
-| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-11 |
-| SLVT share of standard cells | at most 32% | 11.4% synthesized, 10.4% final (the threshold-voltage stage swapped 346 cells) | `cells-all` in signoff-11 |
-| Size | about 50,000 cells (estimate), ceiling 100,000 | 133,653 cells, `FENCE_ENTRIES` = 32 | synthesis in signoff-11, 1e9ff71 |
-| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 57.5% after the tree, repair and routing | `reports` in signoff-11 |
-| Routing | no overflow, no router marker, signals on M2 to M7 | global route 0 overflow, detailed route 0 router violations | route-12 and eco-11 |
-| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-11 |
-| Static IR drop per rail | at most 3% | 1.37% VDD, 1.40% VSS | signoff-11 |
-| Power at TT, sustained workload | (reported) | 201.2 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-11 |
-| Clock-pin slew | 60 ps on every clock-path pin at every corner (SDC); sign-off's own 60 ps at TT on clock pins | 35.1 ps at register clock pins at TT, 40.4 ps at SS, 34.2 ps at FF; **inside the tree 84.6 ps at SS, 81.3 ps at TT and 80.8 ps at FF, worst `clkbuf_1_0_0_clk_core/A` (fails at each corner against 60 ps)**; on route-13, 96.7 ps at SS (23 pins over, worst `clkbuf_0_plane[0].ingress.egress_clk/A`) (sign-off's clocks check: 35.1 ps at TT, passes) | `reports` in signoff-11; our slew report on route-13 |
-| Port registers near the mean clock arrival | within 47.2 ps at every corner | 45.4 ps at SS (worst `master[2].write_master.wdata[189]`), 37.7 ps at TT, 33.2 ps at FF; 0 of 6,235 over at each | signoff-11's clocks check |
-| Clock insertion, `clk_core` registers at SS | (reported) | 474.8 to 576.9 ps, mean 512.2 ps, spread 102.1 ps | `reports` in signoff-11 |
-| SRAM clock advance at FF | at least 45 ps | **43.7 ps at `plane[2].ingress.staging_odd.memory` (fails)** | `reports` in signoff-11 |
-| CI | 20 minutes | passed in 762 s at the landing of 2a2f51a (the machine's CI); `bash .ci/run` with an empty HOME in a fresh clone of 7abe474: 12 of 12 steps, 769 s | `.ci/run` |
+| Clock `clk_core` at SS, 5% OCV, 28 ps uncertainty | 943 ps, WNS >= 0 | **WNS -56.3 ps, TNS -1.83 ns on 177 endpoints** (`context_lookup.ctxw_pred_id[1]` to `completion.waiting[148]`); met at TT (+76.9 ps) and FF (+132.3 ps); best of all passes -17.1 ps (signoff-13, earlier RTL) | signoff-15, 50a22ad |
+| Hold at FF, 8 ps uncertainty | >= 0 | **WNS -20.1 ps, TNS -1.71 ns on 216 endpoints** (worst `ctx_data[106]` to `context_lookup.write_word[106]/D`); **-7.0 ps on 25 at TT**; +2.3 ps at SS | signoff-15, 50a22ad |
+| Throughput, four saturated planes | 4000 beats per 1000 cycles | 4000 | bench `workload` in signoff-15 |
+| 800 Gb/s offered, mixed chunk sizes | `tready` never low | never low, 2948 beats per 1000 cycles | bench `offered` in signoff-15 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | bench passes (16 of 16 items); 100% of 1,289 lines and 461 branches; 29 of 30 and 19 of 20 mutants caught, survivors 19 and 94 (read as equivalent) | signoff-15 |
+| Gate-level simulation | every bench run passes on the synthesized and final netlists | passes (24 of 24) | signoff-15 |
+| RTL proof | every register's next state equal to the RTL | 30,469 of 30,530 registers' next states proved, every output, clock, reset and macro input proved; 0 differences in 64 random runs of 20,000 cycles | signoff-15 |
+| Banned instances | 0 | 0 in every netlist from synthesis to the final one | `cells-all` in signoff-15 |
+| SLVT share of standard cells | at most 32% | 11.1% synthesized, 11.2% final | `cells-all` in signoff-15 |
+| Size | about 50,000 cells (estimate), ceiling 100,000 | **133,053 cells**, `FENCE_ENTRIES` = 32 | synth-9, 5d4ea5e |
+| Outline | height 1.3 x width, 50% starting utilization | die 238.788 x 310.5 um (74,143.7 um2); 56.1% after the tree, repair and routing | `reports` in signoff-15 |
+| Routing | no overflow, no router marker, signals on M2 to M7 | route-13: 0 router violations; eco-15: **1 router violation** (M2 spacing, `net7560` against the context SRAM), carried on by the mend; sign-off's routing check: 1 marker | route-13, eco-15, signoff-15 |
+| DRC, LVS | clean | both pass (kit deck on 154 of 768 windows) | signoff-15 |
+| Static IR drop per rail | at most 3% | 1.38% VDD, 1.40% VSS | signoff-15 |
+| Power at TT, sustained workload | (reported) | 200.4 mW (estimate: SRAMs at 5 mW, typical-only views) | signoff-15 |
+| Signal slew | 320 ps (Liberty and SDC) | **81 pins over at SS** (worst `_178502_/A`, 594.7 ps, on a 191 um net of a flop), **11 at TT, 8 at FF** | signoff-15 |
+| Clock-pin slew | 60 ps on every clock-path pin at every corner (SDC); sign-off's own 60 ps at TT on clock pins | 40.8 ps at register clock pins at SS, 32.7 ps at TT, 29.9 ps at FF; **inside the tree 83.4 ps at SS (12 pins over, worst `clkbuf_0_plane[0].ingress.egress_clk/A`), 72.1 ps at TT and 70.2 ps at FF (2 pins over each, worst `clkbuf_2_2_0_clk_core_regs/A`)** (sign-off's clocks check: 27.0 ps at TT, passes) | `reports` in signoff-15 |
+| Port registers near the mean clock arrival | within 47.15 ps at every corner | **49.2 ps at SS (6 of 6,236 over, worst `plane[0].ingress.ev_beats_in`)**, 42.1 ps at TT, 38.0 ps at FF | signoff-15's clocks check |
+| Clock insertion, `clk_core` registers at SS | (reported) | 441.8 to 547.3 ps, mean 486.7 ps, spread 105.5 ps | `reports` in signoff-15 |
+| SRAM clock advance at FF | at least 45 ps | 56.8 ps | `reports` in signoff-15 |
+| CI | 20 minutes | **passed in 1588 s at the landing of 50a22ad (the machine's CI), over the 20 minutes**; 762 s at 2a2f51a | `.ci/run` |
 
 Figures name their run in [runs/](runs/README.rst).
 
@@ -110,7 +115,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
-| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; a stage whose route leaves router violations goes on to the mend (`flow/eco/mend.tcl`: the nets that the violations name lose their wires, their guides are widened by two cells and lifted two layers up between their pins, and they are routed again, up to `MEND_ROUNDS` rounds (3), until a round repeats the last one's report; the database with the fewest violations goes on when it has at most `MEND_OPEN_LIMIT` (10), its report kept as `<stage>_open_violations.rpt` for the sign-off's routing check, and more fail the stage); clock nets with a load over 55 ps at SS split or sized up, nets over the slew limit split, then electrical, setup and hold repair on the ECO's extraction and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
+| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; SRAM delay stages, port buffers, electrical, setup and hold repair on the extracted routing (extracted in sessions of their own), then the route stage's global route rebuilt for the signal nets before repair (clock nets keep their wires), an incremental global route of the nets that repair changed, and a detailed route of every signal net; a stage whose route leaves router violations goes on to the mend (`flow/eco/mend.tcl`: the nets that the violations name lose their wires, their guides are widened by two cells and lifted two layers up between their pins, and they are routed again, up to `MEND_ROUNDS` rounds (3), until a round repeats the last one's report; the database with the fewest violations goes on when it has at most `MEND_OPEN_LIMIT` (10), its report kept as `<stage>_open_violations.rpt` for the sign-off's routing check, and more fail the stage); nets over the slew limit split, electrical, setup and hold repair on the ECO's extraction, then the drivers of clock nets with a load over 55 ps at SS sized up on their routed wires, and a route of the nets that it changed alone on the kept wires of all others; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
 | `make mend-fail` | the mend of an ECO stage's router violations (`flow/eco/mend.tcl`) on a link to the route stage's database, given a router report whose violation names no net and one that names a net the database does not hold (it must stop on each before any route), and one violation with `MEND_OPEN_LIMIT=0` (it must fail the stage) |
 | `make route-fail` | the ECO stages' route on kept wires with a stand-in router that stops once on a pin (DRT-1231) and routes nothing: the route must take that net's wire off and run again, and the stage's check must reject the unrouted net |
 | `make tree-picture` | the clock-tree picture `runs/wpe_clock_tree.png`, each register coloured by its arrival at SS |
@@ -142,23 +147,27 @@ inputs' content changes.
 
 Every miss stands in `signoff/pending` with its figure, keyed by the item that fails.
 
-- The repair stage has no database for the layout of 5d4ea5e. fix-5 split the level-1 tree net
-  `clknet_1_1_0_clk_core_regs` (77.5 ps at SS), which moved hold at SS from -0.4 to -27.0 ps, and
-  its route stuck at 9,720 violations. Sizing that net's driver up instead moves hold as far
-  (-25.5 ps, our probe). The next attempt must change both halves of the tree alike or leave
-  the top levels alone (runs/2026-12-28-repair-pass.rst).
+- The repair stage has no database for the layout of 5d4ea5e. fix-5's clock mend timed the
+  split level-1 tree net `clknet_1_1_0_clk_core_regs` on the placement estimate, 52.5 ps early
+  for its half of the register tree; its 778 hold buffers answered that, and its route stuck at
+  9,720 violations, almost all between a new or rerouted net and a kept wire. The stage now
+  sizes tree drivers after its repairs (ad39db4); that order has been run to legalization only
+  (632 hold buffers, setup -27.1 ps at SS on estimates), not routed. A global route of the kept
+  wires' demand ahead of the incremental route did not lower the first detailed-route
+  iteration's violations (23,558, probe) and was reverted (4e50d30)
+  (runs/2026-12-29-tree-estimate.rst).
 - eco-15's one router violation (M2 spacing between `net7560` and the context SRAM) goes on in
   the layout. Four mends did not clear it (best: the stage's own route).
-- Routes on kept wires stop with DRT-1231 on pins of untouched nets: once in each of eco-15's
-  mends, on the scan enable of `registers.plane_counters[1].drop_counters[3].drops_counter.count[12]`,
-  and three times in fix-5 (that pin, then `plane[1].ingress.buffer_data[806]` SI and
-  `master[2].write_master.wdata[171]` D), 6,556 s of fix-5's 9,114 s of routing. The cause was
-  not found.
+- Routes on kept wires stop with DRT-1231 on pins of untouched nets: on the scan enable of
+  `registers.plane_counters[1].drop_counters[3].drops_counter.count[12]` in each of eco-15's
+  mends, in fix-5's first attempt and in the detailed-route probe of a08814d, and on
+  `plane[1].ingress.buffer_data[806]` SI and `master[2].write_master.wdata[171]` D in fix-5
+  (6,556 s of fix-5's 9,114 s of routing). The cause was not found.
 - Clock-path slew at SS against the single 60 ps limit: route-13's tree had 23 pins over (worst
   96.7 ps at `clkbuf_0_plane[0].ingress.egress_clk/A`, an ICGx1 driving a long wire), and
   signoff-14's layout, without the repair stage, has 12 over at SS (worst 83.4 ps at the same
   pin) and 2 at TT and FF (72.1 and 70.2 ps at `clkbuf_2_2_0_clk_core_regs/A`) in our slew report.
-  The repair stage's clock mend (c9936b1) gave no routed database (fix-5).
+  The repair stage's clock mend has given no routed database (fix-5).
 - Hold: signoff-14, without the repair stage, misses hold at FF (-20.1 ps, 216 endpoints) and TT
   (-7.0 ps, 25 endpoints). The repair stage's hold repair is what met hold in signoff-13.
 - Setup at SS has been missed by eleven passes with different fixes (-314.2, -137.6, -250.6,
@@ -196,6 +205,8 @@ Every miss stands in `signoff/pending` with its figure, keyed by the item that f
 - The interface document's short-message rates are one measurement of the `short` run; another
   run on 8 queue pairs read about 950 beats per 1000 cycles at 128 bytes, and what differed from
   the table's run was not found.
+- CI passed in 1588 s at the landing of 50a22ad, over the 20 minutes of the target (762 s at
+  2a2f51a); which of its steps grew was not measured.
 - The block is flat, so the flat-timing check across a hierarchy does not apply.
 
 ## Release 1.0
