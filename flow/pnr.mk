@@ -10,13 +10,14 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place cts route eco fix vt tree-picture congestion ir-estimate checks checks-fail route-fail mend-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route eco-clock eco fix vt tree-picture congestion ir-estimate checks checks-fail route-fail mend-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
 place: $(PNR)/4_place.odb
 cts: $(PNR)/5_cts.odb
 route: $(PNR)/6_route.odb
+eco-clock: $(PNR)/6_eco_clock.odb
 eco: $(PNR)/6_eco.odb
 fix: $(PNR)/6_fix.odb
 vt: $(PNR)/6_vt.odb
@@ -110,18 +111,28 @@ define eco_stage
 	@touch $(PNR)/$(1).odb
 endef
 
-# Electrical and hold repair on the extracted routing, then an incremental route of the touched
-# nets. It routes with the same pinned thread count as the route stage, and extracts in sessions
-# of its own (flow/eco/extract.tcl).
-$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/common.tcl flow/eco/extract.tcl flow/common/ports.tcl flow/eco/split_clock.tcl flow/cts/sram_stages.tcl \
-                     flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
+# The ECO's clock edits on the routed database and their extraction (flow/eco/eco_clock.tcl),
+# in a session of their own, so that the ECO's repairs read the SDC after that extraction.
+$(PNR)/6_eco_clock.sha256: flow/eco/eco_clock.tcl flow/eco/common.tcl flow/eco/extract.tcl flow/eco/split_clock.tcl flow/cts/sram_stages.tcl \
+                           flow/cts/clock_wires.tcl flow/cts/sram_clock.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_route.sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_eco_clock.odb: $(PNR)/6_eco_clock.sha256 | $(PNR)/6_route.odb
+	set -o pipefail; $(PNR_ENV) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/eco_clock.tcl 2>&1 | tee $(PNR)/6_eco_clock.log
+
+# Electrical, setup and hold repair on the extracted routing and the clock edits, then a route of
+# every signal net, the nets that repair leaves alone on their old guides. It routes with the same
+# pinned thread count as the route stage, and extracts in sessions of its own
+# (flow/eco/extract.tcl).
+$(PNR)/6_eco.sha256: flow/eco/eco.tcl flow/eco/common.tcl flow/eco/extract.tcl flow/common/ports.tcl \
+                     flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_eco_clock.sha256 FORCE
 	$(stamp)
 
 # The mend's stamp follows the stage's, so that the stages after it see both.
 $(PNR)/6_eco_mend.sha256: flow/eco/mend.tcl $(PNR)/6_eco.sha256 FORCE
 	$(stamp)
 
-$(PNR)/6_eco.odb: $(PNR)/6_eco_mend.sha256 | $(PNR)/6_route.odb
+$(PNR)/6_eco.odb: $(PNR)/6_eco_mend.sha256 | $(PNR)/6_eco_clock.odb
 	$(call eco_stage,6_eco,flow/eco/eco.tcl)
 
 # Setup, hold and slew repair on the ECO's extraction, and a route of the nets that it changes

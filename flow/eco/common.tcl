@@ -248,6 +248,79 @@ proc legalize_changed {} {
   return [list $added [expr {[llength $changed] - $added}]]
 }
 
+# Guides of the nets that a stage leaves alone
+# A full global route gives every net new guides. eco-15 routed every signal net again on a full
+# global route of route-13's placement and its clock edits, and read setup -125.7 ps at SS on
+# its extraction, where its repair had reached -39.2 ps with route-13's wires in force (which
+# nets moved was not traced). A stage now keeps the guides that the previous route followed for
+# every net that it does not change, and takes the global route's guides only for the nets that
+# it changes and for nets that had no wire. save_guides
+# reads them before the wires come off: {net {layer via_layer x_min y_min x_max y_max congested
+# jumper to_term} ...} for every signal net that has a wire and guides.
+proc save_guides {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] > 0} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+
+# After the incremental global route: every saved net that the stage has not changed (changed: a
+# dict keyed by net name, as changed_nets gives) gets its saved guides back. Returns the nets
+# and guides restored and the number of those nets whose global-route guides had differed from
+# the saved ones; a saved net that the database no longer holds is an error.
+proc guide_boxes {net} {
+  lsort [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+}
+
+proc restore_guides {saved changed} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set nets 0
+  set guides 0
+  set differed 0
+  dict for {name list} $saved {
+    if {[dict exists $changed $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "restore_guides: net $name is no longer in the database"
+    }
+    if {[guide_boxes $net] ne [lsort [lmap item $list {list [lindex $item 0] {*}[lrange $item 2 5]}]]} {
+      incr differed
+    }
+    $net clearGuides
+    foreach item $list {
+      lassign $item layer via x0 y0 x1 y1 congested jumper to_term
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set box [odb::new_Rect $x0 $y0 $x1 $y1]
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer $box $congested]
+      odb::delete_Rect $box
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+      incr guides
+    }
+    incr nets
+  }
+  return [list $nets $guides $differed]
+}
+
 # Detailed route on kept wires
 # A detailed route of a database whose untouched nets keep their wires can stop with DRT-1231,
 # a pin without an access point, on a net that nothing touched: on route-7's own database,

@@ -1,99 +1,45 @@
+# Repair of the ECO on the route stage's wires and its clock edits, and a route of every signal net
+#
+# Reads the database and extraction of the ECO's clock edits (flow/eco/eco_clock.tcl). The SDC is
+# read after that extraction (load_routed_timing in flow/eco/common.tcl), so that its port
+# budgets count from the register that sign-off takes. eco-15 read the SDC ahead of its first
+# extraction, and signoff-15 found hold at FF -20.1 ps on 216 endpoints after it (worst
+# ctx_data[106], an input port, to context_lookup.write_word[106]), where its repair had read
+# +10.0 ps at FF.
 set start [clock seconds]
 set pnr $::env(PNR_DIR)
 source flow/common/corners.tcl
-read_db $pnr/6_route.odb
+read_db $pnr/6_eco_clock.odb
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
-# Placement names each scan_en fanout buffer and its output net alike, and the SPEF reader then
-# takes the net's nodes for pins of the buffer (STA-1652), so those nets get a suffix here.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-
 source flow/eco/common.tcl
-load_routed_timing eco
+load_routed_timing eco $pnr/6_eco_clock.spef
 take_snapshot
-
-# SRAM clock buffers
-# At the tree stage of cts-4 the SRAM clock pins were the worst of the tree: 241 ps at SS on the
-# input of a BUFx4 at the end of a long tap wire. The tree stage now builds them as BUFx16f
-# behind a tap buffer with repeaters; on a tree built before that, they become BUFx16f here.
-# The clock-wire pass runs on the SRAM clock nets alone. On route-3 (eco-2), run on the whole
-# tree, it moved ten buffers of the routed tree and put repeaters on the old SRAM taps of the
-# top nets, and clkbuf_1_0_0_clk_core then took 113.5 ps at FF: the gated tree came out about
-# 100 ps later than the register tree, and hold at FF went from -54.5 to -102.5 ps.
-set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach inst [$block getInsts] {
-  if {[string match sram_clock_buffer_* [$inst getName]]} {
-    $inst swapMaster $sram_buffer_master
-  }
-}
-source flow/cts/clock_wires.tcl
-repeat_clock_wires sram_clock_*
-
-# The tree stage's SRAM delay stages go ahead of their macros' clock buffers
-# (flow/cts/sram_stages.tcl) before the first extraction, so that the trim below measures the
-# macros as they will be.
-source flow/cts/sram_clock.tcl
-source flow/cts/sram_stages.tcl
-sram_stages_ahead
-take_off_changed_wires
-extract_routing $pnr/6_eco_before.odb $pnr/6_eco_before.spef
-file delete $pnr/6_eco_before.odb
-set before [slack_figures]
-set electrical_before [electrical_misses]
-puts "before: $before, electrical misses $electrical_before"
-
-# SRAM advance on the routed clock wires
-# The tree stage trims each macro's advance on estimated wires, and routed wires move the
-# arrivals, so a macro still more than the target ahead at FF on the extracted parasitics gets
-# further delay stages here, by the same procedure, and they go ahead of the macro's clock buffer
-# as well. The procedure measures before it inserts, on the parasitics in force, and then
-# estimates all nets from placement for its closing figures, so the database is extracted again
-# after it; the stages' own nets are timed on placement estimates until the route.
-#
-# Tree nets whose buffer inputs are over 55 ps of slew on the extraction get a second driver
-# (heavy_clock_nets and split_clock_nets in split_clock.tcl): on route-4's extracted wires that
-# found 11 nets, worst 106.5 ps at SS on clknet_7_64__leaf_clk_core_regs. The split is made
-# ahead of the trim's placement estimate and the second extraction: made after them, on nets
-# that carried SPEF values, it left repair_design with EST-0104 (inconsistent parasitics state).
-source flow/eco/split_clock.tcl
-set heavy_clock [heavy_clock_nets]
-split_clock_nets $heavy_clock
-trim_sram_advance
-sram_stages_ahead
-estimate_parasitics -placement
-sram_advance_after_stages
-# The clock nets that the split, the trim and the turn changed lose their wires, and the
-# database is extracted again, so that no net carries parasitics of pins it no longer has.
-lassign [take_off_changed_wires] changed_count cleared_count
-puts "clock edits: $changed_count nets changed since the routed database, wires taken off $cleared_count"
-extract_routing $pnr/6_eco_clock.odb $pnr/6_eco_clock.spef
-file delete $pnr/6_eco_clock.odb
 set clock_edits [slack_figures]
-puts "after the clock edits: $clock_edits"
+puts "on the extraction of the clock edits: $clock_edits"
 
 # Guides of the nets that repair leaves alone
-# The wires have served their extractions: the SPEF values stay with the timer. Every wire comes
-# off, and a global route with the route stage's settings, on the route stage's placement but for
-# the clock edits above, gives the other nets the guides that the route stage gave them. The
-# global router then follows the repairs below (-start_incremental), and routes the nets that
-# they change against the demand of all the others (-end_incremental, ahead of the detailed
-# route). On eco-6 a full global route after the repairs had given untouched nets long detours:
-# on the worst path of signoff-7 (coverage.held_id[18] to completion.pending[99]) net _008590_
-# went from 39 guides over 119.7 um in route-7 to 149 over 355.1 um, and from 12.7 to 34.7 fF,
-# through the cells that repair had added near the context SRAM. A global route on a routed
-# database routes no net (our trial on route-7: 0 nets, 0 demand), so the wires come off first.
+# The wires have served their extraction: the SPEF values stay with the timer. Every signal wire
+# comes off, and a global route with the route stage's settings gives the global router the
+# demand of every net. The global router then follows the repairs below (-start_incremental) and
+# routes the nets that they change against that demand (-end_incremental, ahead of the detailed
+# route). A global route on a routed database routes no net (our trial on route-7: 0 nets, 0
+# demand), so the wires come off first. Every net that the repairs leave alone then gets back the
+# guides that the route stage's detailed route followed (save_guides and restore_guides in
+# flow/eco/common.tcl give the reason). On eco-6 a full global route after the repairs had given
+# untouched nets long detours: on the worst path of signoff-7 (coverage.held_id[18] to
+# completion.pending[99]) net _008590_ went from 39 guides over 119.7 um in route-7 to 149 over
+# 355.1 um, and from 12.7 to 34.7 fF, through the cells that repair had added near the context SRAM.
 #
-# Clock nets that the clock edits above left alone keep their wires and their guides: they are
+# Clock nets that the clock edits left alone keep their wires and their guides: they are
 # not routed again. On signoff-11 the route of every net, clock nets included, took the least
 # SRAM clock advance at FF from 53.0 ps on route-12's extraction to 43.7 ps (plane[2].ingress.
 # staging_odd, below the 45 ps floor), and the worst slew inside the clk_core tree at TT from
 # 58.3 to 81.3 ps (clkbuf_1_0_0_clk_core/A, over the 60 ps limit); our clock and slew reports
 # on route-12's database and its own extraction read every corner within the limits.
+set saved_guides [save_guides]
+puts "guides saved: [dict size $saved_guides] nets"
 set cleared 0
 set clock_kept 0
 foreach net [$block getNets] {
@@ -193,20 +139,35 @@ puts "cells added: $new_cells, resized or moved: $moved_cells"
 # and routes again.
 # (eco-1 had found 2.6 million violations on the kept wires: that stage had extracted in its
 # own session first, which took the patches off every wire.)
-set changed_count [dict size [changed_nets]]
+set changed [changed_nets]
+set changed_count [dict size $changed]
 global_route -end_incremental
 puts "nets changed: $changed_count, wires taken off: $cleared"
+lassign [restore_guides $saved_guides $changed] restored_nets restored_guides differed_nets
+puts "guides restored: $restored_nets nets, $restored_guides guides; the global route had given $differed_nets of those nets other guides"
 
 set routed [route_and_extract $pnr 6_eco]
 
+# the clock session's figures first (flow/eco/eco_clock.tcl)
+package require json
+set handle [open $pnr/6_eco_clock.json]
+set clock_session [json::json2dict [read $handle]]
+close $handle
 set pairs {}
-dict for {key value} $before {
-  lappend pairs before_$key $value
+dict for {key value} $clock_session {
+  if {[string match before_* $key] || $key eq "electrical_misses_before"} {
+    lappend pairs $key $value
+  } elseif {$key eq "seconds"} {
+    lappend pairs clock_session_seconds $value
+  }
+}
+dict for {key value} $clock_edits {
+  lappend pairs clock_edits_$key $value
 }
 dict for {key value} $after_hold {
   lappend pairs repair_$key $value
 }
-lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before \
+lappend pairs {*}[routed_pairs $routed] guides_restored_nets $restored_nets guides_differed_nets $differed_nets \
   cells_added $new_cells cells_resized $moved_cells nets_changed $changed_count nets_rerouted $cleared \
   clock_nets_kept $clock_kept setup_repair_seconds $setup_seconds hold_repair_seconds $hold_seconds \
   seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]

@@ -1,11 +1,21 @@
-# Repair on the extracted routing of the ECO, and a route of the nets that it changes alone
+# Repair on the extracted routing of the ECO, and a route of every signal net on the old guides
+# of the nets that it leaves alone
 #
 # The ECO repairs setup, hold and slew with the nets that it changes on placement estimates, and
 # its route then moves those nets: on signoff-11 it came out at -61.1 ps of setup at SS (after
 # the vt stage), -16.8 ps of hold at FF on 123 endpoints and 137 pins over the slew limit at SS.
 # This stage repairs the same three on the ECO's own extraction, where every net has its routed
-# wire, and routes the nets that it changes on the kept wires of all others, so that no
-# untouched net moves. The vt stage follows, on this stage's database and extraction.
+# wire. The vt stage follows, on this stage's database and extraction.
+#
+# The route: a route of the changed nets alone on the kept wires of all others did not end clean
+# on eco-15 (fix-5: 9,720 router violations after 10,978 s, nearly all between a new or rerouted
+# net and a kept wire, M2 and M3 shorts and end-of-line keep-outs), and every route on eco-15's
+# kept wires first stopped with DRT-1231 on a pin that nothing had touched (the scan enable of
+# registers.plane_counters[1].drop_counters[3].drops_counter.count[12]). Every signal wire
+# now comes off after the extraction, as in the ECO (flow/eco/eco.tcl): a full global route gives
+# the global router the demand of every net, the changed nets get its guides, every other net gets
+# back the guides that the ECO's route followed (save_guides and restore_guides in
+# flow/eco/common.tcl), and the detailed router routes every signal net on the kept clock wires.
 set start [clock seconds]
 set pnr $::env(PNR_DIR)
 source flow/common/corners.tcl
@@ -22,11 +32,6 @@ take_snapshot
 set before [slack_figures]
 set electrical_before [electrical_misses]
 puts "before: $before, electrical misses $electrical_before"
-
-# The global router follows the repairs from here and gives the nets that they change guides at
-# the end. It sees no demand of the routed nets (a global route on a routed database routes no
-# net), so those guides are short and the detailed router makes room among the kept wires.
-global_route -start_incremental
 
 # nets over the slew limit on the routed wires that repair_design does not see (split_slew.tcl);
 # their wires come off and the database is extracted again, with the changed nets on estimates.
@@ -50,6 +55,38 @@ if {$slew_split > 0} {
   extract_routing $pnr/6_fix_split.odb $pnr/6_fix_split.spef
   file delete $pnr/6_fix_split.odb
   puts "after the slew split: [slack_figures], electrical misses [electrical_misses]"
+}
+
+# Every signal wire comes off, and the global router takes the demand of every net and then
+# follows the repairs (as in flow/eco/eco.tcl). Clock nets keep their wires unless a repair
+# changes them. The wires' extraction stays with the timer, once the estimate has cleared the
+# stale marks that taking the wires off leaves (flow/eco/eco.tcl gives the reason).
+set spef_in_force [expr {$slew_split > 0 ? "$pnr/6_fix_split.spef" : "$pnr/6_eco.spef"}]
+set in_force [slack_figures]
+set saved_guides [save_guides]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "guides saved: [dict size $saved_guides] nets, signal wires taken off: $cleared"
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 100 -verbose
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef_in_force
+}
+set reread [slack_figures]
+puts "after the global route, on [file tail $spef_in_force]: $reread"
+foreach key {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps} {
+  if {abs([dict get $reread $key] - [dict get $in_force $key]) > 2.0 + 0.005 * abs([dict get $in_force $key])} {
+    puts "ERROR fix: $key is [dict get $reread $key] after the global route, [dict get $in_force $key] on the extraction before it"
+    exit 1
+  }
 }
 
 # slew, capacitance and fanout, with a margin for the difference between estimate and route of
@@ -78,9 +115,12 @@ puts "after the tree mend: $after_tree"
 lassign [legalize_changed] new_cells moved_cells
 puts "cells added: $new_cells, resized or moved: $moved_cells"
 
-lassign [take_off_changed_wires] changed_count cleared
-puts "nets changed: $changed_count, wires taken off: $cleared"
+set changed [changed_nets]
+lassign [take_off_changed_wires] changed_count clock_cleared
+puts "nets changed: $changed_count, clock wires taken off: $clock_cleared"
 global_route -end_incremental -verbose
+lassign [restore_guides $saved_guides $changed] restored_nets restored_guides differed_nets
+puts "guides restored: $restored_nets nets, $restored_guides guides; the global route had given $differed_nets of those nets other guides"
 
 set routed [route_and_extract $pnr 6_fix]
 
@@ -92,7 +132,7 @@ foreach {prefix figures} [list before $before repair $after_tree] {
 }
 lappend pairs {*}[routed_pairs $routed] electrical_misses_before $electrical_before tree_drivers_sized $tree_sized slew_nets_split $slew_split \
   electrical_misses_repair $electrical_hold cells_added $new_cells cells_resized $moved_cells \
-  nets_changed $changed_count setup_repair_seconds $setup_seconds hold_repair_seconds $hold_seconds \
+  nets_changed $changed_count signal_wires_taken_off $cleared guides_restored_nets $restored_nets guides_differed_nets $differed_nets setup_repair_seconds $setup_seconds hold_repair_seconds $hold_seconds \
   seconds [expr {[clock seconds] - $start}] peak_memory_mb [peak_memory_mb]
 write_figures $pnr/6_fix.json $pairs
 
