@@ -16,6 +16,21 @@ set block [ord::get_db_block]
 source flow/eco/common.tcl
 load_routed_timing eco $pnr/6_eco_clock.spef
 take_snapshot
+# The clock edits' cells count as changed here, so that the repairs' legalization takes them too
+# (their nets lost their wires in the clock session). Without this, eco-16's first run stopped at
+# its placement check (DPL-0033): three SRAM delay stages overlapped their macros' clock buffers
+# and six split tree buffers stood off the sites.
+set handle [open $pnr/6_eco_clock_cells.txt]
+set clock_cells [split [string trim [read $handle]] "\n"]
+close $handle
+foreach name $clock_cells {
+  if {![dict exists $::masters $name]} {
+    puts "ERROR eco: $name of the clock edits is not in the database"
+    exit 1
+  }
+  dict unset ::masters $name
+}
+puts "cells of the clock edits, legalized with the repairs: [llength $clock_cells]"
 set clock_edits [slack_figures]
 puts "on the extraction of the clock edits: $clock_edits"
 

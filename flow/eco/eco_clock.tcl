@@ -79,6 +79,15 @@ sram_advance_after_stages
 # database is extracted again, so that no net carries parasitics of pins it no longer has.
 lassign [take_off_changed_wires] changed_count cleared_count
 puts "clock edits: $changed_count nets changed since the routed database, wires taken off $cleared_count"
+# The cells that the clock edits added or moved stand unlegalized; the repair session legalizes
+# them with its own (legalize_changed in flow/eco/common.tcl), from this list.
+set handle [open $pnr/6_eco_clock_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[inst_changed $inst]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 extract_routing $pnr/6_eco_clock.odb $pnr/6_eco_clock.spef
 set clock_edits [slack_figures]
 puts "after the clock edits (on this session's SDC): $clock_edits"
