@@ -1,0 +1,138 @@
+ECO repairs on sign-off's port reference, and routes on kept guides
+==================================================================
+
+The build folder of the earlier sessions was gone, so the layout was built again from an empty
+build folder in a fresh clone of 6a56dd7: ``make route`` (synth-10, place-19, cts-24, route-14),
+then, pulled to 62b862a, ``MEND_ROUNDS=0 make eco`` (eco-16, stopped; eco-17 at 7accb83). Stages on 3 threads and
+routes on 12, as pinned in the Makefile.
+
+Rebuild
+-------
+
+synth-10, place-19 and cts-24 gave the figures of synth-9, place-18 and cts-23 (133,053 cells;
+38,272 um2 and -0.2 ps; 39,787 um2, -34.3 ps and -1.39 ns, hold +0.7 ps). The route did not repeat
+route-13, on the same inputs and thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-13
+     - route-14
+   * - setup at SS on global-route wires
+     - -252.0 ps, TNS -71.2 ns
+     - -148.5 ps, TNS -40.5 ns
+   * - hold on global-route wires
+     - -21.7 ps
+     - -29.5 ps
+   * - router violations after the first iteration
+     - 57,107
+     - 57,914
+   * - detailed route
+     - 6,698 s, 0 violations
+     - 2,784 s, 0 violations
+   * - setup at SS on the extraction at the ECO's start
+     - -322.1 ps
+     - -199.7 ps, TNS -68.39 ns
+
+Which step first differed was not traced; the stage's stamp and its inputs were the same.
+
+The ECO's port reference
+------------------------
+
+The SDC takes its port budgets from the register nearest the mean clock arrival when it is read
+(``at_mean_arrival``). The ECO had read it on the route stage's wires before any parasitics, and
+sign-off reads it after the extraction. The ECO now runs in two sessions: its clock edits and their
+extraction (``flow/eco/eco_clock.tcl``, stage ``6_eco_clock``), then the repairs, in a session
+that reads the database, the extraction and then the SDC (``flow/eco/eco.tcl``). On the same
+database and extraction (route-14 with the clock edits), the two readings differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the clock edits' extraction
+     - SDC read before any parasitics (clock session)
+     - SDC read after the extraction (repair session)
+   * - setup at SS
+     - -200.5 ps, TNS -63.10 ns
+     - -200.5 ps, TNS -60.13 ns
+   * - hold at SS
+     - -20.7 ps, TNS -1.80 ns
+     - -36.0 ps, TNS -8.93 ns
+   * - hold at FF
+     - -32.3 ps, TNS -5.50 ns
+     - -32.3 ps, TNS -20.70 ns
+
+eco-15's repair met hold at FF on the first reading (+10.0 ps), and signoff-15 then found -20.1 ps
+at FF on 216 endpoints, worst from the input port ``ctx_data[106]``.
+
+Kept guides
+-----------
+
+eco-15 took every signal wire off route-13's database and gave every net new guides from a full
+global route; it read setup -125.7 ps at SS on its extraction after its route, where its repair had
+reached -39.2 ps. A stage now saves each routed net's guides before the wires come off, and after
+the incremental global route gives every net that it did not change its saved guides back
+(``save_guides`` and ``restore_guides``, ``flow/eco/common.tcl``); the changed nets keep the
+global route's. In eco-17 the full global route had given 82,618 of the 147,517 unchanged nets
+other guides than the ones route-14's detailed route followed. The repair stage
+(``flow/eco/fix.tcl``) now routes the same way, every signal net on the kept clock wires, instead
+of the changed nets on the kept wires of all others (fix-5: 9,720 router violations).
+
+eco-16 and eco-17
+-----------------
+
+eco-16, the first run, stopped at its placement check (DPL-0033): the repair session's snapshot
+came after the clock edits, so its legalization locked their nine unlegalized cells. The clock
+session now lists them for the repair session (7accb83), and eco-17 ran again from the clock edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of eco-17
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+     - Electrical misses
+   * - route-14's extraction, clock session (SDC before parasitics)
+     - -199.7 ps, TNS -68.39 ns
+     - -20.7 ps, TNS -4.42 ns
+     - -26.4 ps, TNS -5.16 ns
+     - 1,814
+   * - clock edits' extraction, repair session
+     - -200.5 ps, TNS -60.13 ns
+     - -36.0 ps, TNS -8.93 ns
+     - -32.3 ps, TNS -20.70 ns
+     -
+   * - after setup repair (changed nets on estimates)
+     - -20.6 ps, TNS -0.22 ns
+     - -36.0 ps
+     - -32.3 ps
+     -
+   * - after hold repair (2,693 buffers)
+     - -20.6 ps, TNS -0.22 ns
+     - +10.1 ps
+     - +10.0 ps
+     - 49
+   * - after the route (eco-17's own extraction)
+     - -73.8 ps, TNS -12.96 ns
+     - -0.2 ps, TNS -0.0002 ns
+     - -11.5 ps, TNS -0.11 ns
+     - 60
+
+eco-17 added 5,818 cells and resized or moved 1,753; 15,398 nets changed. Its detailed route of
+every signal net (151,047 wires taken off, 6,042 clock nets kept) took one attempt of 3,079 s and
+ended with 0 violations and no unrouted net (peak 38,210 MB; 4,352 s for the repair session).
+Against eco-15 on route-13, each figure after the route is better: setup -73.8 against -125.7 ps
+(TNS -12.96 against -17.89 ns), hold at FF -11.5 against -23.5 ps, 60 electrical misses against
+117, and no router violation against one. The route still lost 53.2 ps of setup at SS against the
+repair's estimate (-20.6 ps); the worst endpoints after it are ``completion.waiting[173]``
+(-73.8 ps), ``plane[2].ingress.send_last_byte[0]`` (-73.7 ps) and
+``master[0].write_master.awaddr[55]`` (-65.1 ps), and which of their nets moved was not traced.
+The hold misses at FF after the route are at ``plane[2].ingress`` scan inputs and port registers
+(worst ``plane[2].ingress.at_open_id[1]`` SI, -11.5 ps).
+
+The repair stage on eco-17
+--------------------------
+
+RESULTS
