@@ -135,4 +135,84 @@ The hold misses at FF after the route are at ``plane[2].ingress`` scan inputs an
 The repair stage on eco-17
 --------------------------
 
-RESULTS
+``make fix`` at 7accb83 (fix-7) on eco-17's database and extraction, 12 threads, 4,931 s, peak
+39,018 MB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of fix-7
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+     - Electrical misses
+   * - eco-17's extraction
+     - -73.8 ps, TNS -13.12 ns
+     - -0.2 ps
+     - -11.5 ps, TNS -0.10 ns
+     - 60
+   * - after the slew split (1 net split, 5 kept) and repair_design
+     - -73.8 ps, TNS -13.03 ns
+     - -0.2 ps
+     - -11.5 ps, TNS -0.10 ns
+     - 1
+   * - after setup and hold repair (estimates for changed nets)
+     - -24.1 ps, TNS -0.62 ns
+     - +12.9 ps
+     - +5.0 ps
+     - 1
+   * - after the tree mend (17 drivers sized)
+     - -28.5 ps, TNS -0.84 ns
+     - +14.5 ps
+     - -1.1 ps
+     -
+   * - after the route (fix-7's own extraction)
+     - -53.8 ps, TNS -9.69 ns
+     - +12.3 ps
+     - -11.7 ps, TNS -1.21 ns
+     - 1
+
+The stage added 145 cells and resized or moved 266; 987 nets changed. Its detailed route of every
+signal net (156,854 wires taken off) took one attempt of 3,481 s and ended with 0 violations and
+no unrouted net, with no DRT-1231 stop. The global route had given 91,433 of the 162,079 unchanged
+nets other guides than eco-17's route followed; they were given back.
+
+With 987 nets changed, the route of every net still moved setup at SS by 25.3 ps (-28.5 to
+-53.8 ps) and hold at FF by 10.6 ps on the stage's own figures. Kept guides did not keep the
+routed timing: which nets' routes moved, and by how much, was not traced. The worst
+setup endpoints after it are in the completion unit (``completion.waiting[173]``, -53.8 ps;
+``completion.check_onehot[143]``, -46.9 ps) and the read-buffer clock-gate enables of
+``plane[1].ingress`` (-45.4 ps). The hold misses at FF are on port paths (``ctx_data`` into
+``context_lookup.write_word``, worst -11.1 ps; ``plane[1].ingress.ev_beats_in``, -11.7 ps). These
+figures are on the SDC read at the start of the stage, whose reference register was chosen before
+the tree mend; the vt stage reads it again on fix-7's extraction.
+
+The vt stage and the final stage
+--------------------------------
+
+``make vt`` (vt-17, on fix-7's database and extraction, 516 s) read the SDC again on fix-7's
+extraction: hold at FF -9.3 ps (TNS -0.63 ns) where fix-7 had read -11.7 ps on the reference
+register chosen before its tree mend. Its setup swaps took setup at SS from -53.8 to -41.1 ps (TNS
+-10.26 to -1.34 ns); one slew swap cleared the one pin over the limit; 330 hold swaps took hold at
+FF to -4.6 ps (TNS -0.06 ns) and left 100 endpoints under the 2 ps target (the first 20 that the stage lists include
+``plane[1].ingress.desc_user[1][3]`` D at -2.5 ps and ``plane[1].ingress.lk_offset[12]`` D at -2.1 ps); hold at SS stayed at
++12.3 ps. 616 cells were swapped. ``make final`` then wrote the fill, the GDS and the hand-off
+SDCs (runs/wpe_layout.png is drawn from that database).
+
+No ``make signoff`` has run on this layout, so none of these figures is sign-off's, and the port
+skew and clock-tree slew of this layout were not measured.
+
+What this pass shows
+--------------------
+
+- Reading the SDC after the extraction changed the ECO's view of hold at FF from TNS -5.50 to
+  -20.70 ns on the same parasitics, and eco-17 came out of its route at -11.5 ps of hold at FF
+  where eco-15 had come out at -23.5 ps.
+- Routing every signal net again, with the nets left alone on their old guides, ended with 0
+  router violations in one attempt in both eco-17 (3,079 s) and fix-7 (3,481 s), and no DRT-1231
+  stop, where the route of the changed nets on kept wires had not ended clean on eco-15 (fix-5).
+- It did not hold timing: with 987 nets changed, fix-7's route still moved setup at SS by 25.3 ps
+  and hold at FF by 10.6 ps. The vt stage's swaps, which need no route, recovered 12.7 ps of setup
+  and 4.7 ps of hold at FF.
+- vt-17 misses the targets that this layout pass aims at: hold at FF (-4.6 ps) and setup at SS
+  (-41.1 ps against signoff-13's -17.1 ps).

@@ -306,6 +306,12 @@ RUNS = [
     ("eco-17", "7accb83 (same clone)", "ECO in two sessions on route-14, every signal net routed again, unchanged nets on route-14's guides",
      "5,818 added", "not written", "-73.8 (extracted, after; -20.6 after setup repair on estimates)", "-12.96",
      "-11.5 ps at FF, -0.2 ps at SS (after)", "-", "0 router violations, 3,079 s", "2026-12-29-kept-guides"),
+    ("fix-7", "7accb83 (same clone)", "repair stage on eco-17, every signal net routed again, unchanged nets on eco-17's guides",
+     "145 added", "not written", "-53.8 (extracted, after; -28.5 on the repair's estimates)", "-9.69",
+     "-11.7 ps at FF, +12.3 ps at SS (after)", "-", "0 router violations, 3,481 s", "2026-12-29-kept-guides"),
+    ("vt-17", "7accb83 (same clone)", "threshold-voltage stage on fix-7, no new routing; then the final stage (no sign-off)",
+     "616 swapped", "not written", "-41.1 (fix-7's SPEF)", "-1.34", "-4.6 ps at FF, +12.3 ps at SS", "-",
+     "0 pins over the slew limit at SS on fix-7's SPEF", "2026-12-29-kept-guides"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

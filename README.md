@@ -9,6 +9,8 @@ at 943 ps, on a yield-approved cell list, with 14 SRAM macros.
 
 ![routed wpe: eight staging SRAMs in the west, the context SRAM in the centre, coverage and completion SRAMs in the east, with the clock tree's wires (signal and supply wires hidden)](runs/wpe_layout.png)
 
+The picture is of the final stage on vt-17 (7accb83), a layout that has not been signed off.
+
 **State: not signed off.** The RTL is that of 5d4ea5e. Its ring node holds its answer while
 `ring_out` carries a header, so a lone header passes unchanged, and the completion record keeps
 its error flag (bit 81) for an error response whose bank result comes in the check cycle. The
@@ -28,18 +30,21 @@ report fails (12 tree pins over 60 ps at SS), so the reports row of `make signof
 signoff-14 (the same databases, in a clone of e071e93) had failed on the same figures only because
 it read the pending list of signoff-13. See runs/2026-12-29-tree-estimate.rst.
 
-The repair stage did not give a database for this layout. eco-15's route left one router
-violation (M2 spacing between `net7560` and the context SRAM's east edge), which four mends did
-not clear (runs/2026-12-28-mend.rst); the mend carries up to 10 violations on to the sign-off's
-routing check (8a7fad5, edeef98). fix-5, the repair stage on eco-15, ended its route with 9,720
-violations. Its clock mend had split the level-1 tree net `clknet_1_1_0_clk_core_regs` and timed
-it on the placement estimate, which put half of the register tree about 50 ps early against its
-routed wire (2.9 ps for the same driver sized on that wire), and its hold repair inserted 778
-buffers against that skew. From ad39db4 the repair stage sizes tree drivers after its setup and
-hold repairs, on the routed wires; run to its legalization on eco-15 it needs 632 hold buffers
-and reads setup -27.1 ps at SS, but it has not been routed. The best sign-off of an earlier RTL
-remains signoff-13 (8c84dd2, SIGNOFF OPEN, setup -17.1 ps at SS). Release 1.0 remains the block
-of signoff-7 (clean clone of 944449b), see [Release 1.0](#release-10).
+A newer layout of the same RTL has been built but not signed off. The earlier build folder was
+lost, so synth-10, place-19, cts-24 and route-14 were built again from an empty build folder (a
+fresh clone of 6a56dd7; route-14 did not repeat route-13 on the same inputs), then, with the flow
+of 7accb83, eco-17, fix-7, vt-17 and the final stage. The ECO now runs its repairs in a session
+that reads the SDC after the extraction, as sign-off does, and the ECO and the repair stage route
+every signal net again with the nets that they leave alone on their old guides. eco-17 and fix-7
+each routed with 0 router violations and no DRT-1231 stop. On the stages' own extractions (not
+sign-off's): vt-17 reads setup -41.1 ps at SS (TNS -1.34 ns), hold -4.6 ps at FF (TNS -0.06 ns)
+and +12.3 ps at SS, and 0 pins over the slew limit at SS. That misses the hold target and is
+worse than signoff-13's setup (-17.1 ps). Each full route of every net moved the stage's own
+figures: fix-7 went from -28.5 to -53.8 ps of setup at SS and from -1.1 to -11.7 ps of hold at
+FF with 987 nets changed (runs/2026-12-29-kept-guides.rst). No `make signoff` has run on it. The
+best sign-off of an earlier RTL remains signoff-13 (8c84dd2, SIGNOFF OPEN, setup -17.1 ps at SS).
+Release 1.0 remains the block of signoff-7 (clean clone of 944449b), which has neither RTL mend,
+see [Release 1.0](#release-10).
 
 The stages eco, fix and vt are stages of the flow, run by `make` at every commit; no ECO script or
 patch of an earlier layout is left outside the build.
@@ -147,37 +152,34 @@ inputs' content changes.
 
 Every miss stands in `signoff/pending` with its figure, keyed by the item that fails.
 
-- The repair stage has no database for the layout of 5d4ea5e. fix-5's clock mend timed the
-  split level-1 tree net `clknet_1_1_0_clk_core_regs` on the placement estimate, 52.5 ps early
-  for its half of the register tree; its 778 hold buffers answered that, and its route stuck at
-  9,720 violations, almost all between a new or rerouted net and a kept wire. The stage now
-  sizes tree drivers after its repairs (ad39db4); that order has been run to legalization only
-  (632 hold buffers, setup -27.1 ps at SS on estimates), not routed. A global route of the kept
-  wires' demand ahead of the incremental route did not lower the first detailed-route
-  iteration's violations (23,558, probe) and was reverted (4e50d30)
-  (runs/2026-12-29-tree-estimate.rst).
-- eco-15's one router violation (M2 spacing between `net7560` and the context SRAM) goes on in
-  the layout. Four mends did not clear it (best: the stage's own route).
-- Routes on kept wires stop with DRT-1231 on pins of untouched nets: on the scan enable of
-  `registers.plane_counters[1].drop_counters[3].drops_counter.count[12]` in each of eco-15's
-  mends, in fix-5's first attempt and in the detailed-route probe of a08814d, and on
-  `plane[1].ingress.buffer_data[806]` SI and `master[2].write_master.wdata[171]` D in fix-5
-  (6,556 s of fix-5's 9,114 s of routing). The cause was not found.
-- Clock-path slew at SS against the single 60 ps limit: route-13's tree had 23 pins over (worst
-  96.7 ps at `clkbuf_0_plane[0].ingress.egress_clk/A`, an ICGx1 driving a long wire), and
-  signoff-14's layout, without the repair stage, has 12 over at SS (worst 83.4 ps at the same
-  pin) and 2 at TT and FF (72.1 and 70.2 ps at `clkbuf_2_2_0_clk_core_regs/A`) in our slew report.
-  The repair stage's clock mend has given no routed database (fix-5).
-- Hold: signoff-14, without the repair stage, misses hold at FF (-20.1 ps, 216 endpoints) and TT
-  (-7.0 ps, 25 endpoints). The repair stage's hold repair is what met hold in signoff-13.
-- Setup at SS has been missed by eleven passes with different fixes (-314.2, -137.6, -250.6,
-  -250.8, -245.0, -157.5, -49.7, -51.1, -61.1, -17.1 and, without the repair stage, -56.3 ps);
-  the best is signoff-13's.
+- The newest layout (route-14, eco-17, fix-7, vt-17 at 7accb83) has not been signed off; its
+  figures are the stages' own. On them it misses hold at FF (-4.6 ps, TNS -0.06 ns, after the vt
+  stage's 330 hold swaps left 100 endpoints under its 2 ps target) and setup at SS (-41.1 ps).
+  Its port skew and clock-tree slew were not measured.
+- Each route of every signal net moves timing: eco-17 lost 53.2 ps of setup at SS against its
+  repair's estimate, and fix-7 25.3 ps of setup and 10.6 ps of hold at FF with 987 nets changed,
+  although the nets that they left alone kept their old guides (the global route had given 82,618
+  and 91,433 of them other guides). Which routes moved was not traced. The route of the changed
+  nets alone on kept wires, which moves nothing else, did not end clean on eco-15 (fix-5: 9,720
+  violations, DRT-1231 stops on pins of untouched nets, cause not found); it has not been tried
+  on fix-7's database.
+- signoff-15's layout (eco-15) keeps its misses under `signoff/pending`: one router violation (M2
+  spacing between `net7560` and the context SRAM), hold at FF (-20.1 ps) and TT (-7.0 ps), port
+  skew at SS (49.2 ps against 47.15 ps) and 12 clock-tree pins over 60 ps at SS in our slew
+  report. eco-17 and fix-7 routed with 0 violations, but no sign-off has read them.
+- Setup at SS has been missed by eleven signed-off passes with different fixes (-314.2, -137.6,
+  -250.6, -250.8, -245.0, -157.5, -49.7, -51.1, -61.1, -17.1 and, without the repair stage,
+  -56.3 ps); the best is signoff-13's. vt-17 reads -41.1 ps on its own extraction.
+- route-14 did not repeat route-13 on the same inputs and thread counts (-148.5 against -252.0 ps
+  of setup at global route); which step first differed was not traced, so a rebuild need not give
+  the recorded route.
 - The block is 133,053 cells at synthesis (synth-9) against the specification's estimate of about
   50,000 and the 100,000 ceiling of the limits; the size check's margin of 1.5 times holds.
-- The ECO's repairs read the SDC after the extraction of its clock edits from the commit after
-  6a56dd7 on (its clock edits, in a session of their own, still read it on routed wires without
-  parasitics); no layout of that flow has been signed off yet. The hand-off SDC chooses its reference register on placement wires
+- The ECO's clock edits (flow/eco/eco_clock.tcl) read the SDC on routed wires without
+  parasitics; its repairs read it again after their extraction (62b862a). The repair stage reads
+  it once, before its tree mend, so its closing figures keep a reference register chosen before
+  the mend (vt-17, which reads it on fix-7's extraction, read hold at FF -9.3 ps where fix-7 had
+  read -11.7 ps). The hand-off SDC chooses its reference register on placement wires
   (sign-off reads the flow's SDC, so its verdict does not depend on it).
 - In `ring_reset`, all 80 lone-header cases put the header behind a waiting answer, at five phases of
   `clk_ring` against `clk_core`, with nine kinds of lone header (requests for this node and the
