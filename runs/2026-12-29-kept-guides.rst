@@ -199,8 +199,20 @@ FF to -4.6 ps (TNS -0.06 ns) and left 100 endpoints under the 2 ps target (the f
 +12.3 ps. 616 cells were swapped. ``make final`` then wrote the fill, the GDS and the hand-off
 SDCs (runs/wpe_layout.png is drawn from that database).
 
-No ``make signoff`` has run on this layout, so none of these figures is sign-off's, and the port
-skew and clock-tree slew of this layout were not measured.
+No ``make signoff`` has run on this layout. A partial run of the sign-off command on the final
+stage's database, ``signoff run signoff/wpe.toml --only slack,electrical,clocks --out <own
+folder> -j 12`` in the clone at 7accb83 (not recorded, against the pending list of signoff-15),
+read in its first 20 minutes:
+
+- electrical: every slew item passes at SS, TT and FF in both modes (its verdict fails only on the
+  pending rows, written for signoff-15's layout, that no longer match a miss);
+- slack: setup at SS -41.1 ps, 143 of 65,313 endpoints, TNS -1.18 ns (worst
+  ``plane[1].ingress.chunk_input[1]`` to the enable of
+  ``plane[1].ingress.read_buffer[1].entry[0].entry_gate.gate_copy8``); hold at FF -4.6 ps, 32
+  endpoints, TNS -0.05 ns, in both modes (worst ``plane[0].ingress.port_register[0].user[41]`` to
+  ``plane[0].ingress.desc_user[1][41]``); hold at TT met in both modes.
+
+Its clocks check (port skew, clock-pin slew) had not finished when this record was written.
 
 What this pass shows
 --------------------
@@ -214,5 +226,6 @@ What this pass shows
 - It did not hold timing: with 987 nets changed, fix-7's route still moved setup at SS by 25.3 ps
   and hold at FF by 10.6 ps. The vt stage's swaps, which need no route, recovered 12.7 ps of setup
   and 4.7 ps of hold at FF.
-- vt-17 misses the targets that this layout pass aims at: hold at FF (-4.6 ps) and setup at SS
-  (-41.1 ps against signoff-13's -17.1 ps).
+- vt-17 misses the targets that this layout pass aims at: hold at FF (-4.6 ps on 32 endpoints in
+  the partial sign-off run) and setup at SS (-41.1 ps against signoff-13's -17.1 ps). Signal slew
+  passes at every corner in that run.

@@ -38,8 +38,11 @@ that reads the SDC after the extraction, as sign-off does, and the ECO and the r
 every signal net again with the nets that they leave alone on their old guides. eco-17 and fix-7
 each routed with 0 router violations and no DRT-1231 stop. On the stages' own extractions (not
 sign-off's): vt-17 reads setup -41.1 ps at SS (TNS -1.34 ns), hold -4.6 ps at FF (TNS -0.06 ns)
-and +12.3 ps at SS, and 0 pins over the slew limit at SS. That misses the hold target and is
-worse than signoff-13's setup (-17.1 ps). Each full route of every net moved the stage's own
+and +12.3 ps at SS, and 0 pins over the slew limit at SS. A partial run of the sign-off command
+on its final database (`--only slack,electrical,clocks`, own output folder, not recorded) read the
+same setup at SS (143 endpoints, TNS -1.18 ns) and hold at FF (32 endpoints, TNS -0.05 ns), hold
+met at TT, and every slew item passing at every corner; its clocks check had not finished. That
+misses the hold target and is worse than signoff-13's setup (-17.1 ps). Each full route of every net moved the stage's own
 figures: fix-7 went from -28.5 to -53.8 ps of setup at SS and from -1.1 to -11.7 ps of hold at
 FF with 987 nets changed (runs/2026-12-29-kept-guides.rst). No `make signoff` has run on it. The
 best sign-off of an earlier RTL remains signoff-13 (8c84dd2, SIGNOFF OPEN, setup -17.1 ps at SS).
@@ -155,7 +158,9 @@ Every miss stands in `signoff/pending` with its figure, keyed by the item that f
 - The newest layout (route-14, eco-17, fix-7, vt-17 at 7accb83) has not been signed off; its
   figures are the stages' own. On them it misses hold at FF (-4.6 ps, TNS -0.06 ns, after the vt
   stage's 330 hold swaps left 100 endpoints under its 2 ps target) and setup at SS (-41.1 ps).
-  Its port skew and clock-tree slew were not measured.
+  Its port skew and clock-tree slew were not measured. `signoff/pending` still holds signoff-15's
+  rows: a `make signoff` of this commit rebuilds this newer layout, and its slew and TT-hold rows
+  would then name no miss (the partial run above found none).
 - Each route of every signal net moves timing: eco-17 lost 53.2 ps of setup at SS against its
   repair's estimate, and fix-7 25.3 ps of setup and 10.6 ps of hold at FF with 987 nets changed,
   although the nets that they left alone kept their old guides (the global route had given 82,618
