@@ -35,8 +35,8 @@ puts "before: $before, electrical misses $electrical_before"
 
 # nets over the slew limit on the routed wires that repair_design does not see (split_slew.tcl);
 # their wires come off and the database is extracted again, with the changed nets on estimates.
-# Tree nets over the clock split's margin are left to the end, so that the tree keeps its routed
-# wires through the repairs (split_slew.tcl gives the reason).
+# Tree nets over the clock split's margin are sized, not split, so that each keeps its loads and
+# its routed wire stays a fair measure of it (split_slew.tcl gives the reason).
 source flow/eco/vt_fix.tcl
 source flow/cts/clock_wires.tcl
 source flow/eco/split_clock.tcl
@@ -62,7 +62,16 @@ if {$slew_split > 0} {
 # changes them. The wires' extraction stays with the timer, once the estimate has cleared the
 # stale marks that taking the wires off leaves (flow/eco/eco.tcl gives the reason).
 set spef_in_force [expr {$slew_split > 0 ? "$pnr/6_fix_split.spef" : "$pnr/6_eco.spef"}]
+
+# Tree drivers over the margin, sized on the tree's routed wires ahead of the repairs, so that
+# setup and hold repair see the mended tree. In fix-7 the mend followed the repairs and moved
+# hold at FF from +5.0 to -1.1 ps and setup at SS from -24.1 to -28.5 ps on the repairs' own
+# figures, which no repair then took back. A size keeps the net's pins, so its extracted values
+# stay in force: the estimate and the extraction read after the global route below put them
+# back on every net, and the check there compares against the figures taken here.
+set tree_sized [repair_tree_slew [tree_slew_nets]]
 set in_force [slack_figures]
+puts "after the tree mend: $in_force"
 set saved_guides [save_guides]
 set cleared 0
 foreach net [$block getNets] {
@@ -97,20 +106,20 @@ set electrical_design [electrical_misses]
 puts "after repair_design: $after_design, electrical misses $electrical_design"
 
 # setup, on the routed wires of every path's unchanged nets
-set setup_seconds [repair_setup 5 100]
+# The margin is 15 ps: fix-7 repaired to a margin of 5 ps, and its route of every signal net then
+# moved setup at SS by 25.3 ps (-28.5 to -53.8 ps) and TNS from -0.84 to -9.69 ns, endpoints that
+# repair had left a few ps above the limit coming out below it.
+set setup_seconds [repair_setup 15 100]
 set after_setup [slack_figures]
 puts "after setup repair: $after_setup"
 
-# hold at both corners, BUFx2 alone, with a margin of 5 ps for sign-off's own extraction
-set hold_seconds [repair_hold 5 2]
+# hold at both corners, BUFx2 alone
+# The margin is 15 ps: fix-7 repaired hold at FF to +5.0 ps, and its route moved it by 10.6 ps
+# (-1.1 to -11.7 ps after its tree mend), on port paths and scan inputs.
+set hold_seconds [repair_hold 15 2]
 set after_hold [slack_figures]
 set electrical_hold [electrical_misses]
 puts "after hold repair: $after_hold, electrical misses $electrical_hold"
-
-# tree drivers over the margin, sized on the tree's routed wires
-set tree_sized [repair_tree_slew [tree_slew_nets]]
-set after_tree [slack_figures]
-puts "after the tree mend: $after_tree"
 
 lassign [legalize_changed] new_cells moved_cells
 puts "cells added: $new_cells, resized or moved: $moved_cells"
@@ -125,7 +134,7 @@ puts "guides restored: $restored_nets nets, $restored_guides guides; the global 
 set routed [route_and_extract $pnr 6_fix]
 
 set pairs {}
-foreach {prefix figures} [list before $before repair $after_tree] {
+foreach {prefix figures} [list before $before tree $in_force repair $after_hold] {
   dict for {key value} $figures {
     lappend pairs ${prefix}_$key $value
   }
