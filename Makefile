@@ -22,4 +22,4 @@ include tb/scan/scan.mk
 include flow/handoff/handoff.mk
 
 help:
-	@echo "targets: bench model synth floorplan place cts route final signoff-early scan-sim reports cells-all handoff signoff"
+	@echo "targets: bench model synth floorplan place cts route eco fix vt close final signoff-early scan-sim reports cells-all handoff signoff"

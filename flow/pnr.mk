@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(SDC) DONT_USE_FILE=$(DONT_USE_FILE) \
           PIN_ORDER=flow/pins/wpe.pins PNR_DIR=$(PNR) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: floorplan pdn place cts route eco-clock eco fix vt tree-picture congestion ir-estimate checks checks-fail route-fail mend-fail signoff-early pin-order FORCE
+.PHONY: floorplan pdn place cts route eco-clock eco fix vt close tree-picture congestion ir-estimate checks checks-fail route-fail mend-fail signoff-early pin-order FORCE
 
 floorplan: $(PNR)/2_floorplan.odb
 pdn: $(PNR)/3_pdn.odb
@@ -21,6 +21,7 @@ eco-clock: $(PNR)/6_eco_clock.odb
 eco: $(PNR)/6_eco.odb
 fix: $(PNR)/6_fix.odb
 vt: $(PNR)/6_vt.odb
+close: $(PNR)/6_close.odb
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
 # checksums of a stage's inputs and is rewritten only when they differ, so its date moves
@@ -155,6 +156,17 @@ $(PNR)/6_vt.sha256: flow/eco/vt_swap.tcl flow/eco/vt_fix.tcl flow/eco/vt_apply.t
 
 $(PNR)/6_vt.odb: $(PNR)/6_vt.sha256 | $(PNR)/$(VT_FROM).odb
 	set -o pipefail; $(PNR_ENV) VT_FROM=$(VT_FROM) OPENROAD=$(OPENROAD) $(OPENROAD) -no_init -exit flow/eco/vt_swap.tcl 2>&1 | tee $(PNR)/6_vt.log
+
+# Last setup and hold repair on the vt stage's database, routed on the kept wires of every net
+# that it leaves alone (flow/eco/close.tcl); FINAL_FROM=6_close signs its database.
+$(PNR)/6_close.sha256: flow/eco/close.tcl flow/eco/common.tcl flow/eco/extract.tcl flow/common/corners.tcl $(SDC) $(DONT_USE_FILE) $(PNR)/6_vt.sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_close_mend.sha256: flow/eco/mend.tcl $(PNR)/6_close.sha256 FORCE
+	$(stamp)
+
+$(PNR)/6_close.odb: $(PNR)/6_close_mend.sha256 | $(PNR)/6_vt.odb
+	$(call eco_stage,6_close,flow/eco/close.tcl)
 
 # Clock-tree picture for runs/ (committed as runs/wpe_clock_tree.png), drawn with KLayout's Python module
 PYTHON_EXE ?= python3

@@ -11,7 +11,8 @@ final-sdc: $(PNR)/6_final.sdc $(PNR)/6_final_shift.sdc
 
 # fill and views
 # The final stage reads the database of the threshold-voltage swaps that follow the ECO and the
-# repair stage. FINAL_FROM=6_fix signs the repair stage's database without them, FINAL_FROM=6_eco
+# repair stage. FINAL_FROM=6_close signs the database of the last repair on kept wires
+# (flow/eco/close.tcl), FINAL_FROM=6_fix signs the repair stage's database without them, FINAL_FROM=6_eco
 # the ECO's without either, and FINAL_FROM=6_route the routed database without the ECO, each as
 # a run of its own.
 FINAL_FROM ?= 6_vt
@@ -70,7 +71,7 @@ $(PNR)/6_final.gds: $(PNR)/6_final_gds.sha256 $(PNR)/6_final.def $(PNR)/6_final.
 # Approved-list check of every netlist, from synthesis to the final database. Each stage's
 # netlist is written from its database, so that cells added by the flow are counted.
 CELLCHECK_DIR := $(BUILD)/cellcheck
-CELL_STAGES := 4_place 5_cts 6_route $(if $(filter 6_vt 6_fix,$(FINAL_FROM)),6_eco) $(if $(filter 6_vt,$(FINAL_FROM)),$(filter 6_fix,$(VT_FROM))) $(filter-out 6_route,$(FINAL_FROM)) 6_final
+CELL_STAGES := 4_place 5_cts 6_route $(if $(filter 6_close 6_vt 6_fix,$(FINAL_FROM)),6_eco) $(if $(filter 6_close 6_vt,$(FINAL_FROM)),$(filter 6_fix,$(VT_FROM))) $(if $(filter 6_close,$(FINAL_FROM)),6_vt) $(filter-out 6_route,$(FINAL_FROM)) 6_final
 
 $(CELLCHECK_DIR)/%.v: $(PNR)/%.odb flow/final/write_netlist.tcl
 	@mkdir -p $(@D)
