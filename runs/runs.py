@@ -312,6 +312,17 @@ RUNS = [
     ("vt-17", "7accb83 (same clone)", "threshold-voltage stage on fix-7, no new routing; then the final stage (no sign-off)",
      "616 swapped", "not written", "-41.1 (fix-7's SPEF)", "-1.34", "-4.6 ps at FF, +12.3 ps at SS", "-",
      "0 pins over the slew limit at SS on fix-7's SPEF", "2026-12-29-kept-guides"),
+    ("synth-11", "74f0bd2 (fresh clone, empty build)", "synthesis (the same figures as synth-10)", "133,053", "35,559", "-", "-", "-", "-", "-", "2026-12-30-tree-first"),
+    ("place-20", "74f0bd2 (same clone)", "placement (the same figures as place-19)", "not counted", "38,272", "-0.2", "-0.0002", "not run",
+     "not run", "not run", "2026-12-30-tree-first"),
+    ("cts-25", "74f0bd2 (same clone)", "clock tree (the same figures as cts-24)", "not counted", "39,787", "-34.3", "-1.39",
+     "+0.7 ps (SS and FF, estimated wires)", "not run", "not run", "2026-12-30-tree-first"),
+    ("route-15", "74f0bd2 (same clone)", "global and detailed route (the inputs of route-13 and route-14)", "not counted", "39,787",
+     "-67.8 (global route); -111.3 (extracted, at the ECO's start)", "-15.7 (global route); -31.91 (extracted)",
+     "-14.5 ps (global route); -19.2 ps at FF (extracted)", "0", "0 router violations (6,010 s)", "2026-12-30-tree-first"),
+    ("eco-18", "3284863 (same clone)", "ECO on route-15: clock edits, repair on the extraction, route of every signal net; stopped by the session's end in its detailed route",
+     "4,789 added, 1,727 resized or moved", "not written", "-119.7 (extracted, before); -14.8 after setup repair on estimates", "-26.39 (before); -0.05 (after setup repair)",
+     "+10.0 ps at FF, +14.0 ps at SS (after hold repair, on estimates)", "-", "1 router violation at the last reading; the route did not end", "2026-12-30-tree-first"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",
