@@ -50,7 +50,7 @@ $(PNR)/5_cts.sha256: flow/cts/cts.tcl flow/cts/balance_gates.tcl flow/cts/gate_t
                      $(PNR)/5_1_tree.sha256 FORCE
 	$(stamp)
 
-$(PNR)/6_route.sha256: flow/route/route.tcl flow/common/corners.tcl $(SDC) $(PNR)/5_cts.sha256 FORCE
+$(PNR)/6_route.sha256: flow/route/route.tcl flow/eco/common.tcl flow/common/corners.tcl $(SDC) $(PNR)/5_cts.sha256 FORCE
 	$(stamp)
 
 # written together with the approved cell list

@@ -22,7 +22,7 @@ puts "before: $before, electrical misses $electrical_before"
 
 # A global route on a routed database routes no net and has no demand: the nets that repair
 # changes get guides of their own, and the detailed router makes room among the kept wires.
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 
 # setup, then hold, each bounded so that few nets change
 set close_setup_margin 5
@@ -40,7 +40,7 @@ lassign [legalize_changed] new_cells moved_cells
 puts "cells added: $new_cells, resized or moved: $moved_cells"
 lassign [take_off_changed_wires] changed_count cleared
 puts "nets changed: $changed_count, wires taken off: $cleared"
-global_route -end_incremental -verbose
+global_route -end_incremental -resistance_aware -verbose
 
 set routed [route_and_extract $pnr 6_close]
 

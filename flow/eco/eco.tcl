@@ -69,9 +69,11 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "wires taken off ahead of the global route: $cleared, clock nets that keep their wires: $clock_kept"
+# The changed nets take their layers with their resistance in view, as in the route stage
+# (flow/route/route.tcl gives the reason).
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 100 -verbose
-global_route -start_incremental
+global_route -congestion_iterations 100 -resistance_aware -verbose
+global_route -start_incremental -resistance_aware
 # Taking the wires off marks every net's parasitics stale, and the next repair would then time
 # every net on placement estimates (our first trial of this stage on route-7: 10 setup endpoints
 # left for repair where the extraction had shown 383, hold at -76.0 ps at SS). An estimate
@@ -156,7 +158,7 @@ puts "cells added: $new_cells, resized or moved: $moved_cells"
 # own session first, which took the patches off every wire.)
 set changed [changed_nets]
 set changed_count [dict size $changed]
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 puts "nets changed: $changed_count, wires taken off: $cleared"
 lassign [restore_guides $saved_guides $changed] restored_nets restored_guides differed_nets
 puts "guides restored: $restored_nets nets, $restored_guides guides; the global route had given $differed_nets of those nets other guides"

@@ -82,9 +82,11 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "guides saved: [dict size $saved_guides] nets, signal wires taken off: $cleared"
+# The changed nets take their layers with their resistance in view, as in the route stage
+# (flow/route/route.tcl gives the reason).
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 100 -verbose
-global_route -start_incremental
+global_route -congestion_iterations 100 -resistance_aware -verbose
+global_route -start_incremental -resistance_aware
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $spef_in_force
@@ -127,7 +129,7 @@ puts "cells added: $new_cells, resized or moved: $moved_cells"
 set changed [changed_nets]
 lassign [take_off_changed_wires] changed_count clock_cleared
 puts "nets changed: $changed_count, clock wires taken off: $clock_cleared"
-global_route -end_incremental -verbose
+global_route -end_incremental -resistance_aware -verbose
 lassign [restore_guides $saved_guides $changed] restored_nets restored_guides differed_nets
 puts "guides restored: $restored_nets nets, $restored_guides guides; the global route had given $differed_nets of those nets other guides"
 

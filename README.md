@@ -123,7 +123,7 @@ Verilog 13, KLayout, and rumur for `make model`. The ASAP7 platform is read in p
 | `make place` | floorplan, power grid and placement, with placed timing in `build/pnr/4_place.json` |
 | `make xcheck`, `make xcheck-selftest` | the four-state Icarus check of the outputs after reset, and the same check failing without a core reset |
 | `make checks`, `make checks-fail` | the floorplan and scan targets on the placed design, and their check failing on a spoiled copy |
-| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make close`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; global and detailed routing; the ECO's clock edits (SRAM clock buffers and delay stages, split tree nets, SRAM advance trim) and their extraction in a session of their own (`flow/eco/eco_clock.tcl`, also `make eco-clock`), then, in a session that reads the SDC after that extraction, port buffers and electrical, setup and hold repair (extractions in sessions of their own), every signal wire taken off (clock nets keep theirs), a full global route for the demand of every net, an incremental global route of the nets that repair changed, the other nets given back the route stage's guides, and a detailed route of every signal net; a stage whose route leaves router violations goes on to the mend (`flow/eco/mend.tcl`: the nets that the violations name lose their wires, their guides are widened by two cells and lifted two layers up between their pins, and they are routed again, up to `MEND_ROUNDS` rounds (3), until a round repeats the last one's report; the database with the fewest violations goes on when it has at most `MEND_OPEN_LIMIT` (10), its report kept as `<stage>_open_violations.rpt` for the sign-off's routing check, and more fail the stage); nets over the slew limit split, the drivers of clock nets with a load over 55 ps at SS sized up on their routed wires, then electrical repair and setup and hold repair to a margin of 15 ps on the ECO's extraction, and, as in the ECO, every signal wire off, a full and an incremental global route, the unchanged nets on the ECO's guides and a detailed route of every signal net; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; with `make close`, a last bounded setup and hold repair on that database and a route of the nets that it changes on the kept wires of all others (`FINAL_FROM=6_close` signs it); fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
+| `make cts`, `make route`, `make eco`, `make fix`, `make vt`, `make close`, `make final` | clock tree with gate copies and gate trees of one buffer, root buffers, long-wire buffers, gate balancing, SRAM clock taps and delay stages, scan reorder and repair; a global route that assigns layers with each net's resistance in view, electrical, setup (20 ps margin) and hold (10 ps) repair on its wires (written as SPEF, changed nets on placement estimates), an incremental global route of the changed nets, and a detailed route; the ECO's clock edits (SRAM clock buffers and delay stages, split tree nets, SRAM advance trim) and their extraction in a session of their own (`flow/eco/eco_clock.tcl`, also `make eco-clock`), then, in a session that reads the SDC after that extraction, port buffers and electrical, setup and hold repair (extractions in sessions of their own), every signal wire taken off (clock nets keep theirs), a full global route (resistance-aware) for the demand of every net, an incremental global route of the nets that repair changed, the other nets given back the route stage's guides, and a detailed route of every signal net; a stage whose route leaves router violations goes on to the mend (`flow/eco/mend.tcl`: the nets that the violations name lose their wires, their guides are widened by two cells and lifted two layers up between their pins, and they are routed again, up to `MEND_ROUNDS` rounds (3), until a round repeats the last one's report; the database with the fewest violations goes on when it has at most `MEND_OPEN_LIMIT` (10), its report kept as `<stage>_open_violations.rpt` for the sign-off's routing check, and more fail the stage); nets over the slew limit split, the drivers of clock nets with a load over 55 ps at SS sized up on their routed wires, then electrical repair and setup and hold repair to a margin of 15 ps on the ECO's extraction, and, as in the ECO, every signal wire off, a full and an incremental global route, the unchanged nets on the ECO's guides and a detailed route of every signal net; setup, then slew and hold repair by threshold-voltage swaps alone on the routed database; with `make close`, a last bounded setup and hold repair on that database and a route of the nets that it changes on the kept wires of all others (`FINAL_FROM=6_close` signs it); fill, GDS and hand-off SDCs from that database (`VT_FROM=6_eco` runs the swaps on the ECO's database without the repair stage; `FINAL_FROM=6_fix`, `6_eco` or `6_route` signs an earlier database instead) |
 | `make mend-fail` | the mend of an ECO stage's router violations (`flow/eco/mend.tcl`) on a link to the route stage's database, given a router report whose violation names no net and one that names a net the database does not hold (it must stop on each before any route), and one violation with `MEND_OPEN_LIMIT=0` (it must fail the stage) |
 | `make route-fail` | the ECO stages' route on kept wires with a stand-in router that stops once on a pin (DRT-1231) and routes nothing: the route must take that net's wire off and run again, and the stage's check must reject the unrouted net |
 | `make tree-picture` | the clock-tree picture `runs/wpe_clock_tree.png`, each register coloured by its arrival at SS |
