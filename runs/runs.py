@@ -323,6 +323,16 @@ RUNS = [
     ("eco-18", "3284863 (same clone)", "ECO on route-15: clock edits, repair on the extraction, route of every signal net; stopped by the session's end in its detailed route",
      "4,789 added, 1,727 resized or moved", "not written", "-119.7 (extracted, before); -14.8 after setup repair on estimates", "-26.39 (before); -0.05 (after setup repair)",
      "+10.0 ps at FF, +14.0 ps at SS (after hold repair, on estimates)", "-", "1 router violation at the last reading; the route did not end", "2026-12-30-tree-first"),
+    ("synth-12", "f5da77f (fresh checkout, empty build)", "synthesis (the same figures as synth-11)", "133,053", "35,559", "-", "-", "-", "-", "-", "2027-01-01-resistance-aware"),
+    ("place-21", "f5da77f (same checkout)", "placement (the same figures as place-20)", "not counted", "38,272", "-0.2", "-0.0002", "not run",
+     "not run", "not run", "2027-01-01-resistance-aware"),
+    ("cts-26", "f5da77f (same checkout)", "clock tree (the same figures as cts-25)", "not counted", "39,787", "-34.3", "-1.39",
+     "+0.7 ps (SS and FF, estimated wires)", "not run", "not run", "2027-01-01-resistance-aware"),
+    ("route-16", "f5da77f (same checkout)", "plain global route, then detailed route; stopped by us in the detailed route", "not counted", "39,787",
+     "-252.0 (global route)", "-71.2 (global route)", "-21.7 ps at FF (global route)", "0", "not finished", "2027-01-01-resistance-aware"),
+    ("route-17", "d3c5ea0 (same checkout)", "resistance-aware global route, two rounds of repair on its wires, detailed route; extracted by make eco-clock", "2,960 added in the stage", "not written",
+     "-10.7 (global route, after repair); -51.4 (extracted)", "-0.10 (global route); -6.61 (extracted)",
+     "+9.9 ps at FF (global route); -5.1 ps at FF, -6.1 ps at SS (extracted)", "0", "0 router violations (5,468 s); 87 electrical misses on the extraction", "2027-01-01-resistance-aware"),
 ]
 
 HEAD = ("Run", "Commit", "Stage reached", "Cells", "Area um2, macros in", "WNS ps", "TNS ns", "Hold",

@@ -49,6 +49,19 @@ best sign-off of an earlier RTL remains signoff-13 (8c84dd2, SIGNOFF OPEN, setup
 Release 1.0 remains the block of signoff-7 (clean clone of 944449b), which has neither RTL mend,
 see [Release 1.0](#release-10).
 
+The route stage changed after vt-17 (d3c5ea0): its global route assigns layers with each net's
+resistance in view, and two rounds of electrical, setup and hold repair on the global-route wires
+precede the detailed route. route-17 is that stage on cts-26 (an empty build folder, a fresh
+checkout of f5da77f): setup -10.7 ps at SS and hold +9.9 ps at FF on its global-route wires,
+0 router violations after a detailed route of 5,468 s, and on its extraction (`make eco-clock`)
+setup -51.4 ps at SS (TNS -6.61 ns), hold -5.1 ps at FF and -6.1 ps at SS (TNS -0.01 ns each)
+and 87 electrical misses, against -111.3 ps, -19.2 ps, -23.4 ps and 1,525 for route-15
+(runs/2027-01-01-resistance-aware.rst). No ECO, repair or vt stage, final stage or sign-off has
+run on route-17. A `make signoff` of this commit builds route-17's stage and then the ECO, the
+repair stage, the vt stage and the final stage on it, none of which has run on it. The pass of
+2026-12-30 from an empty build folder was still in the ECO's detailed route when its session
+ended, so with the sign-off (219 minutes for signoff-15) this flow does not fit one session.
+
 The stages eco, fix and vt are stages of the flow, run by `make` at every commit; no ECO script or
 patch of an earlier layout is left outside the build.
 
@@ -175,9 +188,14 @@ Every miss stands in `signoff/pending` with its figure, keyed by the item that f
 - Setup at SS has been missed by eleven signed-off passes with different fixes (-314.2, -137.6,
   -250.6, -250.8, -245.0, -157.5, -49.7, -51.1, -61.1, -17.1 and, without the repair stage,
   -56.3 ps); the best is signoff-13's. vt-17 reads -41.1 ps on its own extraction.
-- route-14 did not repeat route-13 on the same inputs and thread counts (-148.5 against -252.0 ps
-  of setup at global route); which step first differed was not traced, so a rebuild need not give
-  the recorded route.
+- route-14 and route-15 did not repeat route-13 on the same inputs and thread counts (-148.5 and
+  -67.8 against -252.0 ps of setup at global route); route-16 gave route-13's figures exactly, and
+  a trial gave them on three threads as well. The plain global route's figure follows which long
+  nets it leaves on M2 and M3 (runs/2027-01-01-resistance-aware.rst); which input differed between
+  those routes was not traced. From d3c5ea0 the global route is resistance-aware; whether it
+  repeats from one empty build folder to the next has not been seen yet.
+- route-17 lost 40.7 ps of setup at SS between its global-route wires (after repair to a 20 ps
+  margin) and its extraction; the margin does not yet cover the detailed route.
 - The block is 133,053 cells at synthesis (synth-9) against the specification's estimate of about
   50,000 and the 100,000 ceiling of the limits; the size check's margin of 1.5 times holds.
 - The ECO's clock edits (flow/eco/eco_clock.tcl) read the SDC on routed wires without
