@@ -158,3 +158,18 @@ From global-route wires to the extraction route-17 lost 40.7 ps of setup at SS o
 endpoint and 6.5 ns of TNS, so a setup margin of 20 ps on global-route wires falls short of what
 the detailed route takes; hold moved by 15.0 ps at FF. The clock edits changed 3 clock nets
 (one heavy tree net split) and left setup as it was and hold at FF at -6.5 ps (TNS -0.03 ns).
+
+Where the detailed route moved setup
+------------------------------------
+
+In a session of our own (2 threads) on route-17's database, the global-route estimate from its
+guides read -10.8 ps at SS (the stage's own -10.7 ps) and the extraction -51.4 ps. Over every
+tenth signal net (15,391 nets) the extraction's wire capacitance summed to 1.003 times the
+estimate's; nets estimated above 3 fF came out 6 to 7% higher, and nets below 1 fF 32% lower. The
+worst endpoint on the extraction, ``completion.check_onehot[176]`` from
+``context_lookup.adm_imm_flag``, reads +21.4 ps on the estimate and -51.4 ps on the extraction:
+the net of ``_133299_`` (a BUFx2 driving 10 loads) has 23.6 fF on the estimate and 33.2 fF on the
+extraction, its slew goes from 189.7 to 266.3 ps and the buffer and the gate after it take 44.1 ps
+more, and the launching register's net (12.7 against 16.8 fF) 6.8 ps more. So the estimate is
+right on the whole and wrong on single long nets of high fanout, and the worst paths are where it
+is low: a flat scale of the layer values would not move them apart from the rest.
