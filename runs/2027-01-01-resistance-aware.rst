@@ -173,3 +173,66 @@ extraction, its slew goes from 189.7 to 266.3 ps and the buffer and the gate aft
 more, and the launching register's net (12.7 against 16.8 fF) 6.8 ps more. So the estimate is
 right on the whole and wrong on single long nets of high fanout, and the worst paths are where it
 is low: a flat scale of the layer values would not move them apart from the rest.
+
+An ECO on kept wires after route-17 (trial)
+-------------------------------------------
+
+With route-17's misses that small, we tried the ECO's repairs with a route of the changed nets
+alone on the kept wires of all others (the close stage's route, ``route_on_kept_wires``), in a
+session of our own on 12 threads on the clock edits' database and extraction: the clock edits'
+cells counted as changed, a pin of each of the 3 nets without wires disconnected and connected
+again after ``global_route -start_incremental`` so that the incremental global route takes them,
+the nets estimated and the extraction read again (without that, repair_design stopped with
+EST-0104, inconsistent parasitics state, in our first try), port buffers, repair_design, setup
+repair to 10 ps, hold repair to 5 ps, repair_design, legalization and the route. Read with the
+SDC after the extraction, as the ECO reads it, route-17 with its clock edits is at -51.4 ps of
+setup at SS, hold -18.2 ps at SS (TNS -0.11 ns) and -14.1 ps at FF (TNS -0.15 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the trial
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+     - Electrical misses
+   * - the clock edits' extraction
+     - -51.4 ps, TNS -6.53 ns
+     - -18.2 ps
+     - -14.1 ps
+     - 87
+   * - after setup repair
+     - -1.0 ps, TNS -0.001 ns
+     - -18.2 ps
+     - -14.1 ps
+     - -
+   * - after hold repair
+     - -1.0 ps
+     - +6.2 ps
+     - +5.0 ps
+     - 0
+
+It added 727 cells and resized or moved 332; 2,169 nets changed and 1,441 wires came off, against
+4,789 cells added and 13,385 nets changed by eco-18 on route-15. The route then stopped with
+DRT-1231 on a scan-enable pin that nothing had touched in each attempt: ``fence.entry_qp[197]``
+(attempt 1, 1,180 s with pin access), ``fence.entry_qp[517]`` (579 s) and
+``completion.msg_full[183]`` (838 s), each net's wire taken off before the next attempt.
+
+Attempt 4 (579 to 2,029 s per attempt, after the three stops above) got past the first
+iteration: 15,557 router violations after it, 7,831 after the second, 7,592 at 90% of the third,
+and then stopped with DRT-1231 on the scan input of ``completion.predecessor[1058]``, a pin that
+nothing had touched. We stopped the trial there. The violations fell by 3% in the third iteration,
+the way fix-5's had stalled at 9,720, so a route of about 2,000 changed nets on the kept wires of
+this layout does not end clean either, and each stop on an untouched scan pin costs 10 to 34
+minutes. The ECO therefore keeps its route of every signal net. What blocks the untouched scan
+pins (the same stops came on an unchanged database, route-5's trial on route-7) was not found.
+
+What follows for the flow
+-------------------------
+
+- The resistance-aware global route and the repair on its wires halve the setup miss that the
+  ECO starts from and nearly remove the hold and electrical misses (route-17 against route-15).
+- The detailed route still takes 40.7 ps of setup at SS from the global-route figure, mostly on
+  single long nets of high fanout whose extracted capacitance exceeds the estimate.
+- No ECO, repair, vt or final stage has run on route-17; the ECO of this flow routes every signal
+  net again (d3c5ea0), which took 3,079 to 3,481 s on eco-14 and eco-15.
