@@ -235,4 +235,4 @@ What follows for the flow
 - The detailed route still takes 40.7 ps of setup at SS from the global-route figure, mostly on
   single long nets of high fanout whose extracted capacitance exceeds the estimate.
 - No ECO, repair, vt or final stage has run on route-17; the ECO of this flow routes every signal
-  net again (d3c5ea0), which took 3,079 to 3,481 s on eco-14 and eco-15.
+  net again (d3c5ea0); that route took 3,079 s on eco-17 and 3,481 s on fix-7.
