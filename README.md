@@ -179,8 +179,9 @@ Every miss stands in `signoff/pending` with its figure, keyed by the item that f
   although the nets that they left alone kept their old guides (the global route had given 82,618
   and 91,433 of them other guides). Which routes moved was not traced. The route of the changed
   nets alone on kept wires, which moves nothing else, did not end clean on eco-15 (fix-5: 9,720
-  violations, DRT-1231 stops on pins of untouched nets, cause not found); it has not been tried
-  on fix-7's database.
+  violations) nor on route-17 (our trial of the ECO's repairs with that route: 2,169 nets
+  changed, about 7,600 violations after three iterations and four DRT-1231 stops on scan pins of
+  untouched registers, stopped); what blocks those pins was not found.
 - signoff-15's layout (eco-15) keeps its misses under `signoff/pending`: one router violation (M2
   spacing between `net7560` and the context SRAM), hold at FF (-20.1 ps) and TT (-7.0 ps), port
   skew at SS (49.2 ps against 47.15 ps) and 12 clock-tree pins over 60 ps at SS in our slew
