@@ -225,7 +225,9 @@ nothing had touched. We stopped the trial there. The violations fell by 3% in th
 the way fix-5's had stalled at 9,720, so a route of about 2,000 changed nets on the kept wires of
 this layout does not end clean either, and each stop on an untouched scan pin costs 10 to 34
 minutes. The ECO therefore keeps its route of every signal net. What blocks the untouched scan
-pins (the same stops came on an unchanged database, route-5's trial on route-7) was not found.
+pins (the same stops came on an unchanged database, route-5's trial on route-7) was not found;
+all four are pins of SDFHx1_ASAP7_75t_L registers (the scan enable, a 1.04 by 0.17 um M1 shape,
+three times, and the scan input once), read from route-17's database in a session of our own.
 
 What follows for the flow
 -------------------------
