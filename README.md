@@ -57,7 +57,8 @@ checkout of f5da77f): setup -10.7 ps at SS and hold +9.9 ps at FF on its global-
 setup -51.4 ps at SS (TNS -6.61 ns), hold -5.1 ps at FF and -6.1 ps at SS (TNS -0.01 ns each)
 and 87 electrical misses, against -111.3 ps, -19.2 ps, -23.4 ps and 1,525 for route-15
 (runs/2027-01-01-resistance-aware.rst). No ECO, repair or vt stage, final stage or sign-off has
-run on route-17. A `make signoff` of this commit builds route-17's stage and then the ECO, the
+run on route-17 (the ECO's repairs ran once as a trial of our own with a route on kept wires,
+which stalled near 7,600 router violations and was stopped). A `make signoff` of this commit builds route-17's stage and then the ECO, the
 repair stage, the vt stage and the final stage on it, none of which has run on it. The pass of
 2026-12-30 from an empty build folder was still in the ECO's detailed route when its session
 ended, so with the sign-off (219 minutes for signoff-15) this flow does not fit one session.
